@@ -1,0 +1,416 @@
+Seeding Subsystem Specification
+===============================
+
+The subsystem finds the super-maximal exact matches (SMEMs) of short reads
+against a bidirectional FM-index (FMD-index) held in SDR SDRAM. Four seeding
+engines share one checkpoint-line cache, which fetches its misses from two
+SDRAM channels. Each channel holds a full copy of the index. Reads arrive over
+a 32-bit synchronous FIFO bridge, and their records leave over the same bridge
+in the order in which the reads arrived.
+
+The bit-exact model in ``model/`` is the authority for every record described
+here. When this document and the model disagree, the disagreement is a defect
+in one of them and is fixed, never waived.
+
+Numbers and encodings
+---------------------
+
+Every multi-bit field is little-endian: bit 0 is the least significant bit,
+and word 0 of a multi-word structure holds its lowest bits.
+
+.. list-table:: Base codes
+   :header-rows: 1
+
+   * - Code
+     - Base
+   * - 0
+     - A
+   * - 1
+     - C
+   * - 2
+     - G
+   * - 3
+     - T
+   * - 4 to 15
+     - ambiguous (N)
+
+The complement of base code ``c`` (0 to 3) is ``3 - c``.
+
+Index
+-----
+
+Text and BWT
+~~~~~~~~~~~~
+
+For a reference ``R`` of ``L`` bases (1 to 16,777,215), the indexed text is
+``R`` followed by its reverse complement, ``n = 2L`` symbols, terminated by a
+sentinel ``$`` that sorts before A. The BWT has ``n + 1`` rows, numbered 0 to
+``n``. The row whose suffix is the whole text holds the sentinel, and its row
+number is the sentinel position ``P``. A reference holds only A, C, G and T,
+and the model refuses any other character.
+
+The count array ``C[0..4]`` holds the number of text symbols smaller than
+each base: ``C[0] = 0``, ``C[1]`` is the number of A, ``C[2] = C[1]`` plus the
+number of C, and so on, with ``C[4] = n``. The sentinel is not counted.
+
+The rank ``Occ(c, p)`` is the number of rows ``0..p`` (inclusive) whose BWT
+symbol is ``c``, not counting the sentinel row. ``Occ(c, -1) = 0``.
+
+Checkpoint lines
+~~~~~~~~~~~~~~~~
+
+Row ``p`` lives in line ``p >> 7`` at offset ``p & 127``. A 16,777,215-base
+reference has 33,554,431 rows and so at most 262,144 lines (16 MB). Each line
+is 512 bits:
+
+.. list-table:: Checkpoint line
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 31:0
+     - count A
+     - occurrences of A in the rows before the line's first row, sentinel excluded
+   * - 63:32
+     - count C
+     - as above, for C
+   * - 95:64
+     - count G
+     - as above, for G
+   * - 127:96
+     - count T
+     - as above, for T
+   * - 383:128
+     - symbols
+     - the BWT symbol of offset ``i`` in bits ``128 + 2i + 1 : 128 + 2i``
+   * - 415:384
+     - line number
+     - ``p >> 7`` of the line's rows, upper 14 bits zero
+   * - 447:416
+     - check
+     - CRC of bits 383:0, seeded with the index-load number
+   * - 479:448
+     - load number
+     - the index-load number the line was written with
+   * - 511:480
+     - reserved
+     - zero
+
+The sentinel row holds symbol code 0 (A) in its slot. Offsets past the last
+row of the last line hold code 0 and are never ranked.
+
+The rank at row ``p`` is formed from the line ``p >> 7`` as the checkpoint
+count of ``c`` plus the number of offsets ``0..(p & 127)`` holding ``c``. For
+``c = A`` one is taken off when the line holds the sentinel row and
+``p >= P``.
+
+Line check
+~~~~~~~~~~
+
+The check is CRC-32C (polynomial 0x1EDC6F41) computed most significant bit
+first, without reflection and without a final inversion. The register starts
+at the index-load number. The 384 data bits are fed as six 64-bit words, word
+0 (bits 63:0) first, and each word from its bit 63 down to bit 0. For each
+bit ``b``: ``f = crc[31] ^ b`` and ``crc = (crc << 1) ^ (f ? 0x1EDC6F41 : 0)``.
+
+A line passes its check when its line number equals the requested line, its
+check equals the CRC computed with the current index-load number, and its
+load number equals that register. A line that came back from the wrong
+address, was damaged, or was left from an earlier index load fails.
+
+Line placement in SDRAM
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel is 32 bits wide with 4 banks of 8192 rows by 512 columns
+(64 MB, 2^20 lines). Line ``x`` is placed at bank ``x[1:0]``, row
+``x[19:7]`` and columns ``{x[6:2], 4'b0000}`` to ``{x[6:2], 4'b1111}``.
+Column ``j`` of the line (0 to 15) holds bits ``32j + 31 : 32j``. A line is
+read as two bursts of eight. Both channels hold the same image.
+
+Search
+------
+
+The search is the first seeding pass of BWA-MEM (``bwt_smem1`` with a minimum
+interval size of 1 and no maximum), as in the reference thesis (SMEM++,
+section 2.1, Algorithm 1). A bi-interval ``(k, l, s)`` holds the first row
+of a pattern, the first row of its reverse complement, and the number of
+occurrences.
+
+Extension
+~~~~~~~~~
+
+A backward extension of ``(k, l, s)`` by base ``c`` reads the ranks of all
+four bases at rows ``k - 1`` and ``k + s - 1`` (``tk`` and ``tl``) and forms,
+for every base ``b``:
+
+- ``k'[b] = C[b] + 1 + tk[b]``
+- ``s'[b] = tl[b] - tk[b]``
+
+The chained bounds are ``l'[3] = l + (k <= P && P <= k + s - 1)``,
+``l'[2] = l'[3] + s'[3]``, ``l'[1] = l'[2] + s'[2]`` and
+``l'[0] = l'[1] + s'[1]``. The result is ``(k'[c], l'[c], s'[c])``.
+
+A forward extension of ``(k, l, s)`` by base ``c`` is the backward extension
+of ``(l, k, s)`` by ``3 - c`` with the first two fields swapped back. It
+reads rows ``l - 1`` and ``l + s - 1``. One step therefore reads at most two
+lines, and one line when both rows fall in one line.
+
+The starting bi-interval of base ``c`` is ``(C[c] + 1, C[3 - c] + 1,
+C[c + 1] - C[c])``. It needs no line.
+
+Calls
+~~~~~
+
+A read of length ``len`` (0 to 256) is searched by calls from successive
+start positions. The first call starts at ``x = 0``. A call at an ambiguous
+base moves ``x`` on by one. Any other call returns the end of its longest
+forward match, and the next call starts there. The read is done when ``x``
+reaches ``len``.
+
+A call from ``x`` works in two phases.
+
+Forward phase. The current interval starts as the starting bi-interval of
+``R[x]`` with end ``x + 1``. For each ``i`` from ``x + 1`` while ``i < len``:
+at an ambiguous base the current interval is pushed and the phase ends.
+Otherwise the current interval is extended forward by ``R[i]``. When the new
+size differs from the current size, the current interval is pushed, and when
+the new size is 0 the phase ends. The extended interval becomes current with
+end ``i + 1``. When the loop reaches ``len``, the current interval is pushed.
+The call returns the end of the last interval pushed.
+
+Backward phase. The pushed list is visited from the last pushed (longest)
+to the first. For each ``i`` from ``x - 1`` down to ``-1`` a round visits
+every interval of the list in that order, with ``c = R[i]`` (ambiguous when
+``i < 0`` or ``R[i]`` is N):
+
+- When ``c`` is ambiguous or the backward extension by ``c`` has size 0, the
+  interval is a candidate. It becomes a match with start ``i + 1`` only when
+  nothing has been kept yet in this round and ``i + 1`` is smaller than the
+  start of the last match of this call. Otherwise it is dropped.
+- Otherwise the extended interval is kept when nothing has been kept yet in
+  this round or its size differs from that of the last kept interval.
+
+The kept intervals form the next round's list, in the order in which they
+were kept. The phase ends after a round that keeps nothing.
+
+The last match of the call is the one found most recently. Containment is
+tested only against matches of the same call, because a match of a later
+call contains a base past the end of every earlier match and cannot be
+contained in one.
+
+Size of the interval store
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A call pushes at most ``len - x`` intervals. Every earlier match ends at or
+before ``x`` and has a distinct start, so there are at most ``x`` of them.
+Every round turns an interval into at most one kept interval or one match.
+List entries and the read's matches therefore never exceed ``len``, and 256
+words per context are enough.
+
+Match order
+~~~~~~~~~~~
+
+Within a call, matches are found in descending start. Every match of a later
+call starts after every match of an earlier call. The records report the
+matches of a read in ascending start, which is the order of BWA's first pass.
+Starts within a read are distinct.
+
+Line failures
+~~~~~~~~~~~~~
+
+When a line fails its check on both channels, the read that requested it is
+retired at once. Its record has the line-failure flag set and no matches.
+A line that fails on both channels is never cached, so every read that
+requests it fails the same way, whatever the timing.
+
+Reads
+-----
+
+Reads reach the subsystem in read-batch frames (see the link specification).
+A batch's payload is a sequence of reads, each laid out as:
+
+.. list-table:: Read in a read batch
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 8:0
+     - length ``len``, 0 to 256
+   * - 0
+     - 31:9
+     - zero
+   * - 1 to ``ceil(len / 8)``
+     - 31:0
+     - bases, eight to a word, base ``i`` in bits ``4(i mod 8) + 3 : 4(i mod 8)``
+       of word ``1 + i / 8``
+
+Unused base slots of the last word are zero. A batch whose reads do not
+exactly fill its payload, or that holds a length over 256, is malformed and
+is refused like a batch with a bad payload CRC.
+
+Each read gets a 32-bit read number from the dispatcher, counting from 0
+after a core reset in the order in which the reads were accepted.
+
+Records
+-------
+
+Each read produces exactly one record, in read-number order, even when it
+has no match. Records form a stream of 32-bit words that result frames carry
+in consecutive pieces, so a frame can end inside a record.
+
+.. list-table:: Record header
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 31:0
+     - read number
+   * - 1
+     - 8:0
+     - match count ``m`` (0 to 256)
+   * - 1
+     - 24:16
+     - read length
+   * - 1
+     - 25
+     - line failure: a line failed its check on both channels
+   * - 1
+     - 31:26, 15:9
+     - zero
+
+The header is followed by ``m`` matches of four words each:
+
+.. list-table:: Match
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 25:0
+     - ``k``
+   * - 1
+     - 25:0
+     - ``l``
+   * - 2
+     - 25:0
+     - ``s``
+   * - 3
+     - 8:0
+     - start (0 to 255)
+   * - 3
+     - 24:16
+     - end (1 to 256, exclusive)
+
+All other bits are zero.
+
+Index loading
+-------------
+
+You load an index in this order:
+
+1. Write the load number, BWT length ``n``, sentinel position ``P`` and
+   ``C[0..3]`` registers.
+2. Write ``LOAD_BEGIN``. The index-valid bit clears, the read credit drops to
+   0, and index frames are refused until every read in flight has been
+   reported.
+3. Send the lines in index frames. Each line is written to both channels.
+4. Write ``LOAD_END``. When both channels have finished every write, the
+   cache is invalidated and the index-valid bit is set, unless a channel was
+   reset during the load. In that case the load-error bit is set, the index
+   stays invalid, and you load again from step 1.
+
+Read batches are refused while the index is not valid. A core reset clears
+the index-valid bit and the index registers, even though the SDRAM keeps its
+contents, so you reload the index before you resubmit reads after a core
+reset.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. Reading an unused address returns
+zero, and writing one has no effect. Bits that a table does not name read as
+zero.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x534D4531
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - bit 0 ``SOFT_RESET`` (write 1 to reset the core, reads 0), bit 1
+       ``CACHE_DISABLE``, bit 2 ``CLEAR_RESET_FLAG`` (write 1, reads 0)
+   * - 0x0002
+     - ``STATUS``
+     - RO
+     - bit 0 index valid, bit 1 load in progress, bit 2 load failed, bit 3
+       core reset seen, bit 4 channel A ready, bit 5 channel B ready, bit 6
+       idle (no read queued, in flight or unreported)
+   * - 0x0003
+     - ``CHANNEL_CONTROL``
+     - WO
+     - bit 0 re-initialize channel A, bit 1 re-initialize channel B
+   * - 0x0004
+     - ``INDEX_CONTROL``
+     - WO
+     - bit 0 ``LOAD_BEGIN``, bit 1 ``LOAD_END``
+   * - 0x0005
+     - ``LOAD_NUMBER``
+     - RW
+     - index-load number, the seed of the line check
+   * - 0x0006
+     - ``BWT_LENGTH``
+     - RW
+     - ``n`` in bits 25:0
+   * - 0x0007
+     - ``SENTINEL``
+     - RW
+     - ``P`` in bits 25:0
+   * - 0x0008 to 0x000B
+     - ``COUNT0`` to ``COUNT3``
+     - RW
+     - ``C[0]`` to ``C[3]`` in bits 25:0
+   * - 0x0010
+     - ``TRACE_CONTROL``
+     - RW
+     - bit 0 enable, bit 1 triggered mode (0 streaming), bit 2 arm
+   * - 0x0011
+     - ``TRACE_MASK``
+     - RW
+     - one enable bit per trace source
+   * - 0x0012, 0x0013
+     - ``TRIGGER0_VALUE``, ``TRIGGER0_MASK``
+     - RW
+     - first comparator
+   * - 0x0014, 0x0015
+     - ``TRIGGER1_VALUE``, ``TRIGGER1_MASK``
+     - RW
+     - second comparator
+   * - 0x0016
+     - ``TRIGGER_COUNT``
+     - RW
+     - events of the first comparator before the sequence advances
+   * - 0x0017
+     - ``TRIGGER_DEPTH``
+     - RW
+     - pre-trigger words in bits 11:0, post-trigger words in bits 27:16
+   * - 0x0100 to 0x01FF
+     - counters
+     - RO
+     - event counters, listed in the interface document
+
+The index registers can be written only while no read is queued or in
+flight. A write at any other time is ignored.
