@@ -110,7 +110,8 @@ Line check
 
 The check is CRC-32C (polynomial 0x1EDC6F41) computed most significant bit
 first, without reflection and without a final inversion. The register starts
-at the index-load number. The 384 data bits are fed as six 64-bit words, word
+at the bitwise inverse of the index-load number, so an all-zero line never
+passes, whatever the load number. The 384 data bits are fed as six 64-bit words, word
 0 (bits 63:0) first, and each word from its bit 63 down to bit 0. For each
 bit ``b``: ``f = crc[31] ^ b`` and ``crc = (crc << 1) ^ (f ? 0x1EDC6F41 : 0)``.
 
@@ -174,8 +175,8 @@ Forward phase. The current interval starts as the starting bi-interval of
 ``R[x]`` with end ``x + 1``. For each ``i`` from ``x + 1`` while ``i < len``:
 at an ambiguous base the current interval is pushed and the phase ends.
 Otherwise the current interval is extended forward by ``R[i]``. When the new
-size differs from the current size, the current interval is pushed, and when
-the new size is 0 the phase ends. The extended interval becomes current with
+size differs from the current size, the current interval is pushed, and the
+phase ends if the new size is 0. The extended interval becomes current with
 end ``i + 1``. When the loop reaches ``len``, the current interval is pushed.
 The call returns the end of the last interval pushed.
 
@@ -194,7 +195,12 @@ every interval of the list in that order, with ``c = R[i]`` (ambiguous when
 The kept intervals form the next round's list, in the order in which they
 were kept. The phase ends after a round that keeps nothing.
 
-The last match of the call is the one found most recently. Containment is
+The last match of the call is the one found most recently.
+
+A base that does not occur in the text at all (C in a reference of only A
+and T) has a starting interval of size 0, which no extension changes. Such a
+call reports one match with ``s = 0``, from its start to the next ambiguous
+base or the end of the read, as BWA does. Containment is
 tested only against matches of the same call, because a match of a later
 call contains a base past the end of every earlier match and cannot be
 contained in one.
@@ -247,7 +253,8 @@ A batch's payload is a sequence of reads, each laid out as:
      - bases, eight to a word, base ``i`` in bits ``4(i mod 8) + 3 : 4(i mod 8)``
        of word ``1 + i / 8``
 
-Unused base slots of the last word are zero. A batch whose reads do not
+Unused base slots of the last word and bits 31:9 of word 0 should be zero
+and are ignored. A batch whose reads do not
 exactly fill its payload, or that holds a length over 256, is malformed and
 is refused like a batch with a bad payload CRC.
 

@@ -1,0 +1,137 @@
+Design Review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and were asked to break it with concrete cases.
+A second reading of the plan against the requirements added cases C1 to C6.
+Every fault below was shown with its failing case and has been fixed in the
+specification. The last column names the test or run that covers it and its
+present result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The host writes a 1,024-read batch and then acknowledges results. The
+       device holds about 600 reads and its packing waits for an
+       acknowledgement that sits in the bridge behind reads it cannot take.
+     - high
+     - The downstream stream never stalls. Every downstream header carries
+       the acknowledgement, upstream headers carry read credit, and a batch
+       without room is refused unacknowledged.
+     - top-level case ``r1_batch_first`` (not run yet)
+   * - R2
+     - A flop toggling on every clk_usb edge, sampled every 40 ns by
+       clk_osc, aliases to the crystals' beat, and stops under its own
+       reset, so the usb reset is never released.
+     - high
+     - Bit 4 of a free-running clk_usb counter, lost after 64 clk_osc
+       cycles without a change, released after 32 regular changes.
+     - top-level case ``r2_clock_ratio`` at 4:1 and at plus and minus
+       100 ppm, with a cable pull and return (not run yet)
+   * - R3
+     - A cable pull 40 words into a 100-word batch makes a link layer that
+       keeps its state parse the resent batch as the old frame's tail.
+     - high
+     - Sync word, header CRC and hunt, partial frame dropped on a usb
+       reset, transmitter restarted at a frame boundary, reads committed
+       only on a good payload CRC.
+     - top-level case ``r3_cut_frame`` in both directions and with a
+       flipped length bit (not run yet)
+   * - R4
+     - A reset of one domain clears one side of an async FIFO, so stale
+       words or lines are read as new.
+     - high
+     - One reset per async FIFO asserted in both domains, ports not-ready
+       until both sides are released, strobes gated by the synchronized
+       core reset, epoch bit on miss tags.
+     - top-level case ``r4_domain_reset`` for each domain, FIFO unit test
+       (not run yet)
+   * - R5
+     - A channel reset during an index load leaves a line of the previous
+       index whose number and CRC are valid, so a match is silently wrong.
+     - high
+     - CRC seeded with the index-load number, failing line not cached and
+       reissued to the other channel, channel reset fails the load.
+     - top-level case ``r5_damaged_line`` (not run yet)
+   * - R6
+     - Counting the sentinel's slot as a base gives [0,3) instead of [1,3)
+       for read AAT on reference A.
+     - high
+     - Sentinel slot holds A, counts exclude it, rank and extend correct
+       for it.
+     - model test ``sentinel_aat``, engine unit test, top-level case
+       ``r6_sentinel`` (not run yet)
+   * - R7
+     - Two engines writing back in one cycle lose a trace word without a
+       gap marker because the buffer is not full.
+     - medium
+     - Holding register and lost-event counter per source, gap marker for
+       any loss.
+     - trace unit test with every source at full rate (not built yet)
+   * - R8
+     - A Gray pointer bounded by the destination period can skip codes when
+       the source moves faster than the bound.
+     - medium
+     - Delay and skew of every Gray bus bounded by the shorter period (8 ns
+       core and mem, 10 ns core and usb).
+     - crossing report of the routed design (not run yet)
+   * - R9
+     - A size-1 step has two waiters on one line, and a single line
+       register holds a channel to 320 MB/s.
+     - medium
+     - Two line registers per channel and fill priority on the response
+       bus.
+     - top-level case ``r9_rate`` with the cache disabled (not run yet)
+   * - C1
+     - Read batch 7 is refused and register frame 8 is executed. The resent
+       batch 7 is then taken as a duplicate and its reads never run.
+     - high
+     - Register frames have their own sequence numbers. Data frames are
+       taken strictly in order, and every data frame after a refused one is
+       dropped until it is resent.
+     - link model, top-level case ``c1_refused_batch`` (not run yet)
+   * - C2
+     - After a soft reset the count array is zero, so resubmitted reads all
+       return valid records with no match.
+     - high
+     - A core reset clears the index-valid bit. Credit is 0 and read
+       batches are refused until an index load completes.
+     - top-level case ``c2_reset_without_reload`` (not run yet)
+   * - C3
+     - A FIFO reset asserted asynchronously into a running cache makes two
+       flops see different ready values, so a miss is neither sent nor
+       reissued.
+     - high
+     - In a domain that keeps running, the port's ready drops
+       synchronously first, then the FIFO reset is asserted and released
+       on that domain's clock.
+     - FIFO unit test, top-level case ``r4_domain_reset`` (not run yet)
+   * - C4
+     - A lookup reads a cache row in the cycle in which a fill writes it,
+       and the sixteen RAMs return mixed old and new data that hits.
+     - high
+     - See the cache document's collision rule. The RAM wrapper's
+       simulation model returns unknown data on such a read.
+     - cache model, cache unit test (not run yet)
+   * - C5
+     - The transfer of read data from the capture clock to clk_mem is
+       neither listed nor bounded, so it can fail setup while both clocks
+       meet their periods.
+     - medium
+     - Listed as a synchronous crossing. Its routed maximum and minimum
+       delays are checked against the real phase difference.
+     - crossing report of the routed design (not run yet)
+   * - C6
+     - A register read response lost to a cable pull is never sent again,
+       because the retried request is dropped as a duplicate.
+     - medium
+     - The last register response is kept and sent again on a duplicate
+       request. One register frame can be outstanding.
+     - link model, top-level case ``c6_lost_register_read`` (not run yet)
