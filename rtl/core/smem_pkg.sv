@@ -38,7 +38,7 @@ package smem_pkg;
 
   typedef struct packed {
     logic [ENGINE_W-1:0]  engine;
-    logic [CONTEXT_W-1:0] context;
+    logic [CONTEXT_W-1:0] context_id;
     logic                 half;
   } line_tag_t;
 
