@@ -214,6 +214,14 @@ Every round turns an interval into at most one kept interval or one match.
 List entries and the read's matches therefore never exceed ``len``, and 256
 words per context are enough.
 
+The engine places each call's list just below the blocks of the earlier
+calls, growing down from word 255. A call pushes at most ``r - x`` intervals,
+where ``r`` is the end it returns and the next call's start, so the blocks of
+all calls add up to at most ``len`` words. A match is written over the list
+word it was read from, which is always the first word of its round, and is
+marked by a match bit. Unloading walks down from word 255 and takes the
+marked words, which gives every call's matches in ascending start.
+
 Match order
 ~~~~~~~~~~~
 

@@ -1,0 +1,36 @@
+# nechako-smem build and test
+
+BUILD ?= build
+ABS_BUILD := $(abspath $(BUILD))
+
+.PHONY: test model-check model-tests unit-tests model full-case clean-build
+
+# CI set
+test: model-check model-tests unit-tests lint tb-short synth pack
+	@echo "make test: every stage passed"
+
+# bit-exact model
+model-check:
+	$(MAKE) -C model BUILD=$(ABS_BUILD)/model check
+
+model-tests:
+	BUILD=$(ABS_BUILD)/tests tests/run_model_tests.sh
+
+full-case:
+	BUILD=$(ABS_BUILD)/tests tests/run_full_case.sh
+
+# unit testbenches
+UNIT_TESTS := common engine channel
+unit-tests: $(addprefix unit-,$(UNIT_TESTS))
+
+unit-%:
+	BUILD=$(ABS_BUILD)/unit/$* tb/$*/run.sh
+
+# protocol models, outside CI
+model:
+	BUILD=$(ABS_BUILD)/formal formal/run_link.sh
+	BUILD=$(ABS_BUILD)/formal formal/run_cache.sh
+
+# FPGA flow
+FLOW_BUILD := $(ABS_BUILD)/flow
+include flow/flow.mk
