@@ -40,7 +40,7 @@ byte enables set.
      - sequence number ``seq``
    * - 3
      - 15:0
-     - second acknowledgement ``ack2`` (upstream only, zero downstream)
+     - second acknowledgement ``ack2`` upstream, reset count downstream
    * - 3
      - 31:16
      - read credit (upstream only, zero downstream)
@@ -144,7 +144,8 @@ the host up to date:
    * - flags bit 3
      - a core reset happened since the host last cleared this bit
    * - flags bits 7:4
-     - zero
+     - core-reset count, modulo 16. The osc domain keeps it, so it changes
+       only across a core reset and survives it
 
 Downstream header fields
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,6 +153,13 @@ Downstream header fields
 Every downstream header carries ``ack``, the last result frame that the host
 holds. The link acts on it before it takes or refuses the payload, so an
 acknowledgement is never held up behind a frame that cannot be taken.
+
+Bits 3:0 of a downstream ``ack2`` carry the core-reset count that the host
+last saw in flags bits 7:4. The device drops every READS, INDEX, ACK and
+RESUME frame whose count differs from its own, acknowledgement included,
+so a frame sent before a core reset is never taken after it, whatever its
+sequence number. REG frames are taken whatever their count, because the
+register stream runs on across a core reset.
 
 Receiving
 ---------
@@ -177,6 +185,15 @@ are taken strictly in order:
 - any other ``seq``: dropped without acknowledgement. After a refusal every
   later data frame is dropped until the refused one is resent.
 
+A data frame that was never acknowledged was never taken, so you can send
+another frame under its number instead (for example, index frames in place
+of a read batch that was refused after a core reset).
+
+You keep fewer than 32,768 data frames unacknowledged. A frame that you
+resend then never matches ``E`` by wrapping, and the device acknowledges it
+again if it was already taken. After a time-out or a reconnect you resend
+every data frame after the last ``ack`` you hold, in order.
+
 A read batch has room when its payload fits the read queue and the index is
 valid. An index frame has room when a load is in progress, every read in
 flight has been reported, and both channels can take its lines. Reads of a
@@ -192,12 +209,18 @@ register frame it executed.
 
 - ``seq = Q`` and payload CRC good: executed, its REGRESP sent with the same
   ``seq``, kept, and ``Q`` advances.
-- ``seq = Q - 1``: a duplicate. It is not executed again. The kept response
-  is sent again.
+- ``seq = Q - 1`` and a response is kept: a duplicate. It is not executed
+  again. The kept response is sent again.
 - any other ``seq``, or a bad payload CRC: dropped.
 
 You keep at most one register frame outstanding: send the next only after
-the response to the previous one has arrived.
+the response to the previous one has arrived. A response whose ``seq`` is
+that of your previous frame is a repeat, and you drop it.
+
+A core reset does not restart the register stream. ``Q`` and the kept
+response are cleared only at power-on, so a register frame that crosses a
+core reset, including the write that caused it, is executed exactly once and
+answered.
 
 A register access is one word, followed by a data word for a write:
 
@@ -220,10 +243,29 @@ Result stream (RESULT)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Result frames are numbered and kept in the replay window until the host
-acknowledges them. When the window is full, packing waits. A RESUME frame
-makes the device send again every result frame after the RESUME's ``ack``,
-in order, before any new one. You send a RESUME after every reconnect and
-whenever a result frame is missing.
+acknowledges them. When the window is full, packing waits. An ``ack`` in a
+downstream header releases every frame up to the one it names. An ``ack``
+that names no frame in the window, which only a frame sent before a core
+reset can carry, is ignored. A released frame is never sent again, so when
+an ``ack`` passes the frame that the transmitter would send next, sending
+continues after it.
+
+A RESUME frame makes the device send again every result frame after the
+RESUME's ``ack``, in order, before any new one. You send a RESUME after
+every reconnect and whenever a result frame is missing. You take a result
+frame whose ``seq`` is the next you expect. You drop one whose ``seq`` is in
+the 32,768 numbers before that, because you already hold it. Any other
+result frame shows that one was lost: you drop it and send a RESUME.
+
+Status frames
+~~~~~~~~~~~~~
+
+A STATUS frame carries only the header. The device sends one when its
+header state (``ack``, ``ack2``, credit or flags) has changed since the last
+frame it sent and no RESULT or REGRESP frame is ready to go. A core reset,
+taking a data frame, a duplicate data frame, a read leaving the read queue
+and a RESUME each count as a change. Without STATUS frames a core reset
+that meets an idle result stream is never announced.
 
 Cable loss
 ----------
@@ -246,6 +288,186 @@ Core reset
 ----------
 
 A core reset aborts the batch. Reads in flight and unacknowledged results are
-discarded, every sequence space restarts at 1, and flag bit 3 is set in every
-upstream header until you clear it. You then reload the index, restart your
-own sequence numbers and resubmit the reads that have no record.
+discarded, the data and result streams restart at 1, and flag bit 3 is set
+in every upstream header until you clear it. The register stream carries on
+(see above). Whenever the core-reset count in flags bits 7:4 changes, you
+restart your data and result numbering at 1, put the new count in your
+``ack2``, reload the index, clear the flag and resubmit the reads that have
+no record. A second reset before you cleared the flag still changes the
+count, so you restart once for each reset. Frames that you sent before you
+saw the new count carry the old one and are dropped.
+
+Protocol model
+--------------
+
+The sequence, acknowledgement, credit, resume and replay rules above are
+checked by a Murphi model in ``formal/link.m``. The model holds the host and
+the device link layer as state machines, with a channel in each direction
+that keeps frames in order. A frame in a channel can be lost, or can arrive
+cut, with a good header and a bad payload CRC. A cable pull empties both
+channels and makes the host reconnect. A core reset clears the device's data
+and result streams, its read queue and the index-valid bit, and sets flag
+bit 3. Frames carry the identity of their read batch, result or register
+access beside their sequence number, so that a frame that is taken under a
+wrapped number is seen.
+
+The host follows the rules given to you above. It sends read batches within
+credit, or past it, and it resends after a time-out or a reconnect. A
+time-out fires only when nothing is in flight. Every read batch holds one
+read, and every read gives one result frame.
+
+You run the model with ``formal/run_link.sh`` (``make model`` runs it too).
+It builds into ``$BUILD``, by default ``build/formal``, and checks the two
+sizes below with three threads. A size fails on any error, on a time-out
+after 300 s, or when a tool is missing.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - Size
+     - wide
+     - reset
+   * - Sequence numbers modulo
+     - 4
+     - 3
+   * - Duplicate span before ``E``
+     - 2
+     - 1
+   * - Read batches (and result frames)
+     - 3
+     - 2
+   * - Data frames the host keeps unacknowledged
+     - 3
+     - 2
+   * - Read queue, in reads
+     - 1
+     - 1
+   * - Replay window, in frames
+     - 2
+     - 2
+   * - Register frames
+     - 2
+     - 2, and the reload after the reset
+   * - Frames in flight each way
+     - 2
+     - 1
+   * - Core resets
+     - 0
+     - 1
+   * - States
+     - 6,533,657
+     - 1,260,629
+   * - Run time (three threads, shared machine)
+     - 124 s
+     - 15 s
+
+Both sizes wrap the data and result numbers, and the reset size wraps the
+register numbers too. The wide size has no core reset, because with one it
+had explored 44 million states after 240 s and was still running.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Check
+     - How it is made
+   * - Ownership
+     - A result frame is released only when the host holds it, a released
+       frame is never sent, and the window slot that is sent holds the frame
+       with that number.
+   * - Data
+     - Every read batch is taken in its place and once in each core-reset
+       epoch. The host receives the result stream once and in order, every
+       register access executes once, and a response names the access that
+       the host is waiting for.
+   * - Credit
+     - A read batch sent within credit is never refused for room.
+   * - Sequence
+     - A data acknowledgement never names a frame that was not sent, and a
+       result acknowledgement does so only from before a core reset.
+   * - Deadlock
+     - Rumur's ``stuck`` detection fails any state without an enabled rule.
+       A finished batch has an idle rule.
+   * - Progress
+     - A ``liveness`` property requires that from every reachable state a
+       state is reachable in which the host holds every record and register
+       response and the device has released its whole window. Rumur has no
+       fairness, so this shows that no state is a trap, not that every
+       schedule finishes.
+
+``cover`` statements show that each case below is reached, and a cover that
+is never reached fails the run: a cut data frame, a read batch without
+credit, a duplicate data frame, a register frame taken while a read batch is
+owed, a register response lost to a cable pull, a duplicate register frame
+answered from the kept response, a RESUME that rewinds over frames already
+sent, a RESUME and an acknowledgement from before a core reset, a missing
+result frame, a repeated result frame, and a wrap of the data and result
+numbers. The two covers that need a core reset are counted as reached in the
+wide size.
+
+The model leaves out the following. Index frames follow the data-stream
+rules with their own room rule, and only read batches are modelled. Trace
+frames, ``ack2``, the STATUS ``seq`` and flag bits other than bit 3 are left
+out, so the core-reset count and the dropping of frames that carry an old
+count were added to the rules after the model and are checked only by the
+testbench. Records are whole frames, so a record split across result frames is not
+modelled. A frame with a bad header is lost as a whole, and hunting is not
+modelled. Register frames carry one access, and the index reload after a
+core reset is one register access that also clears the flag. The dispatcher
+and result reorder are one in-order step. A usb-domain reset is the same
+event as a cable pull. Time-outs fire only while no frame is in flight.
+
+Rules that the model needed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules above were changed where the model failed without them:
+
+- A core reset that restarted the register stream let a register frame
+  execute twice. The host resends a frame whose response has not come, a
+  core reset clears ``Q``, and the resent frame matches ``Q`` again. The
+  register stream is therefore cleared only at power-on.
+- An acknowledgement sent before a core reset names a result frame that the
+  new window does not hold. It is ignored.
+- Without STATUS frames, a core reset with no result traffic was never
+  announced and the host waited for ever. The device sends STATUS when its
+  header state changes and nothing else is ready to go.
+- An ``ack`` that passes the transmitter's replay point must move that point,
+  or a released frame is sent from a slot that may already hold a newer one.
+- With as many unacknowledged data frames as sequence numbers, a resent
+  frame matched ``E`` after a wrap and was refused or taken in the wrong
+  place, so the host keeps fewer than 32,768 unacknowledged.
+
+The model also fixed these points that the text left open: a duplicate
+register frame is answered only when a response is kept, the host restarts
+once for each core reset and keeps its register numbering, and a RESUME
+takes its acknowledgement first and then rewinds to the oldest frame left.
+
+Tests from the counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Link tests
+   :header-rows: 1
+
+   * - Test
+     - Steps
+     - Expected outcome
+   * - ``reg_across_core_reset``
+     - Send REG ``seq`` 1 (a write), hold its response, reset the core,
+       resend REG ``seq`` 1
+     - The write executes once, and the kept response is sent with ``seq`` 1
+       and flag bit 3
+   * - ``stale_ack_after_core_reset``
+     - Take two result frames, reset the core, send ACK and RESUME with
+       ``ack`` 2
+     - Both are ignored, no frame is sent or released, and the link runs on
+   * - ``status_after_core_reset``
+     - Reset the core with no traffic in either direction
+     - A STATUS frame with flag bit 3 is sent without any downstream frame
+   * - ``ack_passes_replay``
+     - Send two result frames, RESUME with ``ack`` 0, then ACK 2 before the
+       replay of frame 2
+     - Frame 2 is not sent again, and the next new frame is 3
+   * - ``data_window_wrap``
+     - Take a read batch, then resend it with ``seq`` ``E - 1``,
+       ``E - 32768`` and ``E - 32769``
+     - The first two are acknowledged again, the third is dropped without an
+       acknowledgement, and none is taken

@@ -1,0 +1,281 @@
+// Top-level bench and test session
+
+#include "bench.h"
+
+#include <cstdio>
+
+namespace tb {
+
+namespace {
+
+constexpr uint64_t kMicro = 1000 * kFemtoPerNano;
+constexpr uint64_t kUsbReleaseFs = 4800 * kFemtoPerNano;
+
+}  // namespace
+
+Bench::Bench(const BenchOptions& bench_options)
+    : options(bench_options),
+      device(options.chip ? make_chip_device(options.seed)
+                          : std::unique_ptr<Device>(new StubChip(options.stub))),
+      sim(*device, pins),
+      bridge(pins, log, options.bridge),
+      host(bridge, log, options.host) {
+  log.quiet = options.quiet;
+
+  // The PLL outputs follow the oscillator's offset. The bridge clock has its own crystal.
+  sim.set_clock(kOsc, Clock("clk_osc", 40000, options.osc_ppm, 0));
+  sim.set_clock(kCore, Clock("clk_core", 20000, options.osc_ppm, 0));
+  sim.set_clock(kMem, Clock("clk_mem", 8000, options.osc_ppm, 0));
+  sim.set_clock(kCapture, Clock("clk_mem_capture", 8000, options.osc_ppm, options.capture_phase_ps));
+  sim.set_clock(kUsb, Clock("clk_usb", 10000, options.usb_ppm, options.usb_phase_ps));
+
+  for (int ch = 0; ch < 2; ++ch) {
+    sdram[ch].reset(new SdramModel(ch ? "B" : "A", pins.sdram[ch], log, options.timing,
+                                   options.seed * 2 + uint64_t(ch)));
+    sdram[ch]->trace_commands(options.trace_sdram);
+    SdramModel* model = sdram[ch].get();
+    sim.on_rising(kCapture, [this, model] { model->before_edge(sim.now()); },
+                  [this, model] { model->after_edge(sim.now()); });
+  }
+  sim.on_rising(kUsb, [this] { bridge.before_edge(sim.now()); },
+                [this] { bridge.after_edge(sim.now()); });
+  sim.every(options.host.tick_fs, [this] { host.tick(sim.now()); });
+
+  // lock the PLL after 1 us
+  pins.pll_locked = 0;
+  pins.button_reset_n = 1;
+  sim.at(kMicro, [this] { pins.pll_locked = 1; });
+  sim.settle();
+
+  // The usb domain leaves reset only after 32 regular changes of bit 4 of the clk_usb counter,
+  // 4.96 us at least, so the bridge must see no transfer before that.
+  hold_usb_reset(kUsbReleaseFs);
+
+  char text[200];
+  std::snprintf(text, sizeof text,
+                "bench: %s, clk_osc %+.0f ppm, clk_usb %+.0f ppm, capture phase %llu ps, seed %llu",
+                device->name().c_str(), options.osc_ppm, options.usb_ppm,
+                (unsigned long long)options.capture_phase_ps, (unsigned long long)options.seed);
+  note(text);
+}
+
+Bench::~Bench() { device->finish(); }
+
+void Bench::pull_cable() {
+  sim.clock(kUsb).stop(sim.now());
+  bridge.pull(sim.now());
+  host.disconnect(sim.now());
+  sim.settle();
+}
+
+void Bench::hold_usb_reset(uint64_t duration_fs) {
+  bridge.forbid_transfers(true);
+  const uint64_t generation = ++usb_hold_;
+  sim.at(sim.now() + duration_fs, [this, generation] {
+    if (generation == usb_hold_ && pins.pll_locked) bridge.forbid_transfers(false);
+  });
+}
+
+void Bench::plug_cable(uint64_t host_delay_fs) {
+  sim.clock(kUsb).start(sim.now());
+  bridge.plug(sim.now());
+  hold_usb_reset(kUsbReleaseFs);
+  sim.at(sim.now() + host_delay_fs, [this] { host.reconnect(sim.now()); });
+}
+
+void Bench::drop_lock() {
+  note("bench: PLL lock lost");
+  pins.pll_locked = 0;
+  for (auto& model : sdram) model->expect_reinit();
+  sim.settle();
+  const uint64_t generation = ++usb_hold_;
+  sim.at(sim.now() + kMicro, [this, generation] {
+    if (generation == usb_hold_ && !pins.pll_locked) bridge.forbid_transfers(true);
+  });
+}
+
+void Bench::restore_lock() {
+  note("bench: PLL locked again");
+  ++usb_hold_;
+  bridge.forbid_transfers(false);
+  pins.pll_locked = 1;
+  sim.settle();
+}
+
+// Session
+
+void Session::fail(const std::string& why) {
+  failed_ = true;
+  bench_.log.error(bench_.now(), "test", why);
+}
+
+bool Session::wait(const std::function<bool()>& done, uint64_t timeout_fs, const std::string& what) {
+  if (bench_.sim.run_until(done, timeout_fs)) return true;
+  fail("timed out after " + format_time(timeout_fs) + " waiting for " + what);
+  return false;
+}
+
+bool Session::registers(const std::vector<smem::RegisterAccess>& accesses, std::vector<uint32_t>* values,
+                        bool clears_reset) {
+  Host& host = bench_.host;
+  const int ticket = host.queue_registers(accesses, clears_reset);
+  if (!wait([&] { return host.register_done(ticket); }, 400 * kMicro, "a register response"))
+    return false;
+  if (values) *values = host.register_values(ticket);
+  return true;
+}
+
+bool Session::write(uint16_t address, uint32_t value) {
+  return registers({{true, address, value}});
+}
+
+bool Session::read(uint16_t address, uint32_t& value) {
+  std::vector<uint32_t> values;
+  if (!registers({{false, address, 0}}, &values) || values.size() != 1) return false;
+  value = values[0];
+  return true;
+}
+
+bool Session::bring_up() {
+  bench_.note("session: waiting for the link");
+  uint32_t id = 0;
+  if (!read(kRegId, id)) return false;
+  if (id != smem::kDeviceId) {
+    char text[80];
+    std::snprintf(text, sizeof text, "ID register reads 0x%08x", id);
+    fail(text);
+    return false;
+  }
+  if (!registers({{true, kRegControl, kControlClearResetFlag}}, nullptr, true)) return false;
+  bench_.note("session: link up, ID correct, reset flag cleared");
+  return true;
+}
+
+bool Session::load_index(const TestIndex& test_index, bool index_frames, bool expect_failure,
+                         const std::function<void()>& mid_load) {
+  index_ = &test_index;
+  index_frames_ = index_frames;
+  const smem::Index& index = test_index.index;
+  const smem::IndexRegisters& r = index.registers;
+  bench_.note("session: loading index " + test_index.name + " (" + std::to_string(index.lines.size()) +
+              " lines" + (index_frames ? ", INDEX frames)" : ", SDRAM loaded directly)"));
+  // wait for both channels
+  uint32_t status = 0;
+  for (int poll = 0; poll < 400; ++poll) {
+    if (!read(kRegStatus, status)) return false;
+    if ((status & (kStatusChannelA | kStatusChannelB)) == (kStatusChannelA | kStatusChannelB)) break;
+    bench_.sim.run_for(2 * kMicro);
+  }
+  if ((status & (kStatusChannelA | kStatusChannelB)) != (kStatusChannelA | kStatusChannelB)) {
+    fail("channels not ready after 800 us");
+    return false;
+  }
+
+  if (!index_frames)
+    for (auto& model : bench_.sdram)
+      for (uint32_t x = 0; x < index.lines.size(); ++x) model->load_line(x, index.lines[x]);
+
+  if (!registers({{true, kRegLoadNumber, r.load_number},
+                  {true, kRegBwtLength, r.bwt_length},
+                  {true, kRegSentinel, r.sentinel},
+                  {true, uint16_t(kRegCount0 + 0), r.count[0]},
+                  {true, uint16_t(kRegCount0 + 1), r.count[1]},
+                  {true, uint16_t(kRegCount0 + 2), r.count[2]},
+                  {true, uint16_t(kRegCount0 + 3), r.count[3]},
+                  {true, kRegIndexControl, 1}}))
+    return false;
+  if (index_frames) {
+    Host& host = bench_.host;
+    host.queue_index(&index.lines);
+    const uint64_t timeout = (1000 + index.lines.size() * 20) * kMicro;
+    if (mid_load) {
+      const size_t half = index.lines.size() / 2;
+      if (!wait([&] { return host.index_lines_packed() >= half && host.device_ack() >= 2; },
+                timeout, "half the index frames"))
+        return false;
+      mid_load();
+    }
+    if (!wait([&] { return bench_.host.index_sent() || bench_.host.reset_pending(); }, timeout,
+              "the index frames to be acknowledged"))
+      return false;
+  }
+  if (!write(kRegIndexControl, 2)) return false;
+
+  for (int poll = 0; poll < 500; ++poll) {
+    if (!read(kRegStatus, status)) return false;
+    if (status & (kStatusIndexValid | kStatusLoadFailed)) break;
+    bench_.sim.run_for(2 * kMicro);
+  }
+  const bool valid = status & kStatusIndexValid;
+  const bool failed = status & kStatusLoadFailed;
+  if (!valid && !failed) {
+    fail("index load neither finished nor failed");
+    return false;
+  }
+  if (failed != expect_failure) {
+    fail(std::string("index load ") + (failed ? "failed" : "succeeded") + " against expectation");
+    return false;
+  }
+  bench_.note(std::string("session: index ") + (valid ? "valid" : "load failed, as expected"));
+  return true;
+}
+
+size_t Session::add_reads(const std::vector<TestRead>& reads) {
+  size_t first = bench_.host.reads();
+  for (const TestRead& read : reads) bench_.host.add_read(read.bases, read.expected);
+  return first;
+}
+
+bool Session::recover() {
+  Host& host = bench_.host;
+  host.reset_handled();
+  bench_.note("session: recovering from a core reset");
+  if (!registers({{true, kRegControl, kControlClearResetFlag}}, nullptr, true)) return false;
+  if (!index_) {
+    fail("core reset before any index was loaded");
+    return false;
+  }
+  return load_index(*index_, index_frames_);
+}
+
+bool Session::finish_reads(uint64_t timeout_fs) {
+  Host& host = bench_.host;
+  const uint64_t deadline = bench_.now() + timeout_fs;
+  size_t reported = host.records_done();
+  while (!host.all_records()) {
+    if (bench_.now() >= deadline) {
+      fail("timed out with " + std::to_string(host.reads() - host.records_done()) + " of " +
+           std::to_string(host.reads()) + " records missing");
+      return false;
+    }
+    bench_.sim.run_until([&] { return host.all_records() || host.reset_pending() ||
+                                      host.records_done() >= reported + 64; },
+                         deadline - bench_.now());
+    if (host.records_done() >= reported + 64) {
+      reported = host.records_done();
+      bench_.note("session: " + std::to_string(reported) + " of " + std::to_string(host.reads()) +
+                  " records");
+    }
+    if (host.reset_pending() && !recover()) return false;
+  }
+  bench_.note("session: all " + std::to_string(host.reads()) + " records in");
+  return true;
+}
+
+bool Session::run_reads(size_t first, size_t count, uint64_t timeout_fs) {
+  bench_.host.queue_reads(first, count);
+  return finish_reads(timeout_fs);
+}
+
+std::vector<TestRead> expected_reads(const TestIndex& test_index, const std::vector<smem::Bases>& reads,
+                                     const std::unordered_set<uint32_t>& bad_lines,
+                                     smem::SearchStats* stats) {
+  smem::SearchOptions options;
+  options.bad_lines = bad_lines;
+  smem::Searcher searcher(test_index.index.registers, test_index.index.lines, options);
+  std::vector<TestRead> out;
+  for (const smem::Bases& read : reads) out.push_back({read, searcher.search(0, read, stats)});
+  return out;
+}
+
+}  // namespace tb

@@ -1,0 +1,107 @@
+// Top-level bench and test session
+
+#pragma once
+
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "bridge.h"
+#include "host.h"
+#include "sdram.h"
+#include "sim.h"
+#include "smem_model.h"
+#include "stub.h"
+
+namespace tb {
+
+struct BenchOptions {
+  bool chip = false;
+  uint64_t seed = 1;
+  double osc_ppm = 0;
+  double usb_ppm = 0;
+  uint64_t usb_phase_ps = 0;
+  uint64_t capture_phase_ps = 4000;
+  SdramTiming timing;
+  BridgeConfig bridge;
+  HostConfig host;
+  StubChip::Options stub;
+  bool trace_sdram = false;
+  bool quiet = false;
+  std::string plant;
+};
+
+std::unique_ptr<Device> make_chip_device(uint64_t seed);
+bool chip_available();
+
+class Bench {
+ public:
+  explicit Bench(const BenchOptions& options);
+  ~Bench();
+
+  void pull_cable();
+  void plug_cable(uint64_t host_delay_fs = 1000 * kFemtoPerNano);
+  void drop_lock();
+  void restore_lock();
+  // report any bridge transfer for a while
+  void hold_usb_reset(uint64_t duration_fs);
+  uint64_t now() const { return sim.now(); }
+  void note(const std::string& text) { log.note(sim.now(), text); }
+
+  BenchOptions options;
+  Log log;
+  Pins pins;
+  std::unique_ptr<Device> device;
+  Sim sim;
+  std::unique_ptr<SdramModel> sdram[2];
+  BridgeModel bridge;
+  Host host;
+
+ private:
+  uint64_t usb_hold_ = 0;
+};
+
+struct TestIndex {
+  std::string name;
+  smem::Index index;
+};
+
+struct TestRead {
+  smem::Bases bases;
+  smem::ReadRecord expected;
+};
+
+// Sequential steps on the bench. Every wait has a time-out, and a time-out is an error.
+class Session {
+ public:
+  explicit Session(Bench& bench) : bench_(bench) {}
+
+  bool wait(const std::function<bool()>& done, uint64_t timeout_fs, const std::string& what);
+  bool registers(const std::vector<smem::RegisterAccess>& accesses, std::vector<uint32_t>* values = nullptr,
+                 bool clears_reset = false);
+  bool write(uint16_t address, uint32_t value);
+  bool read(uint16_t address, uint32_t& value);
+  bool bring_up();
+  // Without index frames the SDRAM models are loaded directly and only registers use the link.
+  bool load_index(const TestIndex& index, bool index_frames, bool expect_failure = false,
+                  const std::function<void()>& mid_load = {});
+  size_t add_reads(const std::vector<TestRead>& reads);
+  bool run_reads(size_t first, size_t count, uint64_t timeout_fs);
+  bool finish_reads(uint64_t timeout_fs);
+  bool recover();
+  void fail(const std::string& why);
+  bool passed() const { return !failed_ && bench_.log.errors() == 0; }
+
+ private:
+  Bench& bench_;
+  const TestIndex* index_ = nullptr;
+  bool index_frames_ = true;
+  bool failed_ = false;
+};
+
+std::vector<TestRead> expected_reads(const TestIndex& index, const std::vector<smem::Bases>& reads,
+                                     const std::unordered_set<uint32_t>& bad_lines = {},
+                                     smem::SearchStats* stats = nullptr);
+
+}  // namespace tb

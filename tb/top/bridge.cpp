@@ -1,0 +1,113 @@
+// USB FIFO bridge model
+
+#include "bridge.h"
+
+namespace tb {
+
+BridgeModel::BridgeModel(Pins& pins, Log& log, const BridgeConfig& config)
+    : pins_(pins), log_(log), config_(config), random_(config.seed) {
+  drive_flags();
+}
+
+void BridgeModel::host_write(uint32_t word) {
+  if (!connected_ || down_.size() >= config_.down_capacity) return;
+  down_.push_back(word);
+  ++host_written_;
+}
+
+bool BridgeModel::host_read(uint32_t& word) {
+  if (up_.empty()) return false;
+  word = up_.front();
+  up_.pop_front();
+  return true;
+}
+
+void BridgeModel::pull(uint64_t now_fs) {
+  now_ = now_fs;
+  connected_ = false;
+  const size_t lost = down_.size() + up_.size();
+  words_lost_ += down_.size();
+  down_.clear();
+  up_.clear();
+  driving_ = false;
+  oe_low_[0] = oe_low_[1] = false;
+  drive_flags();
+  log_.note(now_, "bridge: cable pulled, " + std::to_string(lost) + " buffered words lost");
+}
+
+void BridgeModel::plug(uint64_t now_fs) {
+  now_ = now_fs;
+  connected_ = true;
+  log_.note(now_, "bridge: cable plugged in");
+}
+
+void BridgeModel::drive_flags() {
+  pins_.usb_rxf_n = !(connected_ && !down_.empty() && rxf_gap_ == 0);
+  pins_.usb_txe_n = !(connected_ && up_.size() < config_.up_capacity && txe_gap_ == 0);
+}
+
+void BridgeModel::before_edge(uint64_t now_fs) {
+  now_ = now_fs;
+  const Pins& p = pins_;
+  const bool oe_low = !p.usb_oe_n;
+
+  // check bus ownership
+  if (p.usb_data_oe && oe_low) log_.error(now_, "bridge", "FPGA drives usb_data with usb_oe_n low");
+  else if (p.usb_data_oe && (oe_low_[0] || oe_low_[1]))
+    log_.error(now_, "bridge", "FPGA drives usb_data without an idle cycle after reading");
+
+  // take a read transfer
+  if (oe_low && !p.usb_rd_n && !p.usb_rxf_n) {
+    if (!driving_)
+      log_.error(now_, "bridge", "usb_rd_n low in the first cycle of usb_oe_n low");
+    if (forbidden_) log_.error(now_, "bridge", "read transfer while the chip is in reset");
+    if (!first_after_mark_fs_) first_after_mark_fs_ = now_;
+    if (!down_.empty()) {
+      down_.pop_front();
+      ++words_down_;
+    }
+  }
+
+  // take a write transfer
+  if (!p.usb_wr_n && !p.usb_txe_n) {
+    if (!p.usb_data_oe) log_.error(now_, "bridge", "usb_wr_n low while usb_data is not driven");
+    if ((p.usb_be_out & 0xF) != 0xF)
+      log_.error(now_, "bridge", "write with byte enables " + std::to_string(p.usb_be_out & 0xF));
+    if (forbidden_) log_.error(now_, "bridge", "write transfer while the chip is in reset");
+    if (!first_after_mark_fs_) first_after_mark_fs_ = now_;
+    up_.push_back(p.usb_data_out);
+    ++words_up_;
+  }
+
+  oe_low_[1] = oe_low_[0];
+  oe_low_[0] = oe_low;
+}
+
+void BridgeModel::after_edge(uint64_t now_fs) {
+  now_ = now_fs;
+  if (!connected_) {
+    drive_flags();
+    return;
+  }
+
+  // start and end flag gaps
+  if (rxf_gap_) --rxf_gap_;
+  else if (config_.rxf_gap > 0 && random_.chance(config_.rxf_gap))
+    rxf_gap_ = 1 + random_.below(config_.gap_cycles);
+  if (txe_gap_) --txe_gap_;
+  else if (config_.txe_gap > 0 && random_.chance(config_.txe_gap))
+    txe_gap_ = 1 + random_.below(config_.gap_cycles);
+  drive_flags();
+
+  // drive data once usb_oe_n is seen low
+  driving_ = oe_low_[0];
+  if (driving_) {
+    pins_.usb_data_in = down_.empty() ? uint32_t(random_.next()) : down_.front();
+    pins_.usb_be_in = 0xF;
+  } else {
+    pins_.usb_data_in = uint32_t(random_.next());
+    pins_.usb_be_in = uint8_t(random_.next() & 0xF);
+  }
+}
+
+}  // namespace tb

@@ -1,0 +1,81 @@
+// USB FIFO bridge model
+
+#pragma once
+
+#include <cstdint>
+#include <deque>
+
+#include "sim.h"
+
+namespace tb {
+
+struct BridgeConfig {
+  size_t down_capacity = 4096;
+  size_t up_capacity = 4096;
+  // chance per cycle of a flag gap, and its longest length
+  double rxf_gap = 0;
+  double txe_gap = 0;
+  uint32_t gap_cycles = 24;
+  uint64_t seed = 7;
+};
+
+class BridgeModel {
+ public:
+  BridgeModel(Pins& pins, Log& log, const BridgeConfig& config);
+
+  // at each rising edge of clk_usb
+  void before_edge(uint64_t now_fs);
+  void after_edge(uint64_t now_fs);
+
+  // host side
+  size_t down_room() const { return connected_ ? config_.down_capacity - down_.size() : 0; }
+  void host_write(uint32_t word);
+  bool host_read(uint32_t& word);
+  size_t up_words() const { return up_.size(); }
+
+  // cable
+  void pull(uint64_t now_fs);
+  void plug(uint64_t now_fs);
+  bool connected() const { return connected_; }
+
+  void set_gaps(double rxf, double txe) {
+    config_.rxf_gap = rxf;
+    config_.txe_gap = txe;
+  }
+  // report any transfer while the chip is held in reset
+  void forbid_transfers(bool on) { forbidden_ = on; }
+
+  // time of the first transfer after a mark, 0 if none yet
+  void mark(uint64_t now_fs) {
+    mark_fs_ = now_fs;
+    first_after_mark_fs_ = 0;
+  }
+  uint64_t first_transfer_after_mark() const { return first_after_mark_fs_; }
+  uint64_t mark_time() const { return mark_fs_; }
+
+  uint64_t words_written() const { return host_written_; }
+  uint64_t words_down() const { return words_down_; }
+  // words taken by the FPGA or lost in a pull
+  uint64_t down_position() const { return words_down_ + words_lost_; }
+  uint64_t words_up() const { return words_up_; }
+  size_t down_pending() const { return down_.size(); }
+
+ private:
+  void drive_flags();
+
+  Pins& pins_;
+  Log& log_;
+  BridgeConfig config_;
+  Random random_;
+  std::deque<uint32_t> down_, up_;
+  bool connected_ = true;
+  bool forbidden_ = false;
+  bool driving_ = false;
+  bool oe_low_[2] = {false, false};
+  uint32_t rxf_gap_ = 0, txe_gap_ = 0;
+  uint64_t host_written_ = 0, words_down_ = 0, words_up_ = 0, words_lost_ = 0;
+  uint64_t now_ = 0;
+  uint64_t mark_fs_ = 0, first_after_mark_fs_ = 0;
+};
+
+}  // namespace tb

@@ -1,0 +1,226 @@
+// Host side of the link
+
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "bridge.h"
+#include "sim.h"
+#include "smem_model.h"
+
+namespace tb {
+
+constexpr uint16_t kRegId = 0x0000, kRegControl = 0x0001, kRegStatus = 0x0002,
+                   kRegChannelControl = 0x0003, kRegIndexControl = 0x0004,
+                   kRegLoadNumber = 0x0005, kRegBwtLength = 0x0006, kRegSentinel = 0x0007,
+                   kRegCount0 = 0x0008, kRegTraceControl = 0x0010, kRegTraceMask = 0x0011;
+constexpr uint32_t kControlSoftReset = 1, kControlCacheDisable = 2, kControlClearResetFlag = 4;
+constexpr uint32_t kStatusIndexValid = 1, kStatusLoading = 2, kStatusLoadFailed = 4,
+                   kStatusResetSeen = 8, kStatusChannelA = 16, kStatusChannelB = 32,
+                   kStatusIdle = 64;
+constexpr uint8_t kFlagIndexValid = 1, kFlagLoading = 2, kFlagLoadFailed = 4, kFlagResetSeen = 8;
+constexpr size_t kReadFrameWords = 512;
+constexpr size_t kRegisterFrameAccesses = 16;
+
+struct HostConfig {
+  uint64_t tick_fs = 20 * kFemtoPerNano;
+  uint64_t resend_fs = 60000 * kFemtoPerNano;
+  uint64_t register_retry_fs = 40000 * kFemtoPerNano;
+  uint64_t ack_delay_fs = 2000 * kFemtoPerNano;
+  int ack_every = 4;
+  int index_lines_per_frame = 30;
+  size_t index_window_words = 1020;
+  size_t read_frame_words = kReadFrameWords;
+};
+
+// Sequence numbers wrap at 16 bits, and a is at or before b when b - a < 32768.
+inline bool seq_not_after(uint16_t a, uint16_t b) { return uint16_t(b - a) < 32768; }
+
+class Host {
+ public:
+  Host(BridgeModel& bridge, Log& log, const HostConfig& config);
+
+  void tick(uint64_t now_fs);
+
+  // reads and their expected records
+  size_t add_read(const smem::Bases& bases, const smem::ReadRecord& expected);
+  void queue_reads(size_t first, size_t count);
+  size_t reads() const { return reads_.size(); }
+  size_t records_done() const { return records_done_; }
+  bool all_records() const { return records_done_ == reads_.size(); }
+  size_t reads_waiting() const { return to_send_.size(); }
+
+  // register stream, one frame outstanding
+  int queue_registers(const std::vector<smem::RegisterAccess>& accesses, bool clears_reset = false);
+  bool register_done(int ticket) const;
+  const std::vector<uint32_t>& register_values(int ticket) const;
+
+  // index lines in INDEX frames
+  void queue_index(const std::vector<smem::Line>* lines);
+  bool index_sent() const;
+  size_t index_lines_packed() const { return index_next_; }
+
+  // cable
+  void disconnect(uint64_t now_fs);
+  void reconnect(uint64_t now_fs);
+  bool connected() const { return connected_; }
+
+  // last good upstream header
+  uint16_t device_ack() const { return device_ack_; }
+  uint16_t credit() const { return credit_; }
+  uint8_t flags() const { return flags_; }
+  bool header_seen() const { return headers_ > 0; }
+  uint64_t headers() const { return headers_; }
+
+  // core resets announced by flag bit 3
+  int resets_seen() const { return resets_seen_; }
+  bool reset_pending() const { return reset_pending_; }
+  void reset_handled() { reset_pending_ = false; }
+
+  // test controls
+  bool hold_acks = false;        // acknowledge nothing (the whole batch is written first)
+  bool ignore_credit = false;    // send reads whatever the credit says
+  bool stall_upstream = false;   // stop reading from the bridge
+  bool pause_reads = false;      // pack no new read frames
+  void duplicate_next_data_frame() { duplicate_next_ = true; }
+  void send_resume(uint16_t ack);
+  // a register frame outside the host's own stream
+  void send_register_frame(uint16_t seq, const std::vector<smem::RegisterAccess>& accesses);
+  uint16_t last_register_seq() const { return uint16_t(next_register_seq_ - 1); }
+  size_t tx_pending() const { return tx_.size(); }
+  uint16_t results_held() const { return result_held_; }
+  void corrupt_next_outgoing(uint8_t type, size_t word, uint32_t mask);
+  // words count from the sync word
+  void corrupt_next_incoming(uint8_t type, size_t word, uint32_t mask);
+  void corrupt_record(size_t record_index) { corrupt_record_ = long(record_index); }
+
+  // frame and record counts
+  struct Counts {
+    uint64_t frames_sent = 0, frames_received = 0, data_resends = 0, register_resends = 0;
+    uint64_t resumes = 0, hunt_words = 0, bad_headers = 0, bad_payloads = 0;
+    uint64_t duplicate_results = 0, missing_results = 0, acks_sent = 0;
+    uint64_t trace_frames = 0, trace_words = 0, trace_lost_frames = 0;
+    uint64_t status_frames = 0, result_words = 0, stale_responses = 0;
+  };
+  const Counts& counts() const { return counts_; }
+  const std::vector<uint32_t>& trace_words() const { return trace_words_; }
+  uint64_t last_record_fs() const { return last_record_fs_; }
+
+  // downstream frames by bridge word count
+  struct Placed {
+    uint8_t type;
+    uint64_t first, end;
+  };
+  const std::deque<Placed>& placed() const { return placed_; }
+  // upstream frame arrived in part
+  bool receiving_frame(uint8_t type) const;
+
+ private:
+  struct DataFrame {
+    uint16_t seq;
+    uint8_t type;
+    std::vector<uint32_t> payload;
+    std::vector<size_t> read_ids;
+    uint64_t sent_fs = 0;
+    bool sent = false;
+  };
+  struct RegisterFrame {
+    int ticket;
+    uint16_t seq;
+    std::vector<uint32_t> payload;
+    uint64_t sent_fs = 0;
+    bool soft_reset = false;
+    bool clears_reset = false;
+  };
+  struct ReadEntry {
+    smem::Bases bases;
+    smem::ReadRecord expected;
+    bool done = false;
+  };
+
+  void send_frame(uint8_t type, uint16_t seq, const std::vector<uint32_t>& payload, int ack = -1);
+  void transmit(DataFrame& frame);
+  void receive();
+  void take_header(const smem::FrameHeader& header);
+  void take_frame(const smem::FrameHeader& header, std::vector<uint32_t>& payload);
+  void take_records();
+  void check_record(const std::vector<uint32_t>& words);
+  void core_reset();
+  void make_frames();
+  void resend_data();
+  size_t unacked_read_words() const;
+  size_t unacked_index_words() const;
+
+  BridgeModel& bridge_;
+  Log& log_;
+  HostConfig config_;
+  uint64_t now_ = 0;
+  bool connected_ = true;
+
+  std::vector<ReadEntry> reads_;
+  std::deque<size_t> to_send_;
+  std::vector<size_t> epoch_reads_;
+  size_t records_done_ = 0;
+  uint32_t next_read_number_ = 0;
+  uint64_t last_record_fs_ = 0;
+
+  // downstream
+  std::deque<uint32_t> tx_;
+  uint64_t placed_words_ = 0;
+  std::deque<Placed> placed_;
+  std::deque<DataFrame> unacked_;
+  uint16_t next_seq_ = 1;
+  bool resend_now_ = false;
+  const std::vector<smem::Line>* index_lines_ = nullptr;
+  size_t index_next_ = 0;
+
+  // register stream
+  std::deque<RegisterFrame> register_queue_;
+  bool register_outstanding_ = false;
+  bool resend_register_now_ = false;
+  RegisterFrame outstanding_;
+  uint16_t next_register_seq_ = 1;
+  int next_ticket_ = 1;
+  std::map<int, std::vector<uint32_t>> register_results_;
+
+  // upstream
+  std::vector<uint32_t> rx_;
+  size_t rx_position_ = 0;
+  std::vector<uint32_t> stream_;
+  size_t stream_position_ = 0;
+  uint16_t result_held_ = 0;
+  uint16_t ack_sent_ = 0;
+  uint64_t ack_due_fs_ = 0;
+  uint64_t resume_sent_fs_ = 0;
+  bool resume_wanted_ = false;
+  uint16_t trace_next_ = 0;
+  bool trace_started_ = false;
+  std::vector<uint32_t> trace_words_;
+
+  uint16_t device_ack_ = 0, device_ack2_ = 0, credit_ = 0;
+  uint8_t flags_ = 0;
+  uint64_t headers_ = 0;
+  bool reset_armed_ = false;
+  bool reset_clearing_ = false;
+  bool reset_pending_ = false;
+  int resets_seen_ = 0;
+
+  // planted faults
+  bool duplicate_next_ = false;
+  int corrupt_out_type_ = -1;
+  size_t corrupt_out_word_ = 0;
+  uint32_t corrupt_out_mask_ = 0;
+  int corrupt_in_type_ = -1;
+  size_t corrupt_in_word_ = 0;
+  uint32_t corrupt_in_mask_ = 0;
+  long corrupt_record_ = -1;
+  size_t records_seen_ = 0;
+
+  Counts counts_;
+};
+
+}  // namespace tb

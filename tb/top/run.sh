@@ -1,0 +1,137 @@
+#!/usr/bin/env bash
+# Top-level testbench build and run
+
+set -u
+
+usage() {
+  echo "usage: tb/top/run.sh [--loopback] [--chip] [--coverage] [case ...]"
+  echo "  no case runs the CI set; cases are listed by: tb/top/run.sh --list"
+  echo "  --loopback  run against the behavioural stub only"
+  echo "  --chip      run against smem_chip only"
+  echo "  --coverage  build smem_chip with line coverage into \$BUILD/coverage"
+  echo "  BUILD (default build/tb) holds every output, TB_FILES replaces rtl/files.f,"
+  echo "  TB_ARGS adds runner options"
+}
+
+REPO=$(cd "$(dirname "$0")/../.." && pwd)
+BUILD=${BUILD:-$REPO/build/tb}
+JOBS=3
+RUN_STUB=1
+RUN_CHIP=1
+COVERAGE=0
+LIST=0
+CASES=()
+for arg in "$@"; do
+  case $arg in
+    --loopback) RUN_CHIP=0 ;;
+    --chip) RUN_STUB=0 ;;
+    --coverage) COVERAGE=1 ;;
+    --list) LIST=1 ;;
+    -h|--help) usage; exit 0 ;;
+    -*) usage; exit 2 ;;
+    *) CASES+=("$arg") ;;
+  esac
+done
+[ ${#CASES[@]} -eq 0 ] && CASES=(ci)
+mkdir -p "$BUILD"
+cd "$REPO"
+
+# model library
+echo "run.sh: building the model library"
+make -s -C model BUILD="$BUILD/model" "$BUILD/model/libsmem_model.a" -j$JOBS || { echo "run.sh: model build failed"; exit 1; }
+
+# generated cases
+CASE_DIR=$BUILD/cases
+mkdir -p "$CASE_DIR"
+for set in ci tiny cross; do
+  marker=$CASE_DIR/${set}.done
+  [ "$set" = tiny ] && probe=$CASE_DIR/tiny_a_ref.fa || probe=$CASE_DIR/${set}_ref.fa
+  if [ ! -f "$marker" ] || [ ! -f "$probe" ]; then
+    echo "run.sh: generating case set $set"
+    python3 tests/cases/make_cases.py $set "$CASE_DIR" && touch "$marker" || { echo "run.sh: case generator failed"; exit 1; }
+  fi
+done
+if printf '%s\n' "${CASES[@]}" | grep -qx full && [ ! -f "$CASE_DIR/full.done" ]; then
+  echo "run.sh: generating case set full"
+  python3 tests/cases/make_cases.py full "$CASE_DIR" && touch "$CASE_DIR/full.done" || exit 1
+fi
+
+CXXFLAGS="-std=c++17 -O2 -g -Wall -Wextra -Imodel -Itb/top"
+SOURCES="sim sdram bridge host stub bench tests selftests main"
+
+# loopback build
+echo "run.sh: building the loopback testbench"
+mkdir -p "$BUILD/loopback"
+printf '%s\n' $SOURCES nochip |
+  xargs -P $JOBS -I{} g++ $CXXFLAGS -c tb/top/{}.cpp -o "$BUILD/loopback/{}.o" || { echo "run.sh: loopback build failed"; exit 1; }
+g++ -o "$BUILD/tb_loopback" $(printf "$BUILD/loopback/%s.o " $SOURCES nochip) "$BUILD/model/libsmem_model.a" -ldivsufsort ||
+  { echo "run.sh: loopback link failed"; exit 1; }
+if [ $LIST = 1 ]; then
+  "$BUILD/tb_loopback" --list
+  exit 0
+fi
+
+# smem_chip build, once its file list exists
+FILES=${TB_FILES:-rtl/files.f}
+CHIP=0
+if [ $RUN_CHIP = 1 ] && [ -f "$FILES" ]; then
+  CHIP=1
+  echo "run.sh: verilating smem_chip from $FILES"
+  VFLAGS="--cc --exe --build -j $JOBS --top-module smem_chip -Wno-fatal --x-assign unique --x-initial unique"
+  OBJ=$BUILD/chip_obj
+  if [ $COVERAGE = 1 ]; then
+    VFLAGS="$VFLAGS --coverage-line"
+    OBJ=$BUILD/chip_coverage_obj
+  fi
+  verilator $VFLAGS -f "$FILES" --Mdir "$OBJ" -o tb_chip \
+    -CFLAGS "-std=c++17 -O2 -I$REPO/model -I$REPO/tb/top" \
+    -LDFLAGS "$BUILD/model/libsmem_model.a -ldivsufsort" \
+    $(printf "$REPO/tb/top/%s.cpp " $SOURCES chip) > "$BUILD/verilator.log" 2>&1
+  status=$?
+  grep -E "%(Error|Warning)" "$BUILD/verilator.log" | head -40
+  if [ $status -ne 0 ] || [ ! -x "$OBJ/tb_chip" ]; then
+    echo "run.sh: smem_chip did not build, see $BUILD/verilator.log"
+    CHIP_BUILD_FAILED=1
+  fi
+elif [ $RUN_CHIP = 1 ]; then
+  echo "run.sh: $FILES not there yet, loopback only"
+fi
+
+# run
+PASSED=0
+FAILED=0
+tally() {
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -1)
+  if [ -z "$line" ]; then
+    echo "run.sh: $2 ended without a verdict"
+    FAILED=$((FAILED + 1))
+    return
+  fi
+  PASSED=$((PASSED + $(echo "$line" | cut -d' ' -f1)))
+  FAILED=$((FAILED + $(echo "$line" | cut -d' ' -f3)))
+}
+if [ $RUN_STUB = 1 ]; then
+  echo "run.sh: loopback run: ${CASES[*]}"
+  timeout 1800 "$BUILD/tb_loopback" --device stub --cases "$CASE_DIR" ${TB_ARGS:-} "${CASES[@]}" | tee "$BUILD/loopback.log"
+  tally "$BUILD/loopback.log" "the loopback run"
+fi
+if [ $CHIP = 1 ]; then
+  if [ -n "${CHIP_BUILD_FAILED:-}" ]; then
+    FAILED=$((FAILED + 1))
+  else
+    echo "run.sh: smem_chip run: ${CASES[*]}"
+    if [ $COVERAGE = 1 ]; then
+      mkdir -p "$BUILD/coverage"
+      export TB_COVERAGE_DIR=$BUILD/coverage
+    fi
+    timeout 3600 "$OBJ/tb_chip" --device chip --cases "$CASE_DIR" ${TB_ARGS:-} "${CASES[@]}" | tee "$BUILD/chip.log"
+    tally "$BUILD/chip.log" "the smem_chip run"
+    if [ $COVERAGE = 1 ]; then
+      verilator_coverage --write-info "$BUILD/coverage/coverage.info" "$BUILD"/coverage/coverage_*.dat &&
+        verilator_coverage --annotate "$BUILD/coverage/annotated" "$BUILD"/coverage/coverage_*.dat | tail -3
+    fi
+  fi
+fi
+echo "$PASSED passed, $FAILED failed"
+[ $FAILED -eq 0 ]

@@ -1,0 +1,659 @@
+// Top-level test cases
+
+#include "tests.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <map>
+#include <set>
+
+#include "bench.h"
+
+namespace tb {
+
+namespace {
+
+constexpr uint64_t kMicro = 1000 * kFemtoPerNano;
+constexpr uint64_t kMilli = 1000 * kMicro;
+
+struct CaseFiles {
+  TestIndex index;
+  std::vector<smem::Bases> reads;
+};
+
+CaseFiles load_case(const RunOptions& run, const std::string& name, uint32_t load_number) {
+  CaseFiles files;
+  files.index.name = name;
+  const smem::Bases reference = smem::read_reference(run.cases_dir + "/" + name + "_ref.fa");
+  files.index.index = smem::build_index(reference, load_number);
+  for (const smem::NamedRead& read : smem::read_reads(run.cases_dir + "/" + name + "_reads.fa"))
+    files.reads.push_back(read.bases);
+  return files;
+}
+
+void plant(Bench& bench, const std::string& fault) {
+  if (fault.empty()) return;
+  if (fault == "sdram-timing") bench.sdram[0]->inject(SdramFault::early_precharge);
+  else if (fault == "sdram-read") bench.sdram[0]->inject(SdramFault::early_read);
+  else if (fault == "record") bench.host.corrupt_record(2);
+  else if (fault == "crc") bench.host.corrupt_next_incoming(smem::kFrameResult, 6, 0x100);
+  else throw smem::Error("unknown fault " + fault + " (sdram-timing, sdram-read, record, crc)");
+  bench.note("test: planted fault " + fault);
+}
+
+BenchOptions bench_options(const RunOptions& run) {
+  BenchOptions options;
+  options.chip = run.chip;
+  options.seed = run.seed;
+  options.quiet = run.quiet;
+  options.trace_sdram = run.trace_sdram;
+  if (run.capture_phase_ps >= 0) options.capture_phase_ps = uint64_t(run.capture_phase_ps);
+  options.timing.powerup_fs = uint64_t(run.powerup_us * 1e9);
+  options.plant = run.plant;
+  return options;
+}
+
+std::vector<TestRead> slice(const std::vector<TestRead>& reads, size_t first, size_t count) {
+  return {reads.begin() + long(first), reads.begin() + long(std::min(reads.size(), first + count))};
+}
+
+size_t queue(Session& session, Bench& bench, const std::vector<TestRead>& reads) {
+  const size_t first = session.add_reads(reads);
+  bench.host.queue_reads(first, reads.size());
+  return first;
+}
+
+bool cut_downstream(Bench& bench, Session& session, uint8_t type) {
+  auto inside = [&] {
+    const uint64_t position = bench.bridge.down_position();
+    for (const Host::Placed& frame : bench.host.placed())
+      if (frame.type == type && position >= frame.first + 8 && position + 8 <= frame.end) return true;
+    return false;
+  };
+  if (!session.wait(inside, 2 * kMilli, "a downstream frame half taken")) return false;
+  bench.note("test: pulling the cable in the middle of a downstream frame of type " + std::to_string(type));
+  bench.pull_cable();
+  bench.sim.run_for(10 * kMicro);
+  bench.plug_cable();
+  return true;
+}
+
+bool cut_upstream(Bench& bench, Session& session, uint8_t type) {
+  if (!session.wait([&] { return bench.host.receiving_frame(type); }, 5 * kMilli,
+                    "an upstream frame half received"))
+    return false;
+  bench.note("test: pulling the cable in the middle of an upstream frame of type " + std::to_string(type));
+  bench.pull_cable();
+  bench.sim.run_for(10 * kMicro);
+  bench.plug_cable();
+  return true;
+}
+
+bool check(Session& session, bool condition, const std::string& what) {
+  if (!condition) session.fail(what);
+  return condition;
+}
+
+// Cases
+
+bool run_short(const RunOptions& run) {
+  BenchOptions options = bench_options(run);
+  options.osc_ppm = -40;
+  options.usb_ppm = 90;
+  options.bridge.rxf_gap = 0.02;
+  options.bridge.txe_gap = 0.02;
+  Bench bench(options);
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0001);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+
+  queue(session, bench, reads);
+  if (!cut_downstream(bench, session, smem::kFrameReads)) return false;
+
+  // stall the host's reading
+  if (!session.wait([&] { return bench.host.records_done() >= 8; }, 5 * kMilli, "the first records"))
+    return false;
+  bench.note("test: host stops reading for 20 us");
+  bench.host.stall_upstream = true;
+  bench.sim.run_for(20 * kMicro);
+  bench.host.stall_upstream = false;
+  return session.finish_reads(20 * kMilli) && session.passed();
+}
+
+bool run_batch_first(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "cross", 0x5C0101);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, false)) return false;
+
+  Host& host = bench.host;
+  host.hold_acks = true;
+  host.ignore_credit = true;
+  queue(session, bench, reads);
+  bench.note("test: writing all " + std::to_string(reads.size()) + " reads before any acknowledgement");
+  if (!session.wait([&] { return host.reads_waiting() == 0 && host.tx_pending() == 0; }, 20 * kMilli,
+                    "the whole batch to enter the bridge"))
+    return false;
+  bench.note("test: batch written, device acknowledged data frame " + std::to_string(host.device_ack()) +
+             ", " + std::to_string(host.records_done()) + " records in; acknowledging from now on");
+  host.hold_acks = false;
+  host.ignore_credit = false;
+  return session.finish_reads(100 * kMilli) && session.passed();
+}
+
+bool run_clock_ratio(const RunOptions& run) {
+  struct Variant {
+    const char* name;
+    double osc, usb;
+    uint64_t usb_phase;
+  };
+  const Variant variants[] = {{"exact 4:1, edges aligned", 0, 0, 0},
+                              {"clk_usb +100 ppm", 0, 100, 2500},
+                              {"clk_usb -100 ppm", 0, -100, 2500}};
+  const CaseFiles files = load_case(run, "ci", 0x5C0201);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  bool passed = true;
+  for (const Variant& variant : variants) {
+    BenchOptions options = bench_options(run);
+    options.osc_ppm = variant.osc;
+    options.usb_ppm = variant.usb;
+    options.usb_phase_ps = variant.usb_phase;
+    Bench bench(options);
+    Session session(bench);
+    plant(bench, run.plant);
+    bench.note(std::string("test: ") + variant.name);
+    bool ok = session.bring_up() && session.load_index(files.index, true) &&
+              session.run_reads(session.add_reads(slice(reads, 0, 16)), 16, 10 * kMilli);
+    if (ok) {
+      bench.pull_cable();
+      bench.sim.run_for(20 * kMicro);
+      bench.plug_cable();
+      ok = session.run_reads(session.add_reads(slice(reads, 16, 16)), 16, 10 * kMilli);
+    }
+    ok = ok && session.passed();
+    std::printf("  %s: %s\n", variant.name, ok ? "pass" : "FAIL");
+    passed = passed && ok;
+  }
+  return passed;
+}
+
+bool run_cut_frame(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0301);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  Host& host = bench.host;
+
+  bench.note("test: cut downstream frame");
+  queue(session, bench, slice(reads, 0, 24));
+  if (!cut_downstream(bench, session, smem::kFrameReads) || !session.finish_reads(10 * kMilli)) return false;
+
+  bench.note("test: cut upstream frame");
+  queue(session, bench, slice(reads, 24, 24));
+  if (!cut_upstream(bench, session, smem::kFrameResult) || !session.finish_reads(10 * kMilli)) return false;
+
+  bench.note("test: flipped length bit in a downstream header");
+  const uint64_t resends = host.counts().data_resends;
+  host.corrupt_next_outgoing(smem::kFrameReads, 1, 1u << 3);
+  queue(session, bench, slice(reads, 0, 24));
+  if (!session.finish_reads(10 * kMilli)) return false;
+  check(session, host.counts().data_resends > resends, "the frame with the flipped length bit was never resent");
+
+  bench.note("test: flipped length bit in an upstream header");
+  const uint64_t bad_headers = host.counts().bad_headers;
+  host.corrupt_next_incoming(smem::kFrameResult, 1, 1u << 3);
+  queue(session, bench, slice(reads, 24, 24));
+  if (!session.finish_reads(10 * kMilli)) return false;
+  check(session, host.counts().bad_headers > bad_headers, "the host never saw the bad header");
+  return session.passed();
+}
+
+bool run_domain_reset(const RunOptions& run) {
+  BenchOptions options = bench_options(run);
+  options.bridge.rxf_gap = 0.01;
+  Bench bench(options);
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0401);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  Host& host = bench.host;
+
+  struct Step {
+    const char* name;
+    int resets;
+    bool mark;
+    int channel;
+    std::function<void()> act;
+  };
+  const Step steps[] = {
+      {"core soft reset", 1, false, -1, [&] { host.queue_registers({{true, kRegControl, kControlSoftReset}}); }},
+      {"channel A re-initialization", 0, false, 0, [&] { host.queue_registers({{true, kRegChannelControl, 1}}); }},
+      {"channel B re-initialization", 0, false, 1, [&] { host.queue_registers({{true, kRegChannelControl, 2}}); }},
+      {"usb reset by cable loss", 0, true, -1,
+       [&] {
+         bench.pull_cable();
+         bench.sim.run_for(10 * kMicro);
+         bench.plug_cable();
+         bench.bridge.mark(bench.now());
+       }},
+      {"PLL lock loss", 1, true, -1,
+       [&] {
+         bench.drop_lock();
+         bench.sim.run_for(5 * kMicro);
+         bench.restore_lock();
+         bench.bridge.mark(bench.now());
+       }},
+  };
+  for (const Step& step : steps) {
+    // keep both channels busy, since the cache already holds every line of this index
+    if (!session.write(kRegControl, kControlCacheDisable)) return false;
+    const size_t done = host.records_done();
+    const int resets = host.resets_seen();
+    queue(session, bench, reads);
+    if (!session.wait([&] { return host.records_done() >= done + 12; }, 10 * kMilli, "records before the reset"))
+      return false;
+    bench.note(std::string("test: ") + step.name + " with " +
+               std::to_string(host.reads() - host.records_done()) + " reads unreported");
+    step.act();
+    if (!session.finish_reads(20 * kMilli)) return false;
+
+    // report how soon traffic resumed where the pins show the end of the reset
+    const uint64_t first = bench.bridge.first_transfer_after_mark();
+    if (step.mark)
+      std::printf("  %s: first bridge transfer %s after the clock or lock returned\n", step.name,
+                  first ? format_time(first - bench.bridge.mark_time()).c_str() : "never");
+    if (step.channel >= 0)
+      std::printf("  %s: first ACTIVE %lld cycles after the mode register\n", step.name,
+                  (long long)bench.sdram[step.channel]->first_active_after_mode());
+    check(session, host.resets_seen() == resets + step.resets,
+          std::string(step.name) + " announced " + std::to_string(host.resets_seen() - resets) +
+              " core resets, expected " + std::to_string(step.resets));
+    std::printf("  %s: %s\n", step.name, session.passed() ? "pass" : "FAIL");
+  }
+  return session.passed();
+}
+
+// The line that the most reads touch, found by the stub's search with a recording lookup
+uint32_t busiest_line(const TestIndex& test_index, const std::vector<smem::Bases>& reads) {
+  const smem::Index& index = test_index.index;
+  StubSearch::Index view;
+  for (int base = 0; base < 4; ++base) view.count[base] = index.registers.count[base];
+  view.count[4] = index.registers.bwt_length;
+  view.sentinel = index.registers.sentinel;
+  std::map<uint32_t, int> uses;
+  for (const smem::Bases& read : reads) {
+    std::set<uint32_t> touched;
+    StubSearch search(view, [&](uint32_t line) -> const smem::Line* {
+      touched.insert(line);
+      return &index.lines.at(line);
+    });
+    uint64_t steps = 0;
+    search.search(read, steps);
+    for (uint32_t line : touched) ++uses[line];
+  }
+  uint32_t best = 0;
+  for (const auto& [line, count] : uses)
+    if (count > uses[best]) best = line;
+  return best;
+}
+
+bool run_damaged_line(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0501);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+
+  const uint32_t line = busiest_line(files.index, files.reads);
+  const std::vector<TestRead> flagged = expected_reads(files.index, files.reads, {line});
+  size_t failures = 0;
+  for (const TestRead& read : flagged) failures += read.expected.line_failure;
+  bench.note("test: damaging line " + std::to_string(line) + ", which " + std::to_string(failures) +
+             " reads need");
+
+  bench.note("test: line damaged in channel A only, cache disabled");
+  if (!session.write(kRegControl, kControlCacheDisable)) return false;
+  bench.sdram[0]->damage_line(line, 200);
+  if (!session.run_reads(session.add_reads(reads), reads.size(), 20 * kMilli)) return false;
+
+  bench.note("test: line damaged in both channels");
+  bench.sdram[1]->damage_line(line, 301);
+  if (!session.run_reads(session.add_reads(flagged), flagged.size(), 20 * kMilli)) return false;
+
+  bench.note("test: channel A reset during an index load");
+  if (!session.write(kRegControl, 0)) return false;
+  TestIndex reload = files.index;
+  reload.index = smem::build_index(smem::read_reference(run.cases_dir + "/ci_ref.fa"), 0x5C0502);
+  const std::vector<TestRead> reloaded = expected_reads(reload, files.reads);
+  if (!session.load_index(reload, true, true,
+                          [&] { bench.host.queue_registers({{true, kRegChannelControl, 1}}); }))
+    return false;
+  if (!session.load_index(reload, true)) return false;
+  if (!session.run_reads(session.add_reads(reloaded), reloaded.size(), 20 * kMilli)) return false;
+  return session.passed();
+}
+
+bool run_sentinel(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  if (!session.bring_up()) return false;
+  uint32_t load_number = 0x5C0601;
+  for (const char* name : {"tiny_a", "tiny_polya", "tiny_lines"}) {
+    const CaseFiles files = load_case(run, name, load_number++);
+    const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+    if (std::string(name) == "tiny_a" && !files.reads.empty())
+      std::printf("  model, AAT on A:\n%s", smem::record_text(reads[0].expected).c_str());
+    if (!session.load_index(files.index, true)) return false;
+    if (!session.run_reads(session.add_reads(reads), reads.size(), 10 * kMilli)) return false;
+  }
+  return session.passed();
+}
+
+bool rate_run(Bench& bench, Session& session, const std::vector<TestRead>& reads,
+              const smem::SearchStats& stats, const std::string& label, bool check_rate) {
+  for (auto& model : bench.sdram) model->clear_stats();
+  const uint64_t start = bench.now();
+  if (!session.run_reads(session.add_reads(reads), reads.size(), 2000 * kMilli)) return false;
+  const double seconds = double(bench.host.last_record_fs() - start) * 1e-15;
+  const double steps_per_second = seconds > 0 ? double(stats.steps) / seconds : 0;
+  std::printf("  %s: %zu reads, %llu steps in %.1f us, %.2f million steps/s\n", label.c_str(),
+              reads.size(), (unsigned long long)stats.steps, seconds * 1e6, steps_per_second / 1e6);
+  for (int ch = 0; ch < 2; ++ch) {
+    const SdramModel& model = *bench.sdram[ch];
+    std::printf("  %s: channel %c %llu lines, %.0f MB/s over the run, %.0f MB/s steady\n",
+                label.c_str(), ch ? 'B' : 'A', (unsigned long long)model.stats().reads / 2,
+                model.read_megabytes_per_second(), model.steady_megabytes_per_second());
+    if (check_rate && model.steady_megabytes_per_second() < 350)
+      session.fail(std::string("channel ") + (ch ? "B" : "A") + " is below the 350 MB/s target");
+  }
+  return true;
+}
+
+bool run_rate(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "cross", 0x5C0901);
+  smem::SearchStats stats;
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads, {}, &stats);
+  if (!session.bring_up() || !session.load_index(files.index, false)) return false;
+  if (!session.write(kRegControl, kControlCacheDisable)) return false;
+  return rate_run(bench, session, reads, stats, "cache disabled", true) && session.passed();
+}
+
+bool run_refused_batch(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0A01);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  Host& host = bench.host;
+
+  // get a batch refused
+  const uint16_t acked = host.device_ack();
+  host.corrupt_next_outgoing(smem::kFrameReads, 8, 1);
+  queue(session, bench, slice(reads, 0, 24));
+  bench.sim.run_for(2 * kMicro);
+  uint32_t status = 0;
+  if (!session.read(kRegStatus, status)) return false;
+  bench.note("test: register frame answered while the refused batch is unacknowledged");
+  check(session, host.device_ack() == acked, "the corrupted batch was acknowledged");
+  return session.finish_reads(10 * kMilli) && session.passed();
+}
+
+bool run_reset_without_reload(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0B01);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  Host& host = bench.host;
+  if (!session.run_reads(session.add_reads(slice(reads, 0, 8)), 8, 10 * kMilli)) return false;
+
+  bench.note("test: soft reset, then reads resubmitted without a reload");
+  if (!session.write(kRegControl, kControlSoftReset)) return false;
+  if (!session.wait([&] { return host.reset_pending(); }, 200 * kMicro, "the reset flag")) return false;
+  host.reset_handled();
+  if (!session.registers({{true, kRegControl, kControlClearResetFlag}}, nullptr, true)) return false;
+  host.ignore_credit = true;
+  const size_t done = host.records_done();
+  queue(session, bench, slice(reads, 8, 8));
+  bench.sim.run_for(150 * kMicro);
+  check(session, host.records_done() == done, "reads ran before the index was reloaded");
+  check(session, host.device_ack() == 0, "the device took a read batch without an index");
+  check(session, host.credit() == 0, "credit is not 0 without an index");
+
+  bench.note("test: reload, reads resent");
+  // The refused batch holds back every later data frame, INDEX frames too, so the index is
+  // reloaded by registers alone. The SDRAM kept its contents through the soft reset.
+  host.ignore_credit = false;
+  if (!session.load_index(files.index, false)) return false;
+  return session.finish_reads(10 * kMilli) && session.passed();
+}
+
+bool run_lost_register_read(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  if (!session.bring_up()) return false;
+  Host& host = bench.host;
+  const uint32_t value = 0x0C6C6C6C;
+  if (!session.write(kRegLoadNumber, value)) return false;
+
+  const uint64_t sent = host.counts().frames_sent;
+  const int ticket = host.queue_registers({{false, kRegLoadNumber, 0}});
+  if (!session.wait([&] { return host.counts().frames_sent > sent &&
+                                 host.placed().back().type == smem::kFrameRegister &&
+                                 bench.bridge.down_position() >= host.placed().back().end; },
+                    200 * kMicro, "the chip to take the register frame"))
+    return false;
+  bench.note("test: register frame taken, pulling the cable before its response");
+  bench.pull_cable();
+  check(session, !host.register_done(ticket), "the response beat the cable pull, case not exercised");
+  bench.sim.run_for(10 * kMicro);
+  bench.plug_cable();
+  if (!session.wait([&] { return host.register_done(ticket); }, 400 * kMicro, "the retried register read"))
+    return false;
+  const std::vector<uint32_t>& values = host.register_values(ticket);
+  check(session, values.size() == 1 && values[0] == value, "the retried read returned a wrong value");
+  check(session, host.counts().register_resends >= 1, "the register frame was never retried");
+  return session.passed();
+}
+
+bool run_duplicate_frame(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0C01);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  Host& host = bench.host;
+
+  bench.note("test: a read batch sent twice");
+  host.duplicate_next_data_frame();
+  if (!session.run_reads(session.add_reads(slice(reads, 0, 24)), 24, 10 * kMilli)) return false;
+
+  // repeat an old and the last register frame
+  bench.note("test: register frames sent again");
+  if (!session.write(0x0012, 0x11111111)) return false;
+  const uint16_t older = host.last_register_seq();
+  if (!session.write(0x0012, 0x22222222)) return false;
+  const uint16_t last = host.last_register_seq();
+  const uint64_t stale = host.counts().stale_responses;
+  host.send_register_frame(older, {{true, 0x0012, 0x11111111}});
+  host.send_register_frame(last, {{true, 0x0012, 0x22222222}});
+  bench.sim.run_for(20 * kMicro);
+  check(session, host.counts().stale_responses == stale + 1,
+        "expected exactly one response to the two repeated frames, got " +
+            std::to_string(host.counts().stale_responses - stale));
+  uint32_t value = 0;
+  if (!session.read(0x0012, value)) return false;
+  check(session, value == 0x22222222, "an old register frame was executed again");
+  return session.passed();
+}
+
+bool run_old_resume(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0D01);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  Host& host = bench.host;
+
+  host.hold_acks = true;
+  queue(session, bench, reads);
+  if (!session.wait([&] { return host.results_held() >= 3; }, 10 * kMilli, "three result frames")) return false;
+  const uint16_t held = host.results_held();
+  bench.note("test: RESUME naming result frame " + std::to_string(held - 3) + " while holding " +
+             std::to_string(held));
+  host.send_resume(uint16_t(held - 3));
+  bench.sim.run_for(30 * kMicro);
+  host.hold_acks = false;
+  if (!session.finish_reads(10 * kMilli)) return false;
+  check(session, host.counts().duplicate_results > 0, "nothing was replayed");
+  return session.passed();
+}
+
+bool run_no_credit(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0E01);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  Host& host = bench.host;
+
+  bench.note("test: a read batch sent while the credit is 0");
+  if (!session.write(kRegIndexControl, 1)) return false;
+  const uint16_t acked = host.device_ack();
+  host.ignore_credit = true;
+  queue(session, bench, slice(reads, 0, 16));
+  bench.sim.run_for(40 * kMicro);
+  check(session, host.device_ack() == acked, "a batch without credit was acknowledged");
+  check(session, host.records_done() == 0, "a batch without credit ran");
+  host.ignore_credit = false;
+  if (!session.write(kRegIndexControl, 2)) return false;
+  return session.finish_reads(10 * kMilli) && session.passed();
+}
+
+bool run_trace(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C0F01);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  if (!session.registers({{true, kRegTraceMask, 0xFFFFFFFF}, {true, kRegTraceControl, 1}})) return false;
+  if (!session.run_reads(session.add_reads(reads), reads.size(), 20 * kMilli)) return false;
+  const Host::Counts& counts = bench.host.counts();
+  std::printf("  %llu trace frames, %llu trace words, %llu trace frames lost\n",
+              (unsigned long long)counts.trace_frames, (unsigned long long)counts.trace_words,
+              (unsigned long long)counts.trace_lost_frames);
+  check(session, counts.trace_frames > 0, "no trace frame arrived");
+  session.fail("gap markers are not decoded, because the trace word layout is not specified yet");
+  return false;
+}
+
+bool run_full(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  bench.note("test: building the full-size index");
+  const CaseFiles files = load_case(run, "full", 0x5C1001);
+  smem::SearchStats stats;
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads, {}, &stats);
+  bench.note("test: model search done, " + std::to_string(stats.steps) + " steps");
+  if (!session.bring_up() || !session.load_index(files.index, false)) return false;
+  if (!rate_run(bench, session, reads, stats, "cache enabled", false)) return false;
+  if (!session.write(kRegControl, kControlCacheDisable)) return false;
+  return rate_run(bench, session, reads, stats, "cache disabled", true) && session.passed();
+}
+
+// Planted faults, each passing when its checker reports it
+
+bool planted(const RunOptions& run, const std::string& fault,
+             const std::function<std::string(Bench&, Session&, bool&)>& verdict) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, fault);
+  const CaseFiles files = load_case(run, "ci", 0x5C1101);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (session.bring_up() && session.load_index(files.index, true))
+    session.run_reads(session.add_reads(slice(reads, 0, 16)), 16, 10 * kMilli);
+  bool caught = false;
+  const std::string found = verdict(bench, session, caught);
+  std::printf("  planted %s: %s, %s\n", fault.c_str(), found.c_str(), caught ? "caught" : "NOT CAUGHT");
+  return caught;
+}
+
+bool run_plant_sdram(const RunOptions& run) {
+  return planted(run, "sdram-timing", [](Bench& bench, Session&, bool& caught) {
+    caught = bench.log.errors_from("sdram A") > 0;
+    return std::to_string(bench.log.errors_from("sdram A")) + " errors from the channel A model";
+  });
+}
+
+bool run_plant_record(const RunOptions& run) {
+  return planted(run, "record", [](Bench& bench, Session&, bool& caught) {
+    caught = bench.log.errors_from("host") == 1 && bench.log.errors() == 1;
+    return std::to_string(bench.log.errors_from("host")) + " record errors, " +
+           std::to_string(bench.log.errors()) + " in all";
+  });
+}
+
+bool run_plant_crc(const RunOptions& run) {
+  return planted(run, "crc", [](Bench& bench, Session& session, bool& caught) {
+    const Host::Counts& counts = bench.host.counts();
+    caught = counts.bad_payloads == 1 && bench.host.all_records() && session.passed();
+    return std::to_string(counts.bad_payloads) + " payload CRC failures, " +
+           std::to_string(counts.resumes) + " RESUME frames, records " +
+           (bench.host.all_records() ? "complete" : "incomplete");
+  });
+}
+
+}  // namespace
+
+const std::vector<TestCase>& test_cases() {
+  static std::vector<TestCase> cases = {
+      {"short", "small reference, stalls, flag gaps, drifting clocks, cable pull mid-frame", true, false, run_short},
+      {"r1_batch_first", "whole batch written before the first acknowledgement", false, false, run_batch_first},
+      {"r2_clock_ratio", "exact 4:1 usb/osc, +100 and -100 ppm, cable pull and return", false, false, run_clock_ratio},
+      {"r3_cut_frame", "cable pull mid-frame both ways, flipped length bits", false, false, run_cut_frame},
+      {"r4_domain_reset", "each domain's reset alone in mid-traffic", false, false, run_domain_reset},
+      {"r5_damaged_line", "damaged lines, channel reset during an index load", false, false, run_damaged_line},
+      {"r6_sentinel", "reference A with read AAT, and the other tiny cases", true, false, run_sentinel},
+      {"r9_rate", "rate with the cache disabled, per channel", false, false, run_rate},
+      {"c1_refused_batch", "refused batch, then a register frame, then the resend", false, false, run_refused_batch},
+      {"c2_reset_without_reload", "reads after a core reset are refused until a reload", false, false, run_reset_without_reload},
+      {"c6_lost_register_read", "register response lost to a cable pull, retried", false, false, run_lost_register_read},
+      {"dup_frame", "duplicate data and register frames", false, false, run_duplicate_frame},
+      {"old_resume", "RESUME naming an old result frame", false, false, run_old_resume},
+      {"no_credit", "read batch sent without credit", false, false, run_no_credit},
+      {"trace", "trace on every source during a run", false, false, run_trace},
+      {"plant_sdram_timing", "planted tRAS violation must be reported", true, false, run_plant_sdram},
+      {"plant_record", "planted record corruption must be reported", true, false, run_plant_record},
+      {"plant_crc", "planted payload CRC error must be caught and recovered", true, false, run_plant_crc},
+      {"full", "1,024 reads on the 16-million-base reference, cache on and off", false, true, run_full},
+  };
+  static const bool merged = [] {
+    const std::vector<TestCase> checks = model_checks();
+    cases.insert(cases.begin(), checks.begin(), checks.end());
+    return true;
+  }();
+  (void)merged;
+  return cases;
+}
+
+}  // namespace tb

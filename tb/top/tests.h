@@ -1,0 +1,33 @@
+// Top-level test cases
+
+#pragma once
+
+#include <functional>
+#include <string>
+#include <vector>
+
+namespace tb {
+
+struct RunOptions {
+  std::string cases_dir;
+  bool chip = false;
+  uint64_t seed = 1;
+  std::string plant;
+  bool quiet = false;
+  bool trace_sdram = false;
+  long capture_phase_ps = -1;
+  double powerup_us = 200;
+};
+
+struct TestCase {
+  std::string name;
+  std::string summary;
+  bool ci;
+  bool full;
+  std::function<bool(const RunOptions&)> run;
+};
+
+const std::vector<TestCase>& test_cases();
+std::vector<TestCase> model_checks();
+
+}  // namespace tb
