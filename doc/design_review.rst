@@ -74,7 +74,7 @@ present result.
      - medium
      - Holding register and lost-event counter per source, gap marker for
        any loss.
-     - trace unit test with every source at full rate (not built yet)
+     - trace unit test ``tb/trace`` with every source at full rate (13 of 13 pass)
    * - R8
      - A Gray pointer bounded by the destination period can skip codes when
        the source moves faster than the bound.
