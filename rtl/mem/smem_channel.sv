@@ -1,0 +1,277 @@
+// Speed bridge and SDRAM channel
+
+module smem_channel #(
+  parameter int POWERUP_CYCLES = 25000,
+  parameter int REFRESH_CYCLES = 937,
+  parameter int READ_LATENCY   = 5
+) (
+  input  logic         clk_core,
+  input  logic         core_reset_n,
+  input  logic         clk_mem,
+  input  logic         clk_mem_capture,
+  input  logic         mem_reset_n,
+
+  // core side
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic         req_write,
+  input  logic [19:0]  req_line,
+  input  logic [7:0]   req_id,
+  input  logic         write_valid,
+  output logic         write_ready,
+  input  logic [63:0]  write_data,
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [7:0]   rsp_id,
+  output logic [63:0]  rsp_data,
+  output logic         rsp_last,
+  output logic         ready,
+  output logic         idle,
+  output logic [4:0]   queue_level,
+  input  logic         reinit,
+  output logic         line_event,
+  output logic         busy_event,
+
+  // SDRAM side
+  output logic         sdram_cke,
+  output logic         sdram_cs_n,
+  output logic         sdram_ras_n,
+  output logic         sdram_cas_n,
+  output logic         sdram_we_n,
+  output logic [1:0]   sdram_ba,
+  output logic [12:0]  sdram_a,
+  output logic [3:0]   sdram_dqm,
+  output logic [31:0]  sdram_dq_out,
+  output logic         sdram_dq_oe,
+  input  logic [31:0]  sdram_dq_in
+);
+
+  localparam int REQUEST_DEPTH  = 32;
+  localparam int RESPONSE_DEPTH = 512;
+
+  // Crossings
+
+  logic       core_live, reinit_request;
+  logic       mem_core_live, mem_reinit_request;
+  logic       mem_ready, reinit_ack;
+  logic       core_mem_ready, core_reinit_ack;
+  logic [2:0] write_done_gray, core_write_done_gray;
+
+  smem_sync_bit u_sync_core_live      (.clk(clk_mem),  .d(core_live),      .q(mem_core_live));
+  smem_sync_bit u_sync_reinit_request (.clk(clk_mem),  .d(reinit_request), .q(mem_reinit_request));
+  smem_sync_bit u_sync_mem_ready      (.clk(clk_core), .d(mem_ready),      .q(core_mem_ready));
+  smem_sync_bit u_sync_reinit_ack     (.clk(clk_core), .d(reinit_ack),     .q(core_reinit_ack));
+
+  for (genvar i = 0; i < 3; i++) begin : g_write_done_sync
+    smem_sync_bit u_sync (.clk(clk_core), .d(write_done_gray[i]), .q(core_write_done_gray[i]));
+  end
+
+  // Core-side state
+
+  typedef enum logic [1:0] {CORE_DOWN, CORE_RISE, CORE_UP} core_state_t;
+
+  core_state_t state;
+  logic        core_fifo_reset;
+  logic        request_room;
+
+  // A reinit drops ready at once. The FIFO halves are reset a cycle later
+  // and released only after the mem side has reset its own halves.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      state           <= CORE_DOWN;
+      core_live       <= 1'b0;
+      reinit_request  <= 1'b0;
+      core_fifo_reset <= 1'b1;
+    end else begin
+      case (state)
+        CORE_UP: begin
+          if (reinit || !core_mem_ready) begin
+            state          <= CORE_DOWN;
+            core_live      <= 1'b0;
+            reinit_request <= reinit;
+          end
+        end
+
+        CORE_DOWN: begin
+          core_fifo_reset <= 1'b1;
+          if (reinit) begin
+            reinit_request <= 1'b1;
+          end else if (core_fifo_reset && !core_mem_ready && core_reinit_ack == reinit_request) begin
+            state           <= CORE_RISE;
+            core_live       <= 1'b1;
+            reinit_request  <= 1'b0;
+            core_fifo_reset <= 1'b0;
+          end
+        end
+
+        CORE_RISE: begin
+          if (reinit) begin
+            state          <= CORE_DOWN;
+            core_live      <= 1'b0;
+            reinit_request <= 1'b1;
+          end else if (core_mem_ready && !core_reinit_ack && request_room) begin
+            state <= CORE_UP;
+          end
+        end
+
+        default: state <= CORE_DOWN;
+      endcase
+    end
+  end
+
+  assign ready = state == CORE_UP;
+
+  // Requests and write beats into the request FIFO
+
+  logic [3:0]  beats_left;
+  logic        request_push;
+  logic [63:0] request_entry;
+
+  assign req_ready   = ready && request_room && beats_left == 0;
+  assign write_ready = ready && request_room && beats_left != 0;
+
+  assign request_push  = (req_valid && req_ready) || (write_valid && write_ready);
+  assign request_entry = beats_left != 0 ? write_data
+                                         : {35'd0, req_write, req_id, req_line};
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || !ready)               beats_left <= '0;
+    else if (req_valid && req_ready && req_write) beats_left <= 4'd8;
+    else if (write_valid && write_ready)       beats_left <= beats_left - 1'b1;
+  end
+
+  // FIFOs
+
+  logic        mem_request_reset, mem_request_valid, mem_request_ready;
+  logic [63:0] mem_request_data;
+  logic [$clog2(REQUEST_DEPTH):0] mem_request_level;
+
+  logic        mem_response_reset, mem_response_valid, mem_response_ready;
+  logic [71:0] mem_response_data;
+  logic [$clog2(RESPONSE_DEPTH):0] mem_response_level;
+
+  logic        response_valid;
+  logic [71:0] response_data;
+
+  smem_fifo_async #(.WIDTH(64), .DEPTH(REQUEST_DEPTH)) u_request_fifo (
+    .write_clk  (clk_core),
+    .write_reset(core_fifo_reset),
+    .write_valid(request_push),
+    .write_ready(request_room),
+    .write_data (request_entry),
+    .write_level(),
+    .read_clk   (clk_mem),
+    .read_reset (mem_request_reset),
+    .read_valid (mem_request_valid),
+    .read_ready (mem_request_ready),
+    .read_data  (mem_request_data),
+    .read_level (mem_request_level)
+  );
+
+  smem_fifo_async #(.WIDTH(72), .DEPTH(RESPONSE_DEPTH)) u_response_fifo (
+    .write_clk  (clk_mem),
+    .write_reset(mem_response_reset),
+    .write_valid(mem_response_valid),
+    .write_ready(mem_response_ready),
+    .write_data (mem_response_data),
+    .write_level(mem_response_level),
+    .read_clk   (clk_core),
+    .read_reset (core_fifo_reset),
+    .read_valid (response_valid),
+    .read_ready (rsp_valid && rsp_ready),
+    .read_data  (response_data),
+    .read_level ()
+  );
+
+  // Responses
+
+  logic [2:0] beat;
+
+  assign rsp_valid = ready && response_valid;
+  assign rsp_id    = response_data[71:64];
+  assign rsp_data  = response_data[63:0];
+  assign rsp_last  = beat == 3'd7;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || !ready)   beat <= '0;
+    else if (rsp_valid && rsp_ready) beat <= beat + 1'b1;
+  end
+
+  // Outstanding requests, idle and counters
+
+  logic [2:0] write_done_seen;
+  logic [2:0] write_done_now;
+  logic [2:0] writes_finished;
+  logic [7:0] outstanding;
+  logic       read_finished;
+  logic       line_pending;
+
+  always_comb begin
+    write_done_now = core_write_done_gray;
+    for (int i = 1; i >= 0; i--) write_done_now[i] = write_done_now[i+1] ^ core_write_done_gray[i];
+  end
+
+  assign writes_finished = write_done_now - write_done_seen;
+  assign read_finished   = rsp_valid && rsp_ready && rsp_last;
+
+  always_ff @(posedge clk_core) begin
+    write_done_seen <= write_done_now;
+    if (!core_reset_n || !ready) begin
+      outstanding  <= '0;
+      line_event   <= 1'b0;
+      line_pending <= 1'b0;
+    end else begin
+      outstanding <= outstanding + 8'(req_valid && req_ready)
+                                 - 8'(read_finished) - 8'(writes_finished);
+
+      // a read and a write finishing together give two strobes
+      line_event   <= read_finished || writes_finished != 0 || line_pending;
+      line_pending <= read_finished && writes_finished != 0;
+    end
+  end
+
+  assign idle        = outstanding == 0;
+  assign queue_level = outstanding > 8'd31 ? 5'd31 : outstanding[4:0];
+  assign busy_event  = !idle;
+
+  // Controller
+
+  smem_sdram_ctrl #(
+    .POWERUP_CYCLES(POWERUP_CYCLES),
+    .REFRESH_CYCLES(REFRESH_CYCLES),
+    .READ_LATENCY  (READ_LATENCY),
+    .REQUEST_DEPTH (REQUEST_DEPTH),
+    .RESPONSE_DEPTH(RESPONSE_DEPTH)
+  ) u_ctrl (
+    .clk_mem        (clk_mem),
+    .clk_mem_capture(clk_mem_capture),
+    .mem_reset_n    (mem_reset_n),
+    .core_live      (mem_core_live),
+    .reinit_request (mem_reinit_request),
+    .reinit_ack     (reinit_ack),
+    .mem_ready      (mem_ready),
+    .write_done_gray(write_done_gray),
+    .request_reset  (mem_request_reset),
+    .request_valid  (mem_request_valid),
+    .request_ready  (mem_request_ready),
+    .request_data   (mem_request_data),
+    .request_level  (mem_request_level),
+    .response_reset (mem_response_reset),
+    .response_valid (mem_response_valid),
+    .response_ready (mem_response_ready),
+    .response_data  (mem_response_data),
+    .response_level (mem_response_level),
+    .sdram_cke      (sdram_cke),
+    .sdram_cs_n     (sdram_cs_n),
+    .sdram_ras_n    (sdram_ras_n),
+    .sdram_cas_n    (sdram_cas_n),
+    .sdram_we_n     (sdram_we_n),
+    .sdram_ba       (sdram_ba),
+    .sdram_a        (sdram_a),
+    .sdram_dqm      (sdram_dqm),
+    .sdram_dq_out   (sdram_dq_out),
+    .sdram_dq_oe    (sdram_dq_oe),
+    .sdram_dq_in    (sdram_dq_in)
+  );
+
+endmodule

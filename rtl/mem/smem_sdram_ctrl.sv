@@ -1,0 +1,628 @@
+// SDR SDRAM controller
+
+module smem_sdram_ctrl #(
+  parameter int POWERUP_CYCLES = 25000,
+  parameter int REFRESH_CYCLES = 937,
+  parameter int READ_LATENCY   = 5,
+  parameter int REQUEST_DEPTH  = 32,
+  parameter int RESPONSE_DEPTH = 512
+) (
+  input  logic        clk_mem,
+  input  logic        clk_mem_capture,
+  input  logic        mem_reset_n,
+
+  // core handshake, synchronized to clk_mem
+  input  logic        core_live,
+  input  logic        reinit_request,
+  output logic        reinit_ack,
+  output logic        mem_ready,
+  output logic [2:0]  write_done_gray,
+
+  // request FIFO, read side
+  output logic        request_reset,
+  input  logic        request_valid,
+  output logic        request_ready,
+  input  logic [63:0] request_data,
+  input  logic [$clog2(REQUEST_DEPTH):0] request_level,
+
+  // response FIFO, write side
+  output logic        response_reset,
+  output logic        response_valid,
+  input  logic        response_ready,
+  output logic [71:0] response_data,
+  input  logic [$clog2(RESPONSE_DEPTH):0] response_level,
+
+  // SDRAM pins
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  output logic [31:0] sdram_dq_out,
+  output logic        sdram_dq_oe,
+  input  logic [31:0] sdram_dq_in
+);
+
+  // part timing in clk_mem cycles
+  localparam int T_RCD          = 3;
+  localparam int T_RP           = 3;
+  localparam int T_WR           = 2;
+  localparam int T_RFC          = 9;
+  localparam int T_MRD          = 2;
+  localparam int CAS_LATENCY    = 3;
+  localparam int BURST          = 8;
+  localparam int INIT_REFRESHES = 8;
+
+  // burst of eight, sequential, CAS latency 3, burst writes
+  localparam logic [12:0] MODE_REGISTER = 13'h033;
+
+  // line schedule, counted from the ACTIVE command
+  localparam logic [4:0] FIRST_COLUMN  = 5'(T_RCD);
+  localparam logic [4:0] SECOND_COLUMN = 5'(T_RCD + BURST);
+  localparam logic [4:0] LAST_WRITE    = 5'(T_RCD + 2 * BURST - 1);
+  localparam logic [4:0] READ_BUSY     = 5'(T_RCD + 2 * BURST + T_RP);
+  localparam logic [4:0] WRITE_BUSY    = 5'(T_RCD + 2 * BURST - 1 + T_WR + T_RP);
+  localparam logic [4:0] LINE_SPACING  = 5'(2 * BURST);
+  localparam logic [4:0] TURN_SPACING  = 5'(2 * BURST + CAS_LATENCY + 1);
+  localparam logic [4:0] PICK_LEAD     = 5'd5;
+  localparam logic [3:0] LAST_REFRESH  = 4'(INIT_REFRESHES);
+
+  // {cs_n, ras_n, cas_n, we_n}
+  localparam logic [3:0] CMD_INHIBIT   = 4'b1111;
+  localparam logic [3:0] CMD_NOP       = 4'b0111;
+  localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
+  localparam logic [3:0] CMD_READ      = 4'b0101;
+  localparam logic [3:0] CMD_WRITE     = 4'b0100;
+  localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+  localparam logic [3:0] CMD_REFRESH   = 4'b0001;
+  localparam logic [3:0] CMD_MODE      = 4'b0000;
+
+  localparam int POWER_W   = $clog2(POWERUP_CYCLES + 1);
+  localparam int REFRESH_W = $clog2(REFRESH_CYCLES + 1);
+
+  typedef enum logic [1:0] {MEM_POWER, MEM_INIT, MEM_RUN} mem_state_t;
+
+  mem_state_t state;
+  logic       fifo_live;
+  logic       flush;
+  logic       accepting;
+
+  assign flush     = !core_live || reinit_request;
+  assign accepting = fifo_live && !flush;
+
+  // Timers
+
+  logic [4:0]           bank_timer [4];
+  logic [3:0]           bank_free;
+  logic                 banks_idle;
+  logic [3:0]           command_timer;
+  logic                 command_free;
+  logic [POWER_W-1:0]   power_count;
+  logic [REFRESH_W-1:0] refresh_count;
+  logic                 refresh_due;
+  logic [4:0]           since_launch;
+
+  assign banks_idle = &bank_free;
+
+  // Intake from the request FIFO
+
+  logic        intake_valid;
+  logic        intake_write;
+  logic [7:0]  intake_id;
+  logic [19:0] intake_line;
+  logic        write_hold;
+  logic        intake_take;
+  logic        beat_take;
+
+  assign intake_take   = accepting && !intake_valid && !write_hold;
+  assign request_ready = intake_take || beat_take;
+
+  // Bank queues, four reads deep per bank
+
+  logic [27:0] queue_memory [16];
+  logic [27:0] queue_read_data;
+  logic [1:0]  queue_head [4];
+  logic [1:0]  queue_tail [4];
+  logic [2:0]  queue_count [4];
+  logic [3:0]  queue_room;
+  logic        queues_empty;
+  logic        queue_push;
+  logic [1:0]  push_bank;
+
+  assign push_bank    = intake_line[1:0];
+  assign queue_push   = accepting && intake_valid && !intake_write && queue_room[push_bank];
+  assign queues_empty = queue_count[0] == 0 && queue_count[1] == 0 &&
+                        queue_count[2] == 0 && queue_count[3] == 0;
+
+  // Pick the next line
+
+  logic       choose;
+  logic [1:0] choose_bank;
+  logic       pick_valid;
+  logic [1:0] pick_bank;
+  logic       fetch_valid;
+  logic [1:0] last_pick;
+  logic [3:0] eligible;
+
+  logic        next_valid;
+  logic        next_write;
+  logic [7:0]  next_id;
+  logic [19:0] next_line;
+  logic        next_from_intake;
+
+  // Eligibility is a cycle old. That is safe because a choice blocks the
+  // next three cycles, so an eligible bank still holds an entry and a write
+  // never enters the next-line register in the same cycle as a read.
+  always_ff @(posedge clk_mem) begin
+    for (int b = 0; b < 4; b++)
+      eligible[b] <= mem_reset_n && accepting && queue_count[b] != 0 && bank_timer[b] <= PICK_LEAD;
+  end
+
+  // Rotate priority so that the bank after the last pick goes first
+  always_comb begin
+    logic [1:0] candidate;
+    choose_bank = last_pick;
+    choose      = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      candidate = last_pick + 2'(step);
+      if (eligible[candidate]) begin
+        choose_bank = candidate;
+        choose      = 1'b1;
+      end
+    end
+    if (!accepting || pick_valid || fetch_valid || next_valid) choose = 1'b0;
+  end
+
+  // Writes wait until every earlier read has left the queues
+  assign next_from_intake = accepting && intake_valid && intake_write &&
+                            queues_empty && !pick_valid && !fetch_valid && !next_valid;
+
+  // Launch and line sequencing
+
+  logic        launch;
+  logic        last_read;
+  logic        room_ok;
+
+  logic        line_busy;
+  logic [4:0]  line_step;
+  logic        line_write;
+  logic [1:0]  line_bank;
+  logic [4:0]  line_column;
+  logic [7:0]  line_id;
+
+  logic        refresh_go;
+  logic [3:0]  init_step;
+  logic        init_go;
+
+  logic       launch_ready;
+  logic       data_ready;
+  logic       launch_read;
+  logic       line_ending;
+  logic       spaced;
+
+  assign launch = launch_ready && !refresh_due;
+
+  assign refresh_go = state == MEM_RUN && refresh_due && !line_busy && banks_idle && command_free;
+  assign init_go    = state == MEM_INIT && !line_busy && banks_idle && command_free;
+
+  // Count each bank down to the cycle in which ACTIVE is legal again
+  always_ff @(posedge clk_mem) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!mem_reset_n) begin
+        bank_timer[b] <= '0;
+        bank_free[b]  <= 1'b1;
+      end else if (launch && next_line[1:0] == 2'(b)) begin
+        bank_timer[b] <= next_write ? WRITE_BUSY - 1'b1 : READ_BUSY - 1'b1;
+        bank_free[b]  <= 1'b0;
+      end else begin
+        if (bank_timer[b] != 0) bank_timer[b] <= bank_timer[b] - 1'b1;
+        bank_free[b] <= bank_timer[b] <= 1;
+      end
+    end
+  end
+
+  // Space the all-bank commands (tRP after PRECHARGE ALL, tRFC, tMRD)
+  always_ff @(posedge clk_mem) begin
+    if (!mem_reset_n) begin
+      command_timer <= '0;
+      command_free  <= 1'b1;
+    end else if (refresh_go || (init_go && init_step != 0 && init_step <= LAST_REFRESH)) begin
+      command_timer <= 4'(T_RFC - 1);
+      command_free  <= 1'b0;
+    end else if (init_go) begin
+      command_timer <= init_step == 0 ? 4'(T_RP - 1) : 4'(T_MRD - 1);
+      command_free  <= 1'b0;
+    end else begin
+      if (command_timer != 0) command_timer <= command_timer - 1'b1;
+      command_free <= command_timer <= 1;
+    end
+  end
+
+  // Decide a cycle ahead whether the next line may start. The step, the
+  // spacing and the timers move by one a cycle, so their values for the
+  // next cycle are known, and a launch, refresh or init command this cycle
+  // cancels the decision.
+  assign line_ending = line_step == (line_write ? LAST_WRITE : SECOND_COLUMN);
+  assign spaced      = since_launch >= ((last_read && next_write) ? TURN_SPACING - 1'b1
+                                                                   : LINE_SPACING - 1'b1);
+
+  always_ff @(posedge clk_mem) begin
+    if (!mem_reset_n) begin
+      launch_ready <= 1'b0;
+      data_ready   <= 1'b0;
+      launch_read  <= 1'b0;
+    end else begin
+      launch_ready <= state == MEM_RUN && accepting && next_valid &&
+                      !launch && !refresh_go && !init_go &&
+                      (!line_busy || line_ending) && spaced &&
+                      command_timer <= 1 && bank_timer[next_line[1:0]] <= 1 &&
+                      (next_write ? data_ready : room_ok);
+      data_ready   <= request_level >= 8;
+      launch_read  <= launch && !next_write;
+    end
+  end
+
+  // Write data comes straight off the FIFO head, one 64-bit entry for two words
+  logic       write_phase;
+  logic [3:0] write_word;
+
+  // track the data words of a write one step ahead of line_step
+  always_ff @(posedge clk_mem) begin
+    if (!mem_reset_n) begin
+      write_phase <= 1'b0;
+    end else begin
+      write_phase <= line_busy && line_write &&
+                     line_step >= FIRST_COLUMN - 1'b1 && line_step < LAST_WRITE;
+    end
+    write_word <= 4'(line_step + 1'b1 - FIRST_COLUMN);
+  end
+
+  assign beat_take = write_phase && write_word[0];
+
+  // Control state
+
+  always_ff @(posedge clk_mem) begin
+    if (!mem_reset_n) begin
+      state         <= MEM_POWER;
+      fifo_live     <= 1'b0;
+      reinit_ack    <= 1'b0;
+      power_count   <= POWER_W'(POWERUP_CYCLES - 1);
+      refresh_count <= REFRESH_W'(REFRESH_CYCLES - 1);
+      refresh_due   <= 1'b0;
+      init_step     <= '0;
+      since_launch  <= '1;
+      last_read     <= 1'b0;
+      line_busy     <= 1'b0;
+      line_step     <= '0;
+    end else begin
+
+      // raise refresh on a free-running period
+      if (refresh_count == 0) begin
+        refresh_count <= REFRESH_W'(REFRESH_CYCLES - 1);
+        refresh_due   <= 1'b1;
+      end else begin
+        refresh_count <= refresh_count - 1'b1;
+      end
+
+      if (since_launch != '1) since_launch <= since_launch + 1'b1;
+
+      // step the line in progress
+      if (line_busy) begin
+        line_step <= line_step + 1'b1;
+        if (line_ending) line_busy <= 1'b0;
+      end
+
+      case (state)
+        MEM_POWER: begin
+          if (power_count == 0) begin
+            state     <= MEM_INIT;
+            init_step <= '0;
+          end else begin
+            power_count <= power_count - 1'b1;
+          end
+        end
+
+        MEM_INIT: begin
+          if (init_go) begin
+            init_step <= init_step + 1'b1;
+            if (init_step != 0 && init_step <= LAST_REFRESH) refresh_due <= 1'b0;
+            if (init_step > LAST_REFRESH) state <= MEM_RUN;
+          end
+        end
+
+        MEM_RUN: begin
+          if (refresh_go) refresh_due <= 1'b0;
+
+          if (launch) begin
+            since_launch <= 5'd1;
+            last_read    <= !next_write;
+            line_busy    <= 1'b1;
+            line_step    <= 5'd1;
+          end
+
+          // re-initialize once the line in progress has left the pins
+          if (reinit_request && !reinit_ack && !fifo_live && !line_busy) begin
+            state     <= MEM_INIT;
+            init_step <= '0;
+          end
+        end
+
+        default: state <= MEM_POWER;
+      endcase
+
+      // Take the FIFOs down only after intake has stopped and the line in
+      // progress is finished, so that a write burst is never cut short here.
+      // A launch decided in the cycle before a flush still goes ahead.
+      if (fifo_live && flush && !line_busy && !launch)
+        fifo_live <= 1'b0;
+      else if (!fifo_live && state == MEM_RUN && !flush && !reinit_ack && !line_busy)
+        fifo_live <= 1'b1;
+
+      if (!reinit_request)
+        reinit_ack <= 1'b0;
+      else if (!fifo_live && !line_busy && (state != MEM_RUN || !reinit_ack))
+        reinit_ack <= 1'b1;
+    end
+  end
+
+  assign mem_ready      = fifo_live;
+  assign request_reset  = !fifo_live;
+  assign response_reset = !fifo_live;
+
+  // Intake, queues, pick and next line
+
+  logic [2:0]  count_next [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      count_next[b] = queue_count[b] + 3'(queue_push && push_bank == 2'(b))
+                                     - 3'(pick_valid && pick_bank == 2'(b));
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (!mem_reset_n || !accepting) begin
+      intake_valid <= 1'b0;
+      write_hold   <= 1'b0;
+      pick_valid   <= 1'b0;
+      fetch_valid  <= 1'b0;
+      next_valid   <= 1'b0;
+      last_pick    <= '0;
+      for (int b = 0; b < 4; b++) begin
+        queue_head[b]  <= '0;
+        queue_tail[b]  <= '0;
+        queue_count[b] <= '0;
+        queue_room[b]  <= 1'b1;
+      end
+    end else begin
+
+      // take one FIFO entry
+      if (intake_take && request_valid) begin
+        intake_valid <= 1'b1;
+        intake_line  <= request_data[19:0];
+        intake_id    <= request_data[27:20];
+        intake_write <= request_data[28];
+        if (request_data[28]) write_hold <= 1'b1;
+      end
+
+      // queue a read by bank
+      if (queue_push) begin
+        queue_memory[{push_bank, queue_tail[push_bank]}] <= {intake_id, intake_line};
+        queue_tail[push_bank] <= queue_tail[push_bank] + 1'b1;
+        intake_valid <= 1'b0;
+      end
+
+      // choose a bank, then read its oldest entry
+      pick_valid  <= choose;
+      fetch_valid <= pick_valid;
+      if (choose) begin
+        pick_bank <= choose_bank;
+        last_pick <= choose_bank;
+      end
+      if (pick_valid) begin
+        queue_read_data <= queue_memory[{pick_bank, queue_head[pick_bank]}];
+        queue_head[pick_bank] <= queue_head[pick_bank] + 1'b1;
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        queue_count[b] <= count_next[b];
+        queue_room[b]  <= count_next[b] != 3'd4;
+      end
+
+      // load the next line from the queues or, for a write, from intake
+      if (fetch_valid) begin
+        next_valid <= 1'b1;
+        next_write <= 1'b0;
+        next_id    <= queue_read_data[27:20];
+        next_line  <= queue_read_data[19:0];
+      end else if (next_from_intake) begin
+        next_valid   <= 1'b1;
+        next_write   <= 1'b1;
+        next_id      <= intake_id;
+        next_line    <= intake_line;
+        intake_valid <= 1'b0;
+      end else if (launch) begin
+        next_valid <= 1'b0;
+      end
+
+      // release intake after the last beat of the write
+      if (beat_take && write_word == 4'd15) write_hold <= 1'b0;
+    end
+  end
+
+  // Line registers
+
+  always_ff @(posedge clk_mem) begin
+    if (launch) begin
+      line_write  <= next_write;
+      line_bank   <= next_line[1:0];
+      line_column <= next_line[6:2];
+      line_id     <= next_id;
+    end
+  end
+
+  // Command and write-data registers
+
+  logic [3:0]  command;
+  logic [1:0]  command_bank;
+  logic [12:0] command_address;
+
+  always_comb begin
+    command         = CMD_NOP;
+    command_bank    = '0;
+    command_address = '0;
+
+    if (state == MEM_POWER) begin
+      command = CMD_INHIBIT;
+    end else if (init_go) begin
+      if (init_step == 0) begin
+        command         = CMD_PRECHARGE;
+        command_address = 13'h0400;
+      end else if (init_step <= LAST_REFRESH) begin
+        command = CMD_REFRESH;
+      end else begin
+        command         = CMD_MODE;
+        command_address = MODE_REGISTER;
+      end
+    end else if (line_busy && (line_step == FIRST_COLUMN || line_step == SECOND_COLUMN)) begin
+      command         = line_write ? CMD_WRITE : CMD_READ;
+      command_bank    = line_bank;
+      command_address = {2'b00, line_step == SECOND_COLUMN, 1'b0, line_column,
+                         line_step == SECOND_COLUMN, 3'b000};
+    end else if (launch) begin
+      command         = CMD_ACTIVE;
+      command_bank    = next_line[1:0];
+      command_address = next_line[19:7];
+    end else if (refresh_go) begin
+      command = CMD_REFRESH;
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (!mem_reset_n) begin
+      sdram_cke                                         <= 1'b1;
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_INHIBIT;
+      sdram_ba                                          <= '0;
+      sdram_a                                           <= '0;
+      sdram_dqm                                         <= 4'hf;
+      sdram_dq_oe                                       <= 1'b0;
+    end else begin
+      sdram_cke                                         <= 1'b1;
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
+      sdram_ba                                          <= command_bank;
+      sdram_a                                           <= command_address;
+      sdram_dq_oe                                       <= write_phase;
+
+      // mask a word whose entry has gone from the FIFO in a core reset
+      if (state == MEM_POWER)               sdram_dqm <= 4'hf;
+      else if (write_phase && !request_valid) sdram_dqm <= 4'hf;
+      else                                  sdram_dqm <= 4'h0;
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    sdram_dq_out <= write_word[0] ? request_data[63:32] : request_data[31:0];
+  end
+
+  // Read data return
+
+  logic [31:0] capture_data;
+  logic [31:0] return_data;
+
+  always_ff @(posedge clk_mem_capture) capture_data <= sdram_dq_in;
+  always_ff @(posedge clk_mem)         return_data  <= capture_data;
+
+  // Follow each READ command to the cycle in which its first word sits in
+  // return_data. The pipe is READ_LATENCY + 1 stages because it is loaded
+  // one edge before the command reaches the pins.
+  logic [READ_LATENCY:0] expect_valid;
+  logic [7:0]            expect_id [READ_LATENCY+1];
+  logic                  read_start;
+
+  assign read_start = line_busy && !line_write && line_step == FIRST_COLUMN;
+
+  always_ff @(posedge clk_mem) begin
+    if (!fifo_live) expect_valid <= '0;
+    else            expect_valid <= {expect_valid[READ_LATENCY-1:0], read_start};
+    expect_id[0] <= line_id;
+    for (int s = 1; s <= READ_LATENCY; s++) expect_id[s] <= expect_id[s-1];
+  end
+
+  // count the sixteen words of a line and pair them into FIFO entries
+  logic       window_active;
+  logic [3:0] window_word;
+  logic [7:0] window_id;
+  logic       word_valid;
+  logic       word_odd;
+  logic [7:0] word_id;
+  logic [31:0] low_word;
+
+  assign word_valid = expect_valid[READ_LATENCY] || window_active;
+  assign word_odd   = !expect_valid[READ_LATENCY] && window_word[0];
+  assign word_id    = expect_valid[READ_LATENCY] ? expect_id[READ_LATENCY] : window_id;
+
+  always_ff @(posedge clk_mem) begin
+    if (!fifo_live) begin
+      window_active  <= 1'b0;
+      response_valid <= 1'b0;
+    end else begin
+      if (expect_valid[READ_LATENCY]) begin
+        window_active <= 1'b1;
+        window_word   <= 4'd1;
+        window_id     <= expect_id[READ_LATENCY];
+      end else if (window_active) begin
+        window_word <= window_word + 1'b1;
+        if (window_word == 4'd15) window_active <= 1'b0;
+      end
+
+      response_valid <= word_valid && word_odd;
+    end
+
+    if (word_valid && !word_odd) low_word <= return_data;
+    response_data <= {word_id, return_data, low_word};
+  end
+
+  // Response room
+
+  // Space for every launched line is reserved, so a read is launched only
+  // when its sixteen words will find room on arrival. The level and the
+  // reservation are added in the same cycle to keep their sum exact.
+  localparam int LEVEL_W      = $clog2(RESPONSE_DEPTH) + 2;
+  localparam int LINE_ENTRIES = 8;
+
+  logic [LEVEL_W-1:0] reserved;
+  logic [LEVEL_W-1:0] used;
+  logic               writable;
+
+  always_ff @(posedge clk_mem) begin
+    if (!fifo_live) begin
+      reserved <= '0;
+      used     <= '0;
+      writable <= 1'b0;
+      room_ok  <= 1'b0;
+    end else begin
+      reserved <= reserved + (launch_read ? LEVEL_W'(LINE_ENTRIES) : '0)
+                           - (response_valid ? LEVEL_W'(1) : '0);
+      used     <= LEVEL_W'(response_level) + reserved;
+      writable <= response_ready;
+      room_ok  <= writable && used <= LEVEL_W'(RESPONSE_DEPTH - LINE_ENTRIES);
+    end
+  end
+
+  // Write completions for the core side
+
+  logic [2:0] write_done;
+
+  always_ff @(posedge clk_mem) begin
+    if (!mem_reset_n) begin
+      write_done      <= '0;
+      write_done_gray <= '0;
+    end else begin
+      if (write_phase && write_word == 4'd15) write_done <= write_done + 1'b1;
+      write_done_gray <= write_done ^ (write_done >> 1);
+    end
+  end
+
+endmodule

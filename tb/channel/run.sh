@@ -1,0 +1,44 @@
+#!/bin/bash
+# Channel unit testbench, built with Verilator
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+BUILD=${BUILD:-$ROOT/build/channel}
+SEED=${SEED:-1}
+
+SOURCES="
+$ROOT/rtl/wrap/fpga/smem_sync_bit.sv
+$ROOT/rtl/wrap/fpga/smem_ram_dual_clock.sv
+$ROOT/rtl/common/smem_fifo_async.sv
+$ROOT/rtl/mem/smem_sdram_ctrl.sv
+$ROOT/rtl/mem/smem_channel.sv
+$ROOT/tb/channel/sdram_model.sv
+$ROOT/tb/channel/channel_tb.sv
+"
+
+for source in $SOURCES; do
+  if [ ! -f "$source" ]; then
+    echo "run.sh: missing source $source" >&2
+    exit 1
+  fi
+done
+command -v verilator >/dev/null || { echo "run.sh: verilator not found" >&2; exit 1; }
+
+mkdir -p "$BUILD"
+
+echo "lint rtl/mem"
+verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module smem_channel \
+  $ROOT/rtl/wrap/fpga/smem_sync_bit.sv \
+  $ROOT/rtl/wrap/fpga/smem_ram_dual_clock.sv $ROOT/rtl/common/smem_fifo_async.sv \
+  $ROOT/rtl/mem/smem_sdram_ctrl.sv $ROOT/rtl/mem/smem_channel.sv
+
+echo "build testbench in $BUILD"
+verilator --binary --timing -j 3 -O2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module channel_tb -Mdir "$BUILD/obj" -o channel_tb $SOURCES \
+  > "$BUILD/verilator.log" 2>&1 || { cat "$BUILD/verilator.log" >&2; exit 1; }
+
+echo "run testbench, seed $SEED"
+status=0
+timeout 120 "$BUILD/obj/channel_tb" +seed="$SEED" | tee "$BUILD/channel_tb.log" || status=1
+grep -q "^[0-9]* passed, 0 failed$" "$BUILD/channel_tb.log" || status=1
+exit $status
