@@ -6,7 +6,7 @@ ABS_BUILD := $(abspath $(BUILD))
 .PHONY: test model-check model-tests unit-tests model full-case clean-build
 
 # CI set
-test: model-check model-tests unit-tests lint tb-short synth pack
+test: model-check model-tests unit-tests lint tb-short synth pack mutants
 	@echo "make test: every stage passed"
 
 # bit-exact model
@@ -34,3 +34,5 @@ model:
 # FPGA flow
 FLOW_BUILD := $(ABS_BUILD)/flow
 include flow/flow.mk
+include flow/release.mk
+include tools/mutants.mk
