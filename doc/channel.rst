@@ -43,11 +43,8 @@ document (Unit Interfaces, Channel). The ports below complete them.
      - core reset, released synchronously to clk_core
    * - ``clk_mem``
      - in
-     - 125 MHz memory clock, for every SDRAM output register
-   * - ``clk_mem_capture``
-     - in
-     - clk_mem delayed by the capture phase. It clocks the read data input
-       register, and the FPGA top forwards it as the SDRAM clock
+     - 125 MHz memory clock, for the controller and every SDRAM pin
+       register, the read capture register included
    * - ``mem_reset_n``
      - in
      - hard reset of the mem domain (power-on, PLL lock loss), released
@@ -69,8 +66,7 @@ document (Unit Interfaces, Channel). The ports below complete them.
    * - ``READ_LATENCY``
      - 5
      - clk_mem edges from the edge that puts a READ on the pins to the edge
-       that loads its first word into the clk_mem data register (see Read
-       capture)
+       that loads its first word into ``return_data`` (see Read capture)
 
 Using the channel
 -----------------
@@ -265,18 +261,82 @@ after the core has released. ``ready`` rises when the mem side reports its
 halves released, any re-initialization is acknowledged, and the request FIFO
 can take a request, so a request held across the reset is taken in the first
 cycle of ``ready``. A write burst already on the pins during a core reset
-goes on with its missing words masked by DQM.
+goes on to its end. Once a FIFO entry of the burst fails to pop, the head
+entry repeats, and every word from then on is masked by DQM.
+
+Pin registers
+-------------
+
+Every SDRAM output, data enable and read data input has its register in the
+I/O cell of its pin, so the pin timing does not depend on placement. The
+controller registers each pin value in the fabric first, and the I/O cell
+register copies it one clk_mem cycle later. The 56 pins of a channel spread
+over two banks, and without that stage the route to the far pins would
+share a cycle with the controller logic. Every pin moves by the same cycle,
+so the SDRAM sees the same command pattern.
+
+An ECP5 I/O cell holds an output, an enable and an input register for its
+pin. It has one clock and one reset input for the three, and no logic can sit
+between a register and the pad. The channel therefore follows these rules:
+
+- every pin register runs on clk_mem, the capture register on the rising
+  edge like the others,
+- no pin register has a reset or a clock enable, and the fabric register
+  before it carries the reset value,
+- each DQ pin has its own enable register, because one flop cannot drive the
+  tristate input of 32 pads. ``sdram_dq_oe_n`` is 32 bits wide and active
+  low, since the pad takes it without an inverter, so a 1 releases the pin,
+- registers that copy the same value (the four masks, the 32 enables and the
+  clock enables of the two channels) carry the ``keep`` attribute, because
+  synthesis would otherwise merge them and a merged flop cannot drive two
+  pins.
+
+The pin registers carry the ``syn_useioff`` attribute, which makes nextpnr
+place them in the I/O cells and stop with an error when one cannot be
+placed there. ASIC synthesis ignores ``syn_useioff``, and ``keep`` only stops
+it merging the copies. Out of context there are no pads, so ``ooc.sh``
+removes ``syn_useioff`` before synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - During a mem-domain reset
+   * - ``sdram_cke``
+     - low, high again from the second clk_mem edge after the reset ends
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - COMMAND INHIBIT
+   * - ``sdram_dqm``
+     - high
+   * - ``sdram_dq_oe_n``
+     - high, every DQ pin released
+   * - ``sdram_ba``, ``sdram_a``
+     - zero
+   * - ``sdram_dq_out``
+     - not reset, the pins are released
+
+A pin takes its reset value one clk_mem edge after the fabric register does.
 
 Read capture
 ------------
 
-Commands and write data leave on clk_mem registers. Read data is captured on
-clk_mem_capture, which lags clk_mem by the capture phase φ, and is moved to
-clk_mem through one register stage. Because clk_mem_capture is also the
-SDRAM clock, φ sets the command timing at the SDRAM, the capture edge is
-fixed by the round trip, and φ again limits the transfer into clk_mem. With
-the forwarded clock and the commands leaving through similar output
-registers, the rules are:
+Read data is captured by the I/O cell register of each DQ pin on the rising
+edge of clk_mem and moved into ``return_data`` by the next rising edge. The
+FPGA top forwards the SDRAM clock from ``clk_mem_capture``, which lags
+clk_mem by the phase φ. φ therefore sets the command timing at the SDRAM,
+and the capture edge sits at a fixed point of the read round trip.
+
+``READ_LATENCY`` counts clk_mem edges from the edge that puts a READ on the
+pins to the edge that loads its first word into ``return_data``. The capture
+register loads the word one edge earlier. The controller follows each READ
+from the edge that registers it as a pin value, one edge before it reaches
+the pin, so the first word is due at stage ``READ_LATENCY`` + 1 of its
+pipe.
+
+With CAS latency 3, word 0 of a READ is on the bus at the SDRAM from tAC
+after the second SDRAM clock edge that follows the READ until tOH after the
+third. Times below count from the clk_mem edge that puts the READ on the
+pins, at the I/O cells:
 
 .. list-table::
    :header-rows: 1
@@ -284,30 +344,26 @@ registers, the rules are:
    * - Rule
      - Condition
    * - command setup at the SDRAM
-     - φ ≥ tIS + t_skew
+     - φ + t_clk,min − t_cmd,max − t_skew ≥ tIS
    * - command hold at the SDRAM
-     - 8 ns − φ ≥ tIH + t_skew
-   * - read capture, k extra cycles
-     - 8k ≥ tAC − 8 ns + t_round + t_su and 8k ≤ tOH + t_round − t_h
-   * - capture to clk_mem, setup
-     - φ + t_transfer,max + t_skew ≤ 8 ns
-   * - capture to clk_mem, hold
-     - φ + t_transfer,min ≥ t_hold + t_skew
+     - 8 ns − φ + t_cmd,min − t_clk,max − t_skew ≥ tIH
+   * - read capture, setup
+     - φ + t_round,max + tAC + t_su + t_skew ≤ 8 ns × (``READ_LATENCY`` − 3)
+   * - read capture, hold
+     - φ + t_round,min + tOH − t_h − t_skew ≥ 8 ns × (``READ_LATENCY`` − 4)
+   * - capture to clk_mem
+     - routed arrival + setup + t_skew ≤ 8 ns and routed arrival ≥ t_skew
 
-Here t_round is the delay from the capture clock leaving the FPGA to the data
-reaching the input register (clock output, board both ways, input buffer),
-t_transfer is clock-to-output, route and setup of the transfer path as
-routed, and t_skew is the skew between the two clocks. ``READ_LATENCY`` is
-CAS latency + 1 + k. The hold rule holds for any positive φ larger than the
-skew, because the clk_mem edge that could see the new word comes φ before
-the capture edge. With the assumed figures below, k = 1 (``READ_LATENCY`` 5)
-suits a round trip between 5.5 ns + t_h and 10.6 ns − t_su, and k = 0 a
-round trip below 2.6 ns − t_su. The clock plan sets φ to 4 ns (Clock and
-Reset Plan, Clocks), which leaves 3.5 ns for the transfer with 0.5 ns of
-skew. ``ooc.sh`` requires t_transfer ≤ 3.0 ns. The figure measured out of
-context is 1.0 to 1.1 ns, but there the capture register sits in the
-fabric, so the routed value of the FPGA top must be checked against these
-rules. The unit testbench runs with φ = 4 ns.
+Here t_cmd is the clock-to-pad delay of a command (output register and
+output buffer), t_clk the same for the forwarded clock (ODDRX1F and output
+buffer), and t_round the delay from the forwarded clock leaving its I/O cell
+to the data reaching the capture register (output buffer, board both ways,
+input buffer). t_su and t_h are the capture register's setup and hold, and
+t_skew is the skew between the two PLL outputs at the I/O cells. The same
+figure stands for the clock tree skew and hold of the capture transfer,
+which nextpnr does not report. The board
+traces of clock, commands and data are assumed matched, so their delay
+cancels in the command rules.
 
 Timing budget
 -------------
@@ -343,6 +399,84 @@ SDRAM model use.
      - 5.4 ns, 2.5 ns
    * - tIS, tIH
      - 1.5 ns, 0.8 ns
+
+The I/O cell and buffer figures are those of the Trellis timing database
+for speed grade 8, which nextpnr uses. They are not measured. The board
+figures are assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - output register, clock to pad side (t_cmd part)
+     - 1.018 ns
+     - Trellis, IOLOGIC OREG
+   * - enable register, clock to pad side
+     - 0.763 ns
+     - Trellis, IOLOGIC TSREG
+   * - ODDRX1F, clock to pad side (t_clk part)
+     - 0.739 to 0.743 ns
+     - Trellis, IOLOGIC ODDRX1F
+   * - capture register setup t_su, hold t_h
+     - 0.317 ns, 0.258 ns
+     - Trellis, IOLOGIC IREG
+   * - LVCMOS33 output buffer
+     - 1.819 to 2.193 ns
+     - Trellis, PIO
+   * - LVCMOS33 enable to pad
+     - 2.113 to 2.542 ns
+     - Trellis, PIO
+   * - LVCMOS33 input buffer
+     - 0.921 to 0.970 ns
+     - Trellis, PIO
+   * - board trace, one way
+     - 0.25 to 0.75 ns
+     - assumed
+   * - t_skew between ``clk_mem`` and ``clk_mem_capture``
+     - 0.5 ns
+     - assumed, as in the crossing check
+
+These give t_cmd = 2.84 to 3.21 ns, t_clk = 2.56 to 2.94 ns and
+t_round = 3.98 to 5.41 ns (4.69 ns nominal). With φ = 4 ns and
+``READ_LATENCY`` 5 the rules leave these margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Margin
+   * - command setup at the SDRAM
+     - 1.35 ns
+   * - command hold at the SDRAM
+     - 2.60 ns
+   * - first write word setup, with its enable turned on at the same edge
+     - 1.25 ns
+   * - read capture, setup
+     - 0.38 ns
+   * - read capture, hold
+     - 1.72 ns
+   * - capture to clk_mem, routed (iocells.sh, seeds 1 to 4)
+     - setup 2.86 ns, hold 1.08 ns or more
+
+The command rules allow φ between 2.65 and 6.60 ns. For ``READ_LATENCY`` 5
+the read rules need φ + t_round between 6.26 and 9.78 ns, which for the
+round trip above allows φ between 2.28 and 4.38 ns. φ = 4 ns, the clock
+plan's value, lies inside both ranges. 3.5 ns (``CLKOS2_CPHASE`` 5,
+``CLKOS2_FPHASE`` 6) would balance the smallest margins at about 0.85 ns,
+but the board figures are assumed, so φ stays at 4 ns until the round trip
+has been measured on the board. For another round trip, choose
+``READ_LATENCY`` and φ so that φ + t_round lies between
+8 ns × ``READ_LATENCY`` − 33.74 ns and 8 ns × ``READ_LATENCY`` − 30.22 ns,
+with φ inside the command range.
+
+The capture register stays on the rising edge. nextpnr times an I/O cell
+register with an inverted clock as if it were not inverted, so a
+falling-edge capture would leave its half-cycle transfer into clk_mem
+unchecked by nextpnr. A trial build with the capture on the falling edge
+missed that 4 ns transfer by 0.85 ns on seed 1, and ``iocells.sh`` now
+rejects an inverted capture clock.
 
 Bus efficiency
 --------------
@@ -387,10 +521,11 @@ SDRAM (``sdram_model.sv``) holds data and checks every figure in the timing
 budget, the bank state of each command, burst interruption, bus turnaround
 (the FPGA must not drive within one cycle of a read word), the power-up wait,
 the initialization sequence and mode register, and the gap between
-refreshes. It models a 7 ns round trip. Each read word becomes valid tAC + 7 ns after
-the edge before its CAS edge and turns to junk tOH + 7 ns after its CAS edge,
-so a wrong capture edge corrupts the data. The top-level testbench has its own SDRAM model, written
-separately from the specification.
+refreshes. It runs on the forwarded clock and models the nominal round trip
+of 4.7 ns. Each read word becomes valid tAC + 4.7 ns after the edge before
+its CAS edge and turns to junk tOH + 4.7 ns after its CAS edge, so a wrong
+capture edge or read latency corrupts the data. The top-level testbench has
+its own SDRAM model, written separately from the specification.
 
 .. code-block:: sh
 
@@ -402,8 +537,9 @@ The script lints ``rtl/mem`` with ``-Wall``, builds, and runs in about 20
 seconds. It prints each phase and ends with "N passed, N failed", and it
 exits non-zero on any failure or error. Every phase also checks that no port
 is active while ``ready`` is low, that ``queue_level`` is 0 exactly when
-``idle`` is high, that no response entry is written into a full FIFO, and
-that every beat carries the right data and an outstanding id.
+``idle`` is high, that no response entry is written into a full FIFO, that
+the 32 data enables always agree, and that every beat carries the right
+data and an outstanding id.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +569,7 @@ that every beat carries the right data and an outstanding id.
    * - core reset
      - core reset in a write burst, masked words, no re-initialization,
        first-cycle access
-     - pass, 6 words masked
+     - pass, 4 words masked
    * - mem reset
      - ``mem_reset_n`` in mid-traffic, full power-up and initialization,
        first-cycle access
@@ -443,7 +579,7 @@ that every beat carries the right data and an outstanding id.
      - pass, 400.0 MB/s
    * - refresh
      - over the whole run, every gap at most 976 cycles
-     - pass, 543 refreshes, longest gap 958
+     - pass, 544 refreshes, longest gap 957
 
 Seeds 1 to 12 all gave 9 passed, 0 failed. Each of the faults below was
 planted in a copy of the sources, and the testbench failed.
@@ -465,16 +601,25 @@ planted in a copy of the sources, and the testbench failed.
      - ready still high after the reset
    * - write barrier removed
      - random traffic and later phases stall and fail
+   * - round trip of 7 ns in the SDRAM model
+     - data mismatch, 8 phases fail
+   * - read expected one stage early (``READ_LATENCY`` stages)
+     - data mismatch, 8 phases fail
+   * - one data enable held high
+     - enables disagree, 6 phases fail
+
+The last three were planted in the sources with the pin registers in the
+I/O cells.
 
 Synthesis and timing
 --------------------
 
 The channel is timed alone with ``tb/channel/ooc.sh``, which runs yosys
 ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 for the LFE5U-85F-8 in CABGA554
-out of context, with the static placer, clk_mem and clk_mem_capture
-constrained at 167 MHz and clk_core at 67 MHz. The script fails when a clock
-misses its target or is constrained below it, when the capture transfer
-exceeds 3.0 ns, or when a core-to-mem crossing exceeds 8 ns.
+out of context, with the static placer, clk_mem constrained at 167 MHz and
+clk_core at 67 MHz. Out of context the pin registers stay in the fabric. The
+script fails when a clock misses its target or is constrained below it, or
+when a core-to-mem crossing exceeds 8 ns.
 
 .. code-block:: sh
 
@@ -482,7 +627,9 @@ exceeds 3.0 ns, or when a core-to-mem crossing exceeds 8 ns.
    SEED=2 BUILD=build/channel/seed2 tb/channel/ooc.sh
 
 A copy of the script with the clk_mem target raised to 260 MHz, and another
-with clk_mem constrained at 100 MHz, both failed as they should.
+with clk_mem constrained at 100 MHz, both failed as they should. A copy that
+kept the ``syn_useioff`` attribute stopped in nextpnr, because a unit without
+pads has no I/O cells.
 
 .. list-table::
    :header-rows: 1
@@ -490,55 +637,167 @@ with clk_mem constrained at 100 MHz, both failed as they should.
    * - Seed
      - clk_mem Fmax
      - clk_core Fmax
-     - capture to clk_mem
      - worst core and mem crossing
    * - 1
-     - 197.2 MHz
-     - 193.7 MHz
-     - 1.12 ns
-     - 1.37 ns
+     - 197.0 MHz
+     - 175.5 MHz
+     - 1.41 ns
    * - 2
-     - 196.2 MHz
-     - 197.1 MHz
-     - 1.02 ns
-     - 1.25 ns
+     - 196.3 MHz
+     - 203.9 MHz
+     - 1.50 ns
    * - 3
-     - 192.2 MHz
-     - 196.0 MHz
-     - 1.13 ns
-     - 1.42 ns
+     - 192.9 MHz
+     - 194.8 MHz
+     - 1.48 ns
    * - 4
-     - 191.4 MHz
-     - 186.6 MHz
-     - 1.12 ns
-     - 1.56 ns
+     - 183.9 MHz
+     - 191.5 MHz
+     - 1.67 ns
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Used
-   * - LUT4 sites (707 LUT4, 113 carry cells, LUT RAM)
-     - 1297
-   * - flip-flops
-     - 873
+   * - LUT4 sites (717 LUT4, 114 carry cells, LUT RAM)
+     - 1305
+   * - flip-flops (99 of them for the pin registers and their fabric stage)
+     - 972
    * - LUT RAM blocks (request FIFO 32, bank queues 7)
      - 39
    * - EBRs (response FIFO)
      - 2
 
-The critical clk_mem path of seed 1 runs from the FIFO-live flag through the
-intake enable into the request FIFO's read pointer, five logic levels. The
-first placement reached only 140 MHz. The launch decision, the bank choice,
-the room check and the write-word tracking were then each computed a cycle
-ahead, which is safe because lines start at least 16 cycles apart.
+The critical clk_mem path of seed 1 runs from the FIFO-live flag into the
+next-line register, five logic levels. The first placement reached only
+140 MHz. The launch decision, the bank choice, the room check and the
+write-word tracking were then each computed a cycle ahead, which is safe
+because lines start at least 16 cycles apart.
+
+I/O cells
+---------
+
+``tb/channel/iocells.sh`` builds the real FPGA top, ``smem_top_fpga``, with
+the pins of ``constraints/smem.lpf``, around a test chip
+(``tb/channel/iocells_chip.sv``) that holds only the two channels. The
+chip drives the channels' core side from the bridge pins and folds their
+outputs back onto them, so that no channel input is constant. The script
+runs yosys ``synth_ecp5`` and nextpnr-ecp5 (pack, place and route), then
+``flow/crossings.py``, and checks:
+
+- in the synthesized netlist, that 240 flops carry ``syn_useioff`` and that
+  every SDRAM pad connects straight to its flops, which share clock, reset
+  and reset mode and have no clock enable,
+- in nextpnr's log, that 114 I/O logic cells were created (56 pins per
+  channel and the two forwarded clocks) without an error,
+- in the routed design, that every SDRAM pin has its output register, every
+  DQ pin also its enable and capture registers, in its own I/O cell, 240 in
+  all, clocked by clk_mem on the rising edge, with no marked flop left in
+  the fabric,
+- from nextpnr's report, that clk_mem meets 125 MHz, that the capture
+  transfer meets the capture-to-clk_mem rule, and that every path into a pin
+  register fits the clk_mem period.
+
+.. code-block:: sh
+
+   tb/channel/iocells.sh                    # seed 1, into build/channel/iocells
+   SEED=2 BUILD=build/channel/io2 tb/channel/iocells.sh
+
+The script prints each step and each check, and exits non-zero when any
+check fails or a tool stops. It runs in about 75 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Registers in I/O cells
+     - clk_mem Fmax
+     - Capture to clk_mem arrival
+     - Worst path into a pin register
+   * - 1
+     - 240
+     - 179.6 MHz
+     - 1.58 to 4.35 ns
+     - 4.16 ns
+   * - 2
+     - 240
+     - 180.8 MHz
+     - 1.99 to 3.52 ns
+     - 4.20 ns
+   * - 3
+     - 240
+     - 179.0 MHz
+     - 2.12 to 3.41 ns
+     - 3.91 ns
+   * - 4
+     - 240
+     - 180.0 MHz
+     - 2.07 to 3.39 ns
+     - 3.77 ns
+
+``flow/crossings.py`` passed on every seed. It lists only the core and mem
+crossings, because the capture register now runs on clk_mem.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design (seed 1)
+     - Registers in I/O cells
+     - clk_mem Fmax
+     - Fabric flip-flops
+   * - pin registers in the fabric, capture on ``clk_mem_capture``
+     - 0 (2 I/O logic cells, the forwarded clocks)
+     - 190.8 MHz
+     - 1814
+   * - pin registers in the I/O cells, without the fabric stage
+     - 240
+     - 135.9 MHz
+     - not recorded
+   * - pin registers in the I/O cells, with the fabric stage
+     - 240
+     - 179.6 MHz
+     - 1771
+
+Without the fabric stage the mask logic and the route to the far mask pins
+shared one cycle. Seed 3 then missed 125 MHz (121.1 MHz), which is why the
+pin values are registered a cycle ahead. The first row's Fmax does not
+include the routes from the fabric to the pins, which nextpnr does not time.
+
+Each of the faults below was planted in a copy of the sources, and the
+script failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Caught by
+   * - capture register without ``syn_useioff``
+     - 176 marked flops, 0 capture registers in I/O cells
+   * - enable registers without ``keep``
+     - a pad net with other loads, and nextpnr fails to pack the merged flop
+   * - data register with a reset, enable register without
+     - flops of one pin that differ in reset, and nextpnr reports conflicting
+       resets
+   * - capture register on the falling edge
+     - capture clock mux ``INV``
+   * - one DQ pin missing from the LPF
+     - nextpnr stops on the unconstrained pin
 
 Limitations
 -----------
 
 The unit testbench is two-state. The RTL compiles under Icarus, but no
-four-state run of the channel alone has been made. Hold timing and the
-placement of the capture and output registers in the I/O cells are not
-checked out of context, and must be checked in the FPGA top. The read
-capture rules use assumed part and board figures, and ``READ_LATENCY`` must
-be set from the real round trip.
+four-state run of the channel alone has been made. The I/O cell check uses
+a test chip, because the complete chip does not build yet, and must be
+repeated on the full design. The pin timing rules use the Trellis figures
+and assumed board figures, so φ and ``READ_LATENCY`` must be set again from
+the round trip measured on the board. nextpnr does not time the pads, so the
+margins at the SDRAM come from the table above and not from a report.
+
+At configuration every I/O cell register starts at 0, so until clk_mem has
+run two edges in reset the DQ pins drive low and CKE is low. The SDRAM does
+not drive the bus before its first READ, so this cannot cause contention.
+The testbench checks that masked words are masked but not that every
+unmasked word of a burst cut by a core reset carries its own data. A trace
+of one such burst showed the mask starting at the first repeated entry.

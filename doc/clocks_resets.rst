@@ -33,7 +33,7 @@ Clocks
    * - ``clk_mem_capture``
      - PLL ``CLKOS2``
      - 125 MHz, 4 ns after ``clk_mem``
-     - forwarded SDRAM clocks, read data capture
+     - forwarded SDRAM clocks
    * - ``clk_usb``
      - bridge clock pin
      - 100 MHz
@@ -189,10 +189,6 @@ Clock crossings
      - soft reset request, channel ready
      - ``smem_sync_bit``
      - 20 ns
-   * - ``clk_mem_capture`` to ``clk_mem``
-     - SDRAM read data
-     - none, a synchronous transfer through one register stage
-     - 4 ns less setup and skew, see below
 
 The channels hold further single-bit synchronizers of their own between
 ``clk_core`` and ``clk_mem``, and the check below covers them in the same way.
@@ -200,14 +196,9 @@ The channels hold further single-bit synchronizers of their own between
 Read data capture
 ~~~~~~~~~~~~~~~~~
 
-Read data is captured on ``clk_mem_capture`` and moved to ``clk_mem`` by the
-next register. Both clocks come from one PLL at one frequency, so the
-transfer is synchronous and is checked for setup and hold against the real
-phase difference. A word launched 4 ns after a ``clk_mem`` edge is captured
-by the following ``clk_mem`` edge, which leaves 4 ns for clock-to-q, routing
-and setup. The hold margin is the same 4 ns plus the minimum arrival time.
-nextpnr reports neither the skew between two PLL outputs nor a hold time,
-so the check assumes 0.5 ns of skew against both margins.
+Read data is captured on ``clk_mem`` in the I/O cell of each DQ pin. The
+path from the pin to that flop is an external interface, and its budget is
+in the channel document's read capture section.
 
 Crossing check
 ~~~~~~~~~~~~~~
@@ -217,17 +208,14 @@ after routing. It finds every net that leaves one clock for another and
 fails the run when a net:
 
 - enters a flop that is not the first stage of ``smem_sync_bit`` or
-  ``smem_reset_sync``, unless it is the read data capture above or an
-  asynchronous reset pin,
+  ``smem_reset_sync``, unless it is an asynchronous reset pin,
 - is driven by anything other than a flop or a single-input LUT (a buffer or
   inverter, which cannot glitch),
 - arrives later than the shorter of its two clock periods, less setup.
 
 The shorter period bounds every bit of a Gray bus, so it bounds the skew
 between them as well. It is stricter than one destination period for a
-single-bit synchronizer, and the same rule therefore covers both. The phase
-of the capture transfer is computed from the PLL parameters in the netlist,
-so a change of ``CLKOS2_CPHASE`` is checked without editing the script.
+single-bit synchronizer, and the same rule therefore covers both.
 
 The crossing check has not yet run on the complete design, because not every
 unit exists yet.

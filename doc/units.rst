@@ -112,10 +112,10 @@ pin into an output, an output enable and an input.
      - in
      - 1
      - 25 MHz oscillator
-   * - ``clk_core``, ``clk_mem``, ``clk_mem_capture``
+   * - ``clk_core``, ``clk_mem``
      - in
      - 1 each
-     - PLL outputs: 50 MHz, 125 MHz, 125 MHz phase-shifted for capture
+     - PLL outputs: 50 MHz, 125 MHz
    * - ``pll_locked``
      - in
      - 1
@@ -138,10 +138,10 @@ pin into an output, an output enable and an input.
      - out
      - 1, 1, 1, 1, 1, 2, 13, 4
      - channel A commands (channel B: ``sdram_b_*``)
-   * - ``sdram_a_dq_out``, ``sdram_a_dq_oe``, ``sdram_a_dq_in``
+   * - ``sdram_a_dq_out``, ``sdram_a_dq_oe_n``, ``sdram_a_dq_in``
      - out, out, in
-     - 32, 1, 32
-     - channel A data
+     - 32, 32, 32
+     - channel A data, one active-low enable per pin
    * - ``usb_data_out``, ``usb_data_oe``, ``usb_data_in``
      - out, out, in
      - 32, 1, 32
@@ -159,9 +159,10 @@ pin into an output, an output enable and an input.
      - 1 each
      - bridge strobes
 
-The FPGA top forwards both SDRAM clocks from ``clk_mem_capture``, so the
-SDRAM samples commands and launches read data on that phase. The SDRAM
-clocks do not pass through ``smem_chip``.
+The FPGA top forwards both SDRAM clocks from ``clk_mem_capture``, a PLL
+output 4 ns after ``clk_mem``, so the SDRAM samples commands and launches
+read data on that phase. ``clk_mem_capture`` and the SDRAM clocks do not
+enter ``smem_chip``.
 
 Engine
 ------
@@ -322,14 +323,13 @@ Channel
    * - ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
      - out
      - 2, 13, 4
-   * - ``sdram_dq_out``, ``sdram_dq_oe``, ``sdram_dq_in``
+   * - ``sdram_dq_out``, ``sdram_dq_oe_n``, ``sdram_dq_in``
      - out, out, in
-     - 32, 1, 32
+     - 32, 32, 32
 
-Commands and write data leave on I/O registers clocked by clk_mem. Read data
-is captured on ``clk_mem_capture``, a phase-shifted PLL output, and moved to
-clk_mem through one register stage. That transfer is a synchronous crossing
-with its own routed-delay check.
+Every SDRAM pin register, the read capture included, sits in its I/O cell on
+clk_mem. Each DQ pin has its own active-low enable flop, because an I/O cell
+takes only the enable flop of its own pin.
 
 Link and host units
 -------------------

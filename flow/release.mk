@@ -21,7 +21,7 @@ RELEASE_OOC := \
   smem_reorder:clk=67 \
   smem_trace:clk=67 \
   smem_regs:clk=67 \
-  smem_channel:clk_core=67,clk_mem=167,clk_mem_capture=167 \
+  smem_channel:clk_core=67,clk_mem=167 \
   smem_bridge_phy:clk_usb=133,clk_core=67
 
 comma := ,

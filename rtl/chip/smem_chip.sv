@@ -6,7 +6,6 @@ module smem_chip
   input  logic        clk_osc,
   input  logic        clk_core,
   input  logic        clk_mem,
-  input  logic        clk_mem_capture,
   input  logic        pll_locked,
   input  logic        clk_usb,
   input  logic        button_reset_n,
@@ -21,7 +20,7 @@ module smem_chip
   output logic [12:0] sdram_a_a,
   output logic [3:0]  sdram_a_dqm,
   output logic [31:0] sdram_a_dq_out,
-  output logic        sdram_a_dq_oe,
+  output logic [31:0] sdram_a_dq_oe_n,
   input  logic [31:0] sdram_a_dq_in,
 
   output logic        sdram_b_cke,
@@ -33,7 +32,7 @@ module smem_chip
   output logic [12:0] sdram_b_a,
   output logic [3:0]  sdram_b_dqm,
   output logic [31:0] sdram_b_dq_out,
-  output logic        sdram_b_dq_oe,
+  output logic [31:0] sdram_b_dq_oe_n,
   input  logic [31:0] sdram_b_dq_in,
 
   output logic [31:0] usb_data_out,
@@ -151,7 +150,6 @@ module smem_chip
     .clk_core       (clk_core),
     .core_reset_n   (core_reset_n),
     .clk_mem        (clk_mem),
-    .clk_mem_capture(clk_mem_capture),
     .mem_reset_n    (mem_a_reset_n),
     .req_valid      (channel_req_valid[0]),
     .req_ready      (channel_req_ready[0]),
@@ -181,7 +179,7 @@ module smem_chip
     .sdram_a        (sdram_a_a),
     .sdram_dqm      (sdram_a_dqm),
     .sdram_dq_out   (sdram_a_dq_out),
-    .sdram_dq_oe    (sdram_a_dq_oe),
+    .sdram_dq_oe_n  (sdram_a_dq_oe_n),
     .sdram_dq_in    (sdram_a_dq_in)
   );
 
@@ -189,7 +187,6 @@ module smem_chip
     .clk_core       (clk_core),
     .core_reset_n   (core_reset_n),
     .clk_mem        (clk_mem),
-    .clk_mem_capture(clk_mem_capture),
     .mem_reset_n    (mem_b_reset_n),
     .req_valid      (channel_req_valid[1]),
     .req_ready      (channel_req_ready[1]),
@@ -219,7 +216,7 @@ module smem_chip
     .sdram_a        (sdram_b_a),
     .sdram_dqm      (sdram_b_dqm),
     .sdram_dq_out   (sdram_b_dq_out),
-    .sdram_dq_oe    (sdram_b_dq_oe),
+    .sdram_dq_oe_n  (sdram_b_dq_oe_n),
     .sdram_dq_in    (sdram_b_dq_in)
   );
 

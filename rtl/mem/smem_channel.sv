@@ -8,7 +8,6 @@ module smem_channel #(
   input  logic         clk_core,
   input  logic         core_reset_n,
   input  logic         clk_mem,
-  input  logic         clk_mem_capture,
   input  logic         mem_reset_n,
 
   // core side
@@ -42,7 +41,7 @@ module smem_channel #(
   output logic [12:0]  sdram_a,
   output logic [3:0]   sdram_dqm,
   output logic [31:0]  sdram_dq_out,
-  output logic         sdram_dq_oe,
+  output logic [31:0]  sdram_dq_oe_n,
   input  logic [31:0]  sdram_dq_in
 );
 
@@ -244,7 +243,6 @@ module smem_channel #(
     .RESPONSE_DEPTH(RESPONSE_DEPTH)
   ) u_ctrl (
     .clk_mem        (clk_mem),
-    .clk_mem_capture(clk_mem_capture),
     .mem_reset_n    (mem_reset_n),
     .core_live      (mem_core_live),
     .reinit_request (mem_reinit_request),
@@ -270,7 +268,7 @@ module smem_channel #(
     .sdram_a        (sdram_a),
     .sdram_dqm      (sdram_dqm),
     .sdram_dq_out   (sdram_dq_out),
-    .sdram_dq_oe    (sdram_dq_oe),
+    .sdram_dq_oe_n  (sdram_dq_oe_n),
     .sdram_dq_in    (sdram_dq_in)
   );
 

@@ -8,7 +8,6 @@ module smem_sdram_ctrl #(
   parameter int RESPONSE_DEPTH = 512
 ) (
   input  logic        clk_mem,
-  input  logic        clk_mem_capture,
   input  logic        mem_reset_n,
 
   // core handshake, synchronized to clk_mem
@@ -32,17 +31,17 @@ module smem_sdram_ctrl #(
   output logic [71:0] response_data,
   input  logic [$clog2(RESPONSE_DEPTH):0] response_level,
 
-  // SDRAM pins
-  output logic        sdram_cke,
-  output logic        sdram_cs_n,
-  output logic        sdram_ras_n,
-  output logic        sdram_cas_n,
-  output logic        sdram_we_n,
-  output logic [1:0]  sdram_ba,
-  output logic [12:0] sdram_a,
-  output logic [3:0]  sdram_dqm,
-  output logic [31:0] sdram_dq_out,
-  output logic        sdram_dq_oe,
+  // SDRAM pins, each from a register in its I/O cell
+  (* syn_useioff *) output logic        sdram_cke,
+  (* syn_useioff *) output logic        sdram_cs_n,
+  (* syn_useioff *) output logic        sdram_ras_n,
+  (* syn_useioff *) output logic        sdram_cas_n,
+  (* syn_useioff *) output logic        sdram_we_n,
+  (* syn_useioff *) output logic [1:0]  sdram_ba,
+  (* syn_useioff *) output logic [12:0] sdram_a,
+  (* syn_useioff *) output logic [3:0]  sdram_dqm,
+  (* syn_useioff *) output logic [31:0] sdram_dq_out,
+  (* syn_useioff *) output logic [31:0] sdram_dq_oe_n,
   input  logic [31:0] sdram_dq_in
 );
 
@@ -463,7 +462,7 @@ module smem_sdram_ctrl #(
     end
   end
 
-  // Command and write-data registers
+  // Commands
 
   logic [3:0]  command;
   logic [1:0]  command_bank;
@@ -500,54 +499,101 @@ module smem_sdram_ctrl #(
     end
   end
 
-  always_ff @(posedge clk_mem) begin
-    if (!mem_reset_n) begin
-      sdram_cke                                         <= 1'b1;
-      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_INHIBIT;
-      sdram_ba                                          <= '0;
-      sdram_a                                           <= '0;
-      sdram_dqm                                         <= 4'hf;
-      sdram_dq_oe                                       <= 1'b0;
-    end else begin
-      sdram_cke                                         <= 1'b1;
-      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
-      sdram_ba                                          <= command_bank;
-      sdram_a                                           <= command_address;
-      sdram_dq_oe                                       <= write_phase;
+  // Pin values
+  //
+  // The pins of a channel spread over most of one side of the device, so
+  // every pin value is registered in the fabric first and copied into the
+  // I/O cell of its pin one cycle later. All pins move by the same cycle.
+  logic        write_lost;
+  logic        pin_cke;
+  logic [3:0]  pin_command;
+  logic [1:0]  pin_bank;
+  logic [12:0] pin_address;
+  logic        pin_mask;
+  logic        pin_release;
+  logic [31:0] pin_data;
 
-      // mask a word whose entry has gone from the FIFO in a core reset
-      if (state == MEM_POWER)               sdram_dqm <= 4'hf;
-      else if (write_phase && !request_valid) sdram_dqm <= 4'hf;
-      else                                  sdram_dqm <= 4'h0;
-    end
+  // An entry that leaves the request FIFO in a core reset is not popped, so
+  // the head repeats. Every word after the first failed pop is masked.
+  always_ff @(posedge clk_mem) begin
+    if (!mem_reset_n || !write_phase)   write_lost <= 1'b0;
+    else if (beat_take && !request_valid) write_lost <= 1'b1;
   end
 
   always_ff @(posedge clk_mem) begin
-    sdram_dq_out <= write_word[0] ? request_data[63:32] : request_data[31:0];
+    if (!mem_reset_n) begin
+      pin_cke     <= 1'b0;
+      pin_command <= CMD_INHIBIT;
+      pin_bank    <= '0;
+      pin_address <= '0;
+      pin_mask    <= 1'b1;
+      pin_release <= 1'b1;
+    end else begin
+      pin_cke     <= 1'b1;
+      pin_command <= command;
+      pin_bank    <= command_bank;
+      pin_address <= command_address;
+      pin_mask    <= state == MEM_POWER || (write_phase && write_lost);
+      pin_release <= !write_phase;
+    end
+    pin_data <= write_word[0] ? request_data[63:32] : request_data[31:0];
+  end
+
+  // I/O cell registers
+  //
+  // An I/O cell takes no logic after its flops and gives the three flops of
+  // a DQ pin one reset input, so these copies have neither. Copies of one
+  // value are kept one per pin, because synthesis would merge them and a
+  // merged flop cannot drive two pins.
+  always_ff @(posedge clk_mem) begin
+    {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= pin_command;
+    sdram_ba                                          <= pin_bank;
+    sdram_a                                           <= pin_address;
+    sdram_dq_out                                      <= pin_data;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_mem) sdram_cke <= pin_cke;
+
+  for (genvar i = 0; i < 4; i++) begin : g_dqm
+    (* keep *)
+    always_ff @(posedge clk_mem) sdram_dqm[i] <= pin_mask;
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq_oe
+    (* keep *)
+    always_ff @(posedge clk_mem) sdram_dq_oe_n[i] <= pin_release;
   end
 
   // Read data return
 
-  logic [31:0] capture_data;
+  (* syn_useioff *) logic [31:0] capture_data;
   logic [31:0] return_data;
 
-  always_ff @(posedge clk_mem_capture) capture_data <= sdram_dq_in;
-  always_ff @(posedge clk_mem)         return_data  <= capture_data;
+  // The capture register shares the I/O cell, and so clk_mem, with the
+  // output registers of its pin
+  always_ff @(posedge clk_mem) begin
+    capture_data <= sdram_dq_in;
+    return_data  <= capture_data;
+  end
 
   // Follow each READ command to the cycle in which its first word sits in
-  // return_data. The pipe is READ_LATENCY + 1 stages because it is loaded
-  // one edge before the command reaches the pins.
-  logic [READ_LATENCY:0] expect_valid;
-  logic [7:0]            expect_id [READ_LATENCY+1];
-  logic                  read_start;
+  // return_data. The pipe is loaded at the edge that registers the command
+  // as a pin value, one edge before the I/O cell puts it on the pin, so the
+  // first word is due at stage READ_LATENCY + 1.
+  localparam int FIRST_WORD = READ_LATENCY + 1;
+
+  logic [FIRST_WORD:0] expect_valid;
+  logic [7:0]          expect_id [FIRST_WORD+1];
+  logic                read_start;
 
   assign read_start = line_busy && !line_write && line_step == FIRST_COLUMN;
 
   always_ff @(posedge clk_mem) begin
     if (!fifo_live) expect_valid <= '0;
-    else            expect_valid <= {expect_valid[READ_LATENCY-1:0], read_start};
+    else            expect_valid <= {expect_valid[FIRST_WORD-1:0], read_start};
     expect_id[0] <= line_id;
-    for (int s = 1; s <= READ_LATENCY; s++) expect_id[s] <= expect_id[s-1];
+    for (int s = 1; s <= FIRST_WORD; s++) expect_id[s] <= expect_id[s-1];
   end
 
   // count the sixteen words of a line and pair them into FIFO entries
@@ -559,19 +605,19 @@ module smem_sdram_ctrl #(
   logic [7:0] word_id;
   logic [31:0] low_word;
 
-  assign word_valid = expect_valid[READ_LATENCY] || window_active;
-  assign word_odd   = !expect_valid[READ_LATENCY] && window_word[0];
-  assign word_id    = expect_valid[READ_LATENCY] ? expect_id[READ_LATENCY] : window_id;
+  assign word_valid = expect_valid[FIRST_WORD] || window_active;
+  assign word_odd   = !expect_valid[FIRST_WORD] && window_word[0];
+  assign word_id    = expect_valid[FIRST_WORD] ? expect_id[FIRST_WORD] : window_id;
 
   always_ff @(posedge clk_mem) begin
     if (!fifo_live) begin
       window_active  <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      if (expect_valid[READ_LATENCY]) begin
+      if (expect_valid[FIRST_WORD]) begin
         window_active <= 1'b1;
         window_word   <= 4'd1;
-        window_id     <= expect_id[READ_LATENCY];
+        window_id     <= expect_id[FIRST_WORD];
       end else if (window_active) begin
         window_word <= window_word + 1'b1;
         if (window_word == 4'd15) window_active <= 1'b0;

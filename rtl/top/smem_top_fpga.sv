@@ -53,8 +53,8 @@ module smem_top_fpga (
   // PLL
   //
   // VCO 500 MHz from 25 MHz (CLKFB_DIV 2 on CLKOP). CLKOS2 is CLKOS delayed
-  // by two VCO cycles (4 ns, 180 degrees) and clocks the forwarded SDRAM
-  // clocks and the read capture.
+  // by two VCO cycles (4 ns, 180 degrees) and clocks only the forwarded SDRAM
+  // clocks. The read data is captured in the DQ I/O cells on clk_mem.
   logic clk_core, clk_mem, clk_mem_capture, pll_locked;
 
   (* FREQUENCY_PIN_CLKI = "25" *)
@@ -114,16 +114,16 @@ module smem_top_fpga (
 
   // Chip
   logic [7:0]  led_out;
-  logic        a_cke, a_cs_n, a_ras_n, a_cas_n, a_we_n, a_dq_oe;
+  logic        a_cke, a_cs_n, a_ras_n, a_cas_n, a_we_n;
   logic [1:0]  a_ba;
   logic [12:0] a_a;
   logic [3:0]  a_dqm;
-  logic [31:0] a_dq_out, a_dq_in;
-  logic        b_cke, b_cs_n, b_ras_n, b_cas_n, b_we_n, b_dq_oe;
+  logic [31:0] a_dq_out, a_dq_oe_n, a_dq_in;
+  logic        b_cke, b_cs_n, b_ras_n, b_cas_n, b_we_n;
   logic [1:0]  b_ba;
   logic [12:0] b_a;
   logic [3:0]  b_dqm;
-  logic [31:0] b_dq_out, b_dq_in;
+  logic [31:0] b_dq_out, b_dq_oe_n, b_dq_in;
   logic [31:0] data_out, data_in;
   logic [3:0]  be_out, be_in;
   logic        data_oe, rd_n, oe_n, wr_n, bridge_reset_n;
@@ -132,7 +132,6 @@ module smem_top_fpga (
     .clk_osc        (osc_in),
     .clk_core       (clk_core),
     .clk_mem        (clk_mem),
-    .clk_mem_capture(clk_mem_capture),
     .pll_locked     (pll_locked),
     .clk_usb        (usb_clk_in),
     .button_reset_n (button_in),
@@ -146,7 +145,7 @@ module smem_top_fpga (
     .sdram_a_a      (a_a),
     .sdram_a_dqm    (a_dqm),
     .sdram_a_dq_out (a_dq_out),
-    .sdram_a_dq_oe  (a_dq_oe),
+    .sdram_a_dq_oe_n(a_dq_oe_n),
     .sdram_a_dq_in  (a_dq_in),
     .sdram_b_cke    (b_cke),
     .sdram_b_cs_n   (b_cs_n),
@@ -157,7 +156,7 @@ module smem_top_fpga (
     .sdram_b_a      (b_a),
     .sdram_b_dqm    (b_dqm),
     .sdram_b_dq_out (b_dq_out),
-    .sdram_b_dq_oe  (b_dq_oe),
+    .sdram_b_dq_oe_n(b_dq_oe_n),
     .sdram_b_dq_in  (b_dq_in),
     .usb_data_out   (data_out),
     .usb_data_oe    (data_oe),
@@ -205,11 +204,14 @@ module smem_top_fpga (
     OB u_pad (.I(out_core[i]), .O(out_pad[i]));
   end
 
-  // Bidirectional buffers, tristated while the output enable is low
+  // Bidirectional buffers
+  //
+  // The SDRAM data registers and their enables sit in the I/O cells, so each
+  // buffer takes its own enable register straight, with no inverter.
   for (genvar i = 0; i < 32; i++) begin : g_dq
-    BB u_a_pad   (.I(a_dq_out[i]), .T(!a_dq_oe), .O(a_dq_in[i]), .B(sdram_a_dq[i]));
-    BB u_b_pad   (.I(b_dq_out[i]), .T(!b_dq_oe), .O(b_dq_in[i]), .B(sdram_b_dq[i]));
-    BB u_data_pad(.I(data_out[i]), .T(!data_oe), .O(data_in[i]), .B(usb_data[i]));
+    BB u_a_pad   (.I(a_dq_out[i]), .T(a_dq_oe_n[i]), .O(a_dq_in[i]), .B(sdram_a_dq[i]));
+    BB u_b_pad   (.I(b_dq_out[i]), .T(b_dq_oe_n[i]), .O(b_dq_in[i]), .B(sdram_b_dq[i]));
+    BB u_data_pad(.I(data_out[i]), .T(!data_oe),     .O(data_in[i]), .B(usb_data[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_be

@@ -6,6 +6,7 @@ module channel_tb;
 
   localparam int POWERUP_CYCLES   = 400;
   localparam int CAPTURE_PHASE_PS = 4000;
+  localparam int ROUND_TRIP_PS    = 4700;
   localparam int MEM_PERIOD_PS    = 8000;
   localparam int POOL_LINES       = 1024;
 
@@ -66,12 +67,17 @@ module channel_tb;
   logic [1:0]  sdram_ba;
   logic [12:0] sdram_a;
   logic [3:0]  sdram_dqm;
-  logic [31:0] sdram_dq_out, sdram_dq_in;
-  logic        sdram_dq_oe;
+  logic [31:0] sdram_dq_out, sdram_dq_oe_n, sdram_dq_in;
 
   smem_channel #(.POWERUP_CYCLES(POWERUP_CYCLES)) dut (.*);
 
-  sdram_model #(.POWERUP_CYCLES(POWERUP_CYCLES)) memory_model (
+  // The SDRAM runs on the forwarded clock, and its read data reaches the
+  // capture registers one round trip after each of its edges
+  sdram_model #(
+    .POWERUP_CYCLES(POWERUP_CYCLES),
+    .VALID_DELAY_PS(5400 + ROUND_TRIP_PS),
+    .HOLD_DELAY_PS (2500 + ROUND_TRIP_PS)
+  ) memory_model (
     .clk         (clk_mem_capture),
     .power_up    (!mem_reset_n),
     .cke         (sdram_cke),
@@ -83,7 +89,7 @@ module channel_tb;
     .a           (sdram_a),
     .dqm         (sdram_dqm),
     .dq_from_fpga(sdram_dq_out),
-    .dq_oe       (sdram_dq_oe),
+    .dq_oe       (sdram_dq_oe_n != '1),
     .dq_to_fpga  (sdram_dq_in)
   );
 
@@ -320,10 +326,12 @@ module channel_tb;
     rsp_ready <= $urandom % 100 >= stall_percent;
   end
 
-  // A response entry written while the FIFO is full would be lost
+  // Response overflow and enable agreement
   always @(posedge clk_mem) begin
     if (dut.u_ctrl.response_valid && dut.u_ctrl.response_level >= 512)
       error("response written into a full FIFO");
+    if (sdram_dq_oe_n != '0 && sdram_dq_oe_n != '1)
+      error($sformatf("data enables disagree: %h", sdram_dq_oe_n));
   end
 
   // Phase bookkeeping
@@ -475,7 +483,7 @@ module channel_tb;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    $display("channel testbench, seed %0d", seed);
+    $display("channel testbench, seed %0d, round trip %0d ps", seed, ROUND_TRIP_PS);
 
     for (int i = 0; i < POOL_LINES; i++) pool[i] = $urandom % (1 << 20);
 

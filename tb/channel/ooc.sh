@@ -12,6 +12,8 @@ for tool in yosys nextpnr-ecp5; do
   command -v $tool >/dev/null || { echo "ooc.sh: $tool not found" >&2; exit 1; }
 done
 
+# Drop the I/O cell mark of the pin registers, because out of context there
+# are no pads and nextpnr would stop on every marked flop
 echo "synthesize smem_channel"
 yosys -q -l yosys.log -p "
   read_slang -DSYNTHESIS --top smem_channel \
@@ -20,13 +22,13 @@ yosys -q -l yosys.log -p "
     $ROOT/rtl/common/smem_fifo_async.sv \
     $ROOT/rtl/mem/smem_sdram_ctrl.sv \
     $ROOT/rtl/mem/smem_channel.sv
+  attrmap -remove syn_useioff
   synth_ecp5 -nowidelut -top smem_channel -json channel.json
   tee -o utilization.txt stat
 "
 
 cat > clocks.py <<'PY'
 ctx.addClock("clk_mem", 167)
-ctx.addClock("clk_mem_capture", 167)
 ctx.addClock("clk_core", 67)
 PY
 
@@ -57,9 +59,8 @@ for clock, target in (("clk_mem", 167.0), ("clk_core", 67.0)):
     print(f"{clock}: Fmax {achieved:.1f} MHz against {target:.0f} MHz, {verdict}")
     failed |= achieved < target
 
-# crossings: the capture transfer has its own budget, the Gray buses one mem period
+# crossings: the Gray buses get one mem period
 limits = {
-    ("posedge clk_mem_capture", "posedge clk_mem"): 3.0,
     ("posedge clk_core", "posedge clk_mem"): 8.0,
     ("posedge clk_mem", "posedge clk_core"): 8.0,
 }
