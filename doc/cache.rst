@@ -1,0 +1,471 @@
+Request Arbiter and Checkpoint-Line Cache
+=========================================
+
+The cache takes line requests from the four seeding engines and answers each
+one with the 512-bit checkpoint line it asked for. It keeps 512 lines in a
+direct-mapped array of sixteen EBRs. A miss is fetched from one of the two
+SDRAM channels, checked, written into the array and then read back for every
+request that waits on it. One response leaves per cycle on a bus that every
+engine listens to, and the engines always accept it.
+
+Everything described here runs on the core clock. Cycle numbers are counted
+from the cycle in which the arbiter grants a slot, called cycle ``t``.
+
+Requests and back-pressure
+--------------------------
+
+An engine sends a request as a line number and a tag (engine, context and
+half). A tag has at most one request outstanding, so you can reuse a tag as
+soon as its response has arrived. Each engine has its own queue of 16
+requests in distributed RAM.
+
+The queue asserts ``req_hold`` from a register when it holds 8 requests or
+more. From the cycle in which ``req_hold`` rises until the cycle in which it
+falls, an engine may push at most ``REQ_HOLD_SLACK`` (8) more requests. The
+queue therefore never holds more than 8 + 8 = 16, and the engine may see the
+flag through as many registers as its issue stage needs, as long as it
+counts its pushes against the slack.
+
+Slots
+-----
+
+The array is read by lookups and written by fills through the same slot
+stream, one slot per cycle. The arbiter grants each slot to the first of
+these that wants it:
+
+1. The invalidation walk, after a core reset or on an invalidate request.
+2. The fill that is walking its waiters.
+3. A fill that is waiting in a channel's serve register. When both channels
+   have one, they take turns.
+4. A lookup from the engine queues, round-robin over the four engines.
+
+A lookup is granted only when the miss table has more free entries than
+there are lookups in cycles ``t+1`` to ``t+4``. Every lookup in flight may
+allocate an entry, so a lookup that misses always finds one free.
+
+Lookup pipeline
+---------------
+
+The index is line bits 8:0 and the tag is line bits 17:9. A row is 576 bits
+wide and RAM ``k`` (0 to 15) holds row bits ``36k+35 : 36k``.
+
+.. list-table:: Row
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 511:0
+     - checkpoint line
+   * - 520:512
+     - tag
+   * - 521
+     - valid
+   * - 575:522
+     - zero
+
+The read of sixteen RAMs is registered at the RAMs and again in the fabric,
+so the compare has a full cycle of its own.
+
+.. list-table:: Lookup timing
+   :header-rows: 1
+
+   * - Cycle
+     - Lookup
+   * - ``t``
+     - The arbiter pops the request and registers it.
+   * - ``t+1``
+     - The registered index drives the address of all sixteen RAMs.
+   * - ``t+2``
+     - The RAM output registers are loaded.
+   * - ``t+3``
+     - The fabric row register is loaded.
+   * - ``t+4``
+     - The tag is compared and the miss table is searched. A hit loads the
+       response register. A miss joins a waiting entry or allocates one.
+   * - ``t+5``
+     - The response is on the bus.
+
+A hit is always answered in cycle ``t+5``. While ``CACHE_DISABLE`` is set,
+every lookup is treated as a miss, and fills are still written to the array.
+
+Miss table
+----------
+
+The miss table has 32 entries. An entry describes one line that is being
+fetched and the requests that wait for it.
+
+.. list-table:: Miss table entry
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - state
+     - 2
+     - free, send, out or serve
+   * - line
+     - 18
+     - line number
+   * - channel
+     - 1
+     - the channel it is out on, or must be sent to
+   * - force
+     - 1
+     - the channel is fixed because the line failed on the other one
+   * - epoch
+     - 1
+     - the epoch of that channel when the request was sent
+   * - attempt
+     - 1
+     - set after the line has failed its check once
+   * - head, tail
+     - 7 each
+     - first and last waiting tag
+
+The waiters are linked through a table indexed by tag (128 words of 7 bits in
+distributed RAM). Because a tag has at most one request outstanding, a tag is
+on at most one list. A miss that joins an entry writes its tag into the link
+word of the old tail and becomes the tail.
+
+A miss searches the entries in state send or out for its line. An entry in
+state serve is not searched. When no entry matches, the lowest free entry is
+allocated in state send with the miss as its only waiter.
+
+Channels
+--------
+
+One entry in state send goes to a channel per cycle. A forced entry goes to
+its own channel and waits while that channel is not ready. Any other entry
+goes to the ready channel with fewer entries out, or to channel A when they
+are equal. The request carries the line number and an 8-bit identifier.
+
+.. list-table:: Channel request identifier
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 4:0
+     - miss table entry
+   * - 5
+     - epoch of the channel
+   * - 7:6
+     - zero
+
+A channel returns a line as eight 64-bit beats, beat ``j`` holding line bits
+``64j+63 : 64j``, each with the identifier of its request. Lines can return
+in any order.
+
+Fill path
+---------
+
+Each channel has two line registers. The assembly register takes the beats
+of a line and runs the line check as they arrive. Beats 0 to 5 feed the CRC
+(see "Line check" in the specification). Beat 6 carries the line number and
+the check field, and beat 7 the load number. In the cycle after beat 7 the
+result is registered, and the line moves to the serve register as soon as
+that register is free. The response FIFO is read whenever the assembly
+register can take a beat, so a channel drains at eight cycles a line while
+its previous line waits for a slot.
+
+A line in the serve register is owned when its entry is in state out on the
+same channel with the same epoch. A line that is not owned is dropped without
+taking a slot. An owned line takes the next free slot and is handled by the
+outcome of its check:
+
+.. list-table:: Fill outcomes
+   :header-rows: 1
+
+   * - Check
+     - Attempt
+     - Slots
+     - Action
+   * - pass
+     - any
+     - 1 + waiters
+     - The first slot writes the row. Each following slot reads the row for
+       the next waiter, in the order in which the waiters missed.
+   * - fail
+     - first
+     - 1
+     - The entry goes back to state send, forced to the other channel.
+   * - fail
+     - second
+     - 1 + waiters
+     - The first slot does nothing. Each following slot answers the next
+       waiter with the fail flag set.
+
+The serve register is free again after the first slot. The entry takes state
+serve in the first slot and is freed in the slot that answers its tail.
+
+Every walk begins with a slot that answers nobody. A miss that reaches the
+compare in the same cycle as that slot still joins the entry, and the walk
+picks it up. Without that slot the walk would free a one-waiter entry while
+the new waiter was being added to it.
+
+A fill response goes through the same cycles as a lookup, so the waiter
+granted slot ``t`` is answered in cycle ``t+5`` with the row read in cycle
+``t+1``. A line that failed on both channels is never written to the array.
+
+Response bus
+------------
+
+.. list-table:: Response
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - valid
+     - a response is on the bus this cycle
+   * - tag
+     - engine, context and half of the request
+   * - fail
+     - the line failed its check on both channels
+   * - data
+     - the 512-bit line, undefined when fail is set
+
+Every request gets exactly one response. There is no order between responses
+to different requests, except that a hit is answered five cycles after its
+slot and the waiters of one fill are answered in the order in which they
+missed, in consecutive cycles.
+
+Collisions
+----------
+
+These are the cases in which two requests meet on one line, row or slot, and
+their outcome.
+
+.. list-table:: Collisions
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A lookup and a fill want the same row in the same cycle
+     - Cannot happen. A fill writes in its own slot, so the array is read or
+       written in a cycle, never both. A lookup in a later slot reads the new
+       row, because the RAMs return written data from the next cycle on.
+   * - A lookup misses on a line whose fill is walking
+     - The lookup read the row before the fill wrote it. It allocates a new
+       entry and the line is fetched again. Lookups granted after the write
+       slot hit, unless the line failed.
+   * - Two engines, or two halves of one step, miss on one line
+     - The second joins the first's entry while it is in state send or out.
+       Both are answered by one fill, in miss order.
+   * - Two lines that map to one row
+     - Both can be out at once. Each fill overwrites the row in its own write
+       slot, and its waiters read the row in the slots that follow at once,
+       before any other write. The row keeps the line written last.
+   * - A fill and a lookup want the same slot
+     - The fill takes it and the lookup stays in its queue.
+   * - Both channels have a fill ready
+     - They take turns.
+   * - A lookup of a line that failed on both channels
+     - It misses, as the line was not cached, and is answered with the fail
+       flag after the line fails on both channels again.
+
+Resets
+------
+
+A channel reset is seen as its ``ready`` input falling. The channel's epoch
+bit toggles, its two line registers are cleared, and every entry out on it
+returns to state send. A forced entry waits until the channel is ready again.
+Any other entry is sent at once to the other channel if it is ready. Any
+line that still returns with the old epoch is not owned and is dropped. One
+epoch bit is enough as long as a channel delivers nothing from before a
+reset once it has been reset a second time.
+
+A core reset clears the queues, the pipeline, the miss table, the walk and
+the line registers, and then runs the invalidation walk. The epoch bits are
+cleared only by the power-on reset. A core reset flushes both channels and
+so drops their ``ready``, which moves both epochs on, and a line from before
+the core reset is dropped even if its entry has been allocated again.
+
+Invalidation
+------------
+
+The invalidation walk writes a zero valid bit into all 512 rows, one per
+cycle, and holds every other slot until it has finished. It runs after a
+core reset and when the index loader asks for it at the end of a load. The
+cache reports that it is busy until the walk has finished, and the loader
+waits for that before it sets the index-valid bit.
+
+Rates
+-----
+
+A channel at 350 MB/s returns a line every 9.14 core cycles, and the FIFO
+drains it in 8. A passing fill with ``w`` waiters takes ``1 + w`` slots. At
+two waiters a line, as in a size-1 step, both channels together use
+2 x 3 / 9.14 = 0.66 slots a cycle. Uncached seeding at 5.4 million steps a
+second needs 10.8 million lookups a second, or 0.22 slots a cycle, so the
+slot stream is 88% busy in that worst case.
+
+Little's law asks for 22 lines in flight. The miss table keeps 4 entries for
+the lookups in flight and leaves 28.
+
+Pipeline model
+--------------
+
+The Murphi model ``formal/cache.m`` follows the pipeline above cycle by
+cycle: the engine queues with registered ``req_hold``, the slot arbiter, the
+four cycles from slot to compare, the rows, the miss table with its link
+table, the send rule, both line registers of each channel, the ownership
+test, the three fill outcomes and the epoch. A row read in the cycle in which
+the same row is written returns undefined data, so a hit on a mixed row would
+be seen as a wrong line. You run it with ``formal/run_cache.sh``, which
+builds into ``$BUILD`` (default ``build/formal``) and fails on an error, a
+time-out after five minutes or a missing tool.
+
+.. list-table:: Model size
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Engines
+     - 2, with 3 tags each
+   * - Lines
+     - 3. Lines 0 and 1 map to row 0, line 2 to row 1
+   * - Rows
+     - 2
+   * - Miss table
+     - 2 entries
+   * - Queues
+     - 2 requests, ``req_hold`` at 1, slack 1
+   * - Channels
+     - 2, each holding up to 3 requests and returning them in any order and
+       after any delay
+   * - Damage
+     - line 0 is bad on channel A, and on channel B in half of the runs
+   * - Resets
+     - one channel reset, at any time, ending after any delay
+   * - Traffic
+     - at most 3 requests and resets together
+   * - ``CACHE_DISABLE``
+     - set or clear for the whole run
+
+A channel that has been reset may still return its old requests after it is
+ready again, until its next reset. This stands for the stale lines that the
+epoch protects against.
+
+.. list-table:: Model checks
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - Every busy tag is held in exactly one queue slot, stage or waiter
+       list, and an idle tag in none
+     - ownership
+   * - At most one entry in state send or out per line
+     - ownership
+   * - An entry that is out has exactly one copy of its request or line with
+       its own channel and epoch
+     - ownership
+   * - A valid row holds its own line
+     - data
+   * - Every response carries the requested line, or the fail flag when the
+       line is bad on both channels
+     - data
+   * - A response never arrives for a tag without a request
+     - one response
+   * - The waiters of a fill are answered in miss order
+     - order
+   * - No lookup is granted while a fill walks or waits
+     - order
+   * - A miss finds a free entry, and a queue never overflows
+     - tables
+   * - From every state, with the engines stopped and the channels prompt,
+       every request is answered and the miss table empties
+     - deadlock
+
+The last check switches the model into a drain in which it is deterministic,
+and Rumur's stuttering check reports a cycle that changes nothing. A drain
+cannot cycle through several states without progress, because the only
+state that changes without a request moving is the two round-robin pointers,
+and they move only when a request or a fill moves.
+
+The model explores about 1.9 million states in two and a half minutes on
+three threads. Cover points confirm that it reaches hits, joins, a second
+engine joining, a miss on a walking line, a row taken over by the other
+line, a reissue, a line bad on both channels, a push under ``req_hold``, a
+stale line and an entry returned by a reset.
+
+What the model leaves out:
+
+- A line arrives in one cycle. Beats and the CRC are not modelled, and the
+  check is modelled as "the returned content is the requested line".
+- The core reset, the invalidation walk, index loads and changes of
+  ``CACHE_DISABLE`` during a run.
+- A second reset of one channel. A stale line that survives two resets of its
+  channel is outside the assumption of one epoch bit and is not checked.
+- A queue overflow needs four requests from one engine, which the traffic
+  bound does not allow. The push under ``req_hold`` is reached, but the
+  overflow check cannot fire at this size.
+- The full sizes: 32 entries, 512 rows and 16-deep queues are checked only
+  in the unit testbench.
+
+With the rules written above, the model finds no error. Each rule was then
+taken out on its own, and the model gave the counterexamples below. Each one
+is a case in the unit testbench.
+
+.. list-table:: Counterexamples and testbench cases
+   :header-rows: 1
+
+   * - Rule taken out
+     - Model result
+     - Testbench case
+   * - Fills take their own slot
+     - wrong line
+     - A lookup of a row is granted in the slot in which a fill writes that
+       row.
+   * - Walking entries are not searched
+     - tag held twice
+     - A lookup misses on a line while that line's fill is walking its
+       waiters.
+   * - The walk begins with an empty slot
+     - tag lost
+     - A line fails on both channels and a second miss on it reaches the
+       compare in the cycle in which its walk starts.
+   * - Credit counts the compare stage
+     - no free entry
+     - With one free entry, two lookups in flight miss on different lines.
+   * - Reissue goes to the other channel
+     - false fail flag
+     - A line bad only on channel A is answered with good data from B.
+   * - A forced entry is sent when its channel is ready
+     - deadlock
+     - A line fails on A while B is in reset, and is answered after B is
+       ready.
+   * - Ownership includes the epoch
+     - two live copies
+     - Channel A is reset with a miss out. The miss is sent to A again after
+       A is ready, and A then returns its old line. The old line is dropped.
+   * - Ownership is tested before a fill takes a slot
+     - two live copies
+     - Channel A is reset in the cycle in which a miss is sent to it. The
+       miss goes to B, and A returns the old line after it is ready. The old
+       line is dropped.
+   * - Waiters join at the tail
+     - out of order
+     - Three waiters on one line are answered in miss order.
+   * - A failed line is never cached
+     - bad row
+     - A line bad on both channels is requested twice and fails both times.
+
+Clearing the line registers on a channel reset made no difference in the
+model, because one reset cannot wrap the epoch. It is kept because a second
+reset could.
+
+Decisions
+---------
+
+- Fills take slots from the arbiter and waiters read the line back from the
+  array, instead of sending it from the line register. This removes the
+  read-during-write case and the 512-bit response multiplexer, at the cost
+  of one slot per fill.
+- "Shorter queue" is taken to mean fewer entries out on the channel, as
+  counted by the miss table.
+- Misses that were out on a reset channel go to the other channel at once
+  when it is ready. Only a miss forced to the reset channel waits for it.
+- A miss that finds its line walking fetches the line again instead of
+  being held. This happens only to lookups granted in the four slots before
+  the write slot.
+- The epoch bits survive a core reset, which needs the power-on reset at the
+  cache.
