@@ -76,7 +76,8 @@ from bit 31 down to bit 0. The payload CRC of an empty payload is
      - INDEX
      - down
      - data
-     - index lines, 17 words each: line number, then 16 words of line
+     - index lines, 17 words each: line number, then 16 words of line,
+       at most 30 lines (510 words)
    * - 0x03
      - REG
      - down
@@ -111,7 +112,7 @@ from bit 31 down to bit 0. The payload CRC of an empty payload is
      - TRACE
      - up
      - trace frame count, not replayed
-     - trace words, three link words each
+     - at most 16 trace words, three link words each
 
 Sequence numbers are 16 bits and wrap. Each stream starts at 1 after a core
 reset, and an acknowledgement of 0 means that nothing has been received yet.
@@ -144,8 +145,8 @@ the host up to date:
    * - flags bit 3
      - a core reset happened since the host last cleared this bit
    * - flags bits 7:4
-     - core-reset count, modulo 16. The osc domain keeps it, so it changes
-       only across a core reset and survives it
+     - core-reset count, modulo 16. Only the power-on reset clears it, so
+       it changes only across a core reset and survives it
 
 Downstream header fields
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,7 +238,11 @@ A register access is one word, followed by a data word for a write:
      - 1 for a write, 0 for a read
 
 The response carries one word per access: the value read, or for a write the
-value written.
+value written. A register frame whose payload CRC is good but whose accesses
+do not fill it exactly, that holds more than 16 accesses, or that sets bits
+30:16 of an access, is dropped like one with a bad payload CRC. When a core
+reset cuts the execution of a frame short, the response is sent all the same,
+with zero for each access that did not run.
 
 Result stream (RESULT)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -263,8 +268,10 @@ Status frames
 A STATUS frame carries only the header. The device sends one when its
 header state (``ack``, ``ack2``, credit or flags) has changed since the last
 frame it sent and no RESULT or REGRESP frame is ready to go. A core reset,
-taking a data frame, a duplicate data frame, a read leaving the read queue
-and a RESUME each count as a change. Without STATUS frames a core reset
+taking a data frame, a duplicate data frame and a RESUME each count as a
+change. A change of credit alone, as reads leave the read queue, waits until
+256 core cycles have passed since the last frame, to avoid a stream of
+STATUS frames while the queue drains. Without STATUS frames a core reset
 that meets an idle result stream is never announced.
 
 Cable loss
@@ -282,7 +289,8 @@ lost and none is repeated in the record stream, because you drop result
 frames whose ``seq`` you already hold.
 
 Trace frames are not replayed. Their ``seq`` counts trace frames, so you see
-when one was lost.
+when one was lost. A 72-bit trace word is sent as three link words, bits
+31:0 first, then bits 63:32, then bits 71:64 with 24 zero bits above them.
 
 Core reset
 ----------
@@ -296,6 +304,54 @@ restart your data and result numbering at 1, put the new count in your
 no record. A second reset before you cleared the flag still changes the
 count, so you restart once for each reset. Frames that you sent before you
 saw the new count carry the old one and are dropped.
+
+Link layer and bridge PHY
+-------------------------
+
+The bridge PHY (``smem_bridge_phy``) runs on ``clk_usb`` and meets the core
+through two ``smem_fifo_async`` of 512 words by 32 bits, one EBR each. Every
+bridge pin passes through an input or output register. The PHY reads in
+bursts while ``usb_rxf_n`` is low and the downstream FIFO has at least 16
+free words, and it finds out which edges moved a word from the registered
+flags. It writes one word every other cycle: ``usb_txe_n`` is seen a cycle
+late through its input register, and a word must be known to have moved
+before the next one is presented. The upstream rate is therefore 200 MB/s,
+the same as the link layer's 32 bits a core cycle. When both directions
+have work, the PHY turns the bus round after 128 words and leaves one idle
+cycle after reading before it drives the bus. The strobes stop one cycle
+after the core reset reaches the usb domain.
+
+.. list-table:: Bridge timing, assumed until the part is chosen
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``usb_clk`` period
+     - 10 ns
+   * - bridge output valid after ``usb_clk`` (data, ``usb_rxf_n``,
+       ``usb_txe_n``), maximum
+     - 7.0 ns (assumed)
+   * - bridge output hold after ``usb_clk``
+     - 1.0 ns (assumed)
+   * - bridge input setup before ``usb_clk`` (``usb_rd_n``, ``usb_oe_n``,
+       ``usb_wr_n``, data)
+     - 2.0 ns (assumed)
+   * - bridge input hold after ``usb_clk``
+     - 0.5 ns (assumed)
+
+With the registers in the I/O cells, an input has 3.0 ns less the board
+flight time to meet the input register's setup, and an output has 8.0 ns
+less the flight time for the clock-to-output delay of its register.
+
+The link layer (``smem_link``) runs on ``clk_core``. It keeps the replay
+window in four EBRs (2,048 words) with up to 31 frames, and closes a result
+frame at 256 words or after 16 cycles without a record word. A new frame is
+opened only when a full one fits. The payload of a register frame (32 words),
+the kept response (16 words) and a trace frame (16 trace words) are held in
+LUT RAM. Besides the core reset ``reset_n``, the link layer takes
+``power_reset_n``, the power-on reset synchronized to ``clk_core``, which
+alone clears the register stream and the core-reset count. The count steps
+in the first cycle of every core reset.
 
 Protocol model
 --------------
@@ -357,8 +413,8 @@ after 300 s, or when a tool is missing.
    * - States
      - 6,533,657
      - 1,260,629
-   * - Run time (three threads, shared machine)
-     - 124 s
+   * - Run time with three threads
+     - 108 s
      - 15 s
 
 Both sizes wrap the data and result numbers, and the reset size wraps the

@@ -1,0 +1,808 @@
+// Host link layer
+
+module smem_link
+  import smem_pkg::*;
+#(
+  parameter int WINDOW_WORDS   = 2048,
+  parameter int WINDOW_FRAMES  = 32,
+  parameter int RESULT_MAX     = 256,
+  parameter int FRAME_IDLE     = 16,
+  parameter int TRACE_BUFFER   = 16,
+  parameter int STATUS_HOLDOFF = 256
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        power_reset_n,
+
+  input  logic        rx_valid,
+  output logic        rx_ready,
+  input  logic [31:0] rx_data,
+  output logic        tx_valid,
+  input  logic        tx_ready,
+  output logic [31:0] tx_data,
+  input  logic        usb_reset,
+
+  output logic        queue_write_valid,
+  output logic [31:0] queue_write_data,
+  output logic        queue_commit,
+  output logic        queue_abort,
+  output logic        queue_kind,
+  input  logic [10:0] queue_free,
+
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [15:0] reg_address,
+  output logic [31:0] reg_write_data,
+  input  logic        reg_done,
+  input  logic [31:0] reg_read_data,
+
+  input  logic        record_valid,
+  output logic        record_ready,
+  input  logic [31:0] record_data,
+
+  input  logic        trace_valid,
+  output logic        trace_ready,
+  input  logic [71:0] trace_data,
+
+  input  logic        index_valid,
+  input  logic        loading,
+  input  logic        load_failed,
+  input  logic        reset_seen,
+  input  logic        data_room,
+
+  output logic        frame_event,
+  output logic        bad_frame_event,
+  output logic        replay_event
+);
+
+  typedef logic [15:0] seq_t;
+
+  localparam int READS_LIMIT  = 512;
+  localparam int INDEX_LIMIT  = 510;
+  localparam int REG_LIMIT    = 32;
+  localparam int REG_ACCESSES = 16;
+
+  localparam int WINDOW_W = $clog2(WINDOW_WORDS);
+  localparam int SLOT_W   = $clog2(WINDOW_FRAMES);
+  localparam int SIZE_W   = $clog2(RESULT_MAX + 1);
+  localparam int IDLE_W   = $clog2(FRAME_IDLE + 1);
+  localparam int TRACE_W  = $clog2(TRACE_BUFFER + 1);
+  localparam int HOLD_W   = $clog2(STATUS_HOLDOFF + 1);
+
+  // -------------------------------------------------------------- signals
+
+  // receiver
+  typedef enum logic [2:0] {HUNT, HEADER, HEADER_CHECK, PAYLOAD, CHECK, EXECUTE} rx_state_t;
+
+  rx_state_t   rx_state;
+  logic        accept, in_valid, in_take, header_good, candidate_known;
+  logic [31:0] in_data;
+  logic [31:0] header_word [3];
+  logic [1:0]  header_count;
+  logic [31:0] replay [4];
+  logic [31:0] buffer [2];
+  logic [1:0]  buffered;
+  logic        buffer_head, buffer_pop;
+  logic [2:0]  replay_count;
+  logic [1:0]  replay_index;
+  logic [7:0]  candidate_type;
+  logic [15:0] candidate_length;
+  seq_t        candidate_seq;
+
+  logic [7:0]  frame_type;
+  seq_t        frame_seq;
+  logic [15:0] words_left;
+  logic [31:0] rx_crc, rx_crc_next;
+  logic        crc_good, frame_data, frame_taken, frame_duplicate, malformed;
+  logic        frame_current, candidate_current;
+
+  // core-reset count, kept across core resets
+  logic [3:0]  reset_count;
+  logic        in_core_reset;
+  logic        read_header;
+  logic [5:0]  bases_left;
+  logic [4:0]  line_word;
+
+  // data stream
+  seq_t        data_next;
+  logic [15:0] data_behind;
+  logic        data_expected, data_fits;
+
+  // register stream
+  logic [31:0] reg_buffer [REG_LIMIT];
+  logic [5:0]  reg_count;
+  logic [5:0]  reg_accesses;
+  logic        reg_expect_data;
+  seq_t        reg_next, kept_seq;
+  logic        kept_valid, reg_due;
+  logic [4:0]  kept_length, kept_done;
+  logic [31:0] kept [REG_ACCESSES];
+  logic        executing, execute_start, execute_end, reg_duplicate;
+  logic [4:0]  exec_word, exec_access;
+
+  // result stream
+  seq_t                result_base, result_next, result_send, result_sent_top;
+  seq_t                release_target, frames_held, send_from, tx_seq;
+  logic                ack_request, resume_request, release_step;
+  seq_t                ack_value;
+  logic [WINDOW_W:0]   base_address, fill_address, window_used;
+  logic [SIZE_W-1:0]   fill_length;
+  logic [IDLE_W-1:0]   fill_idle;
+  logic                fill_close, new_frame_room, record_take;
+  logic [WINDOW_W-1:0] frame_start [WINDOW_FRAMES];
+  logic [SIZE_W-1:0]   frame_size  [WINDOW_FRAMES];
+  logic                window_read;
+  logic [WINDOW_W-1:0] window_read_address;
+  logic [31:0]         window_read_data;
+
+  // trace
+  logic [71:0]         trace_buffer [TRACE_BUFFER];
+  logic [TRACE_W-1:0]  trace_count;
+  logic [15:0]         trace_length;
+  logic [IDLE_W-1:0]   trace_idle;
+  logic                trace_frame_ready, trace_done, trace_take;
+  seq_t                trace_seq;
+
+  // transmitter
+  typedef enum logic [2:0] {TX_IDLE, TX_HEADER, TX_PAYLOAD, TX_CRC, TX_DRAIN} tx_state_t;
+  typedef enum logic [1:0] {KIND_RESULT, KIND_REGRESP, KIND_STATUS, KIND_TRACE} tx_kind_t;
+  typedef enum logic [2:0] {SOURCE_WORD, SOURCE_WINDOW, SOURCE_KEPT, SOURCE_TRACE, SOURCE_CRC} source_t;
+
+  tx_state_t           tx_state;
+  tx_kind_t            tx_kind;
+  logic [31:0]         tx_word1, tx_word2, tx_word3;
+  logic [2:0]          tx_header_index;
+  logic [15:0]         tx_length, tx_index;
+  logic [WINDOW_W-1:0] tx_address;
+  logic [1:0]          tx_part;
+  logic [TRACE_W-1:0]  tx_trace;
+  logic                start_regresp, start_result, start_status, start_trace, tx_start;
+  logic                result_sending, regresp_sending, trace_sending;
+
+  logic [15:0]         header_ack, header_ack2, header_credit;
+  logic [7:0]          header_flags;
+  logic [15:0]         sent_ack, sent_ack2, sent_credit;
+  logic [7:0]          sent_flags;
+  logic                status_request, status_due, header_changed, credit_changed;
+  logic [HOLD_W-1:0]   status_timer;
+
+  logic                issue, issue_crc_in;
+  source_t             issue_source;
+  logic [31:0]         issue_word;
+  logic                stage_valid, stage_crc_in, stage_kept_zero;
+  source_t             stage_source;
+  logic [31:0]         stage_word, stage_data, running_crc;
+  logic                late_valid, late_crc_in;
+  logic [31:0]         late_data;
+  logic [3:0]          stage_kept_index;
+  logic [71:0]         stage_trace_word;
+  logic [1:0]          stage_part;
+  logic [31:0]         out_word [4];
+  logic [2:0]          out_count;
+  logic [1:0]          out_head, out_tail;
+
+  // ------------------------------------------------------------- receiver
+
+  // A header is checked one word at a time. When it fails, its four words
+  // after the sync word are hunted again from a replay buffer, so that a
+  // frame starting inside a damaged header is still found.
+  assign candidate_type   = header_word[0][31:24];
+  assign candidate_length = header_word[0][15:0];
+  assign candidate_seq    = header_word[1][31:16];
+
+  // Only register frames are taken whatever core-reset count they carry
+  assign candidate_current = candidate_type == FRAME_REG || header_word[2][3:0] == reset_count;
+
+  always_comb begin
+    case (candidate_type)
+      FRAME_READS:  candidate_known = candidate_length <= 16'(READS_LIMIT);
+      FRAME_INDEX:  candidate_known = candidate_length <= 16'(INDEX_LIMIT);
+      FRAME_REG:    candidate_known = candidate_length <= 16'(REG_LIMIT);
+      FRAME_RESUME,
+      FRAME_ACK:    candidate_known = candidate_length == '0;
+      default:      candidate_known = 1'b0;
+    endcase
+  end
+
+  // Words enter through a two-word buffer, so that the FIFO's RAM output
+  // does not run into the CRC
+  assign rx_ready   = reset_n && buffered != 2'd2;
+  assign buffer_pop = in_take && replay_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (rx_valid && rx_ready) buffer[buffer_head ^ (buffered != '0)] <= rx_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || usb_reset) begin
+      buffered    <= '0;
+      buffer_head <= 1'b0;
+    end else begin
+      buffered    <= buffered + 2'(rx_valid && rx_ready) - 2'(buffer_pop);
+      buffer_head <= buffer_head ^ buffer_pop;
+    end
+  end
+
+  // Hold a register frame's CRC word while its kept response is on the wire
+  assign accept   = reset_n && rx_state != EXECUTE
+                 && !(rx_state == CHECK && frame_type == FRAME_REG && regresp_sending);
+  assign in_valid = replay_count != '0 || buffered != '0;
+  assign in_data  = replay_count != '0 ? replay[replay_index] : buffer[buffer_head];
+  assign in_take  = in_valid && accept;
+
+  assign rx_crc_next = crc32c_word(rx_crc, in_data);
+  assign header_good = rx_state == HEADER_CHECK && in_take && in_data == rx_crc && candidate_known;
+
+  // Data frame decision, made at the header
+  assign data_behind   = data_next - candidate_seq;
+  assign data_expected = data_behind == '0;
+
+  always_comb begin
+    if (candidate_type == FRAME_READS)
+      data_fits = index_valid && {5'b0, queue_free} >= candidate_length;
+    else
+      data_fits = loading && data_room && {5'b0, queue_free} >= candidate_length;
+  end
+
+  assign crc_good = in_data == rx_crc;
+
+  always_ff @(posedge clk) begin
+    execute_start   <= 1'b0;
+    reg_duplicate   <= 1'b0;
+    resume_request  <= 1'b0;
+    ack_request     <= 1'b0;
+    status_request  <= 1'b0;
+    queue_commit    <= 1'b0;
+    queue_abort     <= 1'b0;
+    frame_event     <= 1'b0;
+    bad_frame_event <= 1'b0;
+
+    if (!reset_n) begin
+      rx_state     <= HUNT;
+      data_next    <= 16'd1;
+      frame_taken  <= 1'b0;
+      frame_type   <= '0;
+      replay_count <= '0;
+    end else if (usb_reset && rx_state != EXECUTE) begin
+      // drop the partial frame
+      rx_state     <= HUNT;
+      replay_count <= '0;
+      if (frame_taken) queue_abort <= 1'b1;
+      frame_taken <= 1'b0;
+    end else begin
+      if (in_take && replay_count != '0) begin
+        replay_count <= replay_count - 1'b1;
+        replay_index <= replay_index + 1'b1;
+      end
+
+      case (rx_state)
+
+        HUNT: if (in_take && in_data == FRAME_SYNC) begin
+          rx_crc       <= 32'hFFFFFFFF;
+          header_count <= '0;
+          rx_state     <= HEADER;
+        end
+
+        HEADER: if (in_take) begin
+          header_word[header_count] <= in_data;
+          header_count <= header_count + 1'b1;
+          rx_crc       <= rx_crc_next;
+          if (header_count == 2'd2) rx_state <= HEADER_CHECK;
+        end
+
+        HEADER_CHECK: if (in_take && !header_good) begin
+          replay[0]    <= header_word[0];
+          replay[1]    <= header_word[1];
+          replay[2]    <= header_word[2];
+          replay[3]    <= in_data;
+          replay_count <= 3'd4;
+          replay_index <= '0;
+          rx_state     <= HUNT;
+        end else if (header_good) begin
+          frame_type      <= candidate_type;
+          frame_seq       <= candidate_seq;
+          words_left      <= candidate_length;
+          rx_crc          <= 32'hFFFFFFFF;
+          frame_data      <= candidate_type == FRAME_READS || candidate_type == FRAME_INDEX;
+          frame_current   <= candidate_current;
+          frame_taken     <= (candidate_type == FRAME_READS || candidate_type == FRAME_INDEX)
+                             && candidate_current && data_expected && data_fits;
+          frame_duplicate <= candidate_current && !data_expected && data_behind <= 16'd32768;
+          queue_kind      <= candidate_type == FRAME_INDEX;
+          malformed       <= 1'b0;
+          read_header     <= 1'b1;
+          bases_left      <= '0;
+          line_word       <= '0;
+          reg_count       <= '0;
+          reg_accesses    <= '0;
+          reg_expect_data <= 1'b0;
+          ack_request     <= candidate_current;
+          ack_value       <= header_word[1][15:0];
+          frame_event     <= 1'b1;
+          rx_state        <= candidate_length == '0 ? CHECK : PAYLOAD;
+        end
+
+        PAYLOAD: if (in_take) begin
+          rx_crc      <= rx_crc_next;
+          words_left  <= words_left - 1'b1;
+          if (words_left == 16'd1) rx_state <= CHECK;
+
+          // check reads: a length word, then its bases eight to a word
+          if (frame_type == FRAME_READS) begin
+            if (read_header) begin
+              if (in_data[31:9] != '0 || in_data[8:0] > 9'd256) malformed <= 1'b1;
+              bases_left  <= 6'((in_data[8:0] + 9'd7) >> 3);
+              read_header <= in_data[8:0] == '0;
+            end else begin
+              bases_left  <= bases_left - 1'b1;
+              read_header <= bases_left == 6'd1;
+            end
+          end
+
+          // count index line words
+          if (frame_type == FRAME_INDEX) line_word <= line_word == 5'd16 ? '0 : line_word + 1'b1;
+
+          // store register accesses
+          if (frame_type == FRAME_REG) begin
+            reg_buffer[reg_count[4:0]] <= in_data;
+            reg_count <= reg_count + 1'b1;
+            if (reg_expect_data) begin
+              reg_expect_data <= 1'b0;
+            end else begin
+              if (in_data[30:16] != '0) malformed <= 1'b1;
+              reg_expect_data <= in_data[31];
+              reg_accesses    <= reg_accesses + 1'b1;
+            end
+          end
+        end
+
+        // Settle the frame on its payload CRC word
+        CHECK: if (in_take) begin
+          rx_state    <= HUNT;
+          frame_taken <= 1'b0;
+          if (!crc_good) bad_frame_event <= 1'b1;
+
+          if (frame_taken) begin
+            if (crc_good && !malformed
+                && (frame_type == FRAME_READS ? read_header : line_word == '0)) begin
+              queue_commit   <= 1'b1;
+              data_next      <= data_next + 1'b1;
+              status_request <= 1'b1;
+            end else begin
+              queue_abort     <= 1'b1;
+              bad_frame_event <= 1'b1;
+            end
+          end else if (frame_data && frame_duplicate && crc_good) begin
+            status_request <= 1'b1;
+          end
+
+          if (frame_type == FRAME_REG && crc_good && !malformed && !reg_expect_data
+              && reg_accesses <= 6'(REG_ACCESSES)) begin
+            if (frame_seq == reg_next) begin
+              execute_start <= 1'b1;
+              rx_state      <= EXECUTE;
+            end else if (frame_seq == seq_t'(reg_next - 1'b1) && kept_valid) begin
+              reg_duplicate <= 1'b1;
+            end
+          end
+
+          if (frame_type == FRAME_RESUME && frame_current && crc_good) begin
+            resume_request <= 1'b1;
+            status_request <= 1'b1;
+          end
+        end
+
+        EXECUTE: if (execute_end || !executing && !execute_start) rx_state <= HUNT;
+
+        default: rx_state <= HUNT;
+      endcase
+    end
+  end
+
+  assign queue_write_valid = rx_state == PAYLOAD && in_take && frame_taken;
+  assign queue_write_data  = in_data;
+
+  // ---------------------------------------------------- register execution
+
+  always_ff @(posedge clk) begin
+    execute_end <= 1'b0;
+    if (!reset_n) begin
+      executing <= 1'b0;
+      reg_valid <= 1'b0;
+    end else if (execute_start) begin
+      exec_word   <= '0;
+      exec_access <= '0;
+      executing   <= reg_accesses != '0;
+      execute_end <= reg_accesses == '0;
+    end else if (executing) begin
+      if (!reg_valid) begin
+        reg_valid      <= 1'b1;
+        reg_write      <= reg_buffer[exec_word][31];
+        reg_address    <= reg_buffer[exec_word][15:0];
+        reg_write_data <= reg_buffer[exec_word + 1'b1];
+      end else if (reg_done) begin
+        reg_valid   <= 1'b0;
+        exec_word   <= exec_word + (reg_write ? 5'd2 : 5'd1);
+        exec_access <= exec_access + 1'b1;
+        if (exec_access + 1'b1 == kept_length) begin
+          executing   <= 1'b0;
+          execute_end <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Count core resets
+  always_ff @(posedge clk) begin
+    if (!power_reset_n) begin
+      reset_count   <= '0;
+      in_core_reset <= 1'b1;
+    end else begin
+      in_core_reset <= !reset_n;
+      if (!reset_n && !in_core_reset) reset_count <= reset_count + 1'b1;
+    end
+  end
+
+  // The register stream is cleared only at power-on, so that a frame resent
+  // across a core reset is answered from its kept response and never runs
+  // twice.
+  always_ff @(posedge clk) begin
+    if (!power_reset_n) begin
+      reg_next    <= 16'd1;
+      kept_valid  <= 1'b0;
+      kept_seq    <= '0;
+      kept_length <= '0;
+      kept_done   <= '0;
+      reg_due     <= 1'b0;
+    end else begin
+      if (execute_start) begin
+        reg_next    <= reg_next + 1'b1;
+        kept_valid  <= 1'b1;
+        kept_seq    <= frame_seq;
+        kept_length <= reg_accesses[4:0];
+        kept_done   <= '0;
+      end
+      if (executing && reg_valid && reg_done && reset_n) kept_done <= kept_done + 1'b1;
+
+      // answer an execution cut by a core reset with what it did
+      if (tx_start && start_regresp)                          reg_due <= 1'b0;
+      if (execute_end || reg_duplicate || !reset_n && executing) reg_due <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (executing && reg_valid && reg_done)
+      kept[exec_access[3:0]] <= reg_write ? reg_write_data : reg_read_data;
+  end
+
+  // -------------------------------------------------------- result window
+
+  smem_ram_sdp #(.WIDTH(32), .DEPTH(WINDOW_WORDS)) u_window (
+    .clk          (clk),
+    .write        (record_take),
+    .write_address(fill_address[WINDOW_W-1:0]),
+    .write_data   (record_data),
+    .read         (window_read),
+    .read_address (window_read_address),
+    .read_data    (window_read_data)
+  );
+
+  // A frame is closed when it is full or the record stream has paused. A
+  // new frame opens only with room for a full one.
+  assign window_used    = fill_address - base_address;
+  assign frames_held    = result_next - result_base;
+  assign new_frame_room = frames_held < seq_t'(WINDOW_FRAMES - 1)
+                       && window_used <= (WINDOW_W+1)'(WINDOW_WORDS - RESULT_MAX);
+  assign fill_close     = fill_length == SIZE_W'(RESULT_MAX)
+                       || fill_length != '0 && fill_idle == IDLE_W'(FRAME_IDLE);
+  assign record_ready   = reset_n && !fill_close && (fill_length != '0 || new_frame_room);
+  assign record_take    = record_valid && record_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fill_address <= '0;
+      fill_length  <= '0;
+      fill_idle    <= '0;
+      result_next  <= 16'd1;
+    end else if (fill_close) begin
+      frame_start[result_next[SLOT_W-1:0]] <= fill_address[WINDOW_W-1:0] - WINDOW_W'(fill_length);
+      frame_size[result_next[SLOT_W-1:0]]  <= fill_length;
+      result_next <= result_next + 1'b1;
+      fill_length <= '0;
+      fill_idle   <= '0;
+    end else if (record_take) begin
+      fill_address <= fill_address + 1'b1;
+      fill_length  <= fill_length + 1'b1;
+      fill_idle    <= '0;
+    end else if (fill_length != '0) begin
+      fill_idle <= fill_idle + 1'b1;
+    end
+  end
+
+  // Release acknowledged frames one a cycle. The frame on the wire is kept
+  // until it has left, so that its words are not refilled under it.
+  assign release_step = result_base != release_target
+                     && !(result_sending && tx_seq == result_base);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_base    <= 16'd1;
+      release_target <= 16'd1;
+      base_address   <= '0;
+    end else begin
+      // an acknowledgement that names no frame sent, or is behind, is ignored
+      if (ack_request
+          && seq_t'(ack_value + 1'b1 - result_base) <= seq_t'(result_sent_top - result_base)
+          && seq_t'(ack_value + 1'b1 - result_base) >  seq_t'(release_target - result_base))
+        release_target <= ack_value + 1'b1;
+      if (release_step) begin
+        result_base  <= result_base + 1'b1;
+        base_address <= base_address + (WINDOW_W+1)'(frame_size[result_base[SLOT_W-1:0]]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------- trace frames
+
+  assign trace_ready = reset_n && !trace_sending && !(tx_start && start_trace)
+                    && trace_count != TRACE_W'(TRACE_BUFFER);
+  assign trace_take  = trace_valid && trace_ready;
+  assign trace_length = 16'({trace_count, 1'b0}) + 16'(trace_count);
+  assign trace_frame_ready = trace_count != '0
+                          && (trace_count == TRACE_W'(TRACE_BUFFER) || trace_idle == IDLE_W'(FRAME_IDLE));
+
+  always_ff @(posedge clk) begin
+    if (trace_take) trace_buffer[trace_count[TRACE_W-2:0]] <= trace_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || trace_done) begin
+      trace_count <= '0;
+      trace_idle  <= '0;
+    end else if (trace_take) begin
+      trace_count <= trace_count + 1'b1;
+      trace_idle  <= '0;
+    end else if (trace_count != '0 && trace_idle != IDLE_W'(FRAME_IDLE)) begin
+      trace_idle <= trace_idle + 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------- transmitter
+
+  assign header_ack    = data_next - 1'b1;
+  assign header_ack2   = reg_next - 1'b1;
+  assign header_credit = index_valid ? {5'b0, queue_free} : '0;
+  assign header_flags  = {reset_count, reset_seen, load_failed, loading, index_valid};
+
+  // A change of credit alone waits out the hold-off, to avoid a stream of
+  // STATUS frames while the read queue drains.
+  assign header_changed = header_ack != sent_ack || header_ack2 != sent_ack2
+                       || header_flags != sent_flags;
+  assign credit_changed = header_credit != sent_credit;
+
+  // Frame choice: register responses, then results, then status, then trace.
+  // Sending resumes no earlier than the oldest frame not acknowledged.
+  // Both pointers lie within 64 frames of each other, so the sign of a
+  // 7-bit difference orders them.
+  logic send_behind;
+  assign send_behind = 1'((7'(result_send) - 7'(release_target)) >> 6);
+  assign send_from   = send_behind ? release_target : result_send;
+
+  assign start_regresp = reg_due && !executing && !execute_start;
+  assign start_result  = !start_regresp && send_from != result_next;
+  assign start_status  = !start_regresp && !start_result && status_due;
+  assign start_trace   = !start_regresp && !start_result && !start_status && trace_frame_ready;
+  assign tx_start      = tx_state == TX_IDLE && reset_n && !usb_reset
+                      && (start_regresp || start_result || start_status || start_trace);
+
+  assign result_sending  = tx_kind == KIND_RESULT  && tx_state != TX_IDLE;
+  assign regresp_sending = tx_kind == KIND_REGRESP && tx_state != TX_IDLE;
+  assign trace_sending   = tx_kind == KIND_TRACE   && tx_state != TX_IDLE;
+  assign trace_done      = tx_kind == KIND_TRACE   && tx_state == TX_DRAIN && !stage_valid && !late_valid;
+
+  // Issue a word when the output FIFO has room for it and for the staged one
+  always_comb begin
+    issue               = 1'b0;
+    issue_crc_in        = 1'b0;
+    issue_source        = SOURCE_WORD;
+    issue_word          = '0;
+    window_read         = 1'b0;
+    window_read_address = tx_address;
+    if ({1'b0, out_count} + (stage_valid ? 4'd1 : 4'd0) + (late_valid ? 4'd1 : 4'd0) <= 4'd3
+        && !usb_reset) begin
+      case (tx_state)
+        TX_HEADER: begin
+          issue        = 1'b1;
+          issue_crc_in = tx_header_index != 3'd0 && tx_header_index != 3'd4;
+          case (tx_header_index)
+            3'd0:    issue_word = FRAME_SYNC;
+            3'd1:    issue_word = tx_word1;
+            3'd2:    issue_word = tx_word2;
+            3'd3:    issue_word = tx_word3;
+            default: issue_source = SOURCE_CRC;
+          endcase
+          if (tx_header_index == 3'd4 && stage_valid && stage_crc_in) issue = 1'b0;
+        end
+        TX_PAYLOAD: begin
+          issue         = 1'b1;
+          issue_crc_in  = 1'b1;
+          case (tx_kind)
+            KIND_RESULT: begin
+              issue_source = SOURCE_WINDOW;
+              window_read  = 1'b1;
+            end
+            KIND_REGRESP: issue_source = SOURCE_KEPT;
+            default:      issue_source = SOURCE_TRACE;
+          endcase
+        end
+        // A CRC word waits a cycle after the last word it covers, which
+        // reaches the CRC register only from the late stage
+        TX_CRC: begin
+          issue        = !(stage_valid && stage_crc_in);
+          issue_source = SOURCE_CRC;
+        end
+        default: issue = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_event <= 1'b0;
+
+    if (!reset_n) begin
+      tx_state        <= TX_IDLE;
+      tx_kind         <= KIND_STATUS;
+      result_send     <= 16'd1;
+      result_sent_top <= 16'd1;
+      trace_seq       <= 16'd1;
+      status_due      <= 1'b1;
+      status_timer    <= '0;
+      sent_ack        <= '1;
+      sent_ack2       <= '1;
+      sent_credit     <= '1;
+      sent_flags      <= '1;
+    end else if (usb_reset) begin
+      // restart at a frame boundary
+      tx_state <= TX_IDLE;
+    end else begin
+      if (status_timer != HOLD_W'(STATUS_HOLDOFF)) status_timer <= status_timer + 1'b1;
+      if (status_request || header_changed
+          || credit_changed && status_timer == HOLD_W'(STATUS_HOLDOFF))
+        status_due <= 1'b1;
+
+      case (tx_state)
+        TX_IDLE: if (tx_start) begin
+          tx_header_index <= '0;
+          tx_state        <= TX_HEADER;
+          tx_index        <= '0;
+          tx_part         <= '0;
+          tx_trace        <= '0;
+          status_due      <= 1'b0;
+          status_timer    <= '0;
+          sent_ack        <= header_ack;
+          sent_ack2       <= header_ack2;
+          sent_credit     <= header_credit;
+          sent_flags      <= header_flags;
+          tx_word3        <= {header_credit, header_ack2};
+
+          if (start_regresp) begin
+            tx_kind       <= KIND_REGRESP;
+            tx_length     <= {11'b0, kept_length};
+            tx_word1      <= {FRAME_REGRESP, header_flags, 11'b0, kept_length};
+            tx_word2      <= {kept_seq, header_ack};
+          end else if (start_result) begin
+            tx_kind       <= KIND_RESULT;
+            tx_seq        <= send_from;
+            tx_length     <= 16'(frame_size[send_from[SLOT_W-1:0]]);
+            tx_address    <= frame_start[send_from[SLOT_W-1:0]];
+            tx_word1      <= {FRAME_RESULT, header_flags, 16'(frame_size[send_from[SLOT_W-1:0]])};
+            tx_word2      <= {send_from, header_ack};
+            result_send   <= send_from + 1'b1;
+            if (seq_t'(send_from - result_base) < seq_t'(result_sent_top - result_base))
+              replay_event <= 1'b1;
+            else
+              result_sent_top <= send_from + 1'b1;
+          end else if (start_status) begin
+            tx_kind       <= KIND_STATUS;
+            tx_length     <= '0;
+            tx_word1      <= {FRAME_STATUS, header_flags, 16'b0};
+            tx_word2      <= {result_next, header_ack};
+          end else begin
+            tx_kind       <= KIND_TRACE;
+            tx_length     <= trace_length;
+            tx_word1      <= {FRAME_TRACE, header_flags, trace_length};
+            tx_word2      <= {trace_seq, header_ack};
+            trace_seq     <= trace_seq + 1'b1;
+          end
+        end
+
+        TX_HEADER: if (issue) begin
+          tx_header_index <= tx_header_index + 1'b1;
+          if (tx_header_index == 3'd4) tx_state <= tx_length == '0 ? TX_CRC : TX_PAYLOAD;
+        end
+
+        TX_PAYLOAD: if (issue) begin
+          tx_index   <= tx_index + 1'b1;
+          tx_address <= tx_address + 1'b1;
+          tx_part    <= tx_part == 2'd2 ? 2'd0 : tx_part + 1'b1;
+          if (tx_part == 2'd2) tx_trace <= tx_trace + 1'b1;
+          if (tx_index + 1'b1 == tx_length) tx_state <= TX_CRC;
+        end
+
+        TX_CRC: if (issue) tx_state <= TX_DRAIN;
+
+        // Let the CRC word leave the stage before the next frame is chosen
+        TX_DRAIN: if (!stage_valid && !late_valid) tx_state <= TX_IDLE;
+
+        default: tx_state <= TX_IDLE;
+      endcase
+
+      // A RESUME rewinds after any frame chosen in the same cycle
+      if (resume_request) result_send <= release_target;
+    end
+  end
+
+  // Stage: a registered word or a window RAM word, and the running CRC
+  always_ff @(posedge clk) begin
+    if (!reset_n || usb_reset) stage_valid <= 1'b0;
+    else                       stage_valid <= issue;
+    if (issue) begin
+      stage_source     <= issue_source;
+      stage_crc_in     <= issue_crc_in;
+      stage_word       <= issue_word;
+      stage_kept_index <= tx_index[3:0];
+      stage_kept_zero  <= tx_index[4:0] >= kept_done;
+      stage_trace_word <= trace_buffer[tx_trace[TRACE_W-2:0]];
+      stage_part       <= tx_part;
+    end
+  end
+
+  always_comb begin
+    case (stage_source)
+      SOURCE_WINDOW: stage_data = window_read_data;
+      SOURCE_KEPT:   stage_data = stage_kept_zero ? '0 : kept[stage_kept_index];
+      SOURCE_TRACE:  stage_data = stage_part == 2'd0 ? stage_trace_word[31:0]
+                                : stage_part == 2'd1 ? stage_trace_word[63:32]
+                                : {24'b0, stage_trace_word[71:64]};
+      SOURCE_CRC:    stage_data = running_crc;
+      default:       stage_data = stage_word;
+    endcase
+  end
+
+  // Late stage, so that the RAM output does not run into the CRC
+  always_ff @(posedge clk) begin
+    if (!reset_n || usb_reset) late_valid <= 1'b0;
+    else                       late_valid <= stage_valid;
+    late_data   <= stage_data;
+    late_crc_in <= stage_valid && stage_crc_in;
+  end
+
+  // The header CRC and then the payload CRC run through one register
+  always_ff @(posedge clk) begin
+    if (tx_state == TX_IDLE || stage_valid && stage_source == SOURCE_CRC)
+      running_crc <= 32'hFFFFFFFF;
+    else if (late_valid && late_crc_in)
+      running_crc <= crc32c_word(running_crc, late_data);
+  end
+
+  // Output FIFO of four words
+  assign tx_valid = out_count != '0;
+  assign tx_data  = out_word[out_head];
+
+  always_ff @(posedge clk) begin
+    if (late_valid) out_word[out_tail] <= late_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || usb_reset) begin
+      out_count <= '0;
+      out_head  <= '0;
+      out_tail  <= '0;
+    end else begin
+      if (late_valid)           out_tail <= out_tail + 1'b1;
+      if (tx_valid && tx_ready) out_head <= out_head + 1'b1;
+      out_count <= out_count + (late_valid ? 3'd1 : 3'd0) - (tx_valid && tx_ready ? 3'd1 : 3'd0);
+    end
+  end
+
+endmodule

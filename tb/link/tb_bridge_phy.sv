@@ -1,0 +1,439 @@
+// Bridge PHY testbench
+
+`timescale 1ns/1ps
+
+module tb_bridge_phy;
+
+  // Clocks: the bridge clock can stop, as when the cable is pulled
+  logic clk_usb = 1'b0;
+  logic clk_core = 1'b0;
+  bit   usb_clock_on = 1'b1;
+
+  always #10 clk_core = !clk_core;
+  always begin
+    #5;
+    if (usb_clock_on) clk_usb = !clk_usb;
+  end
+
+  logic usb_reset_n = 1'b0;
+  logic usb_core_reset_n = 1'b0;
+  logic core_reset_n = 1'b0;
+
+  // DUT ports
+  logic        rx_valid, rx_ready, tx_valid, tx_ready;
+  logic [31:0] rx_data, tx_data;
+  logic [31:0] usb_data_out, usb_data_in;
+  logic        usb_data_oe;
+  logic [3:0]  usb_be_out, usb_be_in;
+  logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_oe_n, usb_wr_n;
+
+  smem_bridge_phy dut (.*);
+
+  // ------------------------------------------------------------ scoreboard
+
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;
+  string test_name;
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      if (errors < 20) $display("  ERROR %s: %s (at %0t)", test_name, message, $time);
+    end
+  endfunction
+
+  // ---------------------------------------------------------- bridge model
+
+  logic [31:0] host_down [$];
+  logic [31:0] host_up [$];
+  bit          connected = 1'b1;
+  int          rxf_gap_permille = 0;
+  int          txe_gap_permille = 0;
+  int          up_capacity = 64;
+  int          rxf_gap, txe_gap;
+  bit          driving;
+  bit          oe_low_1, oe_low_2;
+  bit          forbid_transfers;
+  int          reads_done, writes_done;
+
+  // Check the pins as they stand before each edge, and take the transfers
+  always @(posedge clk_usb) begin
+    bit oe_low;
+    oe_low = !usb_oe_n;
+    if (usb_data_oe && oe_low) check(0, "usb_data driven with usb_oe_n low");
+    else if (usb_data_oe && (oe_low_1 || oe_low_2)) check(0, "usb_data driven without an idle cycle");
+
+    if (oe_low && !usb_rd_n && !usb_rxf_n) begin
+      check(driving, "usb_rd_n low in the first cycle of usb_oe_n low");
+      check(!forbid_transfers, "read transfer while the core is in reset");
+      if (host_down.size() != 0) void'(host_down.pop_front());
+      reads_done++;
+    end
+    if (!usb_wr_n && !usb_txe_n) begin
+      check(usb_data_oe, "usb_wr_n low while usb_data is not driven");
+      check(usb_be_out == 4'hF, "byte enables on a write");
+      check(!forbid_transfers, "write transfer while the core is in reset");
+      host_up.push_back(usb_data_out);
+      writes_done++;
+    end
+    oe_low_2 = oe_low_1;
+    oe_low_1 = oe_low;
+
+    // flags and data for the next edge
+    if (rxf_gap > 0) rxf_gap--;
+    else if (rxf_gap_permille > 0 && $urandom_range(999) < rxf_gap_permille) rxf_gap = 1 + $urandom_range(23);
+    if (txe_gap > 0) txe_gap--;
+    else if (txe_gap_permille > 0 && $urandom_range(999) < txe_gap_permille) txe_gap = 1 + $urandom_range(23);
+    usb_rxf_n <= !(connected && host_down.size() != 0 && rxf_gap == 0);
+    usb_txe_n <= !(connected && host_up.size() < up_capacity && txe_gap == 0);
+    driving = oe_low;
+    if (driving && host_down.size() != 0) begin
+      usb_data_in <= host_down[0];
+      usb_be_in   <= 4'hF;
+    end else begin
+      usb_data_in <= $urandom;
+      usb_be_in   <= 4'($urandom);
+    end
+  end
+
+  // The host empties the bridge's upstream buffer
+  logic [31:0] host_received [$];
+  int          host_read_permille = 1000;
+
+  always @(posedge clk_usb) begin
+    if (host_up.size() != 0 && $urandom_range(999) < host_read_permille)
+      host_received.push_back(host_up.pop_front());
+  end
+
+  // ------------------------------------------------------------ core side
+
+  logic [31:0] core_send [$];
+  logic [31:0] core_received [$];
+  int          rx_ready_permille = 1000;
+  int          tx_gap_permille = 0;
+  int          core_sent;
+
+  assign rx_ready = $urandom_range(999) < rx_ready_permille;
+
+  always @(posedge clk_core) begin
+    if (rx_valid && rx_ready) core_received.push_back(rx_data);
+    if (tx_valid && tx_ready) core_sent++;
+    if (!tx_valid || tx_ready) begin
+      if (core_send.size() != 0 && $urandom_range(999) >= tx_gap_permille) begin
+        tx_valid <= 1'b1;
+        tx_data  <= core_send.pop_front();
+      end else begin
+        tx_valid <= 1'b0;
+      end
+    end
+  end
+
+  // No core port may move a word while the PHY side is held in reset
+  bit core_ports_closed;
+  always @(posedge clk_core) begin
+    if (core_ports_closed) begin
+      check(!(rx_valid && rx_ready), "rx word taken while the usb side is in reset");
+      check(!(tx_valid && tx_ready), "tx word taken while the usb side is in reset");
+    end
+  end
+
+  // ---------------------------------------------------------------- tasks
+
+  task automatic usb_cycles(int count);
+    repeat (count) @(posedge clk_usb);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Words are numbered, so that loss, repeats and reordering show
+  logic [31:0] down_number, up_number;
+
+  task automatic host_write(int count);
+    repeat (count) begin
+      host_down.push_back(32'hD000_0000 | down_number);
+      down_number++;
+    end
+  endtask
+
+  task automatic core_write(int count);
+    repeat (count) begin
+      core_send.push_back(32'h0500_0000 | up_number);
+      up_number++;
+    end
+  endtask
+
+  // Words must arrive in order, each once; with gaps only where allowed
+  function automatic void check_stream(logic [31:0] words [$], logic [31:0] tag, int first,
+                                       int count, bit gaps_allowed, string what);
+    int expected = first;
+    foreach (words[i]) begin
+      int number = int'(words[i] & 32'h00FF_FFFF);
+      if ((words[i] & 32'hFF00_0000) != tag) begin
+        check(0, $sformatf("%s: stray word %08h", what, words[i]));
+        return;
+      end
+      if (number < expected || (!gaps_allowed && number != expected)) begin
+        check(0, $sformatf("%s: word %0d where %0d was due", what, number, expected));
+        return;
+      end
+      expected = number + 1;
+    end
+    check(expected == first + count, $sformatf("%s: %0d words arrived, %0d sent", what, expected - first, count));
+  endfunction
+
+  // Wait until both streams have stopped moving
+  task automatic wait_idle(int limit = 400000);
+    int quiet = 0;
+    int seen = -1;
+    while (quiet < 300 && limit > 0) begin
+      @(posedge clk_core);
+      limit--;
+      if (core_received.size() + host_received.size() != seen
+          || host_down.size() != 0 || core_send.size() != 0 || host_up.size() != 0) begin
+        seen  = core_received.size() + host_received.size();
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    check(limit > 0, "traffic did not finish");
+  endtask
+
+  task automatic release_resets();
+    @(negedge clk_core);
+    core_reset_n = 1'b1;
+    @(negedge clk_usb);
+    usb_core_reset_n = 1'b1;
+    usb_reset_n      = 1'b1;
+  endtask
+
+  task automatic start_test(string name);
+    test_name = name;
+    errors    = 0;
+    $display("phy tb: %s", name);
+    @(negedge clk_core);
+    core_reset_n = 1'b0;
+    @(negedge clk_usb);
+    usb_reset_n      = 1'b0;
+    usb_core_reset_n = 1'b0;
+    host_down.delete();
+    host_up.delete();
+    host_received.delete();
+    core_send.delete();
+    core_received.delete();
+    core_sent          = 0;
+    down_number        = '0;
+    up_number          = '0;
+    rxf_gap_permille   = 0;
+    txe_gap_permille   = 0;
+    rx_ready_permille  = 1000;
+    tx_gap_permille    = 0;
+    host_read_permille = 1000;
+    usb_cycles(8);
+    release_resets();
+    core_cycles(20);
+  endtask
+
+  task automatic finish_test();
+    if (errors == 0) begin
+      passed++;
+      $display("  pass");
+    end else begin
+      failed++;
+      $display("  FAIL (%0d errors)", errors);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  task automatic test_both_ways();
+    start_test("both_ways");
+    host_write(4000);
+    core_write(4000);
+    wait_idle();
+    check_stream(core_received, 32'hD000_0000, 0, 4000, 0, "down");
+    check_stream(host_received, 32'h0500_0000, 0, 4000, 0, "up");
+    finish_test();
+  endtask
+
+  task automatic test_rates();
+    int start, words;
+    start_test("rates");
+
+    // upstream alone: one word every other bridge cycle
+    core_write(2000);
+    core_cycles(50);
+    start = writes_done;
+    usb_cycles(1000);
+    words = writes_done - start;
+    $display("  upstream %0d words in 1000 bridge cycles", words);
+    check(words >= 480, "upstream below one word per two bridge cycles");
+    wait_idle();
+
+    // downstream alone, once the FIFO is full, is held to the core's drain
+    // rate of one word a core cycle
+    host_write(4000);
+    usb_cycles(1500);
+    start = reads_done;
+    usb_cycles(1000);
+    words = reads_done - start;
+    $display("  downstream %0d words in 1000 bridge cycles", words);
+    check(words >= 480 && words <= 520, "downstream not at the core's drain rate");
+    wait_idle();
+    check_stream(core_received, 32'hD000_0000, 0, 4000, 0, "down");
+    check_stream(host_received, 32'h0500_0000, 0, 2000, 0, "up");
+    finish_test();
+  endtask
+
+  task automatic test_flag_gaps();
+    start_test("flag_gaps");
+    rxf_gap_permille   = 100;
+    txe_gap_permille   = 100;
+    host_read_permille = 400;
+    tx_gap_permille    = 300;
+    host_write(3000);
+    core_write(3000);
+    wait_idle(400000);
+    check_stream(core_received, 32'hD000_0000, 0, 3000, 0, "down");
+    check_stream(host_received, 32'h0500_0000, 0, 3000, 0, "up");
+    finish_test();
+  endtask
+
+  task automatic test_core_backpressure();
+    start_test("core_backpressure");
+    rx_ready_permille = 30;
+    host_write(3000);
+    core_cycles(20000);
+    rx_ready_permille = 1000;
+    wait_idle();
+    check_stream(core_received, 32'hD000_0000, 0, 3000, 0, "down");
+    finish_test();
+  endtask
+
+  // Pull the cable in mid-traffic. Words in the bridge and in the FIFOs
+  // are lost; every word offered after the usb side is back must arrive.
+  task automatic test_cable_pull();
+    int down_before, received_down, received_up;
+    logic [31:0] down_after [$], up_after [$];
+    start_test("cable_pull");
+    rxf_gap_permille = 50;
+    txe_gap_permille = 50;
+    host_write(3000);
+    core_write(3000);
+    usb_cycles(1500);
+
+    // stop the clock and hold the usb side in reset
+    @(negedge clk_usb);
+    usb_reset_n  = 1'b0;
+    connected    = 1'b0;
+    usb_clock_on = 1'b0;
+    host_down.delete();
+    host_up.delete();
+    core_cycles(6);
+    core_ports_closed = 1'b1;
+    core_cycles(300);
+
+    // the clock returns, and the usb reset is released after qualification
+    usb_clock_on = 1'b1;
+    usb_cycles(40);
+    core_ports_closed = 1'b0;
+    down_before   = core_received.size();
+    @(negedge clk_usb);
+    usb_reset_n = 1'b1;
+    connected   = 1'b1;
+    core_cycles(20);
+    core_send.delete();
+    wait_idle();
+
+    // the streams before the pull are in order with a lost tail
+    check_stream(core_received[0:down_before-1], 32'hD000_0000, 0,
+                 int'(core_received[down_before-1] & 32'hFFFFFF) + 1, 1, "down before the pull");
+
+    // every word after the pull arrives
+    down_number = 32'h10_0000;
+    up_number   = 32'h10_0000;
+    received_down = core_received.size();
+    received_up   = host_received.size();
+    host_write(2000);
+    core_write(2000);
+    wait_idle();
+    down_after = core_received[received_down:$];
+    up_after   = host_received[received_up:$];
+    check_stream(down_after, 32'hD000_0000, 32'h10_0000, 2000, 0, "down after the pull");
+    check_stream(up_after, 32'h0500_0000, 32'h10_0000, 2000, 0, "up after the pull");
+    finish_test();
+  endtask
+
+  // A core reset in mid-traffic: no strobe while it lasts, and the first
+  // words offered after it are not lost
+  task automatic test_core_reset();
+    int received_down, received_up;
+    logic [31:0] down_after [$], up_after [$];
+    start_test("core_reset");
+    host_write(3000);
+    core_write(3000);
+    usb_cycles(1200);
+    @(negedge clk_core);
+    core_reset_n = 1'b0;
+    core_send.delete();
+    @(negedge clk_usb);
+    usb_core_reset_n = 1'b0;
+    usb_cycles(2);
+    forbid_transfers = 1'b1;
+    usb_cycles(200);
+    forbid_transfers = 1'b0;
+    host_down.delete();
+    usb_cycles(20);
+
+    // offer words from the first cycle after the reset ends
+    received_down = core_received.size();
+    received_up   = host_received.size();
+    down_number = 32'h20_0000;
+    up_number   = 32'h20_0000;
+    host_write(1000);
+    core_write(1000);
+    release_resets();
+    wait_idle();
+    down_after = core_received[received_down:$];
+    up_after   = host_received[received_up:$];
+    check_stream(down_after, 32'hD000_0000, 32'h20_0000, 1000, 0, "down after the core reset");
+    while (up_after.size() != 0 && (up_after[0] & 32'hFF_FFFF) < 32'h20_0000) void'(up_after.pop_front());
+    check_stream(up_after, 32'h0500_0000, 32'h20_0000, 1000, 0, "up after the core reset");
+    finish_test();
+  endtask
+
+  // -------------------------------------------------------------- sequence
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    tx_valid          = 1'b0;
+    usb_rxf_n         = 1'b1;
+    usb_txe_n         = 1'b1;
+    core_ports_closed = 1'b0;
+    forbid_transfers  = 1'b0;
+    $display("phy tb: seed %0d", seed);
+
+    test_both_ways();
+    test_rates();
+    test_flag_gaps();
+    test_core_backpressure();
+    test_cable_pull();
+    test_core_reset();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #100ms;
+    $display("phy tb: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "phy testbench timed out");
+  end
+
+endmodule

@@ -1,0 +1,980 @@
+// Link layer testbench
+
+`timescale 1ns/1ps
+
+module tb_link;
+  import smem_pkg::*;
+
+  localparam int HOLDOFF = 64;
+  localparam int WINDOW  = 2048;
+
+  logic clk = 1'b0;
+  always #10 clk = !clk;
+
+  logic reset_n = 1'b0;
+  logic power_reset_n = 1'b0;
+  logic usb_reset = 1'b0;
+
+  // DUT ports
+  logic        rx_valid, rx_ready, tx_valid, tx_ready;
+  logic [31:0] rx_data, tx_data;
+  logic        queue_write_valid, queue_commit, queue_abort, queue_kind;
+  logic [31:0] queue_write_data;
+  logic [10:0] queue_free;
+  logic        reg_valid, reg_write, reg_done;
+  logic [15:0] reg_address;
+  logic [31:0] reg_write_data, reg_read_data;
+  logic        record_valid, record_ready;
+  logic [31:0] record_data;
+  logic        trace_valid, trace_ready;
+  logic [71:0] trace_data;
+  logic        index_valid = 1'b1;
+  logic        loading = 1'b0;
+  logic        load_failed = 1'b0;
+  logic        reset_seen = 1'b0;
+  logic        data_room = 1'b0;
+  logic        frame_event, bad_frame_event, replay_event;
+
+  smem_link #(.STATUS_HOLDOFF(HOLDOFF)) dut (.clk(clk), .*);
+
+  // Read queue, drained by the testbench
+  logic        queue_valid, queue_ready, queue_read_kind, queue_empty;
+  logic [31:0] queue_data;
+
+  smem_read_queue u_queue (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .write_valid (queue_write_valid),
+    .write_data  (queue_write_data),
+    .write_kind  (queue_kind),
+    .write_commit(queue_commit),
+    .write_abort (queue_abort),
+    .free        (queue_free),
+    .read_valid  (queue_valid),
+    .read_ready  (queue_ready),
+    .read_data   (queue_data),
+    .read_kind   (queue_read_kind),
+    .empty       (queue_empty)
+  );
+
+  // ------------------------------------------------------------ scoreboard
+
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;
+  string test_name;
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      $display("  ERROR %s: %s (at %0t)", test_name, message, $time);
+    end
+  endfunction
+
+  // ------------------------------------------------------ downstream words
+
+  logic [31:0] down [$];
+  logic [3:0]  host_count;
+  int          rx_gap_permille = 200;
+
+  always @(posedge clk) begin
+    if (usb_reset) begin
+      rx_valid <= 1'b0;
+    end else if (!rx_valid || rx_ready) begin
+      if (down.size() != 0 && $urandom_range(999) >= rx_gap_permille) begin
+        rx_valid <= 1'b1;
+        rx_data  <= down.pop_front();
+      end else begin
+        rx_valid <= 1'b0;
+      end
+    end
+  end
+
+  function automatic logic [31:0] crc_of(logic [31:0] words [$]);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    foreach (words[i]) crc = crc32c_word(crc, words[i]);
+    return crc;
+  endfunction
+
+  // Build a frame as the host does, optionally damaged
+  function automatic void send_frame(logic [7:0] kind, logic [15:0] seq, logic [15:0] ack,
+                                     logic [31:0] payload [$], bit bad_crc = 0,
+                                     bit bad_header = 0);
+    logic [31:0] header [$];
+    header = '{{kind, 8'h00, 16'(payload.size())}, {seq, ack}, {28'h0, host_count}};
+    down.push_back(FRAME_SYNC);
+    if (bad_header) down.push_back(header[0] ^ 32'h0000_0100);
+    else            down.push_back(header[0]);
+    down.push_back(header[1]);
+    down.push_back(header[2]);
+    down.push_back(crc_of(header));
+    foreach (payload[i]) down.push_back(payload[i]);
+    down.push_back(crc_of(payload) ^ (bad_crc ? 32'h0000_0001 : 32'h0));
+  endfunction
+
+  // A batch of reads of the given lengths, bases from a running pattern
+  function automatic void make_reads(int lengths [$], ref logic [31:0] payload [$]);
+    foreach (lengths[i]) begin
+      payload.push_back(32'(lengths[i]));
+      for (int w = 0; w < (lengths[i] + 7) / 8; w++) begin
+        logic [31:0] bases = '0;
+        for (int b = 0; b < 8 && w * 8 + b < lengths[i]; b++)
+          bases[4*b +: 4] = 4'($urandom_range(3));
+        payload.push_back(bases);
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------- read queue
+
+  logic [31:0] drained [$];
+  logic        drained_kind [$];
+  bit          drain = 1'b1;
+
+  assign queue_ready = drain && reset_n;
+
+  always @(posedge clk) begin
+    if (queue_valid && queue_ready) begin
+      drained.push_back(queue_data);
+      drained_kind.push_back(queue_read_kind);
+    end
+  end
+
+  // ----------------------------------------------------- register port
+
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } access_t;
+
+  access_t     executed [$];
+  logic [31:0] registers [256];
+  bit          reg_busy;
+  int          reg_wait;
+  int          reg_delay_max = 3;
+
+  always @(posedge clk) begin
+    reg_done <= 1'b0;
+    if (!reset_n) begin
+      reg_busy <= 1'b0;
+    end else if (reg_busy) begin
+      if (reg_wait == 0) begin
+        reg_busy <= 1'b0;
+        reg_done <= 1'b1;
+      end else begin
+        reg_wait <= reg_wait - 1;
+      end
+    end else if (reg_valid && !reg_done) begin
+      access_t access;
+      access.write   = reg_write;
+      access.address = reg_address;
+      access.data    = reg_write_data;
+      executed.push_back(access);
+      if (reg_write) registers[reg_address[7:0]] = reg_write_data;
+      reg_read_data <= registers[reg_address[7:0]];
+      reg_busy      <= 1'b1;
+      reg_wait      <= $urandom_range(reg_delay_max);
+    end
+  end
+
+  // ------------------------------------------------ record and trace sources
+
+  logic [31:0] records [$];
+  logic [71:0] traces [$];
+  int          record_taken;
+  int          record_gap_permille = 300;
+
+  always @(posedge clk) begin
+    if (record_valid && record_ready) record_taken++;
+    if (!record_valid || record_ready) begin
+      if (records.size() != 0 && $urandom_range(999) >= record_gap_permille) begin
+        record_valid <= 1'b1;
+        record_data  <= records.pop_front();
+      end else begin
+        record_valid <= 1'b0;
+      end
+    end
+    if (!trace_valid || trace_ready) begin
+      if (traces.size() != 0) begin
+        trace_valid <= 1'b1;
+        trace_data  <= traces.pop_front();
+      end else begin
+        trace_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------ upstream frames
+
+  class UpFrame;
+    logic [7:0]  kind;
+    logic [7:0]  flags;
+    logic [15:0] seq;
+    logic [15:0] ack;
+    logic [15:0] ack2;
+    logic [15:0] credit;
+    logic [31:0] payload [$];
+    int          time_ns;
+  endclass
+
+  logic [31:0] up [$];
+  UpFrame      frames [$];
+  int          tx_gap_permille = 200;
+  bit          tx_block = 1'b0;
+  int          up_errors;
+
+  assign tx_ready = !usb_reset && !tx_block && ($urandom_range(999) >= tx_gap_permille);
+
+  always @(posedge clk) begin
+    if (tx_valid && tx_ready) up.push_back(tx_data);
+  end
+
+  // Parse complete frames off the upstream words
+  always @(negedge clk) begin
+    forever begin
+      logic [31:0] header [$];
+      int          length;
+      UpFrame      frame;
+      if (up.size() == 0) break;
+      if (up[0] != FRAME_SYNC) begin
+        up_errors++;
+        check(0, $sformatf("upstream word %08h where a sync word belongs", up[0]));
+        void'(up.pop_front());
+        continue;
+      end
+      if (up.size() < 5) break;
+      header = '{up[1], up[2], up[3]};
+      if (crc_of(header) != up[4]) begin
+        check(0, "upstream header CRC");
+        void'(up.pop_front());
+        continue;
+      end
+      length = int'(up[1][15:0]);
+      if (up.size() < 6 + length) break;
+      frame = new();
+      frame.kind    = up[1][31:24];
+      frame.flags   = up[1][23:16];
+      frame.seq     = up[2][31:16];
+      frame.ack     = up[2][15:0];
+      frame.credit  = up[3][31:16];
+      frame.ack2    = up[3][15:0];
+      frame.time_ns = int'($time);
+      for (int i = 0; i < length; i++) frame.payload.push_back(up[5 + i]);
+      check(crc_of(frame.payload) == up[5 + length], "upstream payload CRC");
+      repeat (6 + length) void'(up.pop_front());
+      frames.push_back(frame);
+    end
+  end
+
+  function automatic int count_frames(logic [7:0] kind);
+    int count = 0;
+    foreach (frames[i]) if (frames[i].kind == kind) count++;
+    return count;
+  endfunction
+
+  // The last upstream header, whatever its frame
+  function automatic UpFrame last_frame();
+    return frames.size() == 0 ? null : frames[frames.size() - 1];
+  endfunction
+
+  // ---------------------------------------------------------------- tasks
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until every downstream word has been taken
+  task automatic settle(int extra = 40);
+    int limit = 20000;
+    while ((down.size() != 0 || rx_valid) && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+    check(limit > 0, "downstream words not taken");
+    cycles(extra);
+  endtask
+
+  task automatic wait_for(ref UpFrame frames_seen [$], input int count, input int limit = 20000);
+    while (frames_seen.size() < count && limit > 0) begin
+      @(posedge clk);
+      limit--;
+    end
+  endtask
+
+  task automatic power_up();
+    @(negedge clk);
+    power_reset_n = 1'b0;
+    reset_n       = 1'b0;
+    usb_reset     = 1'b0;
+    cycles(4);
+    @(negedge clk);
+    power_reset_n = 1'b1;
+    cycles(2);
+    @(negedge clk);
+    reset_n = 1'b1;
+  endtask
+
+  task automatic core_reset();
+    @(negedge clk);
+    reset_n = 1'b0;
+    cycles(6);
+    @(negedge clk);
+    reset_seen = 1'b1;
+    reset_n    = 1'b1;
+  endtask
+
+  // Pull the cable: words in flight are lost and the usb side is reset
+  task automatic pull_cable(int hold = 20);
+    @(negedge clk);
+    usb_reset = 1'b1;
+    down.delete();
+    cycles(hold);
+    up.delete();
+    @(negedge clk);
+    usb_reset = 1'b0;
+  endtask
+
+  task automatic start_test(string name);
+    test_name = name;
+    errors    = 0;
+    $display("link tb: %s", name);
+    down.delete();
+    up.delete();
+    frames.delete();
+    drained.delete();
+    drained_kind.delete();
+    executed.delete();
+    records.delete();
+    traces.delete();
+    record_taken    = 0;
+    host_count      = '0;
+    drain           = 1'b1;
+    tx_block        = 1'b0;
+    index_valid     = 1'b1;
+    loading         = 1'b0;
+    data_room       = 1'b0;
+    reset_seen      = 1'b0;
+    reg_delay_max   = 3;
+    foreach (registers[i]) registers[i] = 32'(i) * 32'h01010101;
+    power_up();
+  endtask
+
+  task automatic finish_test();
+    if (errors == 0) begin
+      passed++;
+      $display("  pass");
+    end else begin
+      failed++;
+      $display("  FAIL (%0d errors)", errors);
+    end
+  endtask
+
+  function automatic bit same_words(logic [31:0] a [$], logic [31:0] b [$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] !== b[i]) return 0;
+    return 1;
+  endfunction
+
+  // The record stream as the host rebuilds it, dropping frames it holds
+  function automatic void result_stream(ref logic [31:0] stream [$], output int repeats);
+    logic [15:0] expected = 16'd1;
+    repeats = 0;
+    foreach (frames[i]) begin
+      if (frames[i].kind != FRAME_RESULT) continue;
+      if (frames[i].seq == expected) begin
+        foreach (frames[i].payload[j]) stream.push_back(frames[i].payload[j]);
+        expected++;
+      end else begin
+        repeats++;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- tests
+
+  task automatic test_reads_taken();
+    logic [31:0] payload [$];
+    start_test("reads_taken");
+    make_reads('{10, 0, 8, 256, 1}, payload);
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    settle(200);
+    check(same_words(drained, payload), "read queue holds the batch");
+    check(frames.size() != 0 && last_frame().ack == 16'd1, "acknowledged");
+    check(frames.size() != 0 && last_frame().credit == 16'd1024, "credit after the drain");
+    finish_test();
+  endtask
+
+  task automatic test_cut_data_frame();
+    logic [31:0] payload [$];
+    start_test("cut_data_frame");
+    make_reads('{40, 40}, payload);
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload, 1);
+    settle(200);
+    check(drained.size() == 0, "nothing of the cut batch reaches the queue");
+    check(frames.size() == 0 || last_frame().ack == 16'd0, "cut batch not acknowledged");
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    settle(200);
+    check(same_words(drained, payload), "resent batch taken once");
+    check(frames.size() != 0 && last_frame().ack == 16'd1, "resent batch acknowledged");
+    finish_test();
+  endtask
+
+  task automatic test_refused_then_register();
+    logic [31:0] first [$], second [$], third [$], expected [$];
+    int lengths [$];
+    UpFrame response;
+    start_test("refused_then_register");
+    drain = 1'b0;
+    repeat (64) lengths.push_back(56);
+    make_reads(lengths, first);
+    make_reads(lengths, second);
+    make_reads('{20}, third);
+    send_frame(FRAME_READS, 16'd1, 16'd0, first);
+    send_frame(FRAME_READS, 16'd2, 16'd0, second);
+    send_frame(FRAME_READS, 16'd3, 16'd0, third);
+    settle(100);
+    check(queue_free < 11'd4, $sformatf("read queue full, %0d words free", queue_free));
+    check(frames.size() != 0 && last_frame().ack == 16'd2, "third batch refused, two acknowledged");
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h0000_0000});
+    settle(100);
+    response = null;
+    foreach (frames[i]) if (frames[i].kind == FRAME_REGRESP) response = frames[i];
+    check(response != null, "register frame answered while a batch is refused");
+    if (response != null) begin
+      check(response.payload.size() == 1 && response.payload[0] == registers[0], "register value");
+      check(response.ack == 16'd2 && response.ack2 == 16'd1, "register response header");
+    end
+    drain = 1'b1;
+    while (drained.size() < first.size() + second.size()) @(posedge clk);
+    send_frame(FRAME_READS, 16'd3, 16'd0, third);
+    settle(200);
+    expected = {first, second, third};
+    check(same_words(drained, expected),
+          $sformatf("every batch once, in order: %0d words, %0d expected", drained.size(), expected.size()));
+    check(last_frame().ack == 16'd3, "resent batch acknowledged");
+    finish_test();
+  endtask
+
+  task automatic test_duplicate_data();
+    logic [31:0] payload [$];
+    int earlier;
+    start_test("duplicate_data");
+    make_reads('{30}, payload);
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    settle(HOLDOFF * 3);
+    earlier = count_frames(FRAME_STATUS);
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    settle(100);
+    check(same_words(drained, payload),
+          $sformatf("duplicate not queued: %0d words, %0d expected", drained.size(), payload.size()));
+    check(count_frames(FRAME_STATUS) == earlier + 1, "duplicate acknowledged again");
+    check(last_frame().ack == 16'd1, "acknowledgement unchanged");
+    finish_test();
+  endtask
+
+  task automatic test_data_window_wrap();
+    logic [31:0] payload [$];
+    logic [15:0] probes [3];
+    int          answers [3];
+    int          earlier;
+    start_test("data_window_wrap");
+    make_reads('{12}, payload);
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    settle(HOLDOFF * 3);
+    probes  = '{16'd1, 16'd2 - 16'd32768, 16'd2 - 16'd32769};
+    answers = '{1, 1, 0};
+    foreach (probes[i]) begin
+      earlier = count_frames(FRAME_STATUS);
+      send_frame(FRAME_READS, probes[i], 16'd0, payload);
+      settle(HOLDOFF * 2);
+      check(count_frames(FRAME_STATUS) - earlier == answers[i],
+            $sformatf("seq %0d answered %0d times", probes[i], count_frames(FRAME_STATUS) - earlier));
+    end
+    check(same_words(drained, payload), "no probe taken");
+    finish_test();
+  endtask
+
+  task automatic test_hunting();
+    logic [31:0] first [$], second [$], third [$], expected [$];
+    start_test("hunting");
+    make_reads('{9}, first);
+    make_reads('{17}, second);
+    make_reads('{3}, third);
+    down.push_back(32'h1234_5678);
+    down.push_back(FRAME_SYNC);
+    down.push_back(32'h0000_0000);
+    down.push_back(FRAME_SYNC);
+    send_frame(FRAME_READS, 16'd1, 16'd0, first);
+    send_frame(FRAME_READS, 16'd2, 16'd0, second, 0, 1);
+    down.push_back(FRAME_SYNC);
+    send_frame(FRAME_READS, 16'd2, 16'd0, second);
+    send_frame(FRAME_READS, 16'd3, 16'd0, third);
+    settle(200);
+    expected = {first, second, third};
+    check(same_words(drained, expected), "frames found among stray words and a bad header");
+    check(last_frame().ack == 16'd3, "three batches acknowledged");
+    finish_test();
+  endtask
+
+  task automatic test_register_access();
+    UpFrame response;
+    start_test("register_access");
+    send_frame(FRAME_REG, 16'd1, 16'd0,
+               '{32'h8000_0005, 32'hABCD_1234, 32'h0000_0005, 32'h0000_0000});
+    settle(200);
+    check(executed.size() == 3, $sformatf("%0d accesses executed, 3 expected", executed.size()));
+    if (executed.size() == 3) begin
+      check(executed[0].write && executed[0].address == 16'h5 && executed[0].data == 32'hABCD_1234,
+            "first access is the write");
+      check(!executed[1].write && executed[1].address == 16'h5, "second access reads it back");
+      check(!executed[2].write && executed[2].address == 16'h0, "third access reads ID");
+    end
+    response = null;
+    foreach (frames[i]) if (frames[i].kind == FRAME_REGRESP) response = frames[i];
+    check(response != null, "response sent");
+    if (response != null) begin
+      check(response.seq == 16'd1 && response.ack2 == 16'd1, "response numbering");
+      check(same_words(response.payload, '{32'hABCD_1234, 32'hABCD_1234, registers[0]}),
+            "response payload");
+    end
+    finish_test();
+  endtask
+
+  task automatic test_register_duplicate_after_pull();
+    int responses;
+    start_test("register_duplicate_after_pull");
+    cycles(HOLDOFF * 3);
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h8000_0010, 32'h0000_0007});
+    while (!dut.regresp_sending) @(posedge clk);
+    tx_block = 1'b1;
+    pull_cable();
+    tx_block = 1'b0;
+    cycles(100);
+    check(count_frames(FRAME_REGRESP) == 0, "response lost with the cable");
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h8000_0010, 32'h0000_0007});
+    settle(200);
+    responses = 0;
+    foreach (frames[i])
+      if (frames[i].kind == FRAME_REGRESP) begin
+        responses++;
+        check(frames[i].seq == 16'd1 && same_words(frames[i].payload, '{32'h0000_0007}),
+              "kept response resent");
+      end
+    check(responses == 1, "one response after the resend");
+    check(executed.size() == 1, "write executed once");
+    finish_test();
+  endtask
+
+  task automatic test_register_across_core_reset();
+    int responses;
+    start_test("reg_across_core_reset");
+    cycles(HOLDOFF * 3);
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h8000_0011, 32'h0000_0042});
+    while (!dut.regresp_sending) @(posedge clk);
+    tx_block = 1'b1;
+    core_reset();
+    up.delete();
+    frames.delete();
+    tx_block = 1'b0;
+    cycles(HOLDOFF * 2);
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h8000_0011, 32'h0000_0042});
+    settle(200);
+    responses = 0;
+    foreach (frames[i])
+      if (frames[i].kind == FRAME_REGRESP) begin
+        responses++;
+        check(frames[i].seq == 16'd1 && frames[i].flags[3], "response after the reset");
+        check(same_words(frames[i].payload, '{32'h0000_0042}), "kept response payload");
+      end
+    check(responses >= 1, "response arrives");
+    check(executed.size() == 1, $sformatf("write executed %0d times", executed.size()));
+
+    // the stream carries on
+    send_frame(FRAME_REG, 16'd2, 16'd0, '{32'h0000_0011});
+    settle(200);
+    check(executed.size() == 2, "next register frame executed");
+    check(last_frame().ack2 == 16'd2, "register acknowledgement carries on");
+    finish_test();
+  endtask
+
+  task automatic test_register_cut_by_core_reset();
+    int responses;
+    start_test("reg_cut_by_core_reset");
+    reg_delay_max = 40;
+    send_frame(FRAME_REG, 16'd1, 16'd0,
+               '{32'h8000_0012, 32'h0000_0001, 32'h8000_0013, 32'h0000_0002,
+                 32'h8000_0014, 32'h0000_0003});
+    while (executed.size() == 0) @(posedge clk);
+    core_reset();
+    reg_delay_max = 3;
+    cycles(300);
+    responses = count_frames(FRAME_REGRESP);
+    check(responses == 1, "cut execution answered without a resend");
+    check(executed.size() < 3, "execution cut");
+    send_frame(FRAME_REG, 16'd1, 16'd0,
+               '{32'h8000_0012, 32'h0000_0001, 32'h8000_0013, 32'h0000_0002,
+                 32'h8000_0014, 32'h0000_0003});
+    settle(200);
+    check(executed.size() < 3, "resent frame not executed again");
+    check(count_frames(FRAME_REGRESP) == 2, "kept response sent again");
+    finish_test();
+  endtask
+
+  task automatic test_register_malformed();
+    logic [31:0] many [$], reads [$];
+    start_test("register_malformed");
+    repeat (17) many.push_back(32'h0000_0001);
+    repeat (32) reads.push_back(32'h0000_0002);
+    send_frame(FRAME_REG, 16'd1, 16'd0, many);
+    send_frame(FRAME_REG, 16'd1, 16'd0, reads);
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h0000_0003, 32'h8000_0004});
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h0001_0003});
+    settle(300);
+    check(executed.size() == 0, $sformatf("%0d accesses of malformed frames executed", executed.size()));
+    check(count_frames(FRAME_REGRESP) == 0, "malformed frames not answered");
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h0000_0003});
+    settle(200);
+    check(executed.size() == 1 && count_frames(FRAME_REGRESP) == 1, "well-formed frame executed");
+    finish_test();
+  endtask
+
+  task automatic test_results();
+    logic [31:0] expected [$], stream [$];
+    int repeats;
+    start_test("results");
+    for (int i = 0; i < 700; i++) expected.push_back($urandom);
+    records = expected;
+    cycles(3000);
+    result_stream(stream, repeats);
+    check(same_words(stream, expected), "record stream rebuilt from result frames");
+    check(repeats == 0, "no frame repeated");
+    foreach (frames[i])
+      if (frames[i].kind == FRAME_RESULT)
+        check(frames[i].payload.size() >= 1 && frames[i].payload.size() <= 256, "frame size");
+    finish_test();
+  endtask
+
+  task automatic test_window_full();
+    logic [31:0] expected [$], stream [$];
+    int repeats, held;
+    logic [15:0] top;
+    start_test("window_full");
+    record_gap_permille = 0;
+    for (int i = 0; i < 3000; i++) expected.push_back($urandom);
+    records = expected;
+    cycles(12000);
+    held = record_taken;
+    check(held <= WINDOW && held >= WINDOW - 256, $sformatf("packing waits at %0d words", held));
+    top = 16'd0;
+    foreach (frames[i]) if (frames[i].kind == FRAME_RESULT && frames[i].seq > top) top = frames[i].seq;
+    send_frame(FRAME_ACK, 16'd0, top, '{});
+    cycles(12000);
+    result_stream(stream, repeats);
+    check(same_words(stream, expected), "whole stream after the acknowledgement");
+    record_gap_permille = 300;
+    finish_test();
+  endtask
+
+  task automatic test_resume_replay();
+    logic [31:0] expected [$], stream [$];
+    int repeats, sent;
+    start_test("resume_replay");
+    for (int i = 0; i < 600; i++) expected.push_back($urandom);
+    records = expected;
+    cycles(4000);
+    sent = count_frames(FRAME_RESULT);
+    send_frame(FRAME_RESUME, 16'd0, 16'd1, '{});
+    cycles(4000);
+    result_stream(stream, repeats);
+    check(same_words(stream, expected), "stream intact after replay");
+    check(repeats == sent - 1, $sformatf("%0d frames replayed, %0d expected", repeats, sent - 1));
+    finish_test();
+  endtask
+
+  task automatic test_ack_passes_replay();
+    logic [31:0] expected [$], stream [$];
+    int repeats, seen_two;
+    start_test("ack_passes_replay");
+    record_gap_permille = 0;
+    for (int i = 0; i < 512; i++) expected.push_back($urandom);
+    records = expected;
+    cycles(3000);
+    check(count_frames(FRAME_RESULT) == 2, "two result frames sent");
+    tx_block = 1'b1;
+    send_frame(FRAME_RESUME, 16'd0, 16'd0, '{});
+    send_frame(FRAME_ACK, 16'd0, 16'd2, '{});
+    settle(100);
+    frames.delete();
+    tx_block = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      logic [31:0] word = $urandom;
+      expected.push_back(word);
+      records.push_back(word);
+    end
+    cycles(2000);
+    seen_two = 0;
+    foreach (frames[i]) if (frames[i].kind == FRAME_RESULT && frames[i].seq == 16'd2) seen_two++;
+    check(seen_two == 0, "acknowledged frame 2 not sent again");
+    check(count_frames(FRAME_RESULT) >= 1 && frames[frames.size() - 1].kind == FRAME_RESULT
+          && frames[frames.size() - 1].seq == 16'd3, "next new frame is 3");
+    record_gap_permille = 300;
+    finish_test();
+  endtask
+
+  task automatic test_stale_ack_after_core_reset();
+    logic [31:0] expected [$];
+    start_test("stale_ack_after_core_reset");
+    record_gap_permille = 0;
+    for (int i = 0; i < 512; i++) records.push_back($urandom);
+    cycles(3000);
+    send_frame(FRAME_ACK, 16'd0, 16'd2, '{});
+    settle(50);
+    core_reset();
+    cycles(100);
+    frames.delete();
+    send_frame(FRAME_ACK, 16'd0, 16'd2, '{});
+    send_frame(FRAME_RESUME, 16'd0, 16'd2, '{});
+    settle(300);
+    check(count_frames(FRAME_RESULT) == 0, "stale acknowledgement and resume ignored");
+
+    // the same numbers under the current count name no frame sent either
+    host_count = 4'd1;
+    send_frame(FRAME_ACK, 16'd0, 16'd2, '{});
+    send_frame(FRAME_RESUME, 16'd0, 16'd2, '{});
+    settle(300);
+    check(count_frames(FRAME_RESULT) == 0, "acknowledgement of a frame never sent ignored");
+    for (int i = 0; i < 30; i++) expected.push_back($urandom);
+    records = expected;
+    cycles(1000);
+    check(count_frames(FRAME_RESULT) == 1 && frames[frames.size() - 1].seq == 16'd1
+          && same_words(frames[frames.size() - 1].payload, expected), "new numbering from 1");
+    record_gap_permille = 300;
+    finish_test();
+  endtask
+
+  task automatic test_status_after_core_reset();
+    start_test("status_after_core_reset");
+    cycles(HOLDOFF * 3);
+    frames.delete();
+    core_reset();
+    cycles(HOLDOFF / 2);
+    check(count_frames(FRAME_STATUS) >= 1, "status sent at once without downstream traffic");
+    check(frames.size() != 0 && last_frame().flags[3], "flag bit 3 set");
+    check(frames.size() != 0 && last_frame().seq == 16'd1, "next result number is 1");
+    check(frames.size() != 0 && last_frame().flags[7:4] == 4'd1, "core-reset count 1");
+    finish_test();
+  endtask
+
+  // Frames sent before the host saw a core reset carry the old count
+  task automatic test_reset_count();
+    logic [31:0] payload [$], records_sent [$];
+    int responses;
+    start_test("reset_count");
+    cycles(HOLDOFF);
+    check(frames.size() != 0 && last_frame().flags[7:4] == 4'd0, "count 0 after power-on");
+    record_gap_permille = 0;
+    for (int i = 0; i < 100; i++) records_sent.push_back($urandom);
+    records = records_sent;
+    cycles(500);
+    core_reset();
+    core_reset();
+    cycles(100);
+    check(last_frame().flags[7:4] == 4'd2, "count 2 after two core resets");
+    frames.delete();
+    make_reads('{24}, payload);
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    send_frame(FRAME_RESUME, 16'd0, 16'd0, '{});
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h8000_0020, 32'h0000_0005});
+    settle(300);
+    check(drained.size() == 0, "read batch with the old count dropped");
+    check(count_frames(FRAME_RESULT) == 0, "resume with the old count dropped");
+    check(executed.size() == 1, "register frame taken whatever its count");
+    responses = count_frames(FRAME_REGRESP);
+    check(responses == 1, "register frame answered");
+    host_count = 4'd2;
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    settle(300);
+    check(same_words(drained, payload), "read batch with the new count taken");
+    check(last_frame().ack == 16'd1, "and acknowledged");
+    record_gap_permille = 300;
+    finish_test();
+  endtask
+
+  task automatic test_cable_pull_downstream();
+    logic [31:0] payload [$], words [$];
+    start_test("cable_pull_downstream");
+    make_reads('{100, 100, 100}, payload);
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    words = down;
+    down = words[0:19];
+    settle(20);
+    pull_cable();
+    down = words;
+    settle(200);
+    check(same_words(drained, payload), "batch queued once after the pull");
+    check(last_frame().ack == 16'd1, "acknowledged");
+    finish_test();
+  endtask
+
+  task automatic test_cable_pull_upstream();
+    logic [31:0] expected [$], stream [$];
+    int repeats;
+    start_test("cable_pull_upstream");
+    record_gap_permille = 0;
+    for (int i = 0; i < 700; i++) expected.push_back($urandom);
+    records = expected;
+    while (up.size() < 100) @(posedge clk);
+    @(negedge clk);
+    usb_reset = 1'b1;
+    cycles(20);
+    up.delete();
+    @(negedge clk);
+    usb_reset = 1'b0;
+    while (up.size() == 0) @(posedge clk);
+    check(up[0] == FRAME_SYNC, "transmitter restarts at a frame boundary");
+    cycles(3000);
+    send_frame(FRAME_RESUME, 16'd0, 16'd0, '{});
+    cycles(4000);
+    result_stream(stream, repeats);
+    check(same_words(stream, expected), "no record lost or repeated");
+    record_gap_permille = 300;
+    finish_test();
+  endtask
+
+  task automatic test_trace_frames();
+    logic [71:0] expected [$];
+    logic [31:0] words [$];
+    logic [15:0] next_seq;
+    int index;
+    start_test("trace_frames");
+    for (int i = 0; i < 20; i++) expected.push_back({8'($urandom), 32'($urandom), 32'($urandom)});
+    traces = expected;
+    for (int i = 0; i < 300; i++) records.push_back($urandom);
+    cycles(3000);
+    next_seq = 16'd1;
+    foreach (frames[i])
+      if (frames[i].kind == FRAME_TRACE) begin
+        check(frames[i].seq == next_seq, "trace frames numbered in order");
+        next_seq++;
+        foreach (frames[i].payload[j]) words.push_back(frames[i].payload[j]);
+      end
+    check(words.size() == 3 * expected.size(),
+          $sformatf("three link words per trace word: %0d words", words.size()));
+    index = 0;
+    foreach (expected[i]) begin
+      if (index + 2 < words.size())
+        check(words[index] == expected[i][31:0] && words[index + 1] == expected[i][63:32]
+              && words[index + 2] == {24'b0, expected[i][71:64]}, "trace word layout");
+      index += 3;
+    end
+    finish_test();
+  endtask
+
+  task automatic test_index_frames();
+    logic [31:0] lines [$], short [$];
+    start_test("index_frames");
+    index_valid = 1'b0;
+    for (int i = 0; i < 34; i++) lines.push_back($urandom);
+    for (int i = 0; i < 16; i++) short.push_back($urandom);
+    send_frame(FRAME_INDEX, 16'd1, 16'd0, lines);
+    settle(100);
+    check(drained.size() == 0, "index frame refused while no load runs");
+    loading   = 1'b1;
+    data_room = 1'b1;
+    send_frame(FRAME_INDEX, 16'd1, 16'd0, short);
+    settle(100);
+    check(drained.size() == 0, "partial index line refused");
+    send_frame(FRAME_INDEX, 16'd1, 16'd0, lines);
+    settle(100);
+    check(same_words(drained, lines), "index lines queued");
+    check(drained_kind.size() == 34 && drained_kind[0] == 1'b1, "queued as index words");
+    check(last_frame().ack == 16'd1 && last_frame().credit == 16'd0, "acknowledged, no read credit");
+    finish_test();
+  endtask
+
+  task automatic test_malformed_reads();
+    logic [31:0] long_read [$], short_fill [$], good [$];
+    start_test("malformed_reads");
+    long_read = '{32'd300};
+    for (int i = 0; i < 38; i++) long_read.push_back(32'h0);
+    make_reads('{20}, short_fill);
+    void'(short_fill.pop_back());
+    make_reads('{5}, good);
+    send_frame(FRAME_READS, 16'd1, 16'd0, long_read);
+    send_frame(FRAME_READS, 16'd1, 16'd0, short_fill);
+    send_frame(FRAME_READS, 16'd1, 16'd0, good);
+    settle(200);
+    check(same_words(drained, good), "only the well-formed batch queued");
+    check(last_frame().ack == 16'd1, "it alone acknowledged");
+    finish_test();
+  endtask
+
+  task automatic test_first_cycle_after_reset();
+    logic [31:0] payload [$];
+    start_test("first_cycle_after_reset");
+    make_reads('{16}, payload);
+    @(negedge clk);
+    reset_n = 1'b0;
+    rx_gap_permille = 0;
+    host_count = 4'd1;
+    send_frame(FRAME_READS, 16'd1, 16'd0, payload);
+    cycles(4);
+    @(negedge clk);
+    reset_n = 1'b1;
+    @(posedge clk);
+    #1 check(rx_valid && rx_ready, "frame word offered and taken in the first cycle");
+    settle(200);
+    rx_gap_permille = 200;
+    check(same_words(drained, payload), "batch taken");
+    finish_test();
+  endtask
+
+  // -------------------------------------------------------------- sequence
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    rx_valid     = 1'b0;
+    record_valid = 1'b0;
+    trace_valid  = 1'b0;
+    $display("link tb: seed %0d", seed);
+
+    test_reads_taken();
+    test_cut_data_frame();
+    test_refused_then_register();
+    test_duplicate_data();
+    test_data_window_wrap();
+    test_hunting();
+    test_register_access();
+    test_register_duplicate_after_pull();
+    test_register_across_core_reset();
+    test_register_cut_by_core_reset();
+    test_register_malformed();
+    test_results();
+    test_window_full();
+    test_resume_replay();
+    test_ack_passes_replay();
+    test_stale_ack_after_core_reset();
+    test_status_after_core_reset();
+    test_reset_count();
+    test_cable_pull_downstream();
+    test_cable_pull_upstream();
+    test_trace_frames();
+    test_index_frames();
+    test_malformed_reads();
+    test_first_cycle_after_reset();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("link tb: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "link testbench timed out");
+  end
+
+endmodule
