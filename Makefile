@@ -3,7 +3,7 @@
 BUILD ?= build
 ABS_BUILD := $(abspath $(BUILD))
 
-.PHONY: test model-check model-tests unit-tests model full-case clean-build
+.PHONY: test model-check model-tests unit-tests tb-short tb-full model full-case
 
 # CI set
 test: model-check model-tests unit-tests lint tb-short synth pack mutants
@@ -25,6 +25,14 @@ unit-tests: $(addprefix unit-,$(UNIT_TESTS))
 
 unit-%:
 	BUILD=$(ABS_BUILD)/unit/$* tb/$*/run.sh
+
+# top-level testbench, CI set
+tb-short:
+	BUILD=$(ABS_BUILD)/tb tb/top/run.sh
+
+# top-level testbench, full-size case, outside CI
+tb-full:
+	BUILD=$(ABS_BUILD)/tb tb/top/run.sh full
 
 # protocol models, outside CI
 model:

@@ -1,4 +1,6 @@
 rtl/core/smem_pkg.sv
+rtl/host/smem_host_pkg.sv
+rtl/trace/smem_trace_pkg.sv
 rtl/wrap/fpga/smem_ram_sdp.sv
 rtl/wrap/fpga/smem_ram_tdp.sv
 rtl/wrap/fpga/smem_ram_dual_clock.sv
@@ -7,5 +9,24 @@ rtl/wrap/fpga/smem_clock_divider.sv
 rtl/wrap/fpga/smem_reset_sync.sv
 rtl/wrap/fpga/smem_sync_bit.sv
 rtl/common/smem_fifo_async.sv
+rtl/core/engine/smem_engine_rank.sv
+rtl/core/engine/smem_engine.sv
+rtl/core/cache/smem_cache_queue.sv
+rtl/core/cache/smem_cache_fill.sv
+rtl/core/cache/smem_cache.sv
+rtl/mem/smem_sdram_ctrl.sv
+rtl/mem/smem_channel.sv
+rtl/link/smem_link.sv
+rtl/link/smem_bridge_phy.sv
+rtl/host/smem_read_queue.sv
+rtl/host/smem_dispatch.sv
+rtl/host/smem_reorder.sv
+rtl/host/smem_loader.sv
+rtl/host/smem_regs.sv
+rtl/host/smem_regs_port.sv
+rtl/trace/smem_trace.sv
+rtl/core/smem_core.sv
 rtl/chip/smem_clock_monitor.sv
 rtl/chip/smem_reset_seq.sv
+rtl/chip/smem_chip.sv
+rtl/top/smem_top_fpga.sv

@@ -1,0 +1,124 @@
+Register Block
+==============
+
+The register block holds the control, index and trace registers of the
+specification's register map and the event counters listed below. It runs on
+the divided register clock, which is the core clock divided by two in the
+ASIC. On the FPGA it runs on the core clock and every flop is enabled by the
+divider's phase, so every port of ``smem_regs`` carries the divided clock or
+its phase. A small core-clock half, ``smem_regs_port``, sits between the
+block and the logic that runs on the core clock.
+
+Accesses
+--------
+
+The link layer hands each register access of a REG frame to
+``smem_regs_port``, which holds the address and data and flips a request
+toggle. The register block performs the access on its next clock edge,
+registers the value and flips an answer toggle, and the port then raises
+``reg_done`` for one core cycle with the value in ``reg_read_data``. An access
+takes two to four core cycles from ``reg_valid`` to ``reg_done``. You can hold ``reg_valid`` until ``reg_done``
+or pulse it for one cycle, because no access is taken in the cycle of
+``reg_done``. A write answers with the value written.
+
+Commands (``SOFT_RESET``, the channel re-initialization bits, ``LOAD_BEGIN``
+and ``LOAD_END``) also leave the block as toggles, and the port turns each
+into a pulse of exactly one core cycle. ``SOFT_RESET`` is the exception. It
+raises a level towards the reset sequencer in the oscillator domain, and the
+core reset that follows clears it, which completes the handshake.
+
+The index registers (``LOAD_NUMBER``, ``BWT_LENGTH``, ``SENTINEL`` and
+``COUNT0`` to ``COUNT3``) take a write only while no read is queued, being
+dispatched or waiting to be reported. A write at any other time is dropped
+and still answered with the value written, so read the register back if you
+need to know. Note that index lines waiting in the read queue during a load
+also count as queued.
+
+The reset flag (``STATUS`` bit 3) is set by every core reset, including the
+power-on reset, and is cleared only by writing 1 to ``CLEAR_RESET_FLAG``.
+The block's own flops are reset asynchronously, because the ASIC divider
+holds the register clock still while the core reset is asserted.
+
+Event counters
+--------------
+
+Every counter is 32 bits wide, read-only, cleared by a core reset and wraps
+at 2^32. Events are counted on the core clock in a four-bit tally for each
+counter, and the register block adds the growth of the tally on each of its
+own clock edges. No event is lost between two register clock edges as long
+as a counter sees at most seven events per core cycle, which holds for every
+source below.
+
+.. list-table:: Event counters
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Counts
+   * - 0x0100
+     - ``ENGINE_STEPS``
+     - extension steps written back, summed over the four engines
+       (``step_event``)
+   * - 0x0101
+     - ``HOLD_STALLS``
+     - cycles in which an engine had a context ready to issue and waited on
+       ``req_hold``, summed over the engines (``hold_event``)
+   * - 0x0102
+     - ``IDLE_CONTEXTS``
+     - the number of free read contexts, added once every 1,024 register
+       clock cycles (2,048 core cycles, 40.96 us at 50 MHz)
+   * - 0x0103
+     - ``CACHE_HITS``
+     - cache lookups that hit (``hit_event``)
+   * - 0x0104
+     - ``CACHE_MISSES``
+     - cache lookups that missed (``miss_event``)
+   * - 0x0105
+     - ``CACHE_FILLS``
+     - lines written into the cache (``fill_event``)
+   * - 0x0106
+     - ``LINE_FAILURES``
+     - lines that failed their check (``fail_event``)
+   * - 0x0107
+     - ``REISSUES``
+     - misses sent again to the other channel (``reissue_event``)
+   * - 0x0108
+     - ``CHANNEL_A_LINES``
+     - lines read or written by channel A (``line_event``)
+   * - 0x0109
+     - ``CHANNEL_B_LINES``
+     - lines read or written by channel B
+   * - 0x010A
+     - ``CHANNEL_A_BUSY``
+     - core cycles with a request queued or in flight on channel A
+       (``busy_event``)
+   * - 0x010B
+     - ``CHANNEL_B_BUSY``
+     - core cycles with a request queued or in flight on channel B
+   * - 0x010C
+     - ``LINK_FRAMES``
+     - frames handled by the link layer (``frame_event``)
+   * - 0x010D
+     - ``BAD_FRAMES``
+     - frames dropped for a bad header or payload (``bad_frame_event``)
+   * - 0x010E
+     - ``REPLAYS``
+     - result frames sent again (``replay_event``)
+   * - 0x010F
+     - ``TRACE_DROPS``
+     - trace words lost to a collision or a full buffer
+   * - 0x0110
+     - ``CLOCK_LOSSES``
+     - bridge clock losses declared by the clock monitor
+
+Addresses 0x0111 to 0x01FF read as zero.
+
+To turn ``IDLE_CONTEXTS`` into the mean number of idle contexts, divide its
+growth by the number of samples in the interval, which is the interval in
+core cycles divided by 2,048. With all 48 contexts idle the counter wraps
+after about an hour.
+
+The clock-loss count crosses from the oscillator domain as a toggle, which
+is safe because two losses are at least 160 oscillator cycles apart. The
+clock must first qualify again with 32 regular changes of at least three
+cycles each, and a loss then takes 64 cycles without a change.

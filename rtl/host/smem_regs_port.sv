@@ -1,0 +1,94 @@
+// Register block, core clock side
+
+module smem_regs_port
+  import smem_host_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset_n,
+
+  input  logic                   reg_valid,
+  input  logic                   reg_write,
+  input  logic [15:0]            reg_address,
+  input  logic [31:0]            reg_write_data,
+  output logic                   reg_done,
+  output logic [31:0]            reg_read_data,
+
+  output logic                   access_toggle,
+  output logic                   access_write,
+  output logic [15:0]            access_address,
+  output logic [31:0]            access_write_data,
+  input  logic                   done_toggle,
+  input  logic [31:0]            read_data,
+
+  input  logic [1:0]             reinit_toggle,
+  input  logic                   begin_toggle,
+  input  logic                   end_toggle,
+  output logic [1:0]             channel_reinit,
+  output logic                   load_begin,
+  output logic                   load_end,
+
+  input  logic [EVENTS-1:0][2:0] event_amount,
+  output logic [EVENTS-1:0][3:0] tally
+);
+
+  // Hold each access until the register clock side answers. No access is
+  // taken in the cycle of reg_done, so a request held until reg_done is not
+  // taken twice.
+  logic busy, done_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy          <= 1'b0;
+      access_toggle <= 1'b0;
+      done_seen     <= 1'b0;
+      reg_done      <= 1'b0;
+    end else begin
+      reg_done <= 1'b0;
+      if (!busy && !reg_done && reg_valid) begin
+        busy              <= 1'b1;
+        access_toggle     <= !access_toggle;
+        access_write      <= reg_write;
+        access_address    <= reg_address;
+        access_write_data <= reg_write_data;
+      end
+      if (busy && done_toggle != done_seen) begin
+        busy          <= 1'b0;
+        done_seen     <= done_toggle;
+        reg_done      <= 1'b1;
+        reg_read_data <= read_data;
+      end
+    end
+  end
+
+  // Turn command toggles into single-cycle pulses
+  logic [1:0] reinit_seen;
+  logic       begin_seen, end_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reinit_seen    <= '0;
+      begin_seen     <= 1'b0;
+      end_seen       <= 1'b0;
+      channel_reinit <= '0;
+      load_begin     <= 1'b0;
+      load_end       <= 1'b0;
+    end else begin
+      reinit_seen    <= reinit_toggle;
+      begin_seen     <= begin_toggle;
+      end_seen       <= end_toggle;
+      channel_reinit <= reinit_toggle ^ reinit_seen;
+      load_begin     <= begin_toggle ^ begin_seen;
+      load_end       <= end_toggle ^ end_seen;
+    end
+  end
+
+  // Keep a wrapping tally of each event for the counters
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tally <= '0;
+    end else begin
+      for (int i = 0; i < EVENTS; i++) tally[i] <= tally[i] + 4'(event_amount[i]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,497 @@
+// Result reorder and record packing
+
+module smem_reorder
+  import smem_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset_n,
+
+  input  logic                               table_valid,
+  output logic                               table_ready,
+  input  logic [31:0]                        table_number,
+  input  logic [ENGINE_W-1:0]                table_engine,
+  input  logic [CONTEXT_W-1:0]               table_context,
+  input  logic [LENGTH_W-1:0]                table_length,
+
+  input  logic [ENGINES-1:0]                 done_valid,
+  output logic [ENGINES-1:0]                 done_ready,
+  input  logic [ENGINES-1:0][CONTEXT_W-1:0]  done_context,
+  input  logic [ENGINES-1:0][LENGTH_W-1:0]   done_count,
+  input  logic [ENGINES-1:0]                 done_fail,
+
+  output logic [ENGINES-1:0]                 unload_valid,
+  input  logic [ENGINES-1:0]                 unload_ready,
+  output logic [CONTEXT_W-1:0]               unload_context,
+
+  input  logic [ENGINES-1:0]                 match_valid,
+  output logic [ENGINES-1:0]                 match_ready,
+  input  match_t [ENGINES-1:0]               match,
+  input  logic [ENGINES-1:0]                 match_last,
+
+  output logic [ENGINES-1:0]                 release_valid,
+  output logic [CONTEXT_W-1:0]               release_context,
+
+  output logic                               record_valid,
+  input  logic                               record_ready,
+  output logic [31:0]                        record_data,
+
+  output logic                               pending
+);
+
+  localparam int TABLE_DEPTH = 1024;
+  localparam int RING_DEPTH  = 1024;
+  localparam int FIFO_DEPTH  = 2;
+
+  typedef logic [ENGINE_W+CONTEXT_W-1:0] slot_t;
+  typedef logic [9:0]                    table_index_t;
+  typedef logic [10:0]                   ring_pointer_t;
+
+  // A read in a context names its slot, a read in the reorder RAM the
+  // address of its first match
+  typedef struct packed {
+    logic                in_ram;
+    logic                fail;
+    logic [LENGTH_W-1:0] count;
+    logic [LENGTH_W-1:0] length;
+    logic [9:0]          place;
+  } entry_t;
+
+  // Each reorder RAM word carries the low bits of its read's number, which
+  // is all the reclaim needs to know
+  typedef struct packed {
+    logic [11:0] number;
+    match_t      match;
+  } ring_word_t;
+
+  typedef enum logic [3:0] {
+    LOOK,
+    FETCH,
+    DECIDE,
+    HEAD_UNLOAD,
+    HEAD_STREAM,
+    RAM_STREAM,
+    COPY_READ,
+    COPY_LATCH,
+    COPY_UNLOAD,
+    COPY_STREAM,
+    COPY_WRITE
+  } state_t;
+
+  state_t       state;
+  logic [31:0]  head_number;
+  logic [10:0]  outstanding;
+  logic         head_done;
+  logic         table_read, table_write;
+  table_index_t table_address;
+  entry_t       table_write_data, table_read_data, dispatch_entry;
+
+  // ------------------------------------------------------------ contexts
+
+  typedef struct packed {
+    logic                fail;
+    logic [LENGTH_W-1:0] count;
+  } result_t;
+
+  logic [11:0]                 slot_number [2**$bits(slot_t)];
+  logic [2**$bits(slot_t)-1:0] slot_complete;
+
+  logic    slot_clear;
+  slot_t   clear_slot;
+  slot_t   head_slot, scan;
+  result_t head_result, scan_result;
+
+  assign done_ready = {ENGINES{reset_n}};
+
+  always_ff @(posedge clk) begin
+    if (table_valid && table_ready) slot_number[{table_engine, table_context}] <= table_number[11:0];
+  end
+
+  // Keep each engine's results in its own LUT RAM, so that all four engines
+  // can finish a read in the same cycle
+  result_t [ENGINES-1:0] head_results, scan_results;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_result
+    result_t result [2**CONTEXT_W];
+
+    always_ff @(posedge clk) begin
+      if (done_valid[e] && done_ready[e]) result[done_context[e]] <= '{fail: done_fail[e], count: done_count[e]};
+    end
+
+    assign head_results[e] = result[head_slot[CONTEXT_W-1:0]];
+    assign scan_results[e] = result[scan[CONTEXT_W-1:0]];
+  end
+
+  assign head_slot   = slot_t'(table_read_data.place);
+  assign head_result = head_results[head_slot[ENGINE_W+CONTEXT_W-1:CONTEXT_W]];
+  assign scan_result = scan_results[scan[ENGINE_W+CONTEXT_W-1:CONTEXT_W]];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_complete <= '0;
+    end else begin
+      if (slot_clear) slot_complete[clear_slot] <= 1'b0;
+      for (int e = 0; e < ENGINES; e++)
+        if (done_valid[e]) slot_complete[{ENGINE_W'(e), done_context[e]}] <= 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------- dispatch table
+
+  // Port A only writes
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t       dispatch_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign table_ready    = reset_n && !outstanding[10];
+  assign dispatch_entry = '{in_ram: 1'b0, fail: 1'b0, count: '0, length: table_length,
+                            place: 10'({table_engine, table_context})};
+
+  smem_ram_tdp #(.WIDTH($bits(entry_t)), .DEPTH(TABLE_DEPTH)) u_table (
+    .clk         (clk),
+    .a_enable    (table_valid && table_ready),
+    .a_write     (1'b1),
+    .a_address   (table_number[9:0]),
+    .a_write_data(dispatch_entry),
+    .a_read_data (dispatch_read_data),
+    .b_enable    (table_read || table_write),
+    .b_write     (table_write),
+    .b_address   (table_address),
+    .b_write_data(table_write_data),
+    .b_read_data (table_read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) outstanding <= '0;
+    else          outstanding <= outstanding + 11'(table_valid && table_ready) - 11'(head_done);
+  end
+
+  // ---------------------------------------------------------- reorder RAM
+
+  ring_pointer_t ring_head, ring_tail, ring_free;
+  logic          ring_write, ring_read;
+  logic [9:0]    ring_read_address;
+  ring_word_t    ring_write_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  ring_word_t    ring_read_data, reclaim_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          reclaim_read, reclaim_check;
+
+  assign ring_free = ring_pointer_t'(RING_DEPTH) - (ring_head - ring_tail);
+
+  smem_ram_tdp #(.WIDTH($bits(ring_word_t)), .DEPTH(RING_DEPTH)) u_ring (
+    .clk         (clk),
+    .a_enable    (ring_write || reclaim_read),
+    .a_write     (ring_write),
+    .a_address   (ring_write ? ring_head[9:0] : ring_tail[9:0]),
+    .a_write_data(ring_write_data),
+    .a_read_data (reclaim_data),
+    .b_enable    (ring_read),
+    .b_write     (1'b0),
+    .b_address   (ring_read_address),
+    .b_write_data('0),
+    .b_read_data (ring_read_data)
+  );
+
+  // Reclaim words from the tail once their read has been sent. Port A reads
+  // the tail word whenever the copy is not writing, and the word is freed
+  // a cycle later if its read number lies behind the head.
+  logic [11:0] behind;
+
+  assign reclaim_read = !ring_write && !reclaim_check && ring_tail != ring_head;
+  assign behind       = head_number[11:0] - reclaim_data.number;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ring_tail     <= '0;
+      reclaim_check <= 1'b0;
+    end else begin
+      reclaim_check <= reclaim_read;
+      if (reclaim_check && behind != '0 && behind <= 12'd2048) ring_tail <= ring_tail + 1'b1;
+    end
+  end
+
+  // -------------------------------------------------------- packing FIFO
+
+  match_t     fifo [FIFO_DEPTH];
+  logic [2:0] fifo_level;
+  logic       fifo_push, fifo_pop;
+  match_t     fifo_in;
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      for (int i = 0; i < FIFO_DEPTH - 1; i++) fifo[i] <= fifo[i+1];
+    end
+    if (fifo_push) fifo[$clog2(FIFO_DEPTH)'(fifo_level - 3'(fifo_pop))] <= fifo_in;
+    if (!reset_n) fifo_level <= '0;
+    else          fifo_level <= fifo_level + 3'(fifo_push) - 3'(fifo_pop);
+  end
+
+  // ----------------------------------------------------------- the mover
+
+  entry_t              head;
+  logic                head_complete;
+  logic [LENGTH_W-1:0] head_count;
+  logic                head_fail;
+  slot_t               candidate;
+  logic                candidate_ready;
+  logic                candidate_fail;
+  logic [LENGTH_W-1:0] candidate_count;
+  logic [LENGTH_W-1:0] copy_length;
+  logic [LENGTH_W-1:0] remaining;
+  logic [9:0]          ring_read_pointer;
+  logic                ring_returned;
+  logic [9:0]          copy_start;
+  logic                packer_idle;
+  logic                command;
+
+  function automatic logic fits(input logic [LENGTH_W-1:0] count);
+    return ring_pointer_t'(count) <= ring_free;
+  endfunction
+
+  slot_t               engine_slot;
+  logic [ENGINE_W-1:0] engine;
+
+  assign engine = engine_slot[ENGINE_W+CONTEXT_W-1:CONTEXT_W];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state       <= LOOK;
+      head_number <= '0;
+      scan        <= '0;
+      ring_head   <= '0;
+    end else begin
+      unique case (state)
+        LOOK: begin
+          if (outstanding != '0) state <= FETCH;
+        end
+
+        FETCH: begin
+          head            <= table_read_data;
+          head_complete   <= slot_complete[head_slot];
+          head_count      <= head_result.count;
+          head_fail       <= head_result.fail;
+          candidate       <= scan;
+          candidate_count <= scan_result.count;
+          candidate_fail  <= scan_result.fail;
+          candidate_ready <= slot_complete[scan] && fits(scan_result.count);
+          scan            <= scan + 1'b1;
+          state           <= DECIDE;
+        end
+
+        DECIDE: begin
+          if (head.in_ram || head_complete) begin
+            if (packer_idle) begin
+              engine_slot       <= slot_t'(head.place);
+              remaining         <= head.in_ram ? head.count : head_count;
+              ring_read_pointer <= head.place;
+              if (head.in_ram) state <= head.count == '0 ? LOOK : RAM_STREAM;
+              else             state <= head_count == '0 ? LOOK : HEAD_UNLOAD;
+            end
+          end else if (candidate_ready) begin
+            engine_slot <= candidate;
+            remaining   <= candidate_count;
+            state       <= COPY_READ;
+          end else begin
+            state <= LOOK;
+          end
+        end
+
+        HEAD_UNLOAD: begin
+          if (unload_ready[engine]) state <= HEAD_STREAM;
+        end
+
+        HEAD_STREAM: begin
+          if (match_valid[engine] && match_ready[engine] && match_last[engine]) state <= LOOK;
+        end
+
+        RAM_STREAM: begin
+          if (ring_read) begin
+            ring_read_pointer <= ring_read_pointer + 1'b1;
+            remaining         <= remaining - 1'b1;
+            if (remaining == 9'd1) state <= LOOK;
+          end
+        end
+
+        COPY_READ: state <= COPY_LATCH;
+
+        COPY_LATCH: begin
+          copy_length <= table_read_data.length;
+          copy_start  <= ring_head[9:0];
+          state       <= remaining == '0 ? COPY_WRITE : COPY_UNLOAD;
+        end
+
+        COPY_UNLOAD: begin
+          if (unload_ready[engine]) state <= COPY_STREAM;
+        end
+
+        COPY_STREAM: begin
+          if (match_valid[engine]) begin
+            ring_head <= ring_head + 1'b1;
+            if (match_last[engine]) state <= COPY_WRITE;
+          end
+        end
+
+        default: state <= LOOK;
+      endcase
+
+      if (head_done) head_number <= head_number + 1'b1;
+    end
+  end
+
+  // The head is finished once its last match is in the packing FIFO
+  always_comb begin
+    head_done   = 1'b0;
+    command     = 1'b0;
+    slot_clear  = 1'b0;
+    clear_slot  = engine_slot;
+    unique case (state)
+      DECIDE: begin
+        command    = (head.in_ram || head_complete) && packer_idle;
+        head_done  = head.in_ram ? command && head.count == '0 : command && head_count == '0;
+        slot_clear = command && !head.in_ram && head_count == '0;
+        clear_slot = slot_t'(head.place);
+      end
+      HEAD_STREAM: begin
+        head_done  = match_valid[engine] && match_ready[engine] && match_last[engine];
+        slot_clear = head_done;
+      end
+      RAM_STREAM: head_done = ring_read && remaining == 9'd1;
+      COPY_WRITE: slot_clear = 1'b1;
+      default: ;
+    endcase
+  end
+
+  // Port B reads the head entry, or reads and rewrites a copied read's entry
+  always_comb begin
+    table_read    = state == LOOK && outstanding != '0 || state == COPY_READ;
+    table_write   = state == COPY_WRITE;
+    table_address = state == LOOK ? head_number[9:0] : slot_number[engine_slot][9:0];
+    table_write_data = '{in_ram: 1'b1, fail: candidate_fail, count: remaining,
+                         length: copy_length, place: copy_start};
+  end
+
+  // Engine ports
+  always_comb begin
+    unload_valid  = '0;
+    match_ready   = '0;
+    release_valid = '0;
+    if (state inside {HEAD_UNLOAD, COPY_UNLOAD}) unload_valid[engine] = 1'b1;
+    if (state == HEAD_STREAM) match_ready[engine] = fifo_level + 3'(ring_returned) < 3'(FIFO_DEPTH);
+    if (state == COPY_STREAM) match_ready[engine] = 1'b1;
+    if (slot_clear) release_valid[clear_slot[ENGINE_W+CONTEXT_W-1:CONTEXT_W]] = 1'b1;
+  end
+
+  assign unload_context  = engine_slot[CONTEXT_W-1:0];
+  assign release_context = clear_slot[CONTEXT_W-1:0];
+  assign ring_write      = state == COPY_STREAM && match_valid[engine];
+  assign ring_write_data = '{number: slot_number[engine_slot], match: match[engine]};
+
+  // Stream the head out of the reorder RAM
+  assign ring_read         = state == RAM_STREAM && fifo_level + 3'(ring_returned) < 3'(FIFO_DEPTH);
+  assign ring_read_address = ring_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) ring_returned <= 1'b0;
+    else          ring_returned <= ring_read;
+  end
+
+  assign fifo_push = ring_returned || (state == HEAD_STREAM && match_valid[engine] && match_ready[engine]);
+  assign fifo_in   = ring_returned ? ring_read_data.match : match[engine];
+
+  // -------------------------------------------------------------- packing
+
+  typedef enum logic [1:0] {PACK_IDLE, PACK_NUMBER, PACK_HEADER, PACK_MATCH} pack_state_t;
+
+  pack_state_t         pack_state;
+  logic [31:0]         pack_number;
+  logic [31:0]         pack_header;
+  logic [LENGTH_W-1:0] pack_remaining;
+  logic [1:0]          pack_word;
+  logic                out_valid, out_load;
+  logic [31:0]         out_data, next_word;
+  logic                next_valid;
+
+  assign packer_idle = pack_state == PACK_IDLE;
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_word  = '0;
+    unique case (pack_state)
+      PACK_NUMBER: begin
+        next_valid = 1'b1;
+        next_word  = pack_number;
+      end
+      PACK_HEADER: begin
+        next_valid = 1'b1;
+        next_word  = pack_header;
+      end
+      PACK_MATCH: begin
+        next_valid = fifo_level != '0;
+        unique case (pack_word)
+          2'd0:    next_word = 32'(fifo[0].k);
+          2'd1:    next_word = 32'(fifo[0].l);
+          2'd2:    next_word = 32'(fifo[0].s);
+          default: next_word = {7'd0, fifo[0].stop, 7'd0, fifo[0].start};
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  assign out_load = next_valid && (!out_valid || record_ready);
+  assign fifo_pop = out_load && pack_state == PACK_MATCH && pack_word == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pack_state <= PACK_IDLE;
+      out_valid  <= 1'b0;
+    end else begin
+      if (out_load)          out_valid <= 1'b1;
+      else if (record_ready) out_valid <= 1'b0;
+
+      unique case (pack_state)
+        PACK_IDLE: begin
+          if (command) begin
+            pack_number    <= head_number;
+            pack_remaining <= head.in_ram ? head.count : head_count;
+            pack_header    <= {6'd0, head.in_ram ? head.fail : head_fail, head.length,
+                               7'd0, head.in_ram ? head.count : head_count};
+            pack_word      <= '0;
+            pack_state     <= PACK_NUMBER;
+          end
+        end
+        PACK_NUMBER: if (out_load) pack_state <= PACK_HEADER;
+        PACK_HEADER: if (out_load) pack_state <= pack_remaining == '0 ? PACK_IDLE : PACK_MATCH;
+        default: begin
+          if (out_load) begin
+            pack_word <= pack_word + 1'b1;
+            if (pack_word == 2'd3) begin
+              pack_remaining <= pack_remaining - 1'b1;
+              if (pack_remaining == 9'd1) pack_state <= PACK_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+    if (out_load) out_data <= next_word;
+  end
+
+  assign record_valid = out_valid;
+  assign record_data  = out_data;
+  assign pending      = outstanding != '0 || !packer_idle || out_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      if (table_valid && table_ready && table_number != head_number + 32'(outstanding))
+        $error("reorder: dispatch of read %0d, expected %0d", table_number, head_number + 32'(outstanding));
+      if (fifo_push && fifo_level == 3'(FIFO_DEPTH) && !fifo_pop)
+        $error("reorder: packing FIFO overflow");
+      for (int e = 0; e < ENGINES; e++)
+        if (done_valid[e] && slot_complete[{ENGINE_W'(e), done_context[e]}])
+          $error("reorder: engine %0d context %0d done twice", e, done_context[e]);
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,369 @@
+// Reorder and packing testbench
+
+module tb_reorder;
+  import smem_pkg::*;
+
+  logic clk = 1'b0;
+  logic reset_n = 1'b0;
+
+  always #5 clk = !clk;
+
+  logic                               table_valid = 1'b0;
+  logic                               table_ready;
+  logic [31:0]                        table_number = '0;
+  logic [ENGINE_W-1:0]                table_engine = '0;
+  logic [CONTEXT_W-1:0]               table_context = '0;
+  logic [LENGTH_W-1:0]                table_length = '0;
+  logic [ENGINES-1:0]                 done_valid;
+  logic [ENGINES-1:0]                 done_ready;
+  logic [ENGINES-1:0][CONTEXT_W-1:0]  done_context;
+  logic [ENGINES-1:0][LENGTH_W-1:0]   done_count;
+  logic [ENGINES-1:0]                 done_fail;
+  logic [ENGINES-1:0]                 unload_valid;
+  logic [ENGINES-1:0]                 unload_ready;
+  logic [CONTEXT_W-1:0]               unload_context;
+  logic [ENGINES-1:0]                 match_valid;
+  logic [ENGINES-1:0]                 match_ready;
+  match_t [ENGINES-1:0]               match;
+  logic [ENGINES-1:0]                 match_last;
+  logic [ENGINES-1:0]                 release_valid;
+  logic [CONTEXT_W-1:0]               release_context;
+  logic                               record_valid;
+  logic                               record_ready = 1'b0;
+  logic [31:0]                        record_data;
+  logic                               pending;
+
+  smem_reorder dut (.*);
+
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;
+
+  task automatic error(input string message);
+    if (errors < 10) $display("  error at %0t: %s", $time, message);
+    errors++;
+  endtask
+
+  // ----------------------------------------------------------- reads
+
+  typedef struct {
+    int     length;
+    bit     fail;
+    match_t list [$];
+  } read_t;
+
+  read_t reads [$];
+  int    next_read = 0;
+
+  // Records must arrive as this word stream
+  logic [31:0] expected [$];
+  int          records_seen = 0;
+  int          words_seen = 0;
+
+  function automatic read_t make_read(input int count_max, input int fail_percent);
+    read_t read;
+    int    count;
+    read.length = $urandom_range(1, 256);
+    read.fail   = $urandom_range(99) < fail_percent;
+    count       = read.fail ? 0 : $urandom_range(count_max);
+    for (int m = 0; m < count; m++) begin
+      match_t item;
+      item.k     = POS_W'($urandom);
+      item.l     = POS_W'($urandom);
+      item.s     = POS_W'($urandom);
+      item.start = LENGTH_W'($urandom_range(255));
+      item.stop  = LENGTH_W'($urandom_range(1, 256));
+      read.list.push_back(item);
+    end
+    return read;
+  endfunction
+
+  function automatic void expect_record(input int number, input read_t read);
+    expected.push_back(32'(number));
+    expected.push_back({6'd0, read.fail, 9'(read.length), 7'd0, 9'(read.list.size())});
+    foreach (read.list[m]) begin
+      expected.push_back(32'(read.list[m].k));
+      expected.push_back(32'(read.list[m].l));
+      expected.push_back(32'(read.list[m].s));
+      expected.push_back({7'd0, read.list[m].stop, 7'd0, read.list[m].start});
+    end
+  endfunction
+
+  // Compare every record word
+  int ready_percent = 80;
+
+  always @(posedge clk) record_ready <= $urandom_range(99) < ready_percent;
+
+  always @(posedge clk) begin
+    if (reset_n && record_valid && record_ready) begin
+      if (expected.size() == 0) begin
+        error($sformatf("record word 0x%08x with none expected", record_data));
+      end else begin
+        logic [31:0] word;
+        word = expected.pop_front();
+        if (record_data !== word)
+          error($sformatf("record word %0d is 0x%08x, expected 0x%08x", words_seen, record_data, word));
+      end
+      words_seen++;
+    end
+  end
+
+  // ------------------------------------------------- behavioural engines
+
+  typedef enum {FREE, RUNNING, DONE, STREAMING, UNLOADED} context_state_t;
+
+  context_state_t state      [ENGINES][CONTEXTS];
+  int             finish_at  [ENGINES][CONTEXTS];
+  int             held_read  [ENGINES][CONTEXTS];
+  int             sent_count [ENGINES][CONTEXTS];
+  int             done_queue [ENGINES][$];
+  int             now = 0;
+  int             match_percent = 70;
+  int             slow_read = -1;
+  int             delay_max = 400;
+  int             released = 0;
+
+  logic [ENGINES-1:0] streaming = '0;
+  int                 stream_context [ENGINES];
+  int                 stream_next [ENGINES];
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      done_valid[e]   = done_queue[e].size() != 0;
+      done_context[e] = done_valid[e] ? CONTEXT_W'(done_queue[e][0]) : '0;
+      done_count[e]   = '0;
+      done_fail[e]    = 1'b0;
+      if (done_valid[e]) begin
+        done_count[e] = LENGTH_W'(reads[held_read[e][done_queue[e][0]]].list.size());
+        done_fail[e]  = reads[held_read[e][done_queue[e][0]]].fail;
+      end
+      unload_ready[e] = reset_n && !streaming[e];
+    end
+  end
+
+  logic [ENGINES-1:0] offer = '0;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      match_valid[e] = streaming[e] && offer[e];
+      match[e]       = '0;
+      match_last[e]  = 1'b0;
+      if (streaming[e]) begin
+        match[e]      = reads[held_read[e][stream_context[e]]].list[stream_next[e]];
+        match_last[e] = stream_next[e] == reads[held_read[e][stream_context[e]]].list.size() - 1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    now++;
+    if (reset_n) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        // finish reads
+        for (int c = 0; c < CONTEXTS; c++) begin
+          if (state[e][c] == RUNNING && now >= finish_at[e][c] && held_read[e][c] != slow_read) begin
+            state[e][c] = DONE;
+            done_queue[e].push_back(c);
+          end
+        end
+        if (done_valid[e] && done_ready[e]) void'(done_queue[e].pop_front());
+
+        // stream matches
+        if (match_valid[e] && match_ready[e]) begin
+          if (match_last[e]) begin
+            streaming[e] <= 1'b0;
+            state[e][stream_context[e]] = UNLOADED;
+          end
+          stream_next[e]++;
+        end
+        offer[e] <= $urandom_range(99) < match_percent;
+
+        if (unload_valid[e] && unload_ready[e]) begin
+          int c;
+          c = int'(unload_context);
+          if (state[e][c] != DONE || done_queue[e].size() != 0 && done_queue[e][0] == c)
+            error($sformatf("unload of engine %0d context %0d that is not done", e, c));
+          else if (reads[held_read[e][c]].list.size() == 0)
+            error($sformatf("unload of engine %0d context %0d with no match", e, c));
+          else begin
+            state[e][c] = STREAMING;
+            streaming[e] <= 1'b1;
+            stream_context[e] = c;
+            stream_next[e] = 0;
+          end
+        end
+
+        if (release_valid[e]) begin
+          int c;
+          c = int'(release_context);
+          if (!(state[e][c] == UNLOADED || state[e][c] == DONE && reads[held_read[e][c]].list.size() == 0))
+            error($sformatf("release of engine %0d context %0d in state %s", e, c, state[e][c].name()));
+          state[e][c] = FREE;
+          released++;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------ dispatch
+
+  int    dispatch_limit = 1 << 30;
+  int    dispatch_percent = 60;
+
+  task automatic dispatch_reads(input int total, input int count_max, input int fail_percent);
+    int last;
+    last = next_read + total;
+    while (next_read < last) begin
+      int e, c;
+      @(negedge clk);
+      table_valid = 1'b0;
+      if ($urandom_range(99) >= dispatch_percent || !table_ready || next_read >= dispatch_limit) continue;
+      e = $urandom_range(ENGINES - 1);
+      c = $urandom_range(CONTEXTS - 1);
+      if (state[e][c] != FREE) continue;
+
+      reads.push_back(make_read(count_max, fail_percent));
+      expect_record(next_read, reads[next_read]);
+      state[e][c]     = RUNNING;
+      held_read[e][c] = next_read;
+      finish_at[e][c] = now + $urandom_range(2, delay_max);
+      table_valid     = 1'b1;
+      table_number    = 32'(next_read);
+      table_engine    = ENGINE_W'(e);
+      table_context   = CONTEXT_W'(c);
+      table_length    = LENGTH_W'(reads[next_read].length);
+      @(posedge clk);
+      #1 table_valid = 1'b0;
+      next_read++;
+    end
+    @(negedge clk);
+    table_valid = 1'b0;
+  endtask
+
+  task automatic wait_drained(input int cycles_max);
+    int cycles = 0;
+    while ((expected.size() != 0 || pending) && cycles < cycles_max) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (expected.size() != 0) error($sformatf("%0d record words never arrived", expected.size()));
+    if (pending) error("pending still set after the last record");
+  endtask
+
+  task automatic apply_reset();
+    reset_n = 1'b0;
+    repeat (3) @(posedge clk);
+    reads.delete();
+    expected.delete();
+    next_read = 0;
+    words_seen = 0;
+    slow_read = -1;
+    for (int e = 0; e < ENGINES; e++) begin
+      done_queue[e].delete();
+      for (int c = 0; c < CONTEXTS; c++) state[e][c] = FREE;
+    end
+    streaming = '0;
+    #1 reset_n = 1'b1;
+  endtask
+
+  task automatic finish_case(input string name);
+    if (errors == 0) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", name, errors);
+    end
+    errors = 0;
+  endtask
+
+  int free_low;
+
+  initial begin
+    apply_reset();
+
+    $display("case random: 3000 reads completing out of order, 0 to 6 matches");
+    dispatch_reads(3000, 6, 3);
+    wait_drained(100000);
+    $display("  %0d record words", words_seen);
+    finish_case("random");
+
+    $display("case head_slow: the head is held while 600 later reads finish");
+    apply_reset();
+    slow_read = 0;
+    released = 0;
+    fork
+      dispatch_reads(600, 4, 0);
+      begin
+        repeat (40000) @(posedge clk);
+        if (words_seen != 0) error("records sent before the head finished");
+        $display("  %0d contexts released behind the head, %0d words in the reorder RAM",
+                 released, 1024 - dut.ring_free);
+        if (released < 100) error("few contexts were freed behind the slow head");
+        slow_read = -1;
+      end
+    join
+    wait_drained(200000);
+    finish_case("head_slow");
+
+    $display("case ram_full: long match lists fill the reorder RAM behind a slow head");
+    apply_reset();
+    slow_read = 0;
+    released = 0;
+    fork
+      dispatch_reads(300, 256, 0);
+      begin
+        free_low = 1024;
+        for (int i = 0; i < 60000; i++) begin
+          @(posedge clk);
+          if (int'(dut.ring_free) < free_low) free_low = int'(dut.ring_free);
+        end
+        $display("  lowest free space %0d words, %0d contexts released", free_low, released);
+        if (free_low > 255) error("the reorder RAM never filled");
+        if (words_seen != 0) error("records sent before the head finished");
+        slow_read = -1;
+      end
+    join
+    wait_drained(400000);
+    finish_case("ram_full");
+
+    $display("case empty_records: reads with no match and failed reads");
+    apply_reset();
+    dispatch_reads(800, 0, 20);
+    wait_drained(100000);
+    finish_case("empty_records");
+
+    $display("case back_pressure: the link takes a record word one cycle in ten");
+    apply_reset();
+    ready_percent = 10;
+    dispatch_reads(400, 8, 2);
+    wait_drained(400000);
+    ready_percent = 80;
+    finish_case("back_pressure");
+
+    $display("case reset: reset with reads in every state, numbering restarts");
+    apply_reset();
+    slow_read = 3;
+    dispatch_reads(200, 10, 0);
+    repeat (500) @(posedge clk);
+    expected.delete();
+    apply_reset();
+    repeat (2) @(posedge clk);
+    if (pending || record_valid) error("reorder not empty after reset");
+    dispatch_reads(300, 10, 2);
+    wait_drained(100000);
+    finish_case("reset");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "reorder testbench failed");
+    $finish;
+  end
+
+  initial begin
+    #100ms;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "reorder testbench timed out");
+  end
+
+endmodule
