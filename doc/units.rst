@@ -142,14 +142,14 @@ pin into an output, an output enable and an input.
      - out, out, in
      - 32, 32, 32
      - channel A data, one active-low enable per pin
-   * - ``usb_data_out``, ``usb_data_oe``, ``usb_data_in``
+   * - ``usb_data_out``, ``usb_data_oe_n``, ``usb_data_in``
      - out, out, in
-     - 32, 1, 32
-     - bridge data
-   * - ``usb_be_out``, ``usb_be_in``
-     - out, in
-     - 4, 4
-     - bridge byte enables (driven with ``usb_data_oe``)
+     - 32, 32, 32
+     - bridge data, one active-low enable per pin
+   * - ``usb_be_out``, ``usb_be_oe_n``, ``usb_be_in``
+     - out, out, in
+     - 4, 4, 4
+     - bridge byte enables, one active-low enable per pin
    * - ``usb_rxf_n``, ``usb_txe_n``
      - in
      - 1 each
@@ -163,6 +163,11 @@ The FPGA top forwards both SDRAM clocks from ``clk_mem_capture``, a PLL
 output 4 ns after ``clk_mem``, so the SDRAM samples commands and launches
 read data on that phase. ``clk_mem_capture`` and the SDRAM clocks do not
 enter ``smem_chip``.
+
+The bridge pin registers of ``smem_bridge_phy``, the captures included, sit
+in the I/O cells on clk_usb. The chip's ``usb_*_oe_n`` ports are those
+registers, one per pin, and the FPGA top wires each to the tristate input of
+its pad without an inverter.
 
 Engine
 ------

@@ -36,9 +36,10 @@ module smem_chip
   input  logic [31:0] sdram_b_dq_in,
 
   output logic [31:0] usb_data_out,
-  output logic        usb_data_oe,
+  output logic [31:0] usb_data_oe_n,
   input  logic [31:0] usb_data_in,
   output logic [3:0]  usb_be_out,
+  output logic [3:0]  usb_be_oe_n,
   input  logic [3:0]  usb_be_in,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
@@ -111,13 +112,28 @@ module smem_chip
   logic [1:0]                   channel_line_event, channel_busy_event;
 
   logic        rx_valid, rx_ready, tx_valid, tx_ready;
-  logic [63:0] rx_data, tx_data;
+  logic [31:0] rx_data, tx_data;
+
+  // Power-on reset for the state that survives a core reset
+  logic power_reset_n;
+
+  smem_reset_sync u_power_reset (.clk(clk_core), .async_reset_n(osc_reset_n), .reset_n(power_reset_n));
+
+  // Toggle on every clock loss for the core's counter
+  logic clock_loss_toggle;
+
+  always_ff @(posedge clk_osc or negedge osc_reset_n) begin
+    if (!osc_reset_n) clock_loss_toggle <= 1'b0;
+    else if (clock_loss) clock_loss_toggle <= !clock_loss_toggle;
+  end
 
   smem_core u_core (
     .clk_core           (clk_core),
     .core_reset_n       (core_reset_n),
+    .power_reset_n      (power_reset_n),
     .usb_reset          (link_down),
     .soft_reset_request (soft_reset_request),
+    .clock_loss_toggle  (clock_loss_toggle),
     .channel_req_valid  (channel_req_valid),
     .channel_req_ready  (channel_req_ready),
     .channel_req_write  (channel_req_write),
@@ -234,9 +250,10 @@ module smem_chip
     .tx_ready        (tx_ready),
     .tx_data         (tx_data),
     .usb_data_out    (usb_data_out),
-    .usb_data_oe     (usb_data_oe),
+    .usb_data_oe_n   (usb_data_oe_n),
     .usb_data_in     (usb_data_in),
     .usb_be_out      (usb_be_out),
+    .usb_be_oe_n     (usb_be_oe_n),
     .usb_be_in       (usb_be_in),
     .usb_rxf_n       (usb_rxf_n),
     .usb_txe_n       (usb_txe_n),

@@ -124,9 +124,9 @@ module smem_top_fpga (
   logic [12:0] b_a;
   logic [3:0]  b_dqm;
   logic [31:0] b_dq_out, b_dq_oe_n, b_dq_in;
-  logic [31:0] data_out, data_in;
-  logic [3:0]  be_out, be_in;
-  logic        data_oe, rd_n, oe_n, wr_n, bridge_reset_n;
+  logic [31:0] data_out, data_oe_n, data_in;
+  logic [3:0]  be_out, be_oe_n, be_in;
+  logic        rd_n, oe_n, wr_n, bridge_reset_n;
 
   smem_chip u_chip (
     .clk_osc        (osc_in),
@@ -159,9 +159,10 @@ module smem_top_fpga (
     .sdram_b_dq_oe_n(b_dq_oe_n),
     .sdram_b_dq_in  (b_dq_in),
     .usb_data_out   (data_out),
-    .usb_data_oe    (data_oe),
+    .usb_data_oe_n  (data_oe_n),
     .usb_data_in    (data_in),
     .usb_be_out     (be_out),
+    .usb_be_oe_n    (be_oe_n),
     .usb_be_in      (be_in),
     .usb_rxf_n      (rxf_in),
     .usb_txe_n      (txe_in),
@@ -206,16 +207,17 @@ module smem_top_fpga (
 
   // Bidirectional buffers
   //
-  // The SDRAM data registers and their enables sit in the I/O cells, so each
-  // buffer takes its own enable register straight, with no inverter.
+  // The SDRAM and bridge data registers and their enables sit in the I/O
+  // cells, so each buffer takes its own enable register straight, with no
+  // inverter.
   for (genvar i = 0; i < 32; i++) begin : g_dq
     BB u_a_pad   (.I(a_dq_out[i]), .T(a_dq_oe_n[i]), .O(a_dq_in[i]), .B(sdram_a_dq[i]));
     BB u_b_pad   (.I(b_dq_out[i]), .T(b_dq_oe_n[i]), .O(b_dq_in[i]), .B(sdram_b_dq[i]));
-    BB u_data_pad(.I(data_out[i]), .T(!data_oe),     .O(data_in[i]), .B(usb_data[i]));
+    BB u_data_pad(.I(data_out[i]), .T(data_oe_n[i]), .O(data_in[i]), .B(usb_data[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_be
-    BB u_pad (.I(be_out[i]), .T(!data_oe), .O(be_in[i]), .B(usb_be[i]));
+    BB u_pad (.I(be_out[i]), .T(be_oe_n[i]), .O(be_in[i]), .B(usb_be[i]));
   end
 
 endmodule

@@ -22,12 +22,16 @@ module tb_bridge_phy;
   // DUT ports
   logic        rx_valid, rx_ready, tx_valid, tx_ready;
   logic [31:0] rx_data, tx_data;
-  logic [31:0] usb_data_out, usb_data_in;
-  logic        usb_data_oe;
-  logic [3:0]  usb_be_out, usb_be_in;
+  logic [31:0] usb_data_out, usb_data_in, usb_data_oe_n;
+  logic [3:0]  usb_be_out, usb_be_in, usb_be_oe_n;
   logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_oe_n, usb_wr_n;
 
   smem_bridge_phy dut (.*);
+
+  // The bus counts as driven when every pin enable is on
+  logic usb_data_oe;
+
+  assign usb_data_oe = usb_data_oe_n == '0 && usb_be_oe_n == '0;
 
   // ------------------------------------------------------------ scoreboard
 
@@ -61,6 +65,8 @@ module tb_bridge_phy;
   always @(posedge clk_usb) begin
     bit oe_low;
     oe_low = !usb_oe_n;
+    if (!((usb_data_oe_n == '0 && usb_be_oe_n == '0) || (&usb_data_oe_n && &usb_be_oe_n)))
+      check(0, $sformatf("pin enables disagree: data %08h, byte enables %h", usb_data_oe_n, usb_be_oe_n));
     if (usb_data_oe && oe_low) check(0, "usb_data driven with usb_oe_n low");
     else if (usb_data_oe && (oe_low_1 || oe_low_2)) check(0, "usb_data driven without an idle cycle");
 
