@@ -34,9 +34,10 @@ module smem_chip (
   input  logic [31:0] sdram_b_dq_in,
 
   output logic [31:0] usb_data_out,
-  output logic        usb_data_oe,
+  output logic [31:0] usb_data_oe_n,
   input  logic [31:0] usb_data_in,
   output logic [3:0]  usb_be_out,
+  output logic [3:0]  usb_be_oe_n,
   input  logic [3:0]  usb_be_in,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
@@ -150,7 +151,8 @@ module smem_chip (
   end
 
   assign usb_data_out = fold;
-  assign usb_data_oe  = stimulus[5];
+  assign usb_data_oe_n = {32{~stimulus[5]}};
+  assign usb_be_oe_n   = {4{~stimulus[5]}};
   assign usb_be_out   = fold[3:0];
   assign usb_rd_n     = fold[4];
   assign usb_oe_n     = fold[5];
