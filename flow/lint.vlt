@@ -18,3 +18,14 @@ lint_off -file "*ecp5_cells.v"
 // Domain resets clear flops asynchronously and also enter the synchronous
 // hold logic of the async FIFOs, and the usb reset also feeds a synchronizer
 lint_off -rule SYNCASYNCNET -file "*smem_chip.sv"
+
+// The trace sources of channel B share the package with channel A's, and only one set is named
+lint_off -rule UNUSEDPARAM -file "*/smem_trace_pkg.sv"
+
+// Positions and operands keep their full width through the issue and decide stages
+lint_off -rule UNUSEDSIGNAL -file "*/smem_engine.sv" -match "*issue1_base_position*"
+lint_off -rule UNUSEDSIGNAL -file "*/smem_engine.sv" -match "*decide_operand*"
+
+// The register block resets asynchronously, because the ASIC divider stops its
+// clock during reset, while the engines reset synchronously from the same core reset
+lint_off -rule SYNCASYNCNET -file "*/smem_engine.sv"
