@@ -41,7 +41,9 @@ def sdram_plan(channel, data_bank, command_bank):
 
 # Bank groups in the order they are filled. A special pin is named by its
 # function in the Trellis database, and every other port takes the next
-# plain pin of its bank along the package edge.
+# plain pin of its bank along the package edge. The bridge's strobes and
+# flags take bank 0's pins from its end next to bank 1, so that the PHY's
+# strobe logic sits between them and the data pins.
 SPECIAL = {
     "clk_osc": "ULC_GPLL1T_IN",
     "usb_clk": "PCLKT1_0",
@@ -52,8 +54,8 @@ PLAN = (
     + sdram_plan("b", 3, 2)
     + [
         (1, ["usb_clk"] + [f"usb_data[{i}]" for i in range(32)]),
-        (0, ["clk_osc"] + [f"usb_be[{i}]" for i in range(4)]
-            + ["usb_rxf_n", "usb_txe_n", "usb_rd_n", "usb_oe_n", "usb_wr_n", "usb_reset_n"]),
+        (0, ["clk_osc", "usb_rxf_n", "usb_txe_n", "usb_rd_n", "usb_oe_n", "usb_wr_n", "usb_reset_n"]
+            + [f"usb_be[{i}]" for i in range(4)], "from_end"),
         (4, ["button_reset_n"] + [f"led[{i}]" for i in range(8)]),
     ]
 )
@@ -128,7 +130,7 @@ def assign(pins, plan):
         plain[bank].sort(key=lambda name: edge_order(pins[name]))
 
     placement = {}
-    for bank, ports in plan:
+    for bank, ports, *order in plan:
         for port in ports:
             if port in placement:
                 fail(f"{port} is planned twice")
@@ -140,7 +142,7 @@ def assign(pins, plan):
             else:
                 if not plain[bank]:
                     fail(f"bank {bank} has no free pin for {port}")
-                placement[port] = plain[bank].pop(0)
+                placement[port] = plain[bank].pop(-1 if order else 0)
     return placement
 
 
