@@ -143,7 +143,7 @@ module smem_loader
           fill_word <= fill_word + 1'b1;
           if (fill_word == 4'd15) begin
             fill_state      <= FILL_NUMBER;
-            fill_slot       <= !fill_slot;
+            fill_slot       <= channel_lost ? fill_slot : !fill_slot;
             full[fill_slot] <= !channel_lost;
           end
         end

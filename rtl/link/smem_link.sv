@@ -569,7 +569,17 @@ module smem_link
 
   // ----------------------------------------------------------- transmitter
 
-  assign header_ack    = data_next - 1'b1;
+  // Follow data_next by a cycle, because the read queue counts a committed
+  // frame a cycle later, and a header must not acknowledge a frame whose
+  // words its credit still counts as free.
+  seq_t data_acked;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) data_acked <= 16'd1;
+    else          data_acked <= data_next;
+  end
+
+  assign header_ack    = data_acked - 1'b1;
   assign header_ack2   = reg_next - 1'b1;
   assign header_credit = index_valid ? {5'b0, queue_free} : '0;
   assign header_flags  = {reset_count, reset_seen, load_failed, loading, index_valid};

@@ -15,7 +15,7 @@ constexpr uint64_t kUsbReleaseFs = 4800 * kFemtoPerNano;
 
 Bench::Bench(const BenchOptions& bench_options)
     : options(bench_options),
-      device(options.chip ? make_chip_device(options.seed)
+      device(options.chip ? make_chip_device(options.seed, log, kPowerOnResetFs)
                           : std::unique_ptr<Device>(new StubChip(options.stub))),
       sim(*device, pins),
       bridge(pins, log, options.bridge),
@@ -31,7 +31,10 @@ Bench::Bench(const BenchOptions& bench_options)
 
   for (int ch = 0; ch < 2; ++ch) {
     sdram[ch].reset(new SdramModel(ch ? "B" : "A", pins.sdram[ch], log, options.timing,
-                                   options.seed * 2 + uint64_t(ch)));
+                                   options.seed * 2 + uint64_t(ch),
+                                   [this](uint64_t time, std::function<void()> action) {
+                                     sim.at(time, std::move(action));
+                                   }));
     sdram[ch]->trace_commands(options.trace_sdram);
     SdramModel* model = sdram[ch].get();
     sim.on_rising(kCapture, [this, model] { model->before_edge(sim.now()); },
@@ -41,9 +44,10 @@ Bench::Bench(const BenchOptions& bench_options)
                 [this] { bridge.after_edge(sim.now()); });
   sim.every(options.host.tick_fs, [this] { host.tick(sim.now()); });
 
-  // lock the PLL after 1 us
+  // Hold the board reset for 0.5 us as a power-on reset, and lock the PLL after 1 us.
   pins.pll_locked = 0;
-  pins.button_reset_n = 1;
+  pins.button_reset_n = 0;
+  sim.at(kPowerOnResetFs, [this] { pins.button_reset_n = 1; });
   sim.at(kMicro, [this] { pins.pll_locked = 1; });
   sim.settle();
 
@@ -159,10 +163,19 @@ bool Session::load_index(const TestIndex& test_index, bool index_frames, bool ex
   const smem::IndexRegisters& r = index.registers;
   bench_.note("session: loading index " + test_index.name + " (" + std::to_string(index.lines.size()) +
               " lines" + (index_frames ? ", INDEX frames)" : ", SDRAM loaded directly)"));
+  // A core reset in the middle ends the load early, and recover() starts it again.
+  Host& host = bench_.host;
+  auto interrupted = [&] {
+    if (!host.reset_pending()) return false;
+    bench_.note("session: index load interrupted by a core reset");
+    return true;
+  };
+
   // wait for both channels
   uint32_t status = 0;
   for (int poll = 0; poll < 400; ++poll) {
     if (!read(kRegStatus, status)) return false;
+    if (interrupted()) return true;
     if ((status & (kStatusChannelA | kStatusChannelB)) == (kStatusChannelA | kStatusChannelB)) break;
     bench_.sim.run_for(2 * kMicro);
   }
@@ -184,8 +197,8 @@ bool Session::load_index(const TestIndex& test_index, bool index_frames, bool ex
                   {true, uint16_t(kRegCount0 + 3), r.count[3]},
                   {true, kRegIndexControl, 1}}))
     return false;
+  if (interrupted()) return true;
   if (index_frames) {
-    Host& host = bench_.host;
     host.queue_index(&index.lines);
     const uint64_t timeout = (1000 + index.lines.size() * 20) * kMicro;
     if (mid_load) {
@@ -195,14 +208,16 @@ bool Session::load_index(const TestIndex& test_index, bool index_frames, bool ex
         return false;
       mid_load();
     }
-    if (!wait([&] { return bench_.host.index_sent() || bench_.host.reset_pending(); }, timeout,
+    if (!wait([&] { return host.index_sent() || host.reset_pending(); }, timeout,
               "the index frames to be acknowledged"))
       return false;
+    if (interrupted()) return true;
   }
   if (!write(kRegIndexControl, 2)) return false;
 
   for (int poll = 0; poll < 500; ++poll) {
     if (!read(kRegStatus, status)) return false;
+    if (interrupted()) return true;
     if (status & (kStatusIndexValid | kStatusLoadFailed)) break;
     bench_.sim.run_for(2 * kMicro);
   }
@@ -217,6 +232,25 @@ bool Session::load_index(const TestIndex& test_index, bool index_frames, bool ex
     return false;
   }
   bench_.note(std::string("session: index ") + (valid ? "valid" : "load failed, as expected"));
+
+  // check what the loader wrote
+  if (valid && index_frames)
+    for (int ch = 0; ch < 2; ++ch) {
+      size_t wrong = 0;
+      for (uint32_t x = 0; x < index.lines.size(); ++x) {
+        const std::array<uint32_t, 16> stored = bench_.sdram[ch]->peek_line(x).columns();
+        const std::array<uint32_t, 16> loaded = index.lines[x].columns();
+        if (stored == loaded) continue;
+        if (++wrong > 3) continue;
+        int column = 0;
+        while (stored[column] == loaded[column]) ++column;
+        char text[160];
+        std::snprintf(text, sizeof text, "channel %c holds line %u wrong after the load, column %d is 0x%08x, not 0x%08x",
+                      ch ? 'B' : 'A', x, column, stored[column], loaded[column]);
+        fail(text);
+      }
+      if (wrong > 3) fail(std::to_string(wrong) + " lines of channel " + (ch ? "B" : "A") + " are wrong in all");
+    }
   return true;
 }
 
@@ -228,14 +262,20 @@ size_t Session::add_reads(const std::vector<TestRead>& reads) {
 
 bool Session::recover() {
   Host& host = bench_.host;
-  host.reset_handled();
-  bench_.note("session: recovering from a core reset");
-  if (!registers({{true, kRegControl, kControlClearResetFlag}}, nullptr, true)) return false;
   if (!index_) {
     fail("core reset before any index was loaded");
     return false;
   }
-  return load_index(*index_, index_frames_);
+
+  // start again for every reset that arrives meanwhile
+  while (host.reset_pending()) {
+    host.reset_handled();
+    bench_.note("session: recovering from a core reset");
+    if (!registers({{true, kRegControl, kControlClearResetFlag}}, nullptr, true)) return false;
+    if (host.reset_pending()) continue;
+    if (!load_index(*index_, index_frames_)) return false;
+  }
+  return true;
 }
 
 bool Session::finish_reads(uint64_t timeout_fs) {
@@ -274,7 +314,12 @@ std::vector<TestRead> expected_reads(const TestIndex& test_index, const std::vec
   options.bad_lines = bad_lines;
   smem::Searcher searcher(test_index.index.registers, test_index.index.lines, options);
   std::vector<TestRead> out;
-  for (const smem::Bases& read : reads) out.push_back({read, searcher.search(0, read, stats)});
+  for (const smem::Bases& read : reads) {
+    smem::SearchStats own;
+    const smem::ReadRecord record = searcher.search(0, read, &own);
+    if (stats) *stats += own;
+    out.push_back({read, record, own.steps});
+  }
   return out;
 }
 

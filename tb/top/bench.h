@@ -32,7 +32,10 @@ struct BenchOptions {
   std::string plant;
 };
 
-std::unique_ptr<Device> make_chip_device(uint64_t seed);
+// RTL assertions that fail before power_on_fs, while the reset tree is still settling from
+// random initial values, are noted and not counted.
+std::unique_ptr<Device> make_chip_device(uint64_t seed, Log& log, uint64_t power_on_fs);
+constexpr uint64_t kPowerOnResetFs = 500 * kFemtoPerNano;
 bool chip_available();
 
 class Bench {
@@ -70,6 +73,7 @@ struct TestIndex {
 struct TestRead {
   smem::Bases bases;
   smem::ReadRecord expected;
+  uint64_t steps = 0;
 };
 
 // Sequential steps on the bench. Every wait has a time-out, and a time-out is an error.

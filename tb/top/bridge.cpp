@@ -42,8 +42,8 @@ void BridgeModel::plug(uint64_t now_fs) {
 }
 
 void BridgeModel::drive_flags() {
-  pins_.usb_rxf_n = !(connected_ && !down_.empty() && rxf_gap_ == 0);
-  pins_.usb_txe_n = !(connected_ && up_.size() < config_.up_capacity && txe_gap_ == 0);
+  pins_.usb_rxf_n = !(connected_ && !in_reset_ && !held_ && !down_.empty() && rxf_gap_ == 0);
+  pins_.usb_txe_n = !(connected_ && !in_reset_ && up_.size() < config_.up_capacity && txe_gap_ == 0);
 }
 
 void BridgeModel::before_edge(uint64_t now_fs) {
@@ -51,7 +51,21 @@ void BridgeModel::before_edge(uint64_t now_fs) {
   const Pins& p = pins_;
   const bool oe_low = !p.usb_oe_n;
 
+  // The bridge powers up in reset, and its flags stay high while the chip holds usb_reset_n low.
+  if (!p.usb_reset_n) {
+    if (!reset_seen_) log_.note(now_, "bridge: held in reset by usb_reset_n");
+    reset_seen_ = in_reset_ = true;
+  } else if (in_reset_ && reset_seen_) {
+    in_reset_ = false;
+    log_.note(now_, "bridge: out of reset");
+  }
+  if (in_reset_) {
+    oe_low_[0] = oe_low_[1] = false;
+    return;
+  }
+
   // check bus ownership
+  if (p.usb_data_oe_partial) log_.error(now_, "bridge", "FPGA drives only some of the 32 usb_data bits");
   if (p.usb_data_oe && oe_low) log_.error(now_, "bridge", "FPGA drives usb_data with usb_oe_n low");
   else if (p.usb_data_oe && (oe_low_[0] || oe_low_[1]))
     log_.error(now_, "bridge", "FPGA drives usb_data without an idle cycle after reading");

@@ -44,6 +44,11 @@ class BridgeModel {
   }
   // report any transfer while the chip is held in reset
   void forbid_transfers(bool on) { forbidden_ = on; }
+  // keep usb_rxf_n high, so that downstream words stay in the bridge
+  void hold_downstream(bool on) {
+    held_ = on;
+    drive_flags();
+  }
 
   // time of the first transfer after a mark, 0 if none yet
   void mark(uint64_t now_fs) {
@@ -70,6 +75,10 @@ class BridgeModel {
   std::deque<uint32_t> down_, up_;
   bool connected_ = true;
   bool forbidden_ = false;
+  bool held_ = false;
+  // in reset until usb_reset_n has been seen low and then high
+  bool in_reset_ = true;
+  bool reset_seen_ = false;
   bool driving_ = false;
   bool oe_low_[2] = {false, false};
   uint32_t rxf_gap_ = 0, txe_gap_ = 0;

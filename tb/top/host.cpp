@@ -37,9 +37,6 @@ int Host::queue_registers(const std::vector<smem::RegisterAccess>& accesses, boo
   frame.seq = 0;
   frame.payload = smem::pack_register_accesses(accesses);
   frame.clears_reset = clears_reset;
-  for (const smem::RegisterAccess& access : accesses)
-    if (access.write && access.address == kRegControl && (access.data & kControlSoftReset))
-      frame.soft_reset = true;
   register_queue_.push_back(frame);
   return frame.ticket;
 }
@@ -53,6 +50,27 @@ const std::vector<uint32_t>& Host::register_values(int ticket) const {
 void Host::queue_index(const std::vector<smem::Line>* lines) {
   index_lines_ = lines;
   index_next_ = 0;
+
+  // The answer to LOAD_BEGIN acknowledged every batch that came before it, and a batch behind
+  // it meets a load in progress.
+  bool refused = !unacked_.empty();
+  size_t reads = 0;
+  for (const DataFrame& frame : unacked_) {
+    refused = refused && frame.type == smem::kFrameReads;
+    reads += frame.read_ids.size();
+  }
+  if (!refused) return;
+  std::deque<size_t> again;
+  for (const DataFrame& frame : unacked_) again.insert(again.end(), frame.read_ids.begin(), frame.read_ids.end());
+  again.insert(again.end(), to_send_.begin(), to_send_.end());
+  to_send_.swap(again);
+  epoch_reads_.resize(epoch_reads_.size() - reads);
+  log_.note(now_, "host: " + std::to_string(unacked_.size()) + " refused read batches from seq " +
+                      std::to_string(unacked_.front().seq) + " withdrawn, their numbers go to the index frames");
+  withdrawn_frames_ += unacked_.size();
+  next_seq_ = unacked_.front().seq;
+  last_data_sent_ = uint16_t(next_seq_ - 1);
+  unacked_.clear();
 }
 
 bool Host::index_sent() const {
@@ -105,6 +123,7 @@ void Host::send_frame(uint8_t type, uint16_t seq, const std::vector<uint32_t>& p
   header.type = type;
   header.seq = seq;
   header.ack = ack >= 0 ? uint16_t(ack) : hold_acks ? ack_sent_ : result_held_;
+  header.ack2 = reset_count_ >= 0 ? uint16_t(reset_count_ & 0xF) : 0;
   std::vector<uint32_t> words = smem::pack_frame(header, payload);
   if (corrupt_out_type_ == type && corrupt_out_word_ < words.size()) {
     words[corrupt_out_word_] ^= corrupt_out_mask_;
@@ -125,6 +144,7 @@ void Host::transmit(DataFrame& frame) {
   send_frame(frame.type, frame.seq, frame.payload);
   frame.sent = true;
   frame.sent_fs = now_;
+  if (!seq_not_after(frame.seq, last_data_sent_)) last_data_sent_ = frame.seq;
 }
 
 size_t Host::unacked_read_words() const {
@@ -185,6 +205,7 @@ void Host::make_frames() {
     epoch_reads_.insert(epoch_reads_.end(), frame.read_ids.begin(), frame.read_ids.end());
     unacked_.push_back(std::move(frame));
     transmit(unacked_.back());
+    new_frames_end_ = placed_.back().end;
     if (duplicate_next_) {
       duplicate_next_ = false;
       log_.note(now_, "host: sending data frame " + std::to_string(unacked_.back().seq) + " twice");
@@ -293,6 +314,28 @@ void Host::receive() {
     }
 
     smem::ParsedFrame frame = smem::parse_frame(words, left);
+
+    // A frame cut by a reset would swallow the frames after it as payload, so a good header
+    // inside its span ends it.
+    if ((frame.status == smem::FrameStatus::incomplete || frame.status == smem::FrameStatus::bad_payload) &&
+        left >= 5 && smem::crc32c_words(0xFFFFFFFF, words + 1, 3) == words[4]) {
+      const smem::FrameHeader header = smem::header_fields(words + 1);
+      const size_t span = std::min(left, 6 + size_t(header.length));
+      size_t cut = 0;
+      for (size_t i = 5; i + 5 <= span && !cut; ++i)
+        if (words[i] == smem::kFrameSync && smem::crc32c_words(0xFFFFFFFF, words + i + 1, 3) == words[i + 4])
+          cut = i;
+      if (cut) {
+        ++counts_.cut_frames;
+        ++counts_.frames_received;
+        log_.note(now_, "host: upstream frame type " + std::to_string(header.type) + " seq " +
+                            std::to_string(header.seq) + " cut after " + std::to_string(cut) + " words, dropped");
+        take_header(header);
+        if (header.type == smem::kFrameResult) resume_wanted_ = true;
+        rx_position_ += cut;
+        continue;
+      }
+    }
     if (frame.status == smem::FrameStatus::incomplete) break;
     rx_position_ += std::max<size_t>(frame.consumed, 1);
     if (frame.status == smem::FrameStatus::no_sync) {
@@ -323,21 +366,34 @@ void Host::receive() {
 
 void Host::take_header(const smem::FrameHeader& header) {
   ++headers_;
+
+  // restart on every change of the reset count
+  const int count = header.flags >> kFlagResetCountShift;
+  if (reset_count_ < 0) {
+    reset_count_ = count;
+  } else if (count != reset_count_) {
+    if (!(ignore_second_reset && resets_seen_ > 0 && !reset_armed_ && !reset_clearing_)) core_reset(count);
+  } else if ((header.flags & kFlagResetSeen) && reset_armed_) {
+    log_.error(now_, "host", "flag bit 3 set again with the reset count still at " + std::to_string(count));
+    core_reset(count);
+  }
+
   // Arm only on a header without flag bit 3 after the clearing write, because a frame built
   // before the write took effect can still carry it.
   if (!(header.flags & kFlagResetSeen) && reset_clearing_) {
     reset_clearing_ = false;
     reset_armed_ = true;
   }
-  if ((header.flags & kFlagResetSeen) && reset_armed_) core_reset();
   device_ack_ = header.ack;
   device_ack2_ = header.ack2;
   credit_ = header.credit;
   flags_ = header.flags;
-  if (header.flags & 0xF0) log_.error(now_, "host", "upstream flags bits 7:4 set: " + hex(header.flags));
   if (header.credit > 1024) log_.error(now_, "host", "credit " + std::to_string(header.credit) + " is over the read queue");
   if (header.credit && !(header.flags & kFlagIndexValid))
     log_.error(now_, "host", "credit " + std::to_string(header.credit) + " while the index is not valid");
+  if (!seq_not_after(header.ack, last_data_sent_))
+    log_.error(now_, "host", "device acknowledged data frame " + std::to_string(header.ack) + ", but only " +
+                                 std::to_string(last_data_sent_) + " were sent since the last core reset");
   while (!unacked_.empty() && unacked_.front().sent && seq_not_after(unacked_.front().seq, header.ack))
     unacked_.pop_front();
 }
@@ -474,12 +530,15 @@ void Host::check_record(const std::vector<uint32_t>& received) {
                 smem::record_text(expected).c_str());
 }
 
-void Host::core_reset() {
+void Host::core_reset(int count) {
   ++resets_seen_;
+  if (!reset_armed_ && !reset_clearing_) ++resets_before_clear_;
   reset_armed_ = false;
   reset_clearing_ = false;
   reset_pending_ = true;
-  log_.note(now_, "host: core reset announced, sequence numbers restart at 1");
+  log_.note(now_, "host: reset count " + std::to_string(reset_count_) + " became " + std::to_string(count) +
+                      ", data and result numbers restart at 1");
+  reset_count_ = count;
 
   // queue unreported reads again
   std::deque<size_t> again;
@@ -490,21 +549,12 @@ void Host::core_reset() {
   epoch_reads_.clear();
   unacked_.clear();
   next_seq_ = 1;
-
-  // Frames still queued carry sequence numbers of the old epoch, and one numbered 1 would be
-  // taken as new, so they are dropped.
-  tx_.clear();
+  last_data_sent_ = 0;
   index_lines_ = nullptr;
   resend_now_ = false;
 
-  // A soft reset has no response. Any other register frame is sent again.
-  if (register_outstanding_) {
-    register_outstanding_ = false;
-    if (outstanding_.soft_reset) register_results_[outstanding_.ticket] = {};
-    else register_queue_.push_front(outstanding_);
-  }
-  next_register_seq_ = 1;
-
+  // Frames already queued carry the old count and the device drops them. The register stream
+  // runs on, so the outstanding register frame keeps its number and is answered as usual.
   result_held_ = 0;
   ack_sent_ = 0;
   stream_.clear();

@@ -18,11 +18,18 @@ constexpr uint16_t kRegId = 0x0000, kRegControl = 0x0001, kRegStatus = 0x0002,
                    kRegChannelControl = 0x0003, kRegIndexControl = 0x0004,
                    kRegLoadNumber = 0x0005, kRegBwtLength = 0x0006, kRegSentinel = 0x0007,
                    kRegCount0 = 0x0008, kRegTraceControl = 0x0010, kRegTraceMask = 0x0011;
+constexpr uint16_t kRegCounters = 0x0100;
+enum Counter {
+  kEngineSteps, kHoldStalls, kIdleContexts, kCacheHits, kCacheMisses, kCacheFills, kLineFailures,
+  kReissues, kChannelALines, kChannelBLines, kChannelABusy, kChannelBBusy, kLinkFrames, kBadFrames,
+  kReplays, kTraceDrops, kClockLosses, kCounterCount
+};
 constexpr uint32_t kControlSoftReset = 1, kControlCacheDisable = 2, kControlClearResetFlag = 4;
 constexpr uint32_t kStatusIndexValid = 1, kStatusLoading = 2, kStatusLoadFailed = 4,
                    kStatusResetSeen = 8, kStatusChannelA = 16, kStatusChannelB = 32,
                    kStatusIdle = 64;
 constexpr uint8_t kFlagIndexValid = 1, kFlagLoading = 2, kFlagLoadFailed = 4, kFlagResetSeen = 8;
+constexpr int kFlagResetCountShift = 4;
 constexpr size_t kReadFrameWords = 512;
 constexpr size_t kRegisterFrameAccesses = 16;
 
@@ -53,14 +60,19 @@ class Host {
   size_t records_done() const { return records_done_; }
   bool all_records() const { return records_done_ == reads_.size(); }
   size_t reads_waiting() const { return to_send_.size(); }
+  // bridge word count at the end of the last data frame sent for the first time
+  uint64_t new_frames_end() const { return new_frames_end_; }
 
   // register stream, one frame outstanding
   int queue_registers(const std::vector<smem::RegisterAccess>& accesses, bool clears_reset = false);
   bool register_done(int ticket) const;
   const std::vector<uint32_t>& register_values(int ticket) const;
 
-  // index lines in INDEX frames
+  // Index lines in INDEX frames, queued once LOAD_BEGIN has been answered. Every read batch
+  // still unacknowledged then was refused, so it gives its number to the index frames and its
+  // reads wait for the index.
   void queue_index(const std::vector<smem::Line>* lines);
+  uint64_t withdrawn_frames() const { return withdrawn_frames_; }
   bool index_sent() const;
   size_t index_lines_packed() const { return index_next_; }
 
@@ -76,8 +88,11 @@ class Host {
   bool header_seen() const { return headers_ > 0; }
   uint64_t headers() const { return headers_; }
 
-  // core resets announced by flag bit 3
+  // core resets, seen as a change of the reset count in flags bits 7:4
   int resets_seen() const { return resets_seen_; }
+  int reset_count() const { return reset_count_; }
+  // restarts that came before the host had cleared flag bit 3 after the previous one
+  int resets_before_clear() const { return resets_before_clear_; }
   bool reset_pending() const { return reset_pending_; }
   void reset_handled() { reset_pending_ = false; }
 
@@ -87,6 +102,8 @@ class Host {
   bool stall_upstream = false;   // stop reading from the bridge
   bool pause_reads = false;      // pack no new read frames
   void duplicate_next_data_frame() { duplicate_next_ = true; }
+  // planted fault: a reset count that changes again before the flag is cleared is not followed
+  bool ignore_second_reset = false;
   void send_resume(uint16_t ack);
   // a register frame outside the host's own stream
   void send_register_frame(uint16_t seq, const std::vector<smem::RegisterAccess>& accesses);
@@ -104,7 +121,7 @@ class Host {
     uint64_t resumes = 0, hunt_words = 0, bad_headers = 0, bad_payloads = 0;
     uint64_t duplicate_results = 0, missing_results = 0, acks_sent = 0;
     uint64_t trace_frames = 0, trace_words = 0, trace_lost_frames = 0;
-    uint64_t status_frames = 0, result_words = 0, stale_responses = 0;
+    uint64_t status_frames = 0, result_words = 0, stale_responses = 0, cut_frames = 0;
   };
   const Counts& counts() const { return counts_; }
   const std::vector<uint32_t>& trace_words() const { return trace_words_; }
@@ -133,7 +150,6 @@ class Host {
     uint16_t seq;
     std::vector<uint32_t> payload;
     uint64_t sent_fs = 0;
-    bool soft_reset = false;
     bool clears_reset = false;
   };
   struct ReadEntry {
@@ -149,7 +165,7 @@ class Host {
   void take_frame(const smem::FrameHeader& header, std::vector<uint32_t>& payload);
   void take_records();
   void check_record(const std::vector<uint32_t>& words);
-  void core_reset();
+  void core_reset(int count);
   void make_frames();
   void resend_data();
   size_t unacked_read_words() const;
@@ -174,6 +190,9 @@ class Host {
   std::deque<Placed> placed_;
   std::deque<DataFrame> unacked_;
   uint16_t next_seq_ = 1;
+  uint16_t last_data_sent_ = 0;
+  uint64_t new_frames_end_ = 0;
+  uint64_t withdrawn_frames_ = 0;
   bool resend_now_ = false;
   const std::vector<smem::Line>* index_lines_ = nullptr;
   size_t index_next_ = 0;
@@ -204,10 +223,12 @@ class Host {
   uint16_t device_ack_ = 0, device_ack2_ = 0, credit_ = 0;
   uint8_t flags_ = 0;
   uint64_t headers_ = 0;
+  int reset_count_ = -1;
   bool reset_armed_ = false;
   bool reset_clearing_ = false;
   bool reset_pending_ = false;
   int resets_seen_ = 0;
+  int resets_before_clear_ = 0;
 
   // planted faults
   bool duplicate_next_ = false;

@@ -4,7 +4,7 @@
 
 namespace tb {
 
-std::unique_ptr<Device> make_chip_device(uint64_t) {
+std::unique_ptr<Device> make_chip_device(uint64_t, Log&, uint64_t) {
   throw smem::Error("this testbench was built without smem_chip (no rtl/files.f)");
 }
 

@@ -4,13 +4,14 @@
 set -u
 
 usage() {
-  echo "usage: tb/top/run.sh [--loopback] [--chip] [--coverage] [case ...]"
+  echo "usage: tb/top/run.sh [--loopback] [--chip] [--coverage|--waves] [case ...]"
   echo "  no case runs the CI set; cases are listed by: tb/top/run.sh --list"
   echo "  --loopback  run against the behavioural stub only"
   echo "  --chip      run against smem_chip only"
   echo "  --coverage  build smem_chip with line coverage into \$BUILD/coverage"
+  echo "  --waves     build smem_chip with VCD tracing, written where TB_WAVES names"
   echo "  BUILD (default build/tb) holds every output, TB_FILES replaces rtl/files.f,"
-  echo "  TB_ARGS adds runner options"
+  echo "  TB_ARGS adds runner options, TB_TIMEOUT limits each case in seconds"
 }
 
 REPO=$(cd "$(dirname "$0")/../.." && pwd)
@@ -19,6 +20,7 @@ JOBS=3
 RUN_STUB=1
 RUN_CHIP=1
 COVERAGE=0
+WAVES=0
 LIST=0
 CASES=()
 for arg in "$@"; do
@@ -26,6 +28,7 @@ for arg in "$@"; do
     --loopback) RUN_CHIP=0 ;;
     --chip) RUN_STUB=0 ;;
     --coverage) COVERAGE=1 ;;
+    --waves) WAVES=1 ;;
     --list) LIST=1 ;;
     -h|--help) usage; exit 0 ;;
     -*) usage; exit 2 ;;
@@ -57,7 +60,7 @@ if printf '%s\n' "${CASES[@]}" | grep -qx full && [ ! -f "$CASE_DIR/full.done" ]
 fi
 
 CXXFLAGS="-std=c++17 -O2 -g -Wall -Wextra -Imodel -Itb/top"
-SOURCES="sim sdram bridge host stub bench tests selftests main"
+SOURCES="sim sdram bridge host stub bench trace tests selftests main"
 
 # loopback build
 echo "run.sh: building the loopback testbench"
@@ -82,6 +85,9 @@ if [ $RUN_CHIP = 1 ] && [ -f "$FILES" ]; then
   if [ $COVERAGE = 1 ]; then
     VFLAGS="$VFLAGS --coverage-line"
     OBJ=$BUILD/chip_coverage_obj
+  elif [ $WAVES = 1 ]; then
+    VFLAGS="$VFLAGS --trace --trace-structs"
+    OBJ=$BUILD/chip_waves_obj
   fi
   verilator $VFLAGS -f "$FILES" --Mdir "$OBJ" -o tb_chip \
     -CFLAGS "-std=c++17 -O2 -I$REPO/model -I$REPO/tb/top" \
@@ -97,7 +103,17 @@ elif [ $RUN_CHIP = 1 ]; then
   echo "run.sh: $FILES not there yet, loopback only"
 fi
 
-# run
+# expand the case sets
+NAMES=()
+for name in "${CASES[@]}"; do
+  case $name in
+    ci) NAMES+=($("$BUILD/tb_loopback" --list | awk '/\[ci\]$/ {print $1}')) ;;
+    all) NAMES+=($("$BUILD/tb_loopback" --list | awk '!/\[outside CI\]$/ {print $1}')) ;;
+    *) NAMES+=("$name") ;;
+  esac
+done
+
+# run every case in its own process, three at a time
 PASSED=0
 FAILED=0
 tally() {
@@ -111,22 +127,36 @@ tally() {
   PASSED=$((PASSED + $(echo "$line" | cut -d' ' -f1)))
   FAILED=$((FAILED + $(echo "$line" | cut -d' ' -f3)))
 }
+run_cases() {
+  local runner=$1 device=$2 label=$3 limit=$4
+  local logs=$BUILD/logs/$label
+  rm -rf "$logs"
+  mkdir -p "$logs"
+  echo "run.sh: $label run: ${NAMES[*]}"
+  local start=$SECONDS
+  printf '%s\n' "${NAMES[@]}" | xargs -P $JOBS -I{} sh -c \
+    "timeout $limit '$runner' --device $device --cases '$CASE_DIR' ${TB_ARGS:-} {} > '$logs/{}.log' 2>&1
+     grep -hE '^(PASS|FAIL) ' '$logs/{}.log' || echo 'FAIL {} (no verdict, see $logs/{}.log)'"
+  : > "$BUILD/$label.log"
+  for name in "${NAMES[@]}"; do
+    cat "$logs/$name.log" >> "$BUILD/$label.log"
+    tally "$logs/$name.log" "$label case $name"
+  done
+  echo "run.sh: $label run took $((SECONDS - start)) s, log in $BUILD/$label.log"
+}
 if [ $RUN_STUB = 1 ]; then
-  echo "run.sh: loopback run: ${CASES[*]}"
-  timeout 1800 "$BUILD/tb_loopback" --device stub --cases "$CASE_DIR" ${TB_ARGS:-} "${CASES[@]}" | tee "$BUILD/loopback.log"
-  tally "$BUILD/loopback.log" "the loopback run"
+  run_cases "$BUILD/tb_loopback" stub loopback ${TB_TIMEOUT:-1800}
 fi
 if [ $CHIP = 1 ]; then
   if [ -n "${CHIP_BUILD_FAILED:-}" ]; then
     FAILED=$((FAILED + 1))
   else
-    echo "run.sh: smem_chip run: ${CASES[*]}"
     if [ $COVERAGE = 1 ]; then
+      rm -rf "$BUILD/coverage"
       mkdir -p "$BUILD/coverage"
       export TB_COVERAGE_DIR=$BUILD/coverage
     fi
-    timeout 3600 "$OBJ/tb_chip" --device chip --cases "$CASE_DIR" ${TB_ARGS:-} "${CASES[@]}" | tee "$BUILD/chip.log"
-    tally "$BUILD/chip.log" "the smem_chip run"
+    run_cases "$OBJ/tb_chip" chip chip ${TB_TIMEOUT:-3600}
     if [ $COVERAGE = 1 ]; then
       verilator_coverage --write-info "$BUILD/coverage/coverage.info" "$BUILD"/coverage/coverage_*.dat &&
         verilator_coverage --annotate "$BUILD/coverage/annotated" "$BUILD"/coverage/coverage_*.dat | tail -3

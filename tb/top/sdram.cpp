@@ -8,9 +8,9 @@
 namespace tb {
 
 SdramModel::SdramModel(std::string name, SdramPins& pins, Log& log, const SdramTiming& timing,
-                       uint64_t seed)
+                       uint64_t seed, Scheduler scheduler)
     : name_(std::move(name)), pins_(pins), log_(log), timing_(timing), random_(seed),
-      rows_(size_t(kBanks) * kRows) {}
+      rows_(size_t(kBanks) * kRows), scheduler_(std::move(scheduler)) {}
 
 void SdramModel::fill_pattern() {
   for (auto& row : rows_) row.reset();
@@ -107,6 +107,7 @@ void SdramModel::before_edge(uint64_t now_fs) {
   now_ = now_fs;
   ++cycle_;
   const SdramPins pins = pins_;
+  if (now_ < timing_.pins_settle_fs) return;
 
   // finish auto precharges
   for (Bank& bank : bank_)
@@ -118,6 +119,7 @@ void SdramModel::before_edge(uint64_t now_fs) {
   track_refresh();
 
   // check read data on the bus
+  if (pins.dq_oe_partial) violation("controller drives only some of the 32 DQ bits");
   if (driving_ && pins.dq_oe)
     violation("bus contention, controller drives DQ while read data is out");
   while (!reads_.empty() && reads_.front().cycle <= cycle_) reads_.pop_front();
@@ -326,6 +328,7 @@ void SdramModel::decode_command(Command command, int bank, uint16_t a) {
       burst_write_ = !(a >> 9 & 1);
       last_mode_ = cycle_;
       active_after_mode_ = -1;
+      ++mode_loads_;
       mode_loaded_ = true;
       if (reinit_allowed_) {
         reinit_allowed_ = false;
@@ -350,6 +353,7 @@ void SdramModel::begin_operation() {
 
 void SdramModel::after_edge(uint64_t now_fs) {
   now_ = now_fs;
+  const bool was_driving = driving_;
   driving_ = false;
   uint32_t data = noise();
   if (!reads_.empty() && reads_.front().cycle == cycle_ + 1) {
@@ -360,12 +364,21 @@ void SdramModel::after_edge(uint64_t now_fs) {
       for (int byte = 0; byte < 4; ++byte)
         if (!(mask >> byte & 1)) data = (data & ~(0xFFu << 8 * byte)) | (stored & (0xFFu << 8 * byte));
       driving_ = true;
+      if ((beat.column & 15) == 12) line_fields_.push_back(data);
       if (stats_.read_beats++ % 256 == 0) beat_marks_.push_back(now_);
       if (stats_.first_read_fs == 0) stats_.first_read_fs = now_;
       stats_.last_read_fs = now_;
     }
   }
-  pins_.dq_in = data;
+
+  // end the last word after its hold time, and start the new one after the access time
+  SdramPins& pins = pins_;
+  if (was_driving) {
+    const uint32_t between = noise();
+    scheduler_(now_ + timing_.round_trip_fs + timing_.toh_fs, [&pins, between] { pins.dq_in = between; });
+  }
+  if (driving_)
+    scheduler_(now_ + timing_.round_trip_fs + timing_.tac_fs, [&pins, data] { pins.dq_in = data; });
 }
 
 double SdramModel::read_megabytes_per_second() const {
@@ -378,6 +391,18 @@ double SdramModel::steady_megabytes_per_second() const {
   const size_t first = beat_marks_.size() / 10, last = beat_marks_.size() * 9 / 10;
   const double seconds = double(beat_marks_[last] - beat_marks_[first]) * 1e-15;
   return seconds > 0 ? double(last - first) * 256 * 4 / seconds / 1e6 : 0;
+}
+
+std::vector<double> SdramModel::rate_profile(int parts) const {
+  std::vector<double> rates(size_t(parts), 0.0);
+  if (beat_marks_.size() < 2 || parts <= 0) return rates;
+  const uint64_t first = beat_marks_.front(), span = beat_marks_.back() - first;
+  if (!span) return rates;
+  std::vector<uint64_t> marks(size_t(parts), 0);
+  for (uint64_t mark : beat_marks_) ++marks[std::min<size_t>(size_t(parts) - 1, size_t((mark - first) * uint64_t(parts) / span))];
+  const double seconds = double(span) * 1e-15 / parts;
+  for (int part = 0; part < parts; ++part) rates[size_t(part)] = double(marks[size_t(part)]) * 256 * 4 / seconds / 1e6;
+  return rates;
 }
 
 void SdramModel::load_line(uint32_t line_number, const smem::Line& line) {

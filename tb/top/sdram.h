@@ -4,6 +4,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <memory>
 #include <string>
 #include <vector>
@@ -20,6 +21,14 @@ struct SdramTiming {
   uint64_t refresh_interval_fs = 7812500ull * 1000;  // 64 ms / 8192
   int refresh_postpone = 8;
   uint64_t powerup_fs = 200ull * 1000 * kFemtoPerNano;
+  // The pins hold random initial values until the power-on reset has reached the pin
+  // registers, two clk_mem edges after it asserts, so they are not checked before this.
+  uint64_t pins_settle_fs = 100 * kFemtoPerNano;
+  // read data valid from tAC after an edge until tOH after the next (CAS latency 3)
+  uint64_t tac_fs = 5400 * kFemtoPerPico, toh_fs = 2500 * kFemtoPerPico;
+  // Board and buffers both ways, from the forwarded clock leaving the FPGA to the data at its
+  // capture register. Assumed figure, nominal of the channel budget.
+  uint64_t round_trip_fs = 4690 * kFemtoPerPico;
 };
 
 enum class SdramFault { none, early_precharge, early_read };
@@ -28,8 +37,12 @@ class SdramModel {
  public:
   static constexpr int kBanks = 4, kRows = 8192, kColumns = 512, kBurst = 8;
 
+  // Read data reaches the chip after the round trip, so the model hands each bus change to a
+  // scheduler instead of driving the pin at once.
+  using Scheduler = std::function<void(uint64_t time_fs, std::function<void()> action)>;
+
   SdramModel(std::string name, SdramPins& pins, Log& log, const SdramTiming& timing,
-             uint64_t seed);
+             uint64_t seed, Scheduler scheduler);
 
   // at each rising edge of clk_mem_capture
   void before_edge(uint64_t now_fs);
@@ -44,12 +57,15 @@ class SdramModel {
   // After a lock loss the controller may stop refreshing until it loads the mode register
   // again. A lapse then scrambles the contents instead of raising an error.
   void expect_reinit();
+  // a re-initialization was expected and the mode register has not been loaded since
+  bool reinitializing() const { return reinit_allowed_; }
   void inject(SdramFault fault) { fault_ = fault; }
   void trace_commands(bool on) { trace_ = on; }
 
   bool initialized() const { return initialized_; }
   // cycles from the last LOAD MODE REGISTER to the ACTIVE after it, -1 if none yet
   int64_t first_active_after_mode() const { return active_after_mode_; }
+  uint64_t mode_loads() const { return mode_loads_; }
   uint64_t cycle() const { return cycle_; }
 
   struct Stats {
@@ -61,10 +77,15 @@ class SdramModel {
   void clear_stats() {
     stats_ = Stats();
     beat_marks_.clear();
+    line_fields_.clear();
   }
+  // the line-number word (column 12) of every line read since clear_stats, in bus order
+  const std::vector<uint32_t>& line_fields() const { return line_fields_; }
   double read_megabytes_per_second() const;
   // rate between the 10% and 90% points of the read beats
   double steady_megabytes_per_second() const;
+  // rate in each of `parts` equal stretches of time from the first to the last read beat
+  std::vector<double> rate_profile(int parts) const;
 
  private:
   enum Command { kInhibit, kNop, kActive, kRead, kWrite, kTerminate, kPrecharge, kRefresh, kMode };
@@ -132,11 +153,14 @@ class SdramModel {
   std::deque<Beat> reads_, writes_;
   uint8_t dqm_history_[2] = {0, 0};
   bool driving_ = false;
+  Scheduler scheduler_;
   int64_t injected_bank_ = -1;
   int64_t active_after_mode_ = -1;
+  uint64_t mode_loads_ = 0;
 
   Stats stats_;
   std::vector<uint64_t> beat_marks_;
+  std::vector<uint32_t> line_fields_;
 };
 
 }  // namespace tb

@@ -1,5 +1,6 @@
 // Checks of the bench models on scripted pin sequences
 
+#include <algorithm>
 #include <cstdio>
 #include <functional>
 #include <string>
@@ -18,7 +19,9 @@ constexpr uint64_t kCycleFs = 8000 * kFemtoPerPico;
 class SdramScript {
  public:
   explicit SdramScript(const SdramTiming& timing = SdramTiming())
-      : model_("T", pins_.sdram[0], log_, timing, 3) {
+      : model_("T", pins_.sdram[0], log_, timing, 3, [this](uint64_t time, std::function<void()> action) {
+          pending_.push_back({time, std::move(action)});
+        }) {
     log_.quiet = true;
     log_.print_limit = 0;
     idle();
@@ -72,9 +75,16 @@ class SdramScript {
     p.ras_n = p.cas_n = p.we_n = 1;
     p.dqm = 0;
   }
+  // The bus is recorded where a controller on clk_mem, half a cycle on, would sample it.
   void edge() {
     model_.before_edge(time_);
     model_.after_edge(time_);
+    std::stable_sort(pending_.begin(), pending_.end(),
+                     [](const Pending& a, const Pending& b) { return a.time < b.time; });
+    while (!pending_.empty() && pending_.front().time <= time_ + kCycleFs / 2) {
+      pending_.front().action();
+      pending_.erase(pending_.begin());
+    }
     history_.push_back(pins_.sdram[0].dq_in);
     time_ += kCycleFs;
     idle();
@@ -85,6 +95,11 @@ class SdramScript {
 
  private:
 
+  struct Pending {
+    uint64_t time;
+    std::function<void()> action;
+  };
+  std::vector<Pending> pending_;
   Log log_;
   Pins pins_;
   SdramModel model_;
@@ -167,7 +182,7 @@ bool run_sdram_rules(const RunOptions&) {
        [](S& s) { s.init(); s.command(S::kActive, 3); s.nop(9); s.command(S::kRefresh); }, SdramTiming()},
       {"burst length 4", "burst length", [](S& s) { s.init(0x032); }, SdramTiming()},
       {"CAS latency 2", "CAS latency 2", [](S& s) { s.init(0x023); }, SdramTiming()},
-      {"command in the power-up wait", "power-up", [](S& s) { s.set_time(0); s.command(S::kPrecharge, 0, 0x400); }, SdramTiming()},
+      {"command in the power-up wait", "power-up", [](S& s) { s.set_time(1000 * kFemtoPerNano); s.command(S::kPrecharge, 0, 0x400); }, SdramTiming()},
       {"ACTIVE before initialization", "before initialization",
        [](S& s) { s.set_time(200000 * kFemtoPerNano); s.command(S::kPrecharge, 0, 0x400); s.nop(3); s.command(S::kActive); },
        SdramTiming()},
@@ -229,6 +244,12 @@ class BridgeScript {
     log_.quiet = true;
     log_.print_limit = 0;
     pins_.usb_oe_n = pins_.usb_rd_n = pins_.usb_wr_n = 1;
+
+    // take the bridge out of its power-on reset
+    pins_.usb_reset_n = 0;
+    edge();
+    pins_.usb_reset_n = 1;
+    edge();
   }
   void edge() {
     bridge_.before_edge(time_);

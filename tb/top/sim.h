@@ -17,7 +17,7 @@ constexpr uint64_t kFemtoPerNano = 1000000;
 // smem_chip ports
 struct SdramPins {
   uint8_t cke = 0, cs_n = 1, ras_n = 1, cas_n = 1, we_n = 1;
-  uint8_t ba = 0, dqm = 0, dq_oe = 0;
+  uint8_t ba = 0, dqm = 0, dq_oe = 0, dq_oe_partial = 0;
   uint16_t a = 0;
   uint32_t dq_out = 0;
   uint32_t dq_in = 0;
@@ -29,7 +29,7 @@ struct Pins {
   uint8_t led = 0;
   SdramPins sdram[2];
   uint32_t usb_data_out = 0, usb_data_in = 0;
-  uint8_t usb_data_oe = 0, usb_be_out = 0, usb_be_in = 0;
+  uint8_t usb_data_oe = 0, usb_data_oe_partial = 0, usb_be_out = 0, usb_be_in = 0;
   uint8_t usb_rxf_n = 1, usb_txe_n = 1;
   uint8_t usb_rd_n = 1, usb_oe_n = 1, usb_wr_n = 1, usb_reset_n = 1;
 };

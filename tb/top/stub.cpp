@@ -140,6 +140,57 @@ std::vector<smem::Match> StubSearch::search(const smem::Bases& read, uint64_t& s
   return found;
 }
 
+// Trace
+
+void StubTrace::merge() {
+  if (buffer_.size() >= kBufferWords) return;
+  for (int step = 0; step < kRequesters; ++step) {
+    const int requester = (next_ + step) % kRequesters;
+    if (requester < kSources) {
+      Source& source = sources_[requester];
+      if (!source.held || source.blocked) continue;
+      buffer_.push_back(source.word);
+      source.held = false;
+    } else {
+      // A count can go once the words before its losses are out.
+      const int group = requester - kSources;
+      uint32_t payload = 0;
+      for (int i = 0; i < 4; ++i) {
+        Source& source = sources_[4 * group + i];
+        if (!source.count || (source.held && !source.blocked)) continue;
+        payload |= uint32_t(source.count) << (8 * i);
+        source.count = 0;
+        source.blocked = false;
+      }
+      if (!payload) continue;
+      buffer_.push_back({stamp_, requester, payload});
+    }
+    next_ = (requester + 1) % kRequesters;
+    return;
+  }
+}
+
+void StubTrace::offer(int source_number, uint32_t payload) {
+  Source& source = sources_[source_number];
+  const Word word{stamp_, source_number, payload};
+  if (!source.held) {
+    source.held = true;
+    source.blocked = source.count > 0;
+    source.word = word;
+    return;
+  }
+  if (source.blocked) source.word = word;
+  source.count = std::min(source.count + 1, 255);
+  lost_ = true;
+}
+
+bool StubTrace::next_cycle() {
+  ++stamp_;
+  const bool lost = lost_;
+  lost_ = false;
+  return lost;
+}
+
 // Chip
 
 StubChip::StubChip(const Options& options)
@@ -166,6 +217,7 @@ void StubChip::eval(Pins& pins, uint64_t now_fs) {
 // Resets and the clock monitor
 
 void StubChip::osc_edge(Pins& pins) {
+  pins.usb_reset_n = pins.button_reset_n;
   if (!pins.pll_locked || !pins.button_reset_n) {
     if (!lock_reset_) {
       lock_reset_ = true;
@@ -205,9 +257,14 @@ void StubChip::reset_usb() {
 
 void StubChip::reset_core(bool lock_loss) {
   reset_seen_ = true;
+  reset_count_ = uint8_t((reset_count_ + 1) & 0xF);
   index_valid_ = loading_ = load_failed_ = load_end_pending_ = load_channel_reset_ = false;
   cache_disable_ = false;
   for (uint32_t& value : registers_) value = 0;
+  for (uint32_t& value : counters_) value = 0;
+  trace_ = StubTrace();
+  trace_seq_ = 1;
+  trace_wait_ = 0;
   read_queue_.clear();
   loader_.clear();
   for (Context& context : contexts_) context = Context();
@@ -219,9 +276,8 @@ void StubChip::reset_core(bool lock_loss) {
   for (CacheRow& row : cache_) row.valid = false;
   next_read_number_ = next_record_ = 0;
 
-  data_expected_ = register_expected_ = result_next_ = 1;
-  kept_response_.clear();
-  response_pending_ = false;
+  // The register stream and its kept response survive, so a pending response still goes out.
+  data_expected_ = result_next_ = 1;
   window_.clear();
   window_words_ = 0;
   replay_.clear();
@@ -237,6 +293,7 @@ void StubChip::reset_core(bool lock_loss) {
       channel.state = kReset;
       channel.ops.clear();
       channel.beats.clear();
+      channel.sample_due = false;
       channel.job_active = false;
       channel.write_left = 0;
       channel.wait = 0;
@@ -337,7 +394,7 @@ uint16_t StubChip::credit() const {
 }
 
 uint8_t StubChip::flags() const {
-  return uint8_t(index_valid_ | loading_ << 1 | load_failed_ << 2 | reset_seen_ << 3);
+  return uint8_t(index_valid_ | loading_ << 1 | load_failed_ << 2 | reset_seen_ << 3 | reset_count_ << 4);
 }
 
 void StubChip::start_frame(uint8_t type, uint16_t seq, const std::vector<uint32_t>& payload) {
@@ -375,6 +432,8 @@ void StubChip::transmit() {
     replay_.pop_front();
     for (const Frame& frame : window_)
       if (frame.seq == seq) {
+        ++counters_[kReplays];
+        trace_event(11, 0x40);
         start_frame(frame.type, frame.seq, frame.payload);
         return;
       }
@@ -390,6 +449,21 @@ void StubChip::transmit() {
       start_frame(frame.type, frame.seq, frame.payload);
       return;
     }
+  }
+  // Trace goes behind the results, up to 16 words a frame or after 16 idle cycles.
+  std::deque<StubTrace::Word>& trace = trace_.buffer();
+  if (!trace.empty() && (trace.size() >= 16 || ++trace_wait_ >= 16)) {
+    std::vector<uint32_t> payload;
+    for (size_t i = 0; i < 16 && !trace.empty(); ++i) {
+      const StubTrace::Word word = trace.front();
+      trace.pop_front();
+      payload.push_back(word.payload);
+      payload.push_back(uint32_t(word.source) | uint32_t(word.stamp << 4));
+      payload.push_back(uint32_t(word.stamp >> 28) & 0xFF);
+    }
+    trace_wait_ = 0;
+    start_frame(smem::kFrameTrace, trace_seq_++, payload);
+    return;
   }
   const bool changed = last_header_[0] != uint32_t(flags()) << 16 ||
                        last_header_[1] != uint16_t(data_expected_ - 1) ||
@@ -432,22 +506,29 @@ void StubChip::receive_words() {
     std::vector<uint32_t> payload(rx_words_.begin() + 5, rx_words_.begin() + 5 + length);
     const bool good = crc_words(0xFFFFFFFF, payload.data(), payload.size()) == rx_words_[5 + length];
     rx_words_.erase(rx_words_.begin(), rx_words_.begin() + 6 + length);
-    take_frame(type, length, uint16_t(header[1]), uint16_t(header[1] >> 16), payload, good);
+    ++counters_[good ? kLinkFrames : kBadFrames];
+    trace_event(11, good ? 0x10 : 0x20);
+    take_frame(type, uint16_t(header[1]), uint16_t(header[1] >> 16), uint16_t(header[2]), payload, good);
   }
 }
 
-void StubChip::take_frame(uint8_t type, uint16_t length, uint16_t ack, uint16_t seq,
+void StubChip::take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack2,
                           const std::vector<uint32_t>& payload, bool good) {
-  (void)length;
+  // Drop a frame from before a core reset, except a register frame, whose stream runs on. Its
+  // acknowledgement names a result frame of the old window and is ignored.
+  const bool current = (ack2 & 0xF) == reset_count_ || options_.ignore_reset_count;
+  if (!current && type != smem::kFrameRegister) return;
 
   // take the acknowledgement first
-  while (!window_.empty() && seq_before_or_at(window_.front().seq, ack)) {
-    window_words_ -= window_.front().payload.size() + 6;
-    window_.pop_front();
+  if (current) {
+    while (!window_.empty() && seq_before_or_at(window_.front().seq, ack)) {
+      window_words_ -= window_.front().payload.size() + 6;
+      window_.pop_front();
+    }
+    replay_.erase(std::remove_if(replay_.begin(), replay_.end(),
+                                 [&](uint16_t s) { return seq_before_or_at(s, ack); }),
+                  replay_.end());
   }
-  replay_.erase(std::remove_if(replay_.begin(), replay_.end(),
-                               [&](uint16_t s) { return seq_before_or_at(s, ack); }),
-                replay_.end());
 
   switch (type) {
     case smem::kFrameReads:
@@ -462,14 +543,14 @@ void StubChip::take_frame(uint8_t type, uint16_t length, uint16_t ack, uint16_t 
       return;
     case smem::kFrameRegister:
       if (!good) return;
-          if (seq == register_expected_) {
+      if (seq == register_expected_) {
         bool well_formed = true;
         std::vector<uint32_t> response = execute_registers(payload, well_formed);
         if (!well_formed) return;
         kept_response_ = response;
         kept_seq_ = seq;
         ++register_expected_;
-        response_pending_ = !soft_reset_requested_;
+        response_pending_ = true;
       } else if (seq == uint16_t(register_expected_ - 1)) {
         response_pending_ = true;
       }
@@ -516,6 +597,16 @@ bool StubChip::reads_in_flight() const {
   return false;
 }
 
+void StubChip::trace_event(int source, uint32_t payload) {
+  if ((registers_[kRegTraceControl] & 1) && (registers_[kRegTraceMask] >> source & 1))
+    trace_.offer(source, payload);
+}
+
+void StubChip::count_steps(int context, uint64_t steps) {
+  counters_[kEngineSteps] += uint32_t(steps);
+  for (uint64_t step = 0; step < steps; ++step) trace_event(context / 12, uint32_t(context % 12) << 28);
+}
+
 std::vector<uint32_t> StubChip::execute_registers(const std::vector<uint32_t>& payload, bool& good) {
   std::vector<uint32_t> response;
   for (size_t i = 0; i < payload.size(); ++i)
@@ -533,9 +624,11 @@ std::vector<uint32_t> StubChip::execute_registers(const std::vector<uint32_t>& p
       if (address == kRegId) value = smem::kDeviceId;
       else if (address == kRegControl) value = cache_disable_ ? kControlCacheDisable : 0;
       else if (address == kRegStatus)
-        value = flags() | channel_ready(0) << 4 | channel_ready(1) << 5 | !reads_in_flight() << 6;
+        value = (flags() & 0xF) | channel_ready(0) << 4 | channel_ready(1) << 5 | !reads_in_flight() << 6;
       else if ((address >= kRegLoadNumber && address <= 0x000B) || (address >= 0x10 && address <= 0x17))
-        value = registers_[address & 0xF];
+        value = registers_[address];
+      else if (address >= kRegCounters && address < kRegCounters + kCounterCount)
+        value = counters_[address - kRegCounters];
       response.push_back(value);
       continue;
     }
@@ -562,7 +655,7 @@ std::vector<uint32_t> StubChip::execute_registers(const std::vector<uint32_t>& p
         if (address >= kRegLoadNumber && address <= 0x000B) {
           if (!reads_in_flight()) registers_[address] = address == kRegLoadNumber ? data : data & 0x3FFFFFF;
         } else if (address >= 0x10 && address <= 0x17) {
-          registers_[address & 0xF] = data;
+          registers_[address] = data;
         }
     }
   }
@@ -619,12 +712,14 @@ void StubChip::run_context(int id) {
       record.push_back(match.start | match.end << 16);
     }
   } catch (const StubSearch::Missing& missing) {
+    count_steps(id, steps);
     for (int i = 0; i < missing.count; ++i)
       if (!context.requested.count(missing.lines[i])) request_line(id, missing.lines[i]);
     return;
   } catch (const StubSearch::Failed&) {
     record[1] |= 1u << 25;
   }
+  count_steps(id, steps);
   reorder_[context.read_number] = record;
   context = Context();
 }
@@ -632,10 +727,13 @@ void StubChip::run_context(int id) {
 void StubChip::request_line(int id, uint32_t line) {
   contexts_[id].requested.insert(line);
   const CacheRow& row = cache_[line & 511];
+  trace_event(4, line << 4);
   if (!cache_disable_ && row.valid && row.line == line) {
+    ++counters_[kCacheHits];
     hits_.push_back({id, line, row.data});
     return;
   }
+  ++counters_[kCacheMisses];
   auto [entry, added] = misses_.try_emplace(line);
   entry->second.waiters.push_back(id);
   if (added) pending_misses_.push_back(line);
@@ -660,6 +758,8 @@ void StubChip::issue_misses() {
     job.line = line;
     job.epoch = channel_[best].epoch;
     channel_[best].requests.push_back(job);
+    trace_event(6 + 2 * best, (line & 0xFFFFF) << 4);
+    if (miss.tried) ++counters_[kReissues];
     miss.channel = best;
     miss.tried |= 1u << best;
     pending_misses_.pop_front();
@@ -687,17 +787,26 @@ void StubChip::take_fills(int ch) {
   const Job fill = channel.fills.front();
   channel.fills.pop_front();
   channel.drain = 7;
+  ++counters_[kChannelALines + ch];
+  trace_event(7 + 2 * ch, (fill.data[12] & 0xFFFFF) << 4);
   if (fill.epoch != channel.epoch) return;
   auto entry = misses_.find(fill.line);
   if (entry == misses_.end() || entry->second.channel != ch) return;
 
   const smem::Line line = smem::Line::from_columns(fill.data.data());
   if (smem::line_passes(line, fill.line, registers_[kRegLoadNumber])) {
-    if (!cache_disable_) cache_[fill.line & 511] = {true, fill.line, line};
+    if (!cache_disable_) {
+      cache_[fill.line & 511] = {true, fill.line, line};
+      ++counters_[kCacheFills];
+      trace_event(5, fill.line << 4);
+    }
     const std::vector<int> waiters = entry->second.waiters;
     misses_.erase(entry);
     deliver(fill.line, &line, waiters);
-  } else if ((entry->second.tried & 3) != 3) {
+    return;
+  }
+  ++counters_[kLineFailures];
+  if ((entry->second.tried & 3) != 3) {
     entry->second.channel = -1;
     pending_misses_.push_back(fill.line);
   } else {
@@ -716,10 +825,13 @@ void StubChip::load_lines() {
   job.line = loader_.front().first;
   job.data = loader_.front().second;
   loader_.pop_front();
-  for (Channel& channel : channel_) {
+  for (int ch = 0; ch < 2; ++ch) {
+    Channel& channel = channel_[ch];
     job.epoch = channel.epoch;
     channel.requests.push_back(job);
     ++channel.writes_issued;
+    ++counters_[kChannelALines + ch];
+    trace_event(6 + 2 * ch, (job.line & 0xFFFFF) << 4 | 1);
   }
 }
 
@@ -729,6 +841,7 @@ void StubChip::core_edge() {
     return;
   }
   if (lock_reset_) return;
+  trace_.merge();
 
   receive_words();
   if (soft_reset_requested_) {
@@ -770,6 +883,7 @@ void StubChip::core_edge() {
     }
   }
   transmit();
+  if (trace_.next_cycle()) ++counters_[kTraceDrops];
 }
 
 // SDRAM controller
@@ -792,6 +906,20 @@ void StubChip::issue(Channel& channel, SdramPins& pins, const Op& op) {
 void StubChip::mem_edge(int ch, Pins& all) {
   Channel& channel = channel_[ch];
   SdramPins& pins = all.sdram[ch];
+
+  // capture read data
+  if (channel.sample_due) {
+    const Channel::Beat& beat = channel.sample;
+    channel.sample_due = false;
+    channel.captured[beat.index] = pins.dq_in;
+    if (beat.index == 15) {
+      Job fill;
+      fill.line = beat.line;
+      fill.epoch = beat.epoch;
+      fill.data = channel.captured;
+      channel.fills.push_back(fill);
+    }
+  }
   pins.cke = 1;
   pins.cs_n = channel.state == kReset ? 1 : 0;
   pins.ras_n = pins.cas_n = pins.we_n = 1;
@@ -887,17 +1015,13 @@ void StubChip::capture_edge(int ch, Pins& all) {
   Channel& channel = channel_[ch];
   const SdramPins& pins = all.sdram[ch];
   ++channel.capture_count;
+
+  // The word of this edge reaches the FPGA after the round trip, so it is taken at the next
+  // clk_mem edge.
   if (!channel.beats.empty() && channel.beats.front().cycle == channel.capture_count) {
-    const Channel::Beat beat = channel.beats.front();
+    channel.sample = channel.beats.front();
+    channel.sample_due = true;
     channel.beats.pop_front();
-    channel.captured[beat.index] = pins.dq_in;
-    if (beat.index == 15) {
-      Job fill;
-      fill.line = beat.line;
-      fill.epoch = beat.epoch;
-      fill.data = channel.captured;
-      channel.fills.push_back(fill);
-    }
   }
 
   // The part samples the command that is on the pins now.

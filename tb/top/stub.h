@@ -11,6 +11,7 @@
 #include <unordered_set>
 #include <vector>
 
+#include "host.h"
 #include "sim.h"
 #include "smem_model.h"
 
@@ -60,12 +61,47 @@ class StubSearch {
   Memo* memo_;
 };
 
+// Trace capture with a holding register and a lost-event count per source
+class StubTrace {
+ public:
+  static constexpr int kSources = 12, kRequesters = 15;
+  static constexpr size_t kBufferWords = 4096;
+  struct Word {
+    uint64_t stamp;
+    int source;
+    uint32_t payload;
+  };
+
+  // Call merge() first in a cycle, then offer() for its events, then next_cycle().
+  void merge();
+  void offer(int source, uint32_t payload);
+  // true when an event was lost in the cycle
+  bool next_cycle();
+  std::deque<Word>& buffer() { return buffer_; }
+
+ private:
+  struct Source {
+    bool held = false;
+    // the held word waits until a marker has carried the count before it
+    bool blocked = false;
+    Word word{};
+    int count = 0;
+  };
+  Source sources_[kSources];
+  std::deque<Word> buffer_;
+  uint64_t stamp_ = 0;
+  int next_ = 0;
+  bool lost_ = false;
+};
+
 class StubChip : public Device {
  public:
   struct Options {
     uint32_t powerup_cycles = 25600;
     uint32_t refresh_cycles = 960;
     int contexts = 48;
+    // planted fault: take frames whatever reset count they carry
+    bool ignore_reset_count = false;
   };
   explicit StubChip(const Options& options);
   std::string name() const override { return "loopback stub"; }
@@ -102,6 +138,8 @@ class StubChip : public Device {
       uint32_t line, epoch;
     };
     std::deque<Beat> beats;
+    Beat sample{};
+    bool sample_due = false;
     std::array<uint32_t, 16> captured{};
     bool reinit = false;
     // core side
@@ -144,7 +182,7 @@ class StubChip : public Device {
 
   // link
   void receive_words();
-  void take_frame(uint8_t type, uint16_t length, uint16_t ack, uint16_t seq,
+  void take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack2,
                   const std::vector<uint32_t>& payload, bool payload_good);
   bool take_reads(const std::vector<uint32_t>& payload);
   bool take_index(const std::vector<uint32_t>& payload);
@@ -166,6 +204,8 @@ class StubChip : public Device {
   void deliver(uint32_t line, const smem::Line* data, const std::vector<int>& waiters);
   void load_lines();
   bool reads_in_flight() const;
+  void trace_event(int source, uint32_t payload);
+  void count_steps(int context, uint64_t steps);
 
   Options options_;
   uint64_t now_ = 0;
@@ -187,6 +227,9 @@ class StubChip : public Device {
   bool phy_write_next_ = false;
   std::deque<uint32_t> rx_fifo_, tx_fifo_;
 
+  // The core-reset count lives in the osc domain and survives a core reset.
+  uint8_t reset_count_ = 0;
+
   // core domain
   int soft_reset_cycles_ = 0;
   std::deque<uint32_t> rx_words_;
@@ -206,7 +249,11 @@ class StubChip : public Device {
   uint32_t last_header_[3] = {~0u, ~0u, ~0u};
   int record_idle_ = 0;
 
-  uint32_t registers_[16] = {};
+  uint32_t registers_[0x18] = {};
+  uint32_t counters_[kCounterCount] = {};
+  StubTrace trace_;
+  uint16_t trace_seq_ = 1;
+  int trace_wait_ = 0;
   bool cache_disable_ = false;
   bool index_valid_ = false, loading_ = false, load_failed_ = false, reset_seen_ = true;
   bool load_end_pending_ = false, load_channel_reset_ = false;

@@ -8,6 +8,7 @@
 #include <set>
 
 #include "bench.h"
+#include "trace.h"
 
 namespace tb {
 
@@ -37,7 +38,13 @@ void plant(Bench& bench, const std::string& fault) {
   else if (fault == "sdram-read") bench.sdram[0]->inject(SdramFault::early_read);
   else if (fault == "record") bench.host.corrupt_record(2);
   else if (fault == "crc") bench.host.corrupt_next_incoming(smem::kFrameResult, 6, 0x100);
-  else throw smem::Error("unknown fault " + fault + " (sdram-timing, sdram-read, record, crc)");
+  else if (fault == "second-reset") bench.host.ignore_second_reset = true;
+  else if (fault == "trace" || fault == "reset-count") {
+    // planted by the trace case and by bench_options
+  } else {
+    throw smem::Error("unknown fault " + fault + " (sdram-timing, sdram-read, record, crc, trace, reset-count, "
+                       "second-reset)");
+  }
   bench.note("test: planted fault " + fault);
 }
 
@@ -50,6 +57,7 @@ BenchOptions bench_options(const RunOptions& run) {
   if (run.capture_phase_ps >= 0) options.capture_phase_ps = uint64_t(run.capture_phase_ps);
   options.timing.powerup_fs = uint64_t(run.powerup_us * 1e9);
   options.plant = run.plant;
+  options.stub.ignore_reset_count = run.plant == "reset-count";
   return options;
 }
 
@@ -135,8 +143,9 @@ bool run_batch_first(const RunOptions& run) {
   host.ignore_credit = true;
   queue(session, bench, reads);
   bench.note("test: writing all " + std::to_string(reads.size()) + " reads before any acknowledgement");
-  if (!session.wait([&] { return host.reads_waiting() == 0 && host.tx_pending() == 0; }, 20 * kMilli,
-                    "the whole batch to enter the bridge"))
+  // Resends after time-outs keep the host's queue busy, so only first sends are waited for.
+  if (!session.wait([&] { return host.reads_waiting() == 0 && bench.bridge.words_written() >= host.new_frames_end(); },
+                    20 * kMilli, "the whole batch to enter the bridge"))
     return false;
   bench.note("test: batch written, device acknowledged data frame " + std::to_string(host.device_ack()) +
              ", " + std::to_string(host.records_done()) + " records in; acknowledging from now on");
@@ -254,24 +263,43 @@ bool run_domain_reset(const RunOptions& run) {
   for (const Step& step : steps) {
     // keep both channels busy, since the cache already holds every line of this index
     if (!session.write(kRegControl, kControlCacheDisable)) return false;
-    const size_t done = host.records_done();
     const int resets = host.resets_seen();
+    // A long read holds back the records of the others, so the channels, not the records, show
+    // that the batch is under way.
+    const uint64_t bursts[2] = {bench.sdram[0]->stats().reads, bench.sdram[1]->stats().reads};
     queue(session, bench, reads);
-    if (!session.wait([&] { return host.records_done() >= done + 12; }, 10 * kMilli, "records before the reset"))
+    if (!session.wait([&] { return bench.sdram[0]->stats().reads >= bursts[0] + 400 &&
+                                   bench.sdram[1]->stats().reads >= bursts[1] + 400; },
+                      10 * kMilli, "200 lines on each channel before the reset"))
       return false;
+    check(session, host.records_done() < host.reads(), std::string(step.name) + " came after the batch had ended");
     bench.note(std::string("test: ") + step.name + " with " +
                std::to_string(host.reads() - host.records_done()) + " reads unreported");
+    const uint64_t mode_loads = step.channel >= 0 ? bench.sdram[step.channel]->mode_loads() : 0;
     step.act();
     if (!session.finish_reads(20 * kMilli)) return false;
+
+    // keep reads coming until the channel has taken a request after its re-initialization
+    for (int batch = 0; step.channel >= 0 && batch < 4; ++batch) {
+      const SdramModel& model = *bench.sdram[step.channel];
+      if (model.mode_loads() > mode_loads && model.first_active_after_mode() >= 0) break;
+      queue(session, bench, reads);
+      if (!session.finish_reads(20 * kMilli)) return false;
+    }
 
     // report how soon traffic resumed where the pins show the end of the reset
     const uint64_t first = bench.bridge.first_transfer_after_mark();
     if (step.mark)
       std::printf("  %s: first bridge transfer %s after the clock or lock returned\n", step.name,
                   first ? format_time(first - bench.bridge.mark_time()).c_str() : "never");
-    if (step.channel >= 0)
+    if (step.channel >= 0) {
+      const SdramModel& model = *bench.sdram[step.channel];
       std::printf("  %s: first ACTIVE %lld cycles after the mode register\n", step.name,
-                  (long long)bench.sdram[step.channel]->first_active_after_mode());
+                  (long long)model.first_active_after_mode());
+      check(session, model.mode_loads() > mode_loads, std::string(step.name) + " never loaded the mode register");
+      check(session, model.first_active_after_mode() >= 0,
+            std::string(step.name) + ": the channel took no request after it, so the first access was not seen");
+    }
     check(session, host.resets_seen() == resets + step.resets,
           std::string(step.name) + " announced " + std::to_string(host.resets_seen() - resets) +
               " core resets, expected " + std::to_string(step.resets));
@@ -362,16 +390,35 @@ bool rate_run(Bench& bench, Session& session, const std::vector<TestRead>& reads
               const smem::SearchStats& stats, const std::string& label, bool check_rate) {
   for (auto& model : bench.sdram) model->clear_stats();
   const uint64_t start = bench.now();
+  const uint64_t resends = bench.host.counts().data_resends;
   if (!session.run_reads(session.add_reads(reads), reads.size(), 2000 * kMilli)) return false;
+
+  // Nothing is lost or corrupted here, so a resend means a batch sent within credit was refused.
+  if (bench.host.counts().data_resends != resends)
+    session.fail(std::to_string(bench.host.counts().data_resends - resends) +
+                 " data frames resent after a time-out in a run without faults");
   const double seconds = double(bench.host.last_record_fs() - start) * 1e-15;
   const double steps_per_second = seconds > 0 ? double(stats.steps) / seconds : 0;
   std::printf("  %s: %zu reads, %llu steps in %.1f us, %.2f million steps/s\n", label.c_str(),
               reads.size(), (unsigned long long)stats.steps, seconds * 1e6, steps_per_second / 1e6);
+
+  // A long read at the head of the record order holds back the others, so name the longest.
+  std::vector<size_t> order(reads.size());
+  for (size_t i = 0; i < order.size(); ++i) order[i] = i;
+  std::sort(order.begin(), order.end(), [&](size_t a, size_t b) { return reads[a].steps > reads[b].steps; });
+  std::string longest;
+  for (size_t i = 0; i < std::min<size_t>(5, order.size()); ++i)
+    longest += " read " + std::to_string(order[i]) + " (" + std::to_string(reads[order[i]].steps) + ")";
+  std::printf("  %s: median read %llu steps, longest:%s\n", label.c_str(),
+              (unsigned long long)(order.empty() ? 0 : reads[order[order.size() / 2]].steps), longest.c_str());
   for (int ch = 0; ch < 2; ++ch) {
     const SdramModel& model = *bench.sdram[ch];
     std::printf("  %s: channel %c %llu lines, %.0f MB/s over the run, %.0f MB/s steady\n",
                 label.c_str(), ch ? 'B' : 'A', (unsigned long long)model.stats().reads / 2,
                 model.read_megabytes_per_second(), model.steady_megabytes_per_second());
+    std::string profile;
+    for (double rate : model.rate_profile(10)) profile += " " + std::to_string(int(rate + 0.5));
+    std::printf("  %s: channel %c MB/s in each tenth of the run:%s\n", label.c_str(), ch ? 'B' : 'A', profile.c_str());
     if (check_rate && model.steady_megabytes_per_second() < 350)
       session.fail(std::string("channel ") + (ch ? "B" : "A") + " is below the 350 MB/s target");
   }
@@ -434,11 +481,12 @@ bool run_reset_without_reload(const RunOptions& run) {
   check(session, host.device_ack() == 0, "the device took a read batch without an index");
   check(session, host.credit() == 0, "credit is not 0 without an index");
 
-  bench.note("test: reload, reads resent");
-  // The refused batch holds back every later data frame, INDEX frames too, so the index is
-  // reloaded by registers alone. The SDRAM kept its contents through the soft reset.
+  // The INDEX frames take the number of the refused batch, which was never acknowledged.
+  bench.note("test: reload in INDEX frames, reads resent");
   host.ignore_credit = false;
-  if (!session.load_index(files.index, false)) return false;
+  const uint64_t withdrawn = host.withdrawn_frames();
+  if (!session.load_index(files.index, true)) return false;
+  check(session, host.withdrawn_frames() > withdrawn, "no refused batch gave its number to the index frames");
   return session.finish_reads(10 * kMilli) && session.passed();
 }
 
@@ -548,6 +596,104 @@ bool run_no_credit(const RunOptions& run) {
   return session.finish_reads(10 * kMilli) && session.passed();
 }
 
+bool run_reset_twice(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C1201);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  if (!session.bring_up() || !session.load_index(files.index, true)) return false;
+  Host& host = bench.host;
+
+  queue(session, bench, reads);
+  if (!session.wait([&] { return host.records_done() >= 8; }, 5 * kMilli, "the first records")) return false;
+  const int count = host.reset_count();
+  const int resets = host.resets_seen();
+  bench.note("test: two soft resets back to back with " + std::to_string(host.reads() - host.records_done()) +
+             " reads unreported, reset count " + std::to_string(count));
+  host.queue_registers({{true, kRegControl, kControlSoftReset}});
+  host.queue_registers({{true, kRegControl, kControlSoftReset}});
+  if (!session.finish_reads(20 * kMilli)) return false;
+
+  check(session, host.resets_seen() == resets + 2,
+        "the host restarted " + std::to_string(host.resets_seen() - resets) + " times, expected 2");
+  check(session, host.reset_count() == ((count + 2) & 0xF),
+        "reset count " + std::to_string(host.reset_count()) + " after two resets from " + std::to_string(count));
+  check(session, host.resets_before_clear() >= 1, "the second reset came after the flag was cleared");
+  return session.passed();
+}
+
+bool run_stale_data_frame(const RunOptions& run) {
+  Bench bench(bench_options(run));
+  Session session(bench);
+  plant(bench, run.plant);
+  const CaseFiles files = load_case(run, "ci", 0x5C1301);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  TestIndex stale = files.index;
+  stale.index = smem::build_index(smem::read_reference(run.cases_dir + "/ci_ref.fa"), 0x5C1302);
+  const smem::IndexRegisters& r = stale.index.registers;
+
+  // Load directly, so that the device still expects data frame 1.
+  if (!session.bring_up() || !session.load_index(files.index, false)) return false;
+  Host& host = bench.host;
+
+  bench.note("test: holding LOAD_BEGIN and INDEX frames 1 and 2 of load number 0x5c1302 in the bridge");
+  bench.bridge.hold_downstream(true);
+  host.queue_registers({{true, kRegLoadNumber, r.load_number},
+                        {true, kRegBwtLength, r.bwt_length},
+                        {true, kRegSentinel, r.sentinel},
+                        {true, uint16_t(kRegCount0 + 0), r.count[0]},
+                        {true, uint16_t(kRegCount0 + 1), r.count[1]},
+                        {true, uint16_t(kRegCount0 + 2), r.count[2]},
+                        {true, uint16_t(kRegCount0 + 3), r.count[3]},
+                        {true, kRegIndexControl, 1}});
+  host.queue_index(&stale.index.lines);
+  if (!session.wait([&] { return host.index_lines_packed() >= 2 * 30 && host.tx_pending() == 0; },
+                    200 * kMicro, "the frames to enter the bridge"))
+    return false;
+
+  // reset the core under the held frames
+  const int resets = host.resets_seen();
+  bench.drop_lock();
+  bench.sim.run_for(5 * kMicro);
+  bench.restore_lock();
+  if (!session.wait([&] { return !bench.sdram[0]->reinitializing() && !bench.sdram[1]->reinitializing(); },
+                    2 * kMilli, "both channels to load their mode registers again"))
+    return false;
+  bench.sim.run_for(20 * kMicro);
+  bench.note("test: releasing the bridge, " + std::to_string(bench.bridge.down_pending()) + " words held");
+  bench.bridge.hold_downstream(false);
+  if (!session.wait([&] { return host.reset_pending(); }, 1 * kMilli, "the new reset count")) return false;
+
+  // reload under the new count, with numbers that the stale frames also used
+  host.reset_handled();
+  if (!session.registers({{true, kRegControl, kControlClearResetFlag}}, nullptr, true)) return false;
+  if (!session.load_index(files.index, true)) return false;
+  if (!session.run_reads(session.add_reads(reads), reads.size(), 20 * kMilli)) return false;
+  check(session, host.resets_seen() == resets + 1,
+        "the host restarted " + std::to_string(host.resets_seen() - resets) + " times, expected 1");
+  return session.passed();
+}
+
+bool wait_idle(Session& session, Bench& bench) {
+  uint32_t status = 0;
+  for (int poll = 0; poll < 200; ++poll) {
+    if (!session.read(kRegStatus, status)) return false;
+    if (status & kStatusIdle) return true;
+    bench.sim.run_for(5 * kMicro);
+  }
+  session.fail("the chip did not go idle within 1 ms");
+  return false;
+}
+
+bool read_counters(Session& session, std::vector<uint32_t>& values) {
+  std::vector<smem::RegisterAccess> accesses;
+  for (int counter = 0; counter <= kTraceDrops; ++counter) accesses.push_back({false, uint16_t(kRegCounters + counter), 0});
+  return session.registers(accesses, &values) && values.size() == accesses.size();
+}
+
+// The counters and the SDRAM models give each source's events over a capture that starts and
+// ends with the chip idle.
 bool run_trace(const RunOptions& run) {
   Bench bench(bench_options(run));
   Session session(bench);
@@ -555,15 +701,81 @@ bool run_trace(const RunOptions& run) {
   const CaseFiles files = load_case(run, "ci", 0x5C0F01);
   const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
   if (!session.bring_up() || !session.load_index(files.index, true)) return false;
-  if (!session.registers({{true, kRegTraceMask, 0xFFFFFFFF}, {true, kRegTraceControl, 1}})) return false;
+  Host& host = bench.host;
+
+  // start the capture on an idle chip
+  std::vector<uint32_t> before, after;
+  if (!wait_idle(session, bench) || !read_counters(session, before)) return false;
+  for (auto& model : bench.sdram) model->clear_stats();
+  if (!session.registers({{true, kRegTraceMask, 0xFFF}, {true, kRegTraceControl, 1}})) return false;
+  const uint64_t start = bench.now();
+  bench.note("test: trace on for every source");
   if (!session.run_reads(session.add_reads(reads), reads.size(), 20 * kMilli)) return false;
-  const Host::Counts& counts = bench.host.counts();
+
+  // stop it idle and let the buffer drain
+  if (!wait_idle(session, bench) || !session.write(kRegTraceControl, 0)) return false;
+  const uint64_t stop = bench.now();
+  uint64_t frames = host.counts().trace_frames;
+  for (int quiet = 0; quiet < 4;) {
+    bench.sim.run_for(25 * kMicro);
+    quiet = host.counts().trace_frames == frames ? quiet + 1 : 0;
+    frames = host.counts().trace_frames;
+    if (bench.now() - stop > 5 * kMilli) {
+      session.fail("trace frames still arriving 5 ms after the trace was disabled");
+      return false;
+    }
+  }
+  if (!read_counters(session, after)) return false;
+  auto growth = [&](int counter) { return int64_t(uint32_t(after[counter] - before[counter])); };
+
+  const Host::Counts& counts = host.counts();
   std::printf("  %llu trace frames, %llu trace words, %llu trace frames lost\n",
               (unsigned long long)counts.trace_frames, (unsigned long long)counts.trace_words,
               (unsigned long long)counts.trace_lost_frames);
   check(session, counts.trace_frames > 0, "no trace frame arrived");
-  session.fail("gap markers are not decoded, because the trace word layout is not specified yet");
-  return false;
+  check(session, counts.trace_lost_frames == 0, "trace frames were lost, so the gap counts cannot add up");
+
+  // what the bench knows
+  TraceExpectation expected;
+  expected.engine_events = growth(kEngineSteps);
+  expected.events[kTraceLookup] = growth(kCacheHits) + growth(kCacheMisses);
+  expected.events[kTraceFill] = growth(kCacheFills);
+  for (int ch = 0; ch < 2; ++ch) {
+    const std::vector<uint32_t>& lines = bench.sdram[ch]->line_fields();
+    expected.events[ch ? kTraceRequestB : kTraceRequestA] = int64_t(lines.size());
+    expected.events[ch ? kTraceReturnB : kTraceReturnA] = int64_t(lines.size());
+    expected.returns[ch] = lines;
+    check(session, growth(kChannelALines + ch) == int64_t(lines.size()),
+          std::string("CHANNEL_") + (ch ? "B" : "A") + "_LINES grew by " + std::to_string(growth(kChannelALines + ch)) +
+              ", but the SDRAM model returned " + std::to_string(lines.size()) + " lines");
+  }
+  expected.returns_known = true;
+  expected.at_most[kTraceLink] = growth(kLinkFrames) + growth(kBadFrames) + growth(kReplays);
+  expected.drop_cycles = growth(kTraceDrops);
+  expected.window_cycles = (stop - start) / (20 * kFemtoPerNano);
+
+  std::vector<std::string> errors;
+  std::vector<TraceWord> words = decode_trace(host.trace_words(), errors);
+  if (run.plant == "trace")
+    for (auto word = words.begin(); word != words.end(); ++word)
+      if (word->source == kTraceReturnA) {
+        bench.note("test: planted a channel A return word lost without a gap count");
+        words.erase(word);
+        break;
+      }
+  const TraceTally tally = check_trace(words, expected, errors);
+
+  std::printf("  %-10s %8s %8s %8s\n", "source", "words", "counted", "events");
+  for (int source = 0; source < kTraceSources; ++source) {
+    const int64_t events = expected.events[source];
+    std::printf("  %-10s %8llu %8llu %8s%s\n", trace_source_name(source), (unsigned long long)tally.words[source],
+                (unsigned long long)tally.counted[source], events >= 0 ? std::to_string(events).c_str() : "-",
+                tally.saturated[source] ? " (saturated)" : "");
+  }
+  std::printf("  engine steps %lld, gap markers %llu, TRACE_DROPS %lld\n", (long long)expected.engine_events,
+              (unsigned long long)tally.markers, (long long)expected.drop_cycles);
+  for (const std::string& error : errors) session.fail("trace: " + error);
+  return session.passed();
 }
 
 bool run_full(const RunOptions& run) {
@@ -641,7 +853,10 @@ const std::vector<TestCase>& test_cases() {
       {"dup_frame", "duplicate data and register frames", false, false, run_duplicate_frame},
       {"old_resume", "RESUME naming an old result frame", false, false, run_old_resume},
       {"no_credit", "read batch sent without credit", false, false, run_no_credit},
-      {"trace", "trace on every source during a run", false, false, run_trace},
+      {"reset_twice", "second core reset before the host cleared the flag", true, false, run_reset_twice},
+      {"stale_data_frame", "pre-reset INDEX frame 1 still in the bridge after a core reset", true, false,
+       run_stale_data_frame},
+      {"trace", "trace on every source during a run", true, false, run_trace},
       {"plant_sdram_timing", "planted tRAS violation must be reported", true, false, run_plant_sdram},
       {"plant_record", "planted record corruption must be reported", true, false, run_plant_record},
       {"plant_crc", "planted payload CRC error must be caught and recovered", true, false, run_plant_crc},
