@@ -20,7 +20,7 @@ full-case:
 	BUILD=$(ABS_BUILD)/tests tests/run_full_case.sh
 
 # unit testbenches
-UNIT_TESTS := common engine channel trace link
+UNIT_TESTS := common engine channel trace link cache host
 unit-tests: $(addprefix unit-,$(UNIT_TESTS))
 
 unit-%:

@@ -1,0 +1,492 @@
+// Request arbiter and checkpoint-line cache
+
+module smem_cache
+  import smem_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+
+  input  logic [ENGINES-1:0]           engine_req_valid,
+  input  line_req_t [ENGINES-1:0]      engine_req,
+  output logic [ENGINES-1:0]           engine_req_hold,
+
+  output logic                         rsp_valid,
+  output line_rsp_t                    rsp,
+
+  output logic [1:0]                   channel_req_valid,
+  input  logic [1:0]                   channel_req_ready,
+  output logic [1:0][19:0]             channel_req_line,
+  output logic [1:0][CHANNEL_ID_W-1:0] channel_req_id,
+  input  logic [1:0]                   channel_rsp_valid,
+  output logic [1:0]                   channel_rsp_ready,
+  input  logic [1:0][CHANNEL_ID_W-1:0] channel_rsp_id,
+  input  logic [1:0][63:0]             channel_rsp_data,
+  input  logic [1:0]                   channel_rsp_last,
+  input  logic [1:0]                   channel_ready,
+  input  logic [1:0]                   channel_idle,
+  input  logic [1:0][4:0]              channel_queue_level,
+
+  input  logic                         cache_disable,
+  input  logic                         invalidate,
+  input  logic [31:0]                  load_number,
+
+  output logic                         hit_event,
+  output logic                         miss_event,
+  output logic                         fill_event,
+  output logic                         fail_event,
+  output logic                         reissue_event,
+
+  output logic [1:0]                   trace_valid,
+  output logic [1:0][31:0]             trace_data
+);
+
+  localparam int ENTRIES  = 32;
+  localparam int ENTRY_W  = $clog2(ENTRIES);
+  localparam int TAGS     = 2 ** $bits(line_tag_t);
+  localparam int INDEX_W  = $clog2(CACHE_ROWS);
+  localparam int ROW_W    = 576;
+  localparam int RAMS     = ROW_W / 36;
+  localparam int TAG_LSB  = LINE_W;
+  localparam int VALID    = LINE_W + LINE_NUM_W - INDEX_W;
+
+  typedef enum logic [1:0] {FREE, SEND, OUT, SERVE} entry_state_t;
+
+  typedef struct packed {
+    logic      valid;
+    logic      fill;
+    logic      fail;
+    line_tag_t tag;
+    line_num_t line;
+  } slot_t;
+
+  // ------------------------------------------------------------ queues
+
+  logic [ENGINES-1:0] queue_not_empty, pop;
+  line_req_t          queue_head [ENGINES];
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_queue
+    smem_cache_queue u_queue (
+      .clk      (clk),
+      .reset_n  (reset_n),
+      .push     (engine_req_valid[e]),
+      .push_data(engine_req[e]),
+      .pop      (pop[e]),
+      .not_empty(queue_not_empty[e]),
+      .head     (queue_head[e]),
+      .hold     (engine_req_hold[e])
+    );
+  end
+
+  // -------------------------------------------------------- miss table
+
+  entry_state_t         entry_state   [ENTRIES];
+  line_num_t            entry_line    [ENTRIES];
+  logic                 entry_channel [ENTRIES];
+  logic                 entry_force   [ENTRIES];
+  logic                 entry_epoch   [ENTRIES];
+  logic                 entry_attempt [ENTRIES];
+  line_tag_t            entry_head    [ENTRIES];
+  line_tag_t            entry_tail    [ENTRIES];
+  line_tag_t            link          [TAGS];
+  logic [ENTRY_W:0]     free_count;
+
+  // ----------------------------------------------------------- channels
+
+  logic [1:0]                   epoch, ready_last, channel_fall;
+  logic [1:0]                   serve_valid, serve_pass, serve_clear, owned;
+  logic [1:0][CHANNEL_ID_W-1:0] serve_id, assembly_id;
+  line_t                        serve_data [2];
+  line_num_t                    expected_line [2];
+  logic [1:0][ENTRY_W-1:0]      serve_entry;
+
+  assign channel_fall = ready_last & ~channel_ready;
+
+  for (genvar c = 0; c < 2; c++) begin : g_fill
+    smem_cache_fill u_fill (
+      .clk          (clk),
+      .reset_n      (reset_n),
+      .channel_ready(channel_ready[c]),
+      .load_number  (load_number),
+      .rsp_valid    (channel_rsp_valid[c]),
+      .rsp_ready    (channel_rsp_ready[c]),
+      .rsp_id       (channel_rsp_id[c]),
+      .rsp_data     (channel_rsp_data[c]),
+      .assembly_id  (assembly_id[c]),
+      .expected_line(expected_line[c]),
+      .serve_valid  (serve_valid[c]),
+      .serve_id     (serve_id[c]),
+      .serve_pass   (serve_pass[c]),
+      .serve_data   (serve_data[c]),
+      .serve_clear  (serve_clear[c])
+    );
+
+    assign expected_line[c] = entry_line[assembly_id[c][ENTRY_W-1:0]];
+    assign serve_entry[c]   = serve_id[c][ENTRY_W-1:0];
+
+    // A line is owned when its entry is still out on this channel with
+    // the epoch the request was sent with
+    assign owned[c] = serve_valid[c] && channel_ready[c]
+                      && entry_state[serve_entry[c]] == OUT
+                      && entry_channel[serve_entry[c]] == 1'(c)
+                      && entry_epoch[serve_entry[c]] == serve_id[c][ENTRY_W];
+  end
+
+  // ----------------------------------------------------------- pipeline
+
+  slot_t                slot_q, stage2, stage3, stage4;
+  logic [ROW_W-1:0]     ram_data, row_near, row_q;
+  logic                 write_valid;
+  logic [INDEX_W-1:0]   write_row;
+  logic [ROW_W-1:0]     write_data;
+
+  // -------------------------------------------------------------- slots
+
+  logic                 walk_active, walk_fail;
+  logic [ENTRY_W-1:0]   walk_entry;
+  line_num_t            walk_line;
+  logic                 invalidating;
+  logic [INDEX_W-1:0]   invalidate_row;
+  logic                 fill_turn;
+  logic [1:0]           rr;
+
+  logic                 fill_slot, lookup_slot, lookup_found, pick;
+  logic [1:0]           lookup_engine;
+  logic [2:0]           in_flight;
+  logic [ENTRY_W-1:0]   fill_entry;
+  line_tag_t            walk_tag;
+  logic                 walk_last;
+
+  always_comb begin
+    in_flight = 3'(slot_q.valid && !slot_q.fill) + 3'(stage2.valid && !stage2.fill)
+              + 3'(stage3.valid && !stage3.fill) + 3'(stage4.valid && !stage4.fill);
+  end
+
+  // Choose the slot: walk, invalidation, new fill, lookup
+  always_comb begin
+    fill_slot   = !walk_active && !invalidating && |owned;
+    pick        = owned[fill_turn] ? fill_turn : !fill_turn;
+    fill_entry  = serve_entry[pick];
+    walk_tag    = entry_head[walk_entry];
+    walk_last   = walk_tag == entry_tail[walk_entry];
+
+    lookup_found  = 1'b0;
+    lookup_engine = '0;
+    for (int k = 0; k < ENGINES; k++) begin
+      if (!lookup_found && queue_not_empty[2'(rr + 2'(k))]) begin
+        lookup_found  = 1'b1;
+        lookup_engine = 2'(rr + 2'(k));
+      end
+    end
+    lookup_slot = !walk_active && !invalidating && !(|owned) && lookup_found
+                  && free_count > (ENTRY_W+1)'(in_flight);
+
+    pop = '0;
+    if (lookup_slot) pop[lookup_engine] = 1'b1;
+
+    // a line that lost its entry is dropped without a slot
+    serve_clear = serve_valid & ~owned;
+    if (fill_slot) serve_clear[pick] = 1'b1;
+  end
+
+  // ------------------------------------------------------ compare stage
+
+  logic                 row_valid, hit, lookup_miss, joined, allocated;
+  logic [ENTRIES-1:0]   match, free;
+  logic [ENTRY_W-1:0]   join_entry, alloc_entry;
+
+  always_comb begin
+    row_valid   = row_q[VALID];
+    hit         = stage4.valid && !stage4.fill && row_valid && !cache_disable
+                  && row_q[TAG_LSB +: LINE_NUM_W - INDEX_W] == stage4.line[LINE_NUM_W-1:INDEX_W];
+    lookup_miss = stage4.valid && !stage4.fill && !hit;
+
+    for (int j = 0; j < ENTRIES; j++) begin
+      match[j] = (entry_state[j] == SEND || entry_state[j] == OUT) && entry_line[j] == stage4.line;
+      free[j]  = entry_state[j] == FREE;
+    end
+
+    join_entry  = '0;
+    alloc_entry = '0;
+    for (int j = ENTRIES - 1; j >= 0; j--) begin
+      if (match[j]) join_entry = ENTRY_W'(j);
+      if (free[j])  alloc_entry = ENTRY_W'(j);
+    end
+    joined    = lookup_miss && |match;
+    allocated = lookup_miss && !(|match);
+  end
+
+  // --------------------------------------------------------------- send
+
+  logic [1:0]           request_valid, can_go;
+  logic [ENTRIES-1:0]   eligible;
+  logic                 send;
+  logic [ENTRY_W-1:0]   send_entry;
+  logic                 send_channel;
+
+  assign channel_req_valid = request_valid;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      can_go[c] = channel_ready[c] && (!request_valid[c] || channel_req_ready[c]);
+    end
+    for (int j = 0; j < ENTRIES; j++) begin
+      eligible[j] = entry_state[j] == SEND && (entry_force[j] ? can_go[entry_channel[j]] : |can_go);
+    end
+
+    send_entry = '0;
+    for (int j = ENTRIES - 1; j >= 0; j--) begin
+      if (eligible[j]) send_entry = ENTRY_W'(j);
+    end
+    send = |eligible;
+
+    if (entry_force[send_entry])     send_channel = entry_channel[send_entry];
+    else if (&can_go)                send_channel = channel_queue_level[1] < channel_queue_level[0];
+    else                             send_channel = !can_go[0];
+  end
+
+  // Present one request per channel until it is taken
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_valid <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (send && send_channel == 1'(c)) begin
+          request_valid[c]    <= 1'b1;
+          channel_req_line[c] <= 20'(entry_line[send_entry]);
+          channel_req_id[c]   <= CHANNEL_ID_W'({epoch[c], send_entry});
+        end else if (channel_req_ready[c]) begin
+          request_valid[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Toggle a channel's epoch each time it leaves ready
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      epoch      <= '0;
+      ready_last <= '0;
+    end else begin
+      ready_last <= channel_ready;
+      epoch      <= epoch ^ channel_fall;
+    end
+  end
+
+  // ---------------------------------------------------- miss table update
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int j = 0; j < ENTRIES; j++) entry_state[j] <= FREE;
+      free_count <= (ENTRY_W+1)'(ENTRIES);
+    end else begin
+      free_count <= free_count - (ENTRY_W+1)'(allocated)
+                    + (ENTRY_W+1)'(walk_active && walk_last);
+
+      // new entry for a miss
+      if (allocated) begin
+        entry_state[alloc_entry]   <= SEND;
+        entry_line[alloc_entry]    <= stage4.line;
+        entry_force[alloc_entry]   <= 1'b0;
+        entry_attempt[alloc_entry] <= 1'b0;
+        entry_head[alloc_entry]    <= stage4.tag;
+        entry_tail[alloc_entry]    <= stage4.tag;
+      end
+
+      // join a waiting entry behind its tail
+      if (joined) begin
+        link[entry_tail[join_entry]] <= stage4.tag;
+        entry_tail[join_entry]       <= stage4.tag;
+      end
+
+      // send to a channel
+      if (send) begin
+        entry_state[send_entry]   <= OUT;
+        entry_channel[send_entry] <= send_channel;
+        entry_epoch[send_entry]   <= epoch[send_channel];
+      end
+
+      // start a fill
+      if (fill_slot) begin
+        if (serve_pass[pick] || entry_attempt[fill_entry]) begin
+          entry_state[fill_entry] <= SERVE;
+        end else begin
+          entry_state[fill_entry]   <= SEND;
+          entry_force[fill_entry]   <= 1'b1;
+          entry_channel[fill_entry] <= !pick;
+          entry_attempt[fill_entry] <= 1'b1;
+        end
+      end
+
+      // answer one waiter
+      if (walk_active) begin
+        if (walk_last) entry_state[walk_entry] <= FREE;
+        else           entry_head[walk_entry]  <= link[walk_tag];
+      end
+
+      // return misses out on a channel that left ready
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (entry_state[j] == OUT && channel_fall[entry_channel[j]]) entry_state[j] <= SEND;
+      end
+    end
+  end
+
+  // ------------------------------------------------------- slot state
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_active    <= 1'b0;
+      invalidating   <= 1'b1;
+      invalidate_row <= '0;
+      fill_turn      <= 1'b0;
+      rr             <= '0;
+      slot_q         <= '0;
+      write_valid    <= 1'b0;
+    end else begin
+      slot_q      <= '0;
+      write_valid <= 1'b0;
+
+      if (walk_active) begin
+        slot_q.valid <= 1'b1;
+        slot_q.fill  <= 1'b1;
+        slot_q.fail  <= walk_fail;
+        slot_q.tag   <= walk_tag;
+        slot_q.line  <= walk_line;
+        if (walk_last) walk_active <= 1'b0;
+      end else if (invalidating) begin
+        write_valid    <= 1'b1;
+        write_row      <= invalidate_row;
+        write_data     <= '0;
+        invalidate_row <= invalidate_row + 1'b1;
+        if (&invalidate_row) invalidating <= 1'b0;
+      end else if (fill_slot) begin
+        fill_turn <= !pick;
+        if (serve_pass[pick]) begin
+          write_valid <= 1'b1;
+          write_row   <= entry_line[fill_entry][INDEX_W-1:0];
+          write_data  <= {{(ROW_W-VALID-1){1'b0}}, 1'b1,
+                          entry_line[fill_entry][LINE_NUM_W-1:INDEX_W], serve_data[pick]};
+        end
+        if (serve_pass[pick] || entry_attempt[fill_entry]) begin
+          walk_active <= 1'b1;
+          walk_entry  <= fill_entry;
+          walk_fail   <= !serve_pass[pick];
+          walk_line   <= entry_line[fill_entry];
+        end
+      end else if (lookup_slot) begin
+        slot_q.valid <= 1'b1;
+        slot_q.tag   <= queue_head[lookup_engine].tag;
+        slot_q.line  <= queue_head[lookup_engine].line;
+        rr           <= lookup_engine + 1'b1;
+      end
+
+      // an invalidate request starts the walk again from row 0
+      if (invalidate) begin
+        invalidating   <= 1'b1;
+        invalidate_row <= '0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------- rows
+
+  for (genvar k = 0; k < RAMS; k++) begin : g_ram
+    smem_ram_sdp #(.WIDTH(36), .DEPTH(CACHE_ROWS)) u_ram (
+      .clk          (clk),
+      .write        (write_valid),
+      .write_address(write_row),
+      .write_data   (write_data[36*k +: 36]),
+      .read         (slot_q.valid),
+      .read_address (slot_q.line[INDEX_W-1:0]),
+      .read_data    (ram_data[36*k +: 36])
+    );
+  end
+
+  // Register the row next to the RAMs and again before the compare
+  always_ff @(posedge clk) begin
+    row_near <= ram_data;
+    row_q    <= row_near;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage2 <= '0;
+      stage3 <= '0;
+      stage4 <= '0;
+    end else begin
+      stage2 <= slot_q;
+      stage3 <= stage2;
+      stage4 <= stage3;
+    end
+  end
+
+  // ------------------------------------------------------- response
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) rsp_valid <= 1'b0;
+    else          rsp_valid <= stage4.valid && (stage4.fill || hit);
+    rsp.tag  <= stage4.tag;
+    rsp.fail <= stage4.fill && stage4.fail;
+    rsp.data <= row_q[LINE_W-1:0];
+  end
+
+  // ------------------------------------------------- events and trace
+
+  logic [1:0] fill_outcome, drop;
+  logic       drop_channel;
+
+  assign drop         = serve_valid & ~owned & channel_ready;
+  assign drop_channel = !drop[0];
+
+  always_comb begin
+    if (!serve_pass[pick] && !entry_attempt[fill_entry]) fill_outcome = 2'd1;
+    else if (!serve_pass[pick])                          fill_outcome = 2'd2;
+    else                                                 fill_outcome = 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hit_event     <= 1'b0;
+      miss_event    <= 1'b0;
+      fill_event    <= 1'b0;
+      fail_event    <= 1'b0;
+      reissue_event <= 1'b0;
+      trace_valid   <= '0;
+    end else begin
+      hit_event     <= hit;
+      miss_event    <= lookup_miss;
+      fill_event    <= fill_slot && serve_pass[pick];
+      fail_event    <= fill_slot && !serve_pass[pick];
+      reissue_event <= fill_slot && fill_outcome == 2'd1;
+
+      trace_valid[0] <= stage4.valid && !stage4.fill;
+      trace_data[0]  <= {hit, joined, stage4.tag, allocated ? alloc_entry : join_entry,
+                         stage4.line};
+
+      trace_valid[1] <= fill_slot || |drop;
+      if (fill_slot) begin
+        trace_data[1] <= {fill_outcome, pick, serve_id[pick][ENTRY_W], fill_entry, 5'd0,
+                          entry_line[fill_entry]};
+      end else begin
+        trace_data[1] <= {2'd3, drop_channel, serve_id[drop_channel][ENTRY_W],
+                          serve_entry[drop_channel], 5'd0, LINE_NUM_W'(0)};
+      end
+    end
+  end
+
+  // Unused by the cache: the idle flags and the beat marker, since the
+  // fill path counts eight beats itself
+  logic unused;
+  assign unused = ^{channel_idle, channel_rsp_last, serve_id[0][CHANNEL_ID_W-1:ENTRY_W+1],
+                    serve_id[1][CHANNEL_ID_W-1:ENTRY_W+1]};
+
+`ifndef SYNTHESIS
+  // The slot rule keeps reads and writes of the rows apart
+  always_ff @(posedge clk) begin
+    if (reset_n && write_valid && slot_q.valid)
+      $error("smem_cache: row read and write in one cycle");
+    if (reset_n && allocated && free_count == 0)
+      $error("smem_cache: miss with no free entry");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,129 @@
+// Cache fill path of one channel
+
+module smem_cache_fill
+  import smem_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    channel_ready,
+  input  logic [31:0]             load_number,
+
+  input  logic                    rsp_valid,
+  output logic                    rsp_ready,
+  input  logic [CHANNEL_ID_W-1:0] rsp_id,
+  input  logic [63:0]             rsp_data,
+
+  // line number expected for the line in assembly
+  output logic [CHANNEL_ID_W-1:0] assembly_id,
+  input  line_num_t               expected_line,
+
+  output logic                    serve_valid,
+  output logic [CHANNEL_ID_W-1:0] serve_id,
+  output logic                    serve_pass,
+  output line_t                   serve_data,
+  input  logic                    serve_clear
+);
+
+  line_t       assembly_data;
+  logic [2:0]  beat;
+  logic        assembly_full;
+  logic [31:0] running_crc, line_number, check, line_load;
+  logic        serve_free, move, take;
+
+  // Split the CRC update into a state term and a data term, each a fixed XOR
+  // matrix, one beat a cycle behind the bus. The bit-serial form maps to a
+  // chain of about forty LUTs, which missed clk_core by 5 ns.
+  typedef logic [31:0][31:0] state_masks_t;
+  typedef logic [31:0][63:0] data_masks_t;
+
+  function automatic state_masks_t crc_state_masks();
+    state_masks_t masks;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      logic [31:0] image;
+      image = crc32c_dword(32'(1) << bit_index, 64'd0);
+      for (int out = 0; out < 32; out++) masks[out][bit_index] = image[out];
+    end
+    return masks;
+  endfunction
+
+  function automatic data_masks_t crc_data_masks();
+    data_masks_t masks;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      logic [31:0] image;
+      image = crc32c_dword(32'd0, 64'(1) << bit_index);
+      for (int out = 0; out < 32; out++) masks[out][bit_index] = image[out];
+    end
+    return masks;
+  endfunction
+
+  localparam state_masks_t STATE_MASKS = crc_state_masks();
+  localparam data_masks_t  DATA_MASKS  = crc_data_masks();
+
+  // Register each checked beat before it enters the CRC
+  logic [63:0] crc_beat;
+  logic        crc_valid, crc_first;
+  logic [31:0] crc_state, crc_next;
+
+  always_ff @(posedge clk) begin
+    crc_valid <= take && beat <= 3'd5;
+    crc_first <= beat == 3'd0;
+    crc_beat  <= rsp_data;
+  end
+
+  always_comb begin
+    crc_state = crc_first ? ~load_number : running_crc;
+    for (int out = 0; out < 32; out++)
+      crc_next[out] = ^(crc_beat & DATA_MASKS[out]) ^ ^(crc_state & STATE_MASKS[out]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (crc_valid) running_crc <= crc_next;
+  end
+
+  assign serve_free = !serve_valid || serve_clear;
+  assign move       = assembly_full && serve_free;
+  assign rsp_ready  = channel_ready && (!assembly_full || serve_free);
+  assign take       = rsp_valid && rsp_ready;
+
+  // Collect beats and run the check as they pass
+  always_ff @(posedge clk) begin
+    if (take) begin
+      assembly_data[64*beat +: 64] <= rsp_data;
+      if (beat == 3'd0) assembly_id <= rsp_id;
+      if (beat == 3'd6) begin
+        line_number <= rsp_data[31:0];
+        check       <= rsp_data[63:32];
+      end
+      if (beat == 3'd7) line_load <= rsp_data[31:0];
+    end
+  end
+
+  // Count beats, dropping a partial line when the channel leaves ready
+  always_ff @(posedge clk) begin
+    if (!reset_n || !channel_ready) begin
+      beat          <= '0;
+      assembly_full <= 1'b0;
+    end else begin
+      if (take) beat <= beat + 1'b1;
+      if (take && beat == 3'd7) assembly_full <= 1'b1;
+      else if (move) assembly_full <= 1'b0;
+    end
+  end
+
+  // Hand the checked line to the serve register
+  always_ff @(posedge clk) begin
+    if (move) begin
+      serve_data <= assembly_data;
+      serve_id   <= assembly_id;
+      serve_pass <= running_crc == check && line_load == load_number
+                    && line_number == {{(32-LINE_NUM_W){1'b0}}, expected_line};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !channel_ready) serve_valid <= 1'b0;
+    else if (move)                  serve_valid <= 1'b1;
+    else if (serve_clear)           serve_valid <= 1'b0;
+  end
+
+endmodule
