@@ -1,0 +1,29 @@
+# Out-of-context timing of each unit
+
+Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and
+routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--out-of-context --placer static`, seed 1, through `make ooc UNIT=name
+CLOCKS=...`, a third faster than its clock: 67 MHz for core units, 167 MHz
+for clk_mem and 133 MHz for clk_usb. Every unit but the cache ran on the
+tree of commit 159faa4. The cache ran on commit 2ff3b4c, after its line
+check was pipelined.
+
+| Unit | Clock | Target | Achieved | LUT4 | Carry cells | FFs | EBRs |
+|---|---|---|---|---|---|---|---|
+| `smem_engine` (one of four) | clk | 67 | 106.95 | 4,036 | 483 | 3,574 | 18 |
+| `smem_link` | clk | 67 | 87.70 | 1,550 | 280 | 1,042 | 4 |
+| `smem_trace` | clk | 67 | 87.14 | 1,801 | 160 | 1,887 | 16 |
+| `smem_reorder` | clk | 67 | 109.35 | 1,251 | 69 | 554 | 8 |
+| `smem_dispatch` | clk | 67 | 92.31 | 317 | 27 | 116 | 0 |
+| `smem_read_queue` | clk | 67 | 159.87 | 24 | 30 | 34 | 2 |
+| `smem_loader` | clk | 67 | 277.16 | 69 | 0 | 30 | 0 |
+| `smem_regs` | clk | 67 | 189.61 | 1,070 | 289 | 1,066 | 0 |
+| `smem_channel` (one of two) | clk_mem, clk_core | 167, 67 | 197.01, 175.50 | 717 | 114 | 972 | 2 |
+| `smem_bridge_phy` | clk_usb, clk_core | 133, 67 | 192.57, 222.57 | 225 | 67 | 447 | 2 |
+| `smem_cache` | clk | 67 | CACHE_FMAX | CACHE_LUT | CACHE_CARRY | CACHE_FF | CACHE_EBR |
+
+Every unit meets its out-of-context target. These runs do not time the
+paths between units, and the first place and route of the whole design
+(`runs/pnr_first.md`) missed clk_core on exactly such a path: the channel's
+response FIFO RAM feeding the cache's line check. LUT4 counts are Yosys's,
+without carry cells and distributed RAM.
