@@ -26,9 +26,9 @@ unit-tests: $(addprefix unit-,$(UNIT_TESTS))
 unit-%:
 	BUILD=$(ABS_BUILD)/unit/$* tb/$*/run.sh
 
-# top-level testbench, CI set
+# top-level testbench, every case but the full-size one, on the stand-in and the chip
 tb-short:
-	BUILD=$(ABS_BUILD)/tb tb/top/run.sh
+	BUILD=$(ABS_BUILD)/tb tb/top/run.sh all
 
 # top-level testbench, full-size case, outside CI
 tb-full:

@@ -4,6 +4,8 @@ Design Review
 The plan was reviewed before design work by reviewers who saw only the
 requirements and the plan, and were asked to break it with concrete cases.
 A second reading of the plan against the requirements added cases C1 to C6.
+The protocol models found M1 to M6, and bringing up the whole chip found B1
+and B2.
 Every fault below was shown with its failing case and has been fixed in the
 specification. The last column names the test or run that covers it and its
 present result.
@@ -25,7 +27,7 @@ present result.
      - The downstream stream never stalls. Every downstream header carries
        the acknowledgement, upstream headers carry read credit, and a batch
        without room is refused unacknowledged.
-     - top-level case ``r1_batch_first`` (not run yet)
+     - top-level case ``r1_batch_first``, passes
    * - R2
      - A flop toggling on every clk_usb edge, sampled every 40 ns by
        clk_osc, aliases to the crystals' beat, and stops under its own
@@ -34,7 +36,8 @@ present result.
      - Bit 4 of a free-running clk_usb counter, lost after 64 clk_osc
        cycles without a change, released after 32 regular changes.
      - top-level case ``r2_clock_ratio`` at 4:1 and at plus and minus
-       100 ppm, with a cable pull and return (not run yet)
+       100 ppm, with a cable pull and return, passes. Clock monitor unit
+       test, passes
    * - R3
      - A cable pull 40 words into a 100-word batch makes a link layer that
        keeps its state parse the resent batch as the old frame's tail.
@@ -43,7 +46,7 @@ present result.
        reset, transmitter restarted at a frame boundary, reads committed
        only on a good payload CRC.
      - top-level case ``r3_cut_frame`` in both directions and with a
-       flipped length bit (not run yet)
+       flipped length bit, passes
    * - R4
      - A reset of one domain clears one side of an async FIFO, so stale
        words or lines are read as new.
@@ -51,44 +54,46 @@ present result.
      - One reset per async FIFO asserted in both domains, ports not-ready
        until both sides are released, strobes gated by the synchronized
        core reset, epoch bit on miss tags.
-     - top-level case ``r4_domain_reset`` for each domain, FIFO unit test
-       (not run yet)
+     - top-level case ``r4_domain_reset`` for each domain, passes. FIFO
+       unit test, passes
    * - R5
      - A channel reset during an index load leaves a line of the previous
        index whose number and CRC are valid, so a match is silently wrong.
      - high
      - CRC seeded with the index-load number, failing line not cached and
        reissued to the other channel, channel reset fails the load.
-     - top-level case ``r5_damaged_line`` (not run yet)
+     - top-level case ``r5_damaged_line``, passes
    * - R6
      - Counting the sentinel's slot as a base gives [0,3) instead of [1,3)
        for read AAT on reference A.
      - high
      - Sentinel slot holds A, counts exclude it, rank and extend correct
        for it.
-     - model test ``sentinel_aat``, engine unit test, top-level case
-       ``r6_sentinel`` (not run yet)
+     - model self-test and cross-checks, engine unit test, top-level case
+       ``r6_sentinel``, all pass
    * - R7
      - Two engines writing back in one cycle lose a trace word without a
        gap marker because the buffer is not full.
      - medium
      - Holding register and lost-event counter per source, gap marker for
        any loss.
-     - trace unit test ``tb/trace`` with every source at full rate (13 of 13 pass)
+     - trace unit test with every source at full rate and top-level case ``trace``, pass
    * - R8
      - A Gray pointer bounded by the destination period can skip codes when
        the source moves faster than the bound.
      - medium
      - Delay and skew of every Gray bus bounded by the shorter period (8 ns
        core and mem, 10 ns core and usb).
-     - crossing report of the routed design (not run yet)
+     - crossing report of the routed design, run on partial designs only, because the whole design does not meet timing yet
    * - R9
      - A size-1 step has two waiters on one line, and a single line
        register holds a channel to 320 MB/s.
      - medium
      - Two line registers per channel and fill priority on the response
        bus.
-     - top-level case ``r9_rate`` with the cache disabled (not run yet)
+     - top-level case ``r9_rate`` with the cache disabled, passes. The
+       full-size run misses 350 MB/s for another reason (README known
+       issues)
    * - C1
      - Read batch 7 is refused and register frame 8 is executed. The resent
        batch 7 is then taken as a duplicate and its reads never run.
@@ -96,14 +101,14 @@ present result.
      - Register frames have their own sequence numbers. Data frames are
        taken strictly in order, and every data frame after a refused one is
        dropped until it is resent.
-     - link model, top-level case ``c1_refused_batch`` (not run yet)
+     - link model, top-level case ``c1_refused_batch``, pass
    * - C2
      - After a soft reset the count array is zero, so resubmitted reads all
        return valid records with no match.
      - high
      - A core reset clears the index-valid bit. Credit is 0 and read
        batches are refused until an index load completes.
-     - top-level case ``c2_reset_without_reload`` (not run yet)
+     - top-level case ``c2_reset_without_reload``, passes
    * - C3
      - A FIFO reset asserted asynchronously into a running cache makes two
        flops see different ready values, so a miss is neither sent nor
@@ -112,26 +117,79 @@ present result.
      - In a domain that keeps running, the port's ready drops
        synchronously first, then the FIFO reset is asserted and released
        on that domain's clock.
-     - FIFO unit test, top-level case ``r4_domain_reset`` (not run yet)
+     - FIFO unit test, top-level case ``r4_domain_reset``, pass
    * - C4
      - A lookup reads a cache row in the cycle in which a fill writes it,
        and the sixteen RAMs return mixed old and new data that hits.
      - high
      - See the cache document's collision rule. The RAM wrapper's
        simulation model returns unknown data on such a read.
-     - cache model, cache unit test (not run yet)
+     - cache model, cache unit test, pass
    * - C5
      - The transfer of read data from the capture clock to clk_mem is
        neither listed nor bounded, so it can fail setup while both clocks
        meet their periods.
      - medium
-     - Listed as a synchronous crossing. Its routed maximum and minimum
-       delays are checked against the real phase difference.
-     - crossing report of the routed design (not run yet)
+     - Read data is now captured on clk_mem in each DQ pin's I/O cell, so
+       there is no transfer between the two clocks. The pin-to-flop path is
+       an external interface with its own budget in the channel document.
+     - ``tb/channel/iocells.sh`` counts the capture flops in I/O cells,
+       passes
    * - C6
      - A register read response lost to a cable pull is never sent again,
        because the retried request is dropped as a duplicate.
      - medium
      - The last register response is kept and sent again on a duplicate
        request. One register frame can be outstanding.
-     - link model, top-level case ``c6_lost_register_read`` (not run yet)
+     - link model, top-level case ``c6_lost_register_read``, pass
+   * - M1
+     - A core reset that restarts the register stream executes a resent
+       register frame twice.
+     - high
+     - The register stream is cleared only at power-on.
+     - link model, link test ``reg_across_core_reset``, pass
+   * - M2
+     - An acknowledgement sent before a core reset names a result frame
+       that the new window does not hold.
+     - medium
+     - Such an acknowledgement is ignored, and frames sent before a reset
+       are dropped by their core-reset count.
+     - link model, link test ``stale_ack_after_core_reset``, top-level case
+       ``stale_data_frame``, pass
+   * - M3
+     - A core reset with no result traffic is never announced, so the host
+       waits for ever.
+     - high
+     - The device sends STATUS whenever its header state changes.
+     - link model, link test ``status_after_core_reset``, pass
+   * - M4
+     - An acknowledgement that passes the replay point lets a released frame
+       be sent from a slot that may hold a newer one.
+     - high
+     - The acknowledgement moves the replay point.
+     - link model, link test ``ack_passes_replay``, pass
+   * - M5
+     - With as many unacknowledged data frames as sequence numbers, a resent
+       frame matches ``E`` after a wrap.
+     - medium
+     - The host keeps fewer than 32,768 data frames unacknowledged.
+     - link model, link test ``data_window_wrap``, pass
+   * - M6
+     - A fill that frees a one-waiter entry in the slot in which a new miss
+       joins it loses the new waiter.
+     - high
+     - Every fill walk begins with a slot that answers nobody.
+     - cache model, cache unit test, pass
+   * - B1
+     - A channel reset during an index load makes the loader drop a line
+       without keeping its slot order, so ``LOAD_END`` never completes.
+     - high
+     - The loader keeps its fill slot when it drops a line.
+     - top-level case ``r5_damaged_line``, passes
+   * - B2
+     - An upstream header built in the cycle of a commit pairs the new
+       acknowledgement with the old read credit, so a batch sent within
+       credit is refused.
+     - medium
+     - The acknowledgement follows the commit by one cycle.
+     - full-size run, no resend, passes

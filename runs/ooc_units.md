@@ -20,9 +20,15 @@ check was pipelined.
 | `smem_regs` | clk | 67 | 189.61 | 1,070 | 289 | 1,066 | 0 |
 | `smem_channel` (one of two) | clk_mem, clk_core | 167, 67 | 197.01, 175.50 | 717 | 114 | 972 | 2 |
 | `smem_bridge_phy` | clk_usb, clk_core | 133, 67 | 192.57, 222.57 | 225 | 67 | 447 | 2 |
-| `smem_cache` | clk | 67 | CACHE_FMAX | CACHE_LUT | CACHE_CARRY | CACHE_FF | CACHE_EBR |
+| `smem_cache` | clk | 67 | 56.70, fail | 6,700 | 43 | 5,902 | 15 |
 
-Every unit meets its out-of-context target. These runs do not time the
+Every unit but the cache meets its out-of-context target. The cache's worst
+path (17.6 ns, 4.2 ns of logic and 13.5 ns of routing) runs from
+the fill serve registers through the ownership test of the miss-table entry
+that the fill names, the fill outcome and the update of every entry's state.
+The fix is to register the ownership test and the outcome ahead of the entry
+update. The row spans fifteen EBRs rather than sixteen, because the row's
+top 54 bits are always zero and Yosys removes the RAM that would hold them. These runs do not time the
 paths between units, and the first place and route of the whole design
 (`runs/pnr_first.md`) missed clk_core on exactly such a path: the channel's
 response FIFO RAM feeding the cache's line check. LUT4 counts are Yosys's,
