@@ -80,3 +80,11 @@ conversion of a response FIFO pointer.
 
 The other two seeds, the crossing report of a routed design that meets
 timing, and the bitstream of the full design.
+
+## Placement picture
+
+`runs/placement_first_seed1.png` shows the placement of seed 1 of this run,
+drawn by `make placement-picture` (`tools/placement_png.py`) from nextpnr's
+placement SVG. Used logic sites are dark. The I/O ring shows the three
+interfaces: channel A on the left, channel B on the right and the bridge on
+the top.
