@@ -63,7 +63,7 @@ records in `runs/` give the commands and report excerpts.
 | Full-size run on `smem_chip`, records | all 1,024 records equal to the model, with the cache on and with it off (`runs/full_case_chip.md`) | 2ff3b4c |
 | Uncached steps a second (target 5.4 million) | 6.98 million uncached, 12.25 million cached (met) | 2ff3b4c |
 | Each channel at 350 MB/s | 343 and 336 MB/s over the run, 400 MB/s while enough reads are in flight (not met) | 2ff3b4c |
-| Place and route, every clock with hold | not met: clk_core 40.15 MHz, clk_mem 162.52 MHz, clk_usb 79.72 MHz, clk_osc 179.73 MHz on seed 1, seed 2 within 1 MHz (`runs/pnr_first.md`) | cdcddd0 |
+| Place and route, every clock with hold | not met: clk_core 47.41, clk_mem 160.98, clk_usb 93.47, clk_osc 220.80 MHz on seed 1; seeds 2 and 4 within 2 MHz on clk_core and clk_usb; no hold violation printed (`runs/pnr_second.md`) | 2ff3b4c |
 | Utilization | 41,367 logic cells (49%), 22,612 flip-flops, 120 EBRs (57%), 167 pins | a9202d5 |
 | Pins | every port on a pin in its required bank, LVCMOS33, bank 8 unused | 90e039d |
 | Units out of context | every unit meets its target (`runs/ooc_units.md`) | 159faa4, 2ff3b4c |
@@ -75,12 +75,15 @@ records in `runs/` give the commands and report excerpts.
 
 Each of these is open, with its reason.
 
-1. Timing is not closed. The first place and route of the whole design
-   missed clk_core at 40.2 MHz and clk_usb at 79.7 MHz (`runs/pnr_first.md`).
-   The clk_core path, a 64-bit CRC step from an unregistered FIFO RAM, has
-   been pipelined and the bridge strobe pins moved since.
-   The cache also misses its out-of-context target (56.7 MHz against 67) on
-   its fill ownership path (`runs/ooc_units.md`).
+1. Timing is not closed. The second place and route of the whole design
+   misses clk_core at 47.2 to 49.0 MHz and clk_usb at 90.0 to 93.5 MHz
+   (`runs/pnr_second.md`). The clk_core path runs from a channel's write-beat
+   counter through its unregistered request ready into the cache's channel
+   choice, and the clk_usb path from the usb reset synchronizer through the
+   strobe logic to `usb_oe_n`. The cache also misses its out-of-context
+   target (56.7 MHz against 67) on its fill ownership path
+   (`runs/ooc_units.md`). The committed seed and seeds 2 and 4 were run, seed
+   3 was not.
 2. Both channels fall below 350 MB/s while a slow read is the oldest without
    a record. The finished reads behind it fill the 1,024-match reorder RAM,
    only one or two contexts still issue, and the channel rate drops from
