@@ -15,9 +15,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It builds and checks the bit-exact model, cross-checks it against a
 brute-force search and against `bwa fastmap`, runs every unit testbench,
-lints the RTL, runs the short top-level testbench, synthesizes and packs the
+lints the RTL, runs every top-level case but the full-size one against the
+testbench's own stand-in and against `smem_chip`, synthesizes and packs the
 whole design, and runs the planted-fault check. Everything is written under
-`build/`.
+`build/`, which you can make a link to a cache folder.
 
 Other targets:
 
@@ -25,6 +26,7 @@ Other targets:
 |---|---|
 | `make model` | Murphi models of the link protocol and the cache pipeline (rumur) |
 | `make full-case` | the model on the full-size case, checked against bwa |
+| `make tb-full` | the full-size case on `smem_chip`, cache on and off, with rates |
 | `make pnr SEED=n` | place and route of the whole design |
 | `make ooc UNIT=name` | one unit timed out of context |
 | `make release` | every release result from a clean export of `HEAD` |
