@@ -19,12 +19,12 @@ half). A tag has at most one request outstanding, so you can reuse a tag as
 soon as its response has arrived. Each engine has its own queue of 16
 requests in distributed RAM.
 
-The queue asserts ``req_hold`` from a register when it holds 8 requests or
-more. From the cycle in which ``req_hold`` rises until the cycle in which it
-falls, an engine may push at most ``REQ_HOLD_SLACK`` (8) more requests. The
-queue therefore never holds more than 8 + 8 = 16, and the engine may see the
-flag through as many registers as its issue stage needs, as long as it
-counts its pushes against the slack.
+The queue asserts ``req_hold`` from a register when it holds 7 requests or
+more. An engine may still push in the cycle in which ``req_hold`` rises, and
+then at most ``REQ_HOLD_SLACK`` (8) more until it falls. The queue therefore
+never holds more than 7 + 1 + 8 = 16, and the engine may see the flag
+through as many registers as its issue stage needs, as long as it counts its
+pushes against the slack.
 
 Slots
 -----
@@ -33,8 +33,8 @@ The array is read by lookups and written by fills through the same slot
 stream, one slot per cycle. The arbiter grants each slot to the first of
 these that wants it:
 
-1. The invalidation walk, after a core reset or on an invalidate request.
-2. The fill that is walking its waiters.
+1. The fill that is walking its waiters.
+2. The invalidation walk, after a core reset or on an invalidate request.
 3. A fill that is waiting in a channel's serve register. When both channels
    have one, they take turns.
 4. A lookup from the engine queues, round-robin over the four engines.
@@ -63,8 +63,9 @@ wide and RAM ``k`` (0 to 15) holds row bits ``36k+35 : 36k``.
    * - 575:522
      - zero
 
-The read of sixteen RAMs is registered at the RAMs and again in the fabric,
-so the compare has a full cycle of its own.
+The RAMs are ``smem_ram_sdp`` wrappers, which register the read. Their
+data is registered once next to the RAMs and again before the compare, so
+the route from sixteen RAMs and the compare each have a cycle of their own.
 
 .. list-table:: Lookup timing
    :header-rows: 1
@@ -74,11 +75,11 @@ so the compare has a full cycle of its own.
    * - ``t``
      - The arbiter pops the request and registers it.
    * - ``t+1``
-     - The registered index drives the address of all sixteen RAMs.
+     - The registered index drives the read address of all sixteen RAMs.
    * - ``t+2``
-     - The RAM output registers are loaded.
+     - The RAM data is registered next to the RAMs.
    * - ``t+3``
-     - The fabric row register is loaded.
+     - The row is registered before the compare.
    * - ``t+4``
      - The tag is compared and the miss table is searched. A hit loads the
        response register. A miss joins a waiting entry or allocates one.
@@ -134,10 +135,13 @@ allocated in state send with the miss as its only waiter.
 Channels
 --------
 
-One entry in state send goes to a channel per cycle. A forced entry goes to
-its own channel and waits while that channel is not ready. Any other entry
-goes to the ready channel with fewer entries out, or to channel A when they
-are equal. The request carries the line number and an 8-bit identifier.
+One entry in state send goes to a channel per cycle, the lowest-numbered
+one that can go. A forced entry goes to its own channel and waits while that
+channel is not ready. Any other entry goes to the ready channel with the
+lower ``queue_level``, or to channel A when they are equal. Each channel has
+one request register, which holds its request until the channel takes it.
+The entry is out from the cycle in which it is loaded into that register.
+The request carries the line number and an 8-bit identifier.
 
 .. list-table:: Channel request identifier
    :header-rows: 1
@@ -162,15 +166,18 @@ Each channel has two line registers. The assembly register takes the beats
 of a line and runs the line check as they arrive. Beats 0 to 5 feed the CRC
 (see "Line check" in the specification). Beat 6 carries the line number and
 the check field, and beat 7 the load number. In the cycle after beat 7 the
-result is registered, and the line moves to the serve register as soon as
-that register is free. The response FIFO is read whenever the assembly
-register can take a beat, so a channel drains at eight cycles a line while
-its previous line waits for a slot.
+line moves to the serve register as soon as that register is free, with the
+result of the check, its entry's line number and its attempt bit. Beat 0 of
+the next line can arrive in that same cycle, so a channel drains at eight
+cycles a line while its previous line waits for a slot.
 
-A line in the serve register is owned when its entry is in state out on the
-same channel with the same epoch. A line that is not owned is dropped without
-taking a slot. An owned line takes the next free slot and is handled by the
-outcome of its check:
+A line is owned when its entry is in state out on the same channel with the
+epoch of its identifier. Ownership is tested as the line moves into the
+serve register, and a line that is not owned is dropped there. An owned line
+stays owned, because an entry leaves state out only through its own fill or
+a reset of its channel, which clears the line registers. The line in the
+serve register takes the next free slot and is handled by the outcome of its
+check:
 
 .. list-table:: Fill outcomes
    :header-rows: 1
@@ -228,6 +235,57 @@ to different requests, except that a hit is answered five cycles after its
 slot and the waiters of one fill are answered in the order in which they
 missed, in consecutive cycles.
 
+Counters and trace
+------------------
+
+Each counter strobe is a register, high for one cycle per event.
+
+.. list-table:: Counter strobes
+   :header-rows: 1
+
+   * - Strobe
+     - Event
+   * - ``hit_event``
+     - a lookup hit
+   * - ``miss_event``
+     - a lookup missed, whether it joined an entry or allocated one
+   * - ``fill_event``
+     - a line passed its check and was written into the array
+   * - ``fail_event``
+     - an owned line failed its check
+   * - ``reissue_event``
+     - a failed line was sent again, to the other channel
+
+.. list-table:: Lookup trace (``trace_data[0]``, one word per lookup at the compare)
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 31
+     - hit
+   * - 30
+     - the miss joined an entry
+   * - 29:23
+     - tag
+   * - 22:18
+     - entry joined or allocated
+   * - 17:0
+     - line number
+
+.. list-table:: Fill trace (``trace_data[1]``, one word per fill outcome or drop)
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 31:30
+     - 0 passed, 1 failed and reissued, 2 failed on both channels, 3 dropped
+   * - 29
+     - channel
+   * - 28:23
+     - epoch and entry, as in the request identifier
+   * - 17:0
+     - line number, zero for a drop
+
 Collisions
 ----------
 
@@ -268,25 +326,29 @@ Resets
 A channel reset is seen as its ``ready`` input falling. The channel's epoch
 bit toggles, its two line registers are cleared, and every entry out on it
 returns to state send. A forced entry waits until the channel is ready again.
-Any other entry is sent at once to the other channel if it is ready. Any
-line that still returns with the old epoch is not owned and is dropped. One
-epoch bit is enough as long as a channel delivers nothing from before a
-reset once it has been reset a second time.
+Any other entry is sent at once to the other channel if it is ready.
 
-A core reset clears the queues, the pipeline, the miss table, the walk and
-the line registers, and then runs the invalidation walk. The epoch bits are
-cleared only by the power-on reset. A core reset flushes both channels and
-so drops their ``ready``, which moves both epochs on, and a line from before
-the core reset is dropped even if its entry has been allocated again.
+A request that the channel had not taken when ``ready`` fell stays in the
+request register, because a valid is never withdrawn, and the channel takes
+it in its first ready cycle. It carries the old epoch, so its line is
+dropped. The channel itself delivers nothing from before a reset, and the
+epoch also covers a line that would. One epoch bit is enough as long as no
+such line survives a second reset of its channel.
+
+A core reset clears the queues, the pipeline, the miss table, the walk, the
+line registers and the epochs, and then runs the invalidation walk. Both
+channels are flushed by the same reset and take no request before they are
+ready again.
 
 Invalidation
 ------------
 
 The invalidation walk writes a zero valid bit into all 512 rows, one per
-cycle, and holds every other slot until it has finished. It runs after a
-core reset and when the index loader asks for it at the end of a load. The
-cache reports that it is busy until the walk has finished, and the loader
-waits for that before it sets the index-valid bit.
+cycle, and holds new fills and lookups until it has finished. A fill that is
+walking its waiters finishes first. The walk runs after a core reset and on
+an ``invalidate`` pulse from the index loader at the end of a load. Requests
+that arrive meanwhile wait in their queues, so you need not wait for the
+walk before you send reads.
 
 Rates
 -----
@@ -307,8 +369,9 @@ Pipeline model
 The Murphi model ``formal/cache.m`` follows the pipeline above cycle by
 cycle: the engine queues with registered ``req_hold``, the slot arbiter, the
 four cycles from slot to compare, the rows, the miss table with its link
-table, the send rule, both line registers of each channel, the ownership
-test, the three fill outcomes and the epoch. A row read in the cycle in which
+table, the send rule with the channels' queue levels, both line registers of
+each channel, the ownership test as a line enters the serve register, the
+three fill outcomes and the epoch. A row read in the cycle in which
 the same row is written returns undefined data, so a hit on a mixed row would
 be seen as a wrong line. You run it with ``formal/run_cache.sh``, which
 builds into ``$BUILD`` (default ``build/formal``) and fails on an error, a
@@ -328,7 +391,8 @@ time-out after five minutes or a missing tool.
    * - Miss table
      - 2 entries
    * - Queues
-     - 2 requests, ``req_hold`` at 1, slack 1
+     - 2 requests, ``req_hold`` at 1, one push allowed from the cycle in
+       which ``req_hold`` rises
    * - Channels
      - 2, each holding up to 3 requests and returning them in any order and
        after any delay
@@ -365,6 +429,8 @@ epoch protects against.
      - data
    * - A response never arrives for a tag without a request
      - one response
+   * - A line in a serve register keeps its entry until it takes a slot
+     - ownership
    * - The waiters of a fill are answered in miss order
      - order
    * - No lookup is granted while a fill walks or waits
@@ -381,8 +447,8 @@ cannot cycle through several states without progress, because the only
 state that changes without a request moving is the two round-robin pointers,
 and they move only when a request or a fill moves.
 
-The model explores about 1.9 million states in two and a half minutes on
-three threads. Cover points confirm that it reaches hits, joins, a second
+The model explores about 1.9 million states in two to two and a half
+minutes on three threads. Cover points confirm that it reaches hits, joins, a second
 engine joining, a miss on a walking line, a row taken over by the other
 line, a reissue, a line bad on both channels, a push under ``req_hold``, a
 stale line and an entry returned by a reset.
@@ -413,45 +479,171 @@ is a case in the unit testbench.
      - Testbench case
    * - Fills take their own slot
      - wrong line
-     - A lookup of a row is granted in the slot in which a fill writes that
-       row.
+     - "lookups around the write slot": a lookup of a row is granted in
+       the slot in which a fill writes that row
    * - Walking entries are not searched
      - tag held twice
-     - A lookup misses on a line while that line's fill is walking its
-       waiters.
+     - "miss while the fill walks": a lookup misses on a line while that
+       line's fill is walking its waiters
    * - The walk begins with an empty slot
      - tag lost
-     - A line fails on both channels and a second miss on it reaches the
-       compare in the cycle in which its walk starts.
+     - "miss as a failed line starts its walk": a line fails on both
+       channels and a second miss on it reaches the compare as its walk
+       starts
    * - Credit counts the compare stage
      - no free entry
-     - With one free entry, two lookups in flight miss on different lines.
+     - "two misses with one free entry": with one free entry, lookups in
+       flight miss on different lines
    * - Reissue goes to the other channel
      - false fail flag
-     - A line bad only on channel A is answered with good data from B.
+     - "line bad on A only": the line is answered with good data from B
    * - A forced entry is sent when its channel is ready
      - deadlock
-     - A line fails on A while B is in reset, and is answered after B is
-       ready.
+     - "failure while B is in reset": a line fails on A while B is in
+       reset, and is answered after B is ready
    * - Ownership includes the epoch
-     - two live copies
-     - Channel A is reset with a miss out. The miss is sent to A again after
-       A is ready, and A then returns its old line. The old line is dropped.
-   * - Ownership is tested before a fill takes a slot
-     - two live copies
-     - Channel A is reset in the cycle in which a miss is sent to it. The
-       miss goes to B, and A returns the old line after it is ready. The old
-       line is dropped.
+     - serve line lost its entry
+     - "stale line after a reset": A is reset with a miss out, the miss is
+       sent to A again, and A then returns its old line, which is dropped
+   * - Ownership is tested as a line enters the serve register
+     - serve line lost its entry
+     - "reset in the cycle of a send": A is reset while a miss is presented
+       to it, the miss goes to B, and A returns the old line later
    * - Waiters join at the tail
      - out of order
-     - Three waiters on one line are answered in miss order.
+     - "three waiters in miss order"
    * - A failed line is never cached
      - bad row
-     - A line bad on both channels is requested twice and fails both times.
+     - "line bad on both, twice": the line fails both times
+   * - A channel reset clears its line registers
+     - serve line lost its entry
+     - "channel resets in mid-traffic": a reset while a checked line waits
+       for its slot
 
-Clearing the line registers on a channel reset made no difference in the
-model, because one reset cannot wrap the epoch. It is kept because a second
-reset could.
+Unit testbench
+--------------
+
+``tb/cache/run.sh`` lints the unit, builds ``tb/cache/cache_tb.sv`` with
+Verilator and runs it. You set ``BUILD`` (default ``build/cache``) and
+``SEED``. The testbench drives the four engine ports and two behavioural
+channels. A channel returns lines after a random latency and in any order,
+leaves gaps between beats, holds off requests at random, damages chosen
+lines in one of three ways (a flipped bit, another line's content, an
+earlier load number) and can leave ready for a set time. For the stale-line
+cases it can also keep requests across its reset and return them later,
+which a real channel never does.
+
+Every response is checked against the line's content, the fail flag against
+the damage on both channels, and the tags against the requests outstanding.
+Fill responses of one line must follow the order of their misses at the
+compare. Each test ends by waiting until every request is answered and the
+miss table is empty. Assertions in the RTL stop the run on a read and write
+of the rows in one cycle, a miss without a free entry, a push into a full
+queue, and a line in a serve register whose entry has moved on. The run ends
+with ``N passed, N failed``.
+
+.. list-table:: Tests
+   :header-rows: 1
+
+   * - Test
+     - What it does
+   * - hit after fill
+     - a fill, then a hit on the same line
+   * - two engines miss on one line
+     - three requests, one fetch
+   * - lookups around the write slot
+     - requests on one row at 40 offsets from the fill
+   * - miss while the fill walks
+     - a second miss at 30 offsets from the fill
+   * - miss as a failed line starts its walk
+     - a line bad on both channels, a second miss at 60 offsets
+   * - two misses with one free entry
+     - 31 lines held out by paused channels, then three more misses
+   * - line bad on A only
+     - one reissue, good data from B
+   * - failure while B is in reset
+     - the reissue waits for B
+   * - stale line after a reset
+     - an old line from A after its reset is dropped
+   * - reset in the cycle of a send
+     - a request held across the reset is taken late and its line dropped
+   * - three waiters in miss order
+     - three engines on one cold line
+   * - line bad on both, twice
+     - two fail flags, nothing cached
+   * - back-pressure slack
+     - engines push up to the slack while the invalidation walk holds the
+       arbiter, and exactly ``REQ_HOLD_SLACK`` pushes follow each rise
+   * - channel resets in mid-traffic
+     - random traffic with damage and resets of either channel
+   * - core reset in mid-traffic
+     - random traffic, a core reset, and a request in the first cycle after
+   * - cache disabled
+     - random traffic without a hit
+   * - invalidation
+     - a cached line misses after ``invalidate``
+   * - random traffic
+     - 20,000 cycles with latencies up to 400 cycles, damage and resets
+
+The testbench passes all 18 tests with seeds 1 to 6. Each fault below was
+planted alone in a copy of the RTL, and the testbench failed on each.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - a line that fails its check is cached as good
+     - wrong data
+   * - a lookup is granted in a fill's slot
+     - requests never answered
+   * - a miss joins an entry that is walking
+     - requests never answered
+   * - a failed line is reissued to the same channel
+     - fail flag on a line good on B
+   * - ``req_hold`` rises one request late
+     - push into a full queue
+   * - ownership ignores the epoch
+     - serve line lost its entry
+   * - a miss joins at the head of the waiter list
+     - waiters out of miss order
+   * - credit leaves out one lookup in flight
+     - miss with no free entry
+   * - a partial line is kept when the channel leaves ready
+     - fail flag on a good line
+
+Timing and size
+---------------
+
+``tb/cache/ooc.sh`` synthesizes the unit alone and places and routes it out
+of context at 67 MHz with seed 1.
+
+.. list-table:: Out-of-context result
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Budget
+   * - Maximum frequency
+     - 87.4 MHz
+     - 67 MHz
+   * - Logic cells (``TRELLIS_COMB``)
+     - 5,521
+     - 3,500
+   * - Flip-flops
+     - 5,932
+     -
+   * - LUT RAM cells (``TRELLIS_RAMW``)
+     - 82
+     -
+   * - EBRs
+     - 15
+     - 16
+
+The top 36 bits of a row are always zero and never read, so synthesis
+removes the sixteenth RAM. The unit is over its LUT budget. The largest
+parts are the two 64-bit CRC steps, the 512-bit selection of a serve register
+for the row write, the miss-table search and the per-entry update logic.
 
 Decisions
 ---------
@@ -460,12 +652,11 @@ Decisions
   array, instead of sending it from the line register. This removes the
   read-during-write case and the 512-bit response multiplexer, at the cost
   of one slot per fill.
-- "Shorter queue" is taken to mean fewer entries out on the channel, as
-  counted by the miss table.
+- "Shorter queue" is taken to be the channel's own ``queue_level``.
 - Misses that were out on a reset channel go to the other channel at once
   when it is ready. Only a miss forced to the reset channel waits for it.
 - A miss that finds its line walking fetches the line again instead of
   being held. This happens only to lookups granted in the four slots before
   the write slot.
-- The epoch bits survive a core reset, which needs the power-on reset at the
-  cache.
+- Ownership is tested once, as a line enters the serve register, instead of
+  when it takes a slot. This keeps the miss table out of the slot decision.

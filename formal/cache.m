@@ -170,12 +170,12 @@ begin
   return l = 0 & x.damaged[0] & x.damaged[1];
 end;
 
-function out_count(var x: state_t; c: channel_t): 0..ENTRIES;
-var n: 0..ENTRIES;
+function queue_level(var x: state_t; c: channel_t): 0..BAG;
+var n: 0..BAG;
 begin
   n := 0;
-  for j: entry_t do
-    if x.entry[j].state = E_OUT & x.entry[j].channel = c then n := n + 1; endif;
+  for i: bag_index_t do
+    if x.bag[c][i].valid then n := n + 1; endif;
   end;
   return n;
 end;
@@ -598,16 +598,11 @@ begin
     undefine s.next[h];
   endif;
 
-  -- drop fills whose entry is no longer outstanding on that channel
+  -- a line keeps its entry from the serve register to its first slot
   for k: channel_t do
-    candidates[k] := false;
+    candidates[k] := o.serve[k].valid;
     if o.serve[k].valid then
-      if owned(o, k, o.serve[k]) then
-        candidates[k] := true;
-      else
-        clear_line_reg(s.serve[k]);
-        cover "stale fill dropped" true;
-      endif;
+      assert owned(o, k, o.serve[k]) "line in a serve register lost its entry";
     endif;
   end;
 
@@ -721,7 +716,7 @@ begin
         if candidates[0] & candidates[1] then
           found := true;
           j := k;
-          if out_count(o, 1) < out_count(o, 0) then c := 1; else c := 0; endif;
+          if queue_level(o, 1) < queue_level(o, 0) then c := 1; else c := 0; endif;
         elsif candidates[0] | candidates[1] then
           found := true;
           j := k;
@@ -747,9 +742,14 @@ begin
   endif;
 
   -- Channel returns into the two line registers
+  -- drop a line whose entry is no longer out on that channel
   for k: channel_t do
     if o.assembly[k].valid & !s.serve[k].valid then
-      s.serve[k] := o.assembly[k];
+      if owned(o, k, o.assembly[k]) then
+        s.serve[k] := o.assembly[k];
+      else
+        cover "stale fill dropped" true;
+      endif;
       clear_line_reg(s.assembly[k]);
     endif;
     if deliver[k] != 0 & !s.assembly[k].valid then

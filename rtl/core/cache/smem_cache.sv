@@ -59,6 +59,18 @@ module smem_cache
     line_num_t line;
   } slot_t;
 
+  // Lowest set bit, and the index of a one-hot vector, without a priority chain
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] encode(input logic [ENTRIES-1:0] onehot);
+    logic [ENTRY_W-1:0] index;
+    index = '0;
+    for (int j = 0; j < ENTRIES; j++) if (onehot[j]) index |= ENTRY_W'(j);
+    return index;
+  endfunction
+
   // ------------------------------------------------------------ queues
 
   logic [ENGINES-1:0] queue_not_empty, pop;
@@ -88,47 +100,56 @@ module smem_cache
   line_tag_t            entry_head    [ENTRIES];
   line_tag_t            entry_tail    [ENTRIES];
   line_tag_t            link          [TAGS];
+  line_num_t            line_copy     [ENTRIES];
   logic [ENTRY_W:0]     free_count;
 
   // ----------------------------------------------------------- channels
 
   logic [1:0]                   epoch, ready_last, channel_fall;
-  logic [1:0]                   serve_valid, serve_pass, serve_clear, owned;
+  logic [1:0]                   serve_valid, serve_pass, serve_attempt, serve_clear, owned;
+  logic [1:0]                   assembly_owned, expected_attempt, dropped;
   logic [1:0][CHANNEL_ID_W-1:0] serve_id, assembly_id;
   line_t                        serve_data [2];
-  line_num_t                    expected_line [2];
-  logic [1:0][ENTRY_W-1:0]      serve_entry;
+  line_num_t                    expected_line [2], serve_line [2];
+  logic [1:0][ENTRY_W-1:0]      serve_entry, assembly_entry;
 
   assign channel_fall = ready_last & ~channel_ready;
 
   for (genvar c = 0; c < 2; c++) begin : g_fill
     smem_cache_fill u_fill (
-      .clk          (clk),
-      .reset_n      (reset_n),
-      .channel_ready(channel_ready[c]),
-      .load_number  (load_number),
-      .rsp_valid    (channel_rsp_valid[c]),
-      .rsp_ready    (channel_rsp_ready[c]),
-      .rsp_id       (channel_rsp_id[c]),
-      .rsp_data     (channel_rsp_data[c]),
-      .assembly_id  (assembly_id[c]),
-      .expected_line(expected_line[c]),
-      .serve_valid  (serve_valid[c]),
-      .serve_id     (serve_id[c]),
-      .serve_pass   (serve_pass[c]),
-      .serve_data   (serve_data[c]),
-      .serve_clear  (serve_clear[c])
+      .clk              (clk),
+      .reset_n          (reset_n),
+      .channel_ready    (channel_ready[c]),
+      .load_number      (load_number),
+      .rsp_valid        (channel_rsp_valid[c]),
+      .rsp_ready        (channel_rsp_ready[c]),
+      .rsp_id           (channel_rsp_id[c]),
+      .rsp_data         (channel_rsp_data[c]),
+      .assembly_id      (assembly_id[c]),
+      .assembly_owned   (assembly_owned[c]),
+      .expected_line    (expected_line[c]),
+      .expected_attempt (expected_attempt[c]),
+      .dropped          (dropped[c]),
+      .serve_valid      (serve_valid[c]),
+      .serve_id         (serve_id[c]),
+      .serve_pass       (serve_pass[c]),
+      .serve_line       (serve_line[c]),
+      .serve_attempt    (serve_attempt[c]),
+      .serve_data       (serve_data[c]),
+      .serve_clear      (serve_clear[c])
     );
 
-    assign expected_line[c] = entry_line[assembly_id[c][ENTRY_W-1:0]];
-    assign serve_entry[c]   = serve_id[c][ENTRY_W-1:0];
+    assign assembly_entry[c]   = assembly_id[c][ENTRY_W-1:0];
+    assign expected_line[c]    = line_copy[assembly_entry[c]];
+    assign expected_attempt[c] = entry_attempt[assembly_entry[c]];
+    assign serve_entry[c]      = serve_id[c][ENTRY_W-1:0];
 
     // A line is owned when its entry is still out on this channel with
     // the epoch the request was sent with
-    assign owned[c] = serve_valid[c] && channel_ready[c]
-                      && entry_state[serve_entry[c]] == OUT
-                      && entry_channel[serve_entry[c]] == 1'(c)
-                      && entry_epoch[serve_entry[c]] == serve_id[c][ENTRY_W];
+    assign assembly_owned[c] = entry_state[assembly_entry[c]] == OUT
+                               && entry_channel[assembly_entry[c]] == 1'(c)
+                               && entry_epoch[assembly_entry[c]] == assembly_id[c][ENTRY_W];
+    assign owned[c] = serve_valid[c] && channel_ready[c];
   end
 
   // ----------------------------------------------------------- pipeline
@@ -183,8 +204,7 @@ module smem_cache
     pop = '0;
     if (lookup_slot) pop[lookup_engine] = 1'b1;
 
-    // a line that lost its entry is dropped without a slot
-    serve_clear = serve_valid & ~owned;
+    serve_clear = '0;
     if (fill_slot) serve_clear[pick] = 1'b1;
   end
 
@@ -205,12 +225,8 @@ module smem_cache
       free[j]  = entry_state[j] == FREE;
     end
 
-    join_entry  = '0;
-    alloc_entry = '0;
-    for (int j = ENTRIES - 1; j >= 0; j--) begin
-      if (match[j]) join_entry = ENTRY_W'(j);
-      if (free[j])  alloc_entry = ENTRY_W'(j);
-    end
+    join_entry  = encode(match);
+    alloc_entry = encode(lowest(free));
     joined    = lookup_miss && |match;
     allocated = lookup_miss && !(|match);
   end
@@ -218,7 +234,7 @@ module smem_cache
   // --------------------------------------------------------------- send
 
   logic [1:0]           request_valid, can_go;
-  logic [ENTRIES-1:0]   eligible;
+  logic [ENTRIES-1:0]   eligible, send_onehot, force_bits, channel_bits;
   logic                 send;
   logic [ENTRY_W-1:0]   send_entry;
   logic                 send_channel;
@@ -230,16 +246,16 @@ module smem_cache
       can_go[c] = channel_ready[c] && (!request_valid[c] || channel_req_ready[c]);
     end
     for (int j = 0; j < ENTRIES; j++) begin
-      eligible[j] = entry_state[j] == SEND && (entry_force[j] ? can_go[entry_channel[j]] : |can_go);
+      force_bits[j]   = entry_force[j];
+      channel_bits[j] = entry_channel[j];
+      eligible[j]     = entry_state[j] == SEND && (entry_force[j] ? can_go[entry_channel[j]] : |can_go);
     end
 
-    send_entry = '0;
-    for (int j = ENTRIES - 1; j >= 0; j--) begin
-      if (eligible[j]) send_entry = ENTRY_W'(j);
-    end
-    send = |eligible;
+    send_onehot = lowest(eligible);
+    send_entry  = encode(send_onehot);
+    send        = |eligible;
 
-    if (entry_force[send_entry])     send_channel = entry_channel[send_entry];
+    if (|(send_onehot & force_bits)) send_channel = |(send_onehot & channel_bits);
     else if (&can_go)                send_channel = channel_queue_level[1] < channel_queue_level[0];
     else                             send_channel = !can_go[0];
   end
@@ -252,7 +268,7 @@ module smem_cache
       for (int c = 0; c < 2; c++) begin
         if (send && send_channel == 1'(c)) begin
           request_valid[c]    <= 1'b1;
-          channel_req_line[c] <= 20'(entry_line[send_entry]);
+          channel_req_line[c] <= 20'(line_copy[send_entry]);
           channel_req_id[c]   <= CHANNEL_ID_W'({epoch[c], send_entry});
         end else if (channel_req_ready[c]) begin
           request_valid[c] <= 1'b0;
@@ -284,6 +300,7 @@ module smem_cache
 
       // new entry for a miss
       if (allocated) begin
+        line_copy[alloc_entry]     <= stage4.line;
         entry_state[alloc_entry]   <= SEND;
         entry_line[alloc_entry]    <= stage4.line;
         entry_force[alloc_entry]   <= 1'b0;
@@ -307,7 +324,7 @@ module smem_cache
 
       // start a fill
       if (fill_slot) begin
-        if (serve_pass[pick] || entry_attempt[fill_entry]) begin
+        if (serve_pass[pick] || serve_attempt[pick]) begin
           entry_state[fill_entry] <= SERVE;
         end else begin
           entry_state[fill_entry]   <= SEND;
@@ -362,15 +379,15 @@ module smem_cache
         fill_turn <= !pick;
         if (serve_pass[pick]) begin
           write_valid <= 1'b1;
-          write_row   <= entry_line[fill_entry][INDEX_W-1:0];
+          write_row   <= serve_line[pick][INDEX_W-1:0];
           write_data  <= {{(ROW_W-VALID-1){1'b0}}, 1'b1,
-                          entry_line[fill_entry][LINE_NUM_W-1:INDEX_W], serve_data[pick]};
+                          serve_line[pick][LINE_NUM_W-1:INDEX_W], serve_data[pick]};
         end
-        if (serve_pass[pick] || entry_attempt[fill_entry]) begin
+        if (serve_pass[pick] || serve_attempt[pick]) begin
           walk_active <= 1'b1;
           walk_entry  <= fill_entry;
           walk_fail   <= !serve_pass[pick];
-          walk_line   <= entry_line[fill_entry];
+          walk_line   <= serve_line[pick];
         end
       end else if (lookup_slot) begin
         slot_q.valid <= 1'b1;
@@ -431,14 +448,13 @@ module smem_cache
 
   // ------------------------------------------------- events and trace
 
-  logic [1:0] fill_outcome, drop;
+  logic [1:0] fill_outcome;
   logic       drop_channel;
 
-  assign drop         = serve_valid & ~owned & channel_ready;
-  assign drop_channel = !drop[0];
+  assign drop_channel = !dropped[0];
 
   always_comb begin
-    if (!serve_pass[pick] && !entry_attempt[fill_entry]) fill_outcome = 2'd1;
+    if (!serve_pass[pick] && !serve_attempt[pick]) fill_outcome = 2'd1;
     else if (!serve_pass[pick])                          fill_outcome = 2'd2;
     else                                                 fill_outcome = 2'd0;
   end
@@ -462,13 +478,13 @@ module smem_cache
       trace_data[0]  <= {hit, joined, stage4.tag, allocated ? alloc_entry : join_entry,
                          stage4.line};
 
-      trace_valid[1] <= fill_slot || |drop;
+      trace_valid[1] <= fill_slot || |dropped;
       if (fill_slot) begin
         trace_data[1] <= {fill_outcome, pick, serve_id[pick][ENTRY_W], fill_entry, 5'd0,
-                          entry_line[fill_entry]};
+                          serve_line[pick]};
       end else begin
-        trace_data[1] <= {2'd3, drop_channel, serve_id[drop_channel][ENTRY_W],
-                          serve_entry[drop_channel], 5'd0, LINE_NUM_W'(0)};
+        trace_data[1] <= {2'd3, drop_channel, serve_id[drop_channel][ENTRY_W:0], 5'd0,
+                          LINE_NUM_W'(0)};
       end
     end
   end
@@ -480,6 +496,15 @@ module smem_cache
                     serve_id[1][CHANNEL_ID_W-1:ENTRY_W+1]};
 
 `ifndef SYNTHESIS
+  // A line in a serve register keeps its entry
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset_n && owned[c] && !(entry_state[serve_entry[c]] == OUT
+          && entry_channel[serve_entry[c]] == 1'(c) && entry_epoch[serve_entry[c]] == serve_id[c][ENTRY_W]))
+        $error("smem_cache: line in serve register %0d lost its entry", c);
+    end
+  end
+
   // The slot rule keeps reads and writes of the rows apart
   always_ff @(posedge clk) begin
     if (reset_n && write_valid && slot_q.valid)

@@ -13,13 +13,18 @@ module smem_cache_fill
   input  logic [CHANNEL_ID_W-1:0] rsp_id,
   input  logic [63:0]             rsp_data,
 
-  // line number expected for the line in assembly
+  // entry of the line in assembly, as the miss table holds it now
   output logic [CHANNEL_ID_W-1:0] assembly_id,
+  input  logic                    assembly_owned,
   input  line_num_t               expected_line,
+  input  logic                    expected_attempt,
+  output logic                    dropped,
 
   output logic                    serve_valid,
   output logic [CHANNEL_ID_W-1:0] serve_id,
   output logic                    serve_pass,
+  output line_num_t               serve_line,
+  output logic                    serve_attempt,
   output line_t                   serve_data,
   input  logic                    serve_clear
 );
@@ -110,20 +115,30 @@ module smem_cache_fill
     end
   end
 
-  // Hand the checked line to the serve register
+  // Hand the checked line to the serve register. A line whose entry is no
+  // longer out on this channel with this epoch is dropped here, and its
+  // entry cannot take it back later, because an entry leaves that state only
+  // through its own fill or a channel reset.
   always_ff @(posedge clk) begin
     if (move) begin
-      serve_data <= assembly_data;
-      serve_id   <= assembly_id;
-      serve_pass <= running_crc == check && line_load == load_number
-                    && line_number == {{(32-LINE_NUM_W){1'b0}}, expected_line};
+      serve_data    <= assembly_data;
+      serve_id      <= assembly_id;
+      serve_line    <= expected_line;
+      serve_attempt <= expected_attempt;
+      serve_pass    <= running_crc == check && line_load == load_number
+                       && line_number == {{(32-LINE_NUM_W){1'b0}}, expected_line};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || !channel_ready) serve_valid <= 1'b0;
-    else if (move)                  serve_valid <= 1'b1;
-    else if (serve_clear)           serve_valid <= 1'b0;
+    if (!reset_n || !channel_ready) begin
+      serve_valid <= 1'b0;
+      dropped     <= 1'b0;
+    end else begin
+      dropped <= move && !assembly_owned;
+      if (move)             serve_valid <= assembly_owned;
+      else if (serve_clear) serve_valid <= 1'b0;
+    end
   end
 
 endmodule
