@@ -60,7 +60,7 @@ if printf '%s\n' "${CASES[@]}" | grep -qx full && [ ! -f "$CASE_DIR/full.done" ]
 fi
 
 CXXFLAGS="-std=c++17 -O2 -g -Wall -Wextra -Imodel -Itb/top"
-SOURCES="sim sdram bridge host stub bench trace tests selftests main"
+SOURCES="sim sdram bridge host stub bench trace tests selftests main $(cd tb/top && ls tests_*.cpp 2>/dev/null | sed "s/\.cpp$//" | tr "\n" " ")"
 
 # loopback build
 echo "run.sh: building the loopback testbench"

@@ -1,6 +1,7 @@
 // Top-level test cases
 
 #include "tests.h"
+#include "tests_common.h"
 
 #include <algorithm>
 #include <cstdio>
@@ -11,16 +12,6 @@
 #include "trace.h"
 
 namespace tb {
-
-namespace {
-
-constexpr uint64_t kMicro = 1000 * kFemtoPerNano;
-constexpr uint64_t kMilli = 1000 * kMicro;
-
-struct CaseFiles {
-  TestIndex index;
-  std::vector<smem::Bases> reads;
-};
 
 CaseFiles load_case(const RunOptions& run, const std::string& name, uint32_t load_number) {
   CaseFiles files;
@@ -101,6 +92,25 @@ bool check(Session& session, bool condition, const std::string& what) {
   if (!condition) session.fail(what);
   return condition;
 }
+
+bool wait_idle(Session& session, Bench& bench) {
+  uint32_t status = 0;
+  for (int poll = 0; poll < 200; ++poll) {
+    if (!session.read(kRegStatus, status)) return false;
+    if (status & kStatusIdle) return true;
+    bench.sim.run_for(5 * kMicro);
+  }
+  session.fail("the chip did not go idle within 1 ms");
+  return false;
+}
+
+bool read_counters(Session& session, std::vector<uint32_t>& values) {
+  std::vector<smem::RegisterAccess> accesses;
+  for (int counter = 0; counter <= kTraceDrops; ++counter) accesses.push_back({false, uint16_t(kRegCounters + counter), 0});
+  return session.registers(accesses, &values) && values.size() == accesses.size();
+}
+
+namespace {
 
 // Cases
 
@@ -675,23 +685,6 @@ bool run_stale_data_frame(const RunOptions& run) {
   return session.passed();
 }
 
-bool wait_idle(Session& session, Bench& bench) {
-  uint32_t status = 0;
-  for (int poll = 0; poll < 200; ++poll) {
-    if (!session.read(kRegStatus, status)) return false;
-    if (status & kStatusIdle) return true;
-    bench.sim.run_for(5 * kMicro);
-  }
-  session.fail("the chip did not go idle within 1 ms");
-  return false;
-}
-
-bool read_counters(Session& session, std::vector<uint32_t>& values) {
-  std::vector<smem::RegisterAccess> accesses;
-  for (int counter = 0; counter <= kTraceDrops; ++counter) accesses.push_back({false, uint16_t(kRegCounters + counter), 0});
-  return session.registers(accesses, &values) && values.size() == accesses.size();
-}
-
 // The counters and the SDRAM models give each source's events over a capture that starts and
 // ends with the chip idle.
 bool run_trace(const RunOptions& run) {
@@ -837,6 +830,13 @@ bool run_plant_crc(const RunOptions& run) {
 
 }  // namespace
 
+std::vector<TestCase>& registered_cases() {
+  static std::vector<TestCase> cases;
+  return cases;
+}
+
+CaseRegistration::CaseRegistration(TestCase test_case) { registered_cases().push_back(std::move(test_case)); }
+
 const std::vector<TestCase>& test_cases() {
   static std::vector<TestCase> cases = {
       {"short", "small reference, stalls, flag gaps, drifting clocks, cable pull mid-frame", true, false, run_short},
@@ -865,6 +865,7 @@ const std::vector<TestCase>& test_cases() {
   static const bool merged = [] {
     const std::vector<TestCase> checks = model_checks();
     cases.insert(cases.begin(), checks.begin(), checks.end());
+    cases.insert(cases.end() - 1, registered_cases().begin(), registered_cases().end());
     return true;
   }();
   (void)merged;
