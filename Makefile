@@ -6,7 +6,7 @@ ABS_BUILD := $(abspath $(BUILD))
 .PHONY: test model-check model-tests unit-tests tb-short tb-full model full-case
 
 # CI set
-test: model-check model-tests unit-tests lint tb-short synth pack mutants
+test: model-check model-tests unit-tests lint pins-check pins-fault tb-short synth pack mutants
 	@echo "make test: every stage passed"
 
 # bit-exact model

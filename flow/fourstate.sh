@@ -5,6 +5,7 @@ set -euo pipefail
 BUILD=${BUILD:-build/flow}
 FILES=${FILES:-rtl/files.f}
 CHIP=${CHIP:-rtl/chip/smem_chip.sv}
+CORE=${CORE:-rtl/core/smem_core.sv}
 WINDOW_US=${WINDOW_US:-20}
 RUN=$BUILD/fourstate
 mkdir -p "$RUN"
@@ -19,9 +20,9 @@ grep -v -e '^rtl/top/' -e '^$' "$FILES" > "$RUN/files.f"
 grep -qx "$CHIP" "$RUN/files.f" || { echo "fourstate: $CHIP is not in $FILES"; exit 1; }
 
 # Write a testbench for the ports that the chip declares
-python3 - "$CHIP" "$WINDOW_US" > "$RUN/fourstate_tb.sv" <<'PY'
+python3 - "$CHIP" "$CORE" "$WINDOW_US" > "$RUN/fourstate_tb.sv" <<'PY'
 import re, sys
-chip, window = sys.argv[1], int(sys.argv[2])
+chip, core, window = sys.argv[1], sys.argv[2], int(sys.argv[3])
 text = re.sub(r"//.*", "", open(chip).read())
 header = re.search(r"module\s+smem_chip\b.*?\((.*?)\);", text, re.S)
 if not header:
@@ -62,6 +63,32 @@ for name, period in half.items():
 lines.append("  smem_chip dut (" + ", ".join(f".{name}" for _, _, name in ports) + ");")
 
 outputs = [(width, name) for direction, width, name in ports if direction == "output"]
+
+# Handshakes between the units, by the file that declares them and their
+# path under the chip
+handshakes = {
+    chip: ("dut", ["channel_req_valid", "channel_req_ready", "channel_write_valid", "channel_write_ready",
+                   "channel_rsp_valid", "channel_rsp_ready", "channel_ready",
+                   "rx_valid", "rx_ready", "tx_valid", "tx_ready"]),
+    core: ("dut.u_core", ["reg_valid", "reg_done", "index_valid", "record_valid", "record_ready",
+                          "trace_out_valid", "trace_out_ready", "queue_valid", "queue_ready",
+                          "load_valid", "start_valid", "release_valid", "table_valid", "table_ready",
+                          "engine_req_valid", "rsp_valid", "done_valid", "done_ready",
+                          "unload_valid", "unload_ready", "match_valid", "match_ready",
+                          "loader_req_valid", "loader_write_valid", "cache_req_valid"]),
+}
+checked = []
+for width, name in outputs:
+    mask = enable(name) if name.endswith("_out") else None
+    checked.append((name, name, mask or every_bit))
+for source, (scope, names) in handshakes.items():
+    declared = re.sub(r"//.*", "", open(source).read())
+    for name in names:
+        if not re.search(rf"\blogic\b[^;]*\b{name}\b", declared):
+            sys.exit(f"fourstate: {name} is not declared in {source}")
+        checked.append((f"{scope}.{name}", f"{scope}.{name}", every_bit))
+count = len(checked)
+
 lines += [
     "",
     "  function automatic logic any_unknown(input logic [63:0] value, input logic [63:0] checked);",
@@ -70,12 +97,11 @@ lines += [
     "    return 1'b0;",
     "  endfunction",
     "",
-    f"  logic [{len(outputs) - 1}:0] unknown, seen;",
+    f"  logic [{count - 1}:0] unknown, seen;",
     "  always_comb begin",
 ]
-for number, (width, name) in enumerate(outputs):
-    mask = enable(name) if name.endswith("_out") else None
-    lines.append(f"    unknown[{number}] = any_unknown(64'({name}), {mask or every_bit});")
+for number, (label, expression, mask) in enumerate(checked):
+    lines.append(f"    unknown[{number}] = any_unknown(64'({expression}), {mask});")
 lines += ["  end", ""]
 lines += [
     "  wire released = dut.core_reset_n === 1'b1 && dut.mem_a_reset_n === 1'b1",
@@ -97,17 +123,18 @@ lines += [
     '      $display("0 passed, 1 failed");',
     "      $finish;",
     "    end",
-    f'    $display("fourstate: every domain out of reset at %0t ns, checking {len(outputs)} outputs for {window} us", $time / 1000);',
+    f'    $display("fourstate: every domain out of reset at %0t ns, checking {len(outputs)} outputs and '
+    f'{count - len(outputs)} handshakes for {window} us", $time / 1000);',
     f"    repeat ({window} * 1000) begin",
     "      #1000;",
 ]
-for number, (width, name) in enumerate(outputs):
-    lines.append(f'      if (unknown[{number}] && !seen[{number}]) $display("fourstate: FAIL {name} is X or Z at %0t ns", $time / 1000);')
+for number, (label, expression, mask) in enumerate(checked):
+    lines.append(f'      if (unknown[{number}] && !seen[{number}]) $display("fourstate: FAIL {label} is X or Z at %0t ns", $time / 1000);')
 lines += [
     "      seen |= unknown;",
     "    end",
     "    failed = $countones(seen);",
-    f'    $display("%0d passed, %0d failed", {len(outputs)} - failed, failed);',
+    f'    $display("%0d passed, %0d failed", {count} - failed, failed);',
     "    $finish;",
     "  end",
     "endmodule",
@@ -118,7 +145,14 @@ PY
 # Compile and run with Icarus
 echo "fourstate: iverilog, smem_chip from $FILES"
 iverilog -g2012 -Wno-timescale -o "$RUN/fourstate.vvp" -s fourstate_tb -c "$RUN/files.f" "$RUN/fourstate_tb.sv" \
-  > "$RUN/iverilog.log" 2>&1 || { head -30 "$RUN/iverilog.log"; echo "fourstate: iverilog failed"; exit 1; }
+  > "$RUN/iverilog.log" 2>&1 || {
+  grep -E ": error:|: sorry:|assert|Abort" "$RUN/iverilog.log" | grep -vE "sorry: (constant selects|Case unique)" | head -30
+  echo "fourstate: iverilog rejected the source in" \
+    $(grep -E ": error:|: sorry:|assert" "$RUN/iverilog.log" | grep -vE "sorry: (constant selects|Case unique)" \
+      | grep -oE "^[^: ]+\.s?v" | sort -u)
+  echo "fourstate: FAILED, see $RUN/iverilog.log"
+  exit 1
+}
 echo "fourstate: vvp, ${WINDOW_US} us after reset"
 timeout 1800 vvp -n "$RUN/fourstate.vvp" | tee "$RUN/fourstate.log"
 grep -qE "^[0-9]+ passed, 0 failed$" "$RUN/fourstate.log"

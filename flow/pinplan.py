@@ -181,6 +181,20 @@ def check(placement, io_types, pins, ports):
     return errors
 
 
+def compare(placement, planned):
+    # A pin moved within its own bank passes the bank rules, so the LPF must
+    # also match the plan ball for ball
+    errors = []
+    for port in sorted(set(placement) | set(planned)):
+        if port not in planned:
+            errors.append(f"{port} is in the LPF but not in the pin plan")
+        elif port not in placement:
+            errors.append(f"{port} is in the pin plan but not in the LPF")
+        elif placement[port] != planned[port]:
+            errors.append(f"{port} is on {placement[port]} in the LPF, the pin plan puts it on {planned[port]}")
+    return errors
+
+
 def read_lpf(path):
     placement, io_types, frequencies = {}, {}, {}
     try:
@@ -280,9 +294,11 @@ def write_doc(path, placement, pins):
         "``constraints/smem.lpf`` and this page from the Trellis database. The script",
         "stops with an error when a port of ``smem_top_fpga`` has no pin or no I/O type,",
         "when a pin lies in bank 8 or on the wrong side, when a pin is used twice, or when",
-        "a clock is not on its dedicated pin. ``make pack`` and ``make pnr`` repeat these",
-        "checks on the ports of the synthesized netlist before nextpnr starts, and",
-        "nextpnr refuses a port that the LPF does not place.",
+        "a clock is not on its dedicated pin. ``make pins-check``, ``make pack`` and",
+        "``make pnr`` repeat these checks on the LPF, the last two on the ports of the",
+        "synthesized netlist, before nextpnr starts. They also compare the LPF with the",
+        "plan pin for pin, because a pin moved to another ball of its own bank passes",
+        "every bank rule. nextpnr refuses a port that the LPF does not place.",
         "",
         "Clock pins",
         "----------",
@@ -402,12 +418,13 @@ def main():
         source = args.top_source
     print(f"pinplan: checking {len(ports)} port bits of {source} against {args.lpf}")
     errors = check(placement, io_types, pins, ports)
+    errors += compare(placement, assign(pins, PLAN))
     for port, frequency in CLOCKS.items():
         if frequencies.get(port) != frequency:
             errors.append(f"{port} has no FREQUENCY constraint of {frequency} MHz")
     report(errors)
     banks = sorted({pins[site]["bank"] for site in placement.values()})
-    print(f"pinplan: {len(placement)} pins in banks {banks}, all {IO_TYPE}, no errors")
+    print(f"pinplan: {len(placement)} pins in banks {banks}, all {IO_TYPE}, as planned, no errors")
 
 
 if __name__ == "__main__":

@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import re
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -87,6 +88,11 @@ def main():
     lines.append(f"committed seed {committed}: {'met' if seed_passed[committed] else 'NOT MET'}, "
                  f"other seeds met: {', '.join(others) or 'none'}")
     excerpts["timing.txt"] = lines
+
+    # Seed table with each clock's worst hold slack, from the summaries that pnr.sh leaves
+    table = subprocess.run([sys.executable, str(Path(__file__).resolve().parent.parent / "flow" / "timing.py"),
+                            "table", str(flow)] + seeds, capture_output=True, text=True)
+    excerpts["seeds.md"] = (table.stdout or table.stderr).splitlines()
     for seed in seeds:
         if statuses[f"seed{seed}"].startswith("passed") and not seed_passed[seed]:
             statuses[f"seed{seed}"] = "failed, a clock or hold check is not met"

@@ -81,14 +81,17 @@ module smem_trace
 
   logic enabled, triggered_mode, arm_level, arm_last, arm_rise;
   capture_state_t state;
-  logic capturing, holding_clear;
+  logic capturing, holding_clear, abort;
 
   assign enabled        = control[0];
   assign triggered_mode = control[1];
   assign arm_level      = control[0] & control[1] & control[2];
   assign arm_rise       = arm_level & !arm_last;
-  assign capturing      = enabled && (!triggered_mode || state inside {CAPTURE_PRE, CAPTURE_POST});
-  assign holding_clear  = triggered_mode && !(state inside {CAPTURE_PRE, CAPTURE_POST});
+  assign capturing      = enabled && (!triggered_mode || state == CAPTURE_PRE || state == CAPTURE_POST);
+  // A capture stopped before its trigger drops the words still held, as it
+  // drops those in the buffer
+  assign holding_clear  = triggered_mode && !(state == CAPTURE_PRE || state == CAPTURE_POST)
+                          || abort;
 
   // Count cycles. The reset value makes the first cycle after reset stamp 0.
   logic [STAMP_W-1:0] now;
@@ -219,10 +222,10 @@ module smem_trace
   end
 
   // Form the gap markers
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++)
-      for (int i = 0; i < GROUP_SIZE; i++)
-        marker_payload[g][i*8 +: 8] = reportable[g*GROUP_SIZE + i] ? lost_count[g*GROUP_SIZE + i] : '0;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_marker
+    for (genvar i = 0; i < GROUP_SIZE; i++) begin : g_count
+      assign marker_payload[g][i*8 +: 8] = reportable[g*GROUP_SIZE + i] ? lost_count[g*GROUP_SIZE + i] : '0;
+    end
   end
 
   // Select the word
@@ -307,14 +310,15 @@ module smem_trace
     write_word <= select_word;
   end
 
-  assign write_enable  = write_valid && (!triggered_mode || state inside {CAPTURE_PRE, CAPTURE_POST});
+  assign write_enable  = write_valid && (!triggered_mode || state == CAPTURE_PRE || state == CAPTURE_POST);
   assign full          = stored == POINTER_W'(BUFFER_DEPTH)
                          || (stored == POINTER_W'(BUFFER_DEPTH - 1) && write_valid);
   assign drain_allowed = !(triggered_mode && state == CAPTURE_PRE);
 
   // Waiting for the trigger, the buffer is a ring that drops its oldest word
   always_comb begin
-    if (!triggered_mode)               select_enable = !full;
+    if (abort)                         select_enable = 1'b0;
+    else if (!triggered_mode)          select_enable = !full;
     else if (state == CAPTURE_PRE)     select_enable = 1'b1;
     else if (state == CAPTURE_POST)    select_enable = !full;
     else                               select_enable = 1'b0;
@@ -339,7 +343,7 @@ module smem_trace
   // --------------------------------------------------------------- trigger
 
   logic [31:0] key, sequence_left;
-  logic        hit0, hit1, sequence_second, trigger, abort;
+  logic        hit0, hit1, sequence_second, trigger;
   logic [11:0] post_left;
 
   // Compare the word being written
@@ -385,7 +389,8 @@ module smem_trace
             if (sequence_left == 32'd1) sequence_second <= 1'b1;
           end
           if (trigger) begin
-            state     <= post_depth == '0 ? CAPTURE_DONE : CAPTURE_POST;
+            if (post_depth == '0) state <= CAPTURE_DONE;
+            else                  state <= CAPTURE_POST;
             post_left <= post_depth;
           end
         end
