@@ -58,9 +58,29 @@ Writing
 -------
 
 A word moves from the FPGA to the bridge on a rising edge at which
-``usb_wr_n`` and ``usb_txe_n`` are both low. The FPGA holds a word until such
-an edge. It drives the bus only while ``usb_oe_n`` is high, and leaves one
-idle cycle between reading and writing.
+``usb_wr_n`` and ``usb_txe_n`` are both low. The FPGA drives the bus only
+while ``usb_oe_n`` is high, and leaves one idle cycle between reading and
+writing.
+
+The PHY sees ``usb_txe_n`` one edge late, through its capture register, so
+it cannot know whether a word moved before it presents the next one. It
+therefore strobes a new word at every edge for which the last flag it has
+seen was low, and keeps each word until the flag of its edge has been seen.
+When a strobed word turns out refused, the word strobed at the following
+edge is dropped as well, and both are sent again, in order, once the flag is
+seen low. With the flag low the PHY writes a word at every edge (400 MB/s),
+and each high spell of the flag costs one edge more than its length.
+
+This is correct only if the bridge meets the following rule, which is
+assumed and must be confirmed for the chosen part:
+
+- once ``usb_txe_n`` is high at an edge, it is still high at the next edge.
+
+Otherwise a refused word can be followed by its successor being taken, and
+the upstream stream is reordered. For a bridge that can refuse a single
+edge, set the PHY parameter ``WRITE_EVERY_CYCLE`` to 0. The PHY then leaves
+an edge between strobes, learns the outcome of every word before the next
+one, and writes at most one word every other cycle (200 MB/s).
 
 Cable loss
 ----------
@@ -80,45 +100,81 @@ Every bridge pin of the FPGA has its register in the I/O cell of the pin, on
 
    * - Pins
      - Registers per pin
-     - Value at configuration
+     - Asynchronous usb reset
+     - Value at configuration and in reset
    * - ``usb_data``
      - output, enable, capture
+     - yes
      - output 0, enable 1 (released), capture 0
    * - ``usb_be``
      - enable, capture
+     - yes
      - enable 1 (released), capture 0
    * - ``usb_rxf_n``, ``usb_txe_n``
      - capture
-     - 0
+     - no
+     - 0 at configuration
    * - ``usb_rd_n``, ``usb_oe_n``, ``usb_wr_n``
      - output
+     - yes
      - 1
 
 The byte enable outputs are a constant 1, so they have no output register.
 ``usb_reset_n`` comes from the oscillator domain and stays in the fabric.
 
 The PHY follows the rules of the SDRAM pin registers (SDRAM Channel, Pin
-registers). No pin register has a reset or a clock enable, each data and byte
-enable pin has its own active-low enable register wired to the tristate
-input of its pad, and copies of one value carry ``keep``. The PHY differs in
-three points, because an extra cycle on the pins would halve the write rate:
+registers) with one exception. Each data and byte enable pin has its own
+active-low enable register wired to the tristate input of its pad, copies
+of one value carry ``keep``, and no pin register has a clock enable. Unlike
+the SDRAM pins, the strobe and enable registers take the usb domain reset
+(``usb_reset_n`` of the PHY, from its reset synchronizer) as an
+asynchronous set. An I/O cell has one reset for all its registers, so the
+data output and capture registers of the same pins take it too, as an
+asynchronous reset to 0.
 
-- The strobes are decoded from the next state of the PHY's state machine,
-  so their registers need no reset and add no cycle. The state machine
-  follows the pins through its own state, since a pin register must have no
-  other load.
-- The data output registers load the next word or a fabric copy of the held
-  word in every cycle, because they have no clock enable. The next word
-  comes from a prefetch register, so no pin path starts at the FIFO RAM.
-- The enables follow the current state one cycle late, so their 36 pins are
-  reached from registers alone. A write burst starts with one cycle in which
-  the PHY prepares the bus, and the bus is released one cycle after the last
-  write cycle, so at least two idle cycles separate reading and writing.
+Every strobe and enable pin register loads a flop or one LUT of flops:
 
-The strobe and enable registers carry an initial value of 1. Configuration
-loads every register with its set or reset value, so the bus is released and
-no strobe is asserted before the first ``usb_clk`` edge. This has not been
-checked on a board.
+- ``usb_oe_n`` and ``usb_rd_n`` load plan flops that decode the state of the
+  PHY's state machine, and the data and byte enable registers load the
+  inverse of the plan flop ``writing``. These pins therefore follow the state
+  one cycle late.
+- ``usb_wr_n`` loads one LUT of ``writing``, the captured ``usb_txe_n`` and
+  the valid flag of the next word.
+- ``usb_data`` loads the next word from a fabric register, so no pin path
+  starts at the FIFO RAM.
+
+The plan flops take the core reset straight from its synchronizer in the usb
+domain, and the rest of the PHY takes it through one more flop
+(``enabled``). A state machine follows the pins through its own copies,
+since a pin register must have no other load.
+
+Pins during and after reset
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - ``usb_rd_n``, ``usb_oe_n``, ``usb_wr_n``
+     - ``usb_data``, ``usb_be``
+   * - FPGA configuration
+     - high
+     - released
+   * - usb domain in reset, ``usb_clk`` running or stopped
+     - high from the moment the reset is asserted, without a clock edge
+     - released, without a clock edge
+   * - first edges after the usb reset ends
+     - high for at least one edge, then as the state machine decides
+     - released until the first write
+   * - core reset reaching the usb domain
+     - high from the second ``usb_clk`` edge after the synchronized core
+       reset falls, while it lasts
+     - released from the same edge
+
+On the ASIC target no configuration value exists, and the asynchronous set
+holds the strobes inactive from power-up for as long as the reset
+sequencer holds the usb reset, so no strobe can glitch at the first bridge
+clock edge. The FPGA configuration values have not been checked on a board.
 
 Timing budget
 -------------
@@ -226,8 +282,9 @@ the static placer, then ``flow/crossings.py``, and checks:
 
 - in the synthesized netlist, that 109 flops carry ``syn_useioff`` and that
   every bridge pad connects straight to its flops, which share the clock,
-  have no reset and no clock enable, and start at the values in the table
-  above,
+  have no clock enable and start at the values in the table above, that the
+  flag captures have no reset, and that every other pin register has an
+  asynchronous reset from one net,
 - in nextpnr's log, that 43 I/O logic cells were created (41 bridge pins
   and the two forwarded SDRAM clocks) without an error,
 - in the routed design, that 35 output, 36 enable and 38 capture registers
@@ -243,7 +300,9 @@ the static placer, then ``flow/crossings.py``, and checks:
    SEED=2 BUILD=build/link/io2 tb/link/iocells.sh
 
 The script prints each step and check, and exits non-zero when a check fails
-or a tool stops. It runs in about 45 seconds. nextpnr lists only 32 of the
+or a tool stops. It runs in about 45 seconds. With a copy of the PHY whose
+strobe registers had a synchronous reset (``PHY_RTL`` set to the copy), the
+netlist check failed on the three strobe pins. nextpnr lists only 32 of the
 38 capture nets in its report (those of ``usb_data``), so the check requires
 those 32.
 
@@ -257,31 +316,48 @@ those 32.
      - Worst capture route
    * - 1
      - 109
-     - 117.4 MHz
-     - 1.29 ns
-     - 5.51 ns
+     - 146.2 MHz
+     - 4.89 ns
+     - 5.15 ns
    * - 2
      - 109
-     - 115.0 MHz
-     - 1.12 ns
-     - 5.35 ns
+     - 142.6 MHz
+     - 5.21 ns
+     - 5.15 ns
    * - 3
      - 109
-     - 112.6 MHz
-     - 0.93 ns
-     - 5.50 ns
+     - 147.4 MHz
+     - 4.73 ns
+     - 5.15 ns
    * - 4
      - 109
-     - 114.0 MHz
-     - 1.04 ns
-     - 5.60 ns
+     - 149.9 MHz
+     - 4.69 ns
+     - 5.54 ns
+
+These figures are from the working tree of 2026-12-20, after the strobe and
+enable registers were fed from plan flops. Before that change, seeds 1 to 4
+gave 112.6 to 117.4 MHz and 0.93 to 1.29 ns of slack into a pin register.
 
 ``flow/crossings.py`` passed on every seed for both crossings between
 clk_core and clk_usb.
+
+The PHY alone, timed with ``make ooc UNIT=smem_bridge_phy
+CLOCKS="clk_usb=133 clk_core=67"`` (seed 1, on the working tree of
+2026-12-20), reached 181.7 MHz on clk_usb and 229.1 MHz on clk_core, with
+274 LUT4, 480 flip-flops and 3 EBRs. Its worst clk_usb path runs from the
+upstream FIFO RAM into the word pair register (5.5 ns).
 
 The first build with the registers in the I/O cells reached only 81 MHz on
 seed 1, and a second one 93 MHz. Both lost the cycle to routing between the
 top edge and logic placed well inside the device. The enable decision was
 then taken from the registered state, the next word prefetched out of the
-FIFO RAM, and the read-room compare registered, which gave the figures
-above.
+FIFO RAM, and the read-room compare registered. The second place and route
+of the whole design still missed clk_usb (90.0 to 93.5 MHz) on the path from
+the usb reset synchronizer through the next-state logic into ``usb_oe_n``,
+which the plan flops now cut. A place and route of the whole design
+(``make pnr SEED=1`` on the working tree of 2026-12-20) gave 121.77 MHz on
+clk_usb against 93.47 MHz in the second run. Its worst clk_usb path (8.2 ns,
+6.1 ns of it routing) runs from the ``usb_txe_n`` capture register through
+the next-state logic and the write strobe decision into a counter flop of
+the PHY. The strobe and enable pin registers are not on it.

@@ -72,7 +72,12 @@ Using the channel
 -----------------
 
 You send a request when ``ready`` is high. A read is taken in the cycle in
-which ``req_valid`` and ``req_ready`` are both high. A write request is
+which ``req_valid`` and ``req_ready`` are both high. Requests and write
+beats enter a two-entry skid buffer ahead of the request FIFO, and
+``req_ready`` and ``write_ready`` leave flops. Each is decided a cycle ahead
+from the next state, the next fill of the buffer and the next beat count,
+so a request can be taken in every cycle while the request FIFO has room,
+and ``req_ready`` falls in the same cycle as ``ready``. A write request is
 followed by exactly eight beats on ``write_valid``/``write_data``, word 0
 first, and ``req_ready`` stays low until the last of them has been taken. The
 id of a write is ignored. Ids of reads that are outstanding together must
@@ -254,7 +259,12 @@ Resets
        ``ready`` as soon as it sees the mem side down
 
 ``ready`` is low while either side is in reset or the SDRAM is being
-initialized, and no request is taken then. Both FIFOs have their two halves
+initialized, and no request is taken then. ``req_ready`` and
+``write_ready`` clear at the first clk_core edge of a core reset. A
+mem-domain reset alone reaches the core side through two-flop
+synchronizers, so requests can still be taken for up to three clk_core
+cycles after it is asserted. They are lost with every other request when
+``ready`` falls. Both FIFOs have their two halves
 reset at overlapping times. The core holds its halves in reset until it has
 seen the mem side's halves in reset, and the mem side releases its own only
 after the core has released. ``ready`` rises when the mem side reports its
@@ -508,7 +518,7 @@ efficiency and a line every 20 memory cycles, against the target of 70%
    * - 4000 random reads with 24 in flight
      - 400.0 MB/s, mean latency 3.82 us
    * - single reads on an idle channel
-     - 0.44 us from request taken to last beat
+     - 0.46 us from request taken to last beat
 
 With 24 lines in flight the latency is set by the core's drain rate (24 lines
 at 6.25 million lines a second is 3.84 us), not by the SDRAM.
@@ -550,18 +560,25 @@ data and an outstanding id.
    * - power-up
      - no request taken during the 400-cycle wait and initialization, a
        request held from the start is taken in the first cycle of ``ready``
-     - pass, latency 0.44 us
+     - pass, latency 0.46 us
    * - write and read back
      - 513 writes, then 1151 reads with data and ids checked, out-of-order
        returns, one ``line_event`` per line
-     - pass, 738 out of order
+     - pass, 763 out of order
    * - random traffic
      - 15% writes, half of them followed at once by a read of the same
        line, 30% response stalls, 20% request gaps
-     - pass, 2348 out of order
+     - pass, 2312 out of order
    * - response back-pressure
      - response port held for 4000 cycles while reads keep coming
-     - pass, 108 outstanding, ``queue_level`` 31
+     - pass, 111 outstanding, ``queue_level`` 31
+   * - request port
+     - reads taken on consecutive cycles, write requests and beats taken on
+       consecutive cycles, then ``req_ready`` falling and rising while
+       ``ready`` stays high as the request FIFO fills behind a held response
+       port. In every phase, no port is ready while either reset is asserted
+     - pass, runs of 49 reads and 78 write transfers, 479 cycles refused,
+       22 refusals ended by a take
    * - channel re-initialization
      - ``reinit`` in mid-traffic, ``ready`` low in the next cycle, one SDRAM
        re-initialization, first-cycle access returns correct data
@@ -579,9 +596,17 @@ data and an outstanding id.
      - pass, 400.0 MB/s
    * - refresh
      - over the whole run, every gap at most 976 cycles
-     - pass, 544 refreshes, longest gap 957
+     - pass, 565 refreshes, longest gap 958
 
-Seeds 1 to 12 all gave 9 passed, 0 failed. Each of the faults below was
+The script then runs ``tb/channel/fourstate_channel.sv`` in Icarus Verilog
+13. It holds both resets for 20 core cycles, releases them, and sends eight
+reads against a data bus that reads back zero. It fails when a control
+output of the channel (the ready, valid and event outputs, ``queue_level``
+and the SDRAM command, mask and enable pins) is X or Z after the resets
+were applied, or when a read does not return its eight beats. It passed,
+with 64 beats for 8 reads.
+
+Seeds 1 to 6 all gave 10 passed, 0 failed. Each of the faults below was
 planted in a copy of the sources, and the testbench failed.
 
 .. list-table::
@@ -607,6 +632,8 @@ planted in a copy of the sources, and the testbench failed.
      - data mismatch, 8 phases fail
    * - one data enable held high
      - enables disagree, 6 phases fail
+   * - ``req_ready`` set without the skid buffer's room check
+     - data mismatch, 8 phases fail
 
 The last three were planted in the sources with the pin registers in the
 I/O cells.
@@ -668,6 +695,41 @@ pads has no I/O cells.
      - 39
    * - EBRs (response FIFO)
      - 2
+
+The table above was measured before the request port was registered. With
+the skid buffer in place, ``make ooc UNIT=smem_channel
+CLOCKS="clk_mem=167 clk_core=67"`` (seed 1, on the working tree of
+2026-12-20) gave the figures below. The run times the channel alone, so the
+path that the second place and route of the whole design missed, from
+``beats_left`` through ``req_ready`` into the cache, is not in it. With
+``req_ready`` leaving a flop, that path now starts at the flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clk_mem Fmax
+     - 194.2 MHz
+   * - clk_core Fmax
+     - 196.2 MHz
+   * - LUT4, carry cells, flip-flops
+     - 724, 113, 977
+   * - LUT RAM (TRELLIS_DPR16X4), EBRs
+     - 55, 2
+
+The skid buffer adds 16 LUT RAM cells (two entries of 64 bits) and one
+cycle to every request, so a single read on an idle channel now takes
+0.46 us instead of 0.44 us.
+
+A place and route of the whole design (``make pnr SEED=1`` on the working
+tree of 2026-12-20, which also holds other units' changes since the second
+place and route) met every clock with no hold violation. clk_core reached
+72.07 MHz against 47.41 MHz in the second run, and its worst path (13.9 ns)
+now lies inside the cache, from the loader's ownership flag through the
+cache's credit check and send choice to its channel request registers. No
+path through a channel's ``req_ready`` is among the worst. Only seed 1 was
+run.
 
 The critical clk_mem path of seed 1 runs from the FIFO-live flag into the
 next-line register, five logic levels. The first placement reached only
@@ -737,7 +799,11 @@ check fails or a tool stops. It runs in about 75 seconds.
      - 3.77 ns
 
 ``flow/crossings.py`` passed on every seed. It lists only the core and mem
-crossings, because the capture register now runs on clk_mem.
+crossings, because the capture register now runs on clk_mem. After the
+request port was registered, seed 1 was run again on the working tree of
+2026-12-20 and gave 240 registers in I/O cells, 184.4 MHz on clk_mem, a
+capture arrival of 1.91 to 3.44 ns and 4.46 ns as the worst path into a pin
+register. Seeds 2 to 4 were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -787,8 +853,13 @@ script failed.
 Limitations
 -----------
 
-The unit testbench is two-state. The RTL compiles under Icarus, but no
-four-state run of the channel alone has been made. The I/O cell check uses
+The unit testbench is two-state. The RTL elaborates under Icarus Verilog
+13 (``iverilog -g2012``), which only warns that it makes some processes
+sensitive to whole vectors, but the testbench uses associative arrays and
+has not been run there, so no four-state run of the channel alone has been
+made. The testbench drives ``reinit`` and the core reset between clock
+edges. Driven at the edge, they raced with the flops in Verilator, and the
+``reinit`` pulse was seen by one process and missed by another. The I/O cell check uses
 a test chip, because the complete chip does not build yet, and must be
 repeated on the full design. The pin timing rules use the Trellis figures
 and assumed board figures, so φ and ``READ_LATENCY`` must be set again from

@@ -95,7 +95,15 @@ the request and its clearing form a complete handshake without a separate
 acknowledgement.
 
 The bridge read and write strobes are gated by a second copy of the core
-reset, synchronized to ``clk_usb``. The link layer sees the usb reset as the
+reset, synchronized to ``clk_usb``. The strobes (``usb_rd_n``, ``usb_oe_n``,
+``usb_wr_n``) and the bus enables leave I/O cell registers that the usb
+domain reset sets asynchronously, so they are inactive from the moment that
+reset is asserted, with ``usb_clk`` running or stopped, and on the ASIC from
+power-up. After the usb reset ends they stay inactive for at least one edge.
+During a core reset alone they are inactive from the second ``usb_clk`` edge
+after the synchronized core reset falls. The pin-by-pin behaviour is given
+in the bridge pin document (FIFO Bridge Pins, Pins during and after reset).
+The link layer sees the usb reset as the
 ``usb_reset`` input of ``smem_link``, which is the sequencer's usb reset
 passed through a two-flop synchronizer into ``clk_core``.
 

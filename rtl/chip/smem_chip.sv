@@ -111,8 +111,9 @@ module smem_chip
   logic [1:0][4:0]              channel_queue_level;
   logic [1:0]                   channel_line_event, channel_busy_event;
 
-  logic        rx_valid, rx_ready, tx_valid, tx_ready;
-  logic [31:0] rx_data, tx_data;
+  logic        rx_valid, rx_ready, tx_valid, tx_ready, tx_pair;
+  logic [31:0] rx_data;
+  logic [63:0] tx_data;
 
   // Power-on reset for the state that survives a core reset
   logic power_reset_n;
@@ -158,7 +159,8 @@ module smem_chip
     .rx_data            (rx_data),
     .tx_valid           (tx_valid),
     .tx_ready           (tx_ready),
-    .tx_data            (tx_data)
+    .tx_data            (tx_data),
+    .tx_pair            (tx_pair)
   );
 
   // SDRAM channels
@@ -249,6 +251,7 @@ module smem_chip
     .tx_valid        (tx_valid),
     .tx_ready        (tx_ready),
     .tx_data         (tx_data),
+    .tx_pair         (tx_pair),
     .usb_data_out    (usb_data_out),
     .usb_data_oe_n   (usb_data_oe_n),
     .usb_data_in     (usb_data_in),

@@ -1,8 +1,9 @@
 // FIFO bridge PHY
 
 module smem_bridge_phy #(
-  parameter int FIFO_DEPTH = 512,
-  parameter int BURST      = 128
+  parameter int FIFO_DEPTH        = 512,
+  parameter int BURST             = 128,
+  parameter bit WRITE_EVERY_CYCLE = 1'b1
 ) (
   input  logic        clk_usb,
   input  logic        usb_reset_n,
@@ -15,24 +16,23 @@ module smem_bridge_phy #(
   output logic [31:0] rx_data,
   input  logic        tx_valid,
   output logic        tx_ready,
-  input  logic [31:0] tx_data,
+  input  logic [63:0] tx_data,
+  input  logic        tx_pair,
 
-  // Bridge pins, each from or into a register in its I/O cell. The strobes
-  // and enables start inactive because configuration loads every register
-  // with its set or reset value, and these registers have no reset input.
-  /* verilator lint_off PROCASSINIT */
+  // Bridge pins, each from or into a register in its I/O cell. FPGA
+  // configuration loads each register with its asynchronous set or reset
+  // value, so no initial value is given.
   (* syn_useioff *) output logic [31:0] usb_data_out,
-  (* syn_useioff *) output logic [31:0] usb_data_oe_n = '1,
+  (* syn_useioff *) output logic [31:0] usb_data_oe_n,
   input  logic [31:0] usb_data_in,
   output logic [3:0]  usb_be_out,
-  (* syn_useioff *) output logic [3:0]  usb_be_oe_n = '1,
+  (* syn_useioff *) output logic [3:0]  usb_be_oe_n,
   input  logic [3:0]  usb_be_in,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
-  (* syn_useioff *) output logic        usb_rd_n = 1'b1,
-  (* syn_useioff *) output logic        usb_oe_n = 1'b1,
-  (* syn_useioff *) output logic        usb_wr_n = 1'b1
-  /* verilator lint_on PROCASSINIT */
+  (* syn_useioff *) output logic        usb_rd_n,
+  (* syn_useioff *) output logic        usb_oe_n,
+  (* syn_useioff *) output logic        usb_wr_n
 );
 
   localparam int LEVEL_W = $clog2(FIFO_DEPTH) + 1;
@@ -46,7 +46,7 @@ module smem_bridge_phy #(
   logic [31:0]        down_data;
   logic [LEVEL_W-1:0] down_level;
   logic               up_valid, up_ready;
-  logic [31:0]        up_data;
+  logic [64:0]        up_data;
 
   smem_fifo_async #(.WIDTH(32), .DEPTH(FIFO_DEPTH)) u_down (
     .write_clk  (clk_usb),
@@ -63,12 +63,14 @@ module smem_bridge_phy #(
     .read_level ()
   );
 
-  smem_fifo_async #(.WIDTH(32), .DEPTH(FIFO_DEPTH)) u_up (
+  // The upstream FIFO holds a word pair per entry, and the pair flag says
+  // whether its upper word is valid
+  smem_fifo_async #(.WIDTH(65), .DEPTH(FIFO_DEPTH / 2)) u_up (
     .write_clk  (clk_core),
     .write_reset(!core_reset_n),
     .write_valid(tx_valid),
     .write_ready(tx_ready),
-    .write_data (tx_data),
+    .write_data ({tx_pair, tx_data}),
     .write_level(),
     .read_clk   (clk_usb),
     .read_reset (!usb_reset_n),
@@ -78,71 +80,122 @@ module smem_bridge_phy #(
     .read_level ()
   );
 
-  // Input registers
+  // Registered strobe enable
+  logic enabled;
+
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n) enabled <= 1'b0;
+    else              enabled <= usb_core_reset_n;
+  end
+
+  // Input registers. The data and byte enable captures share their I/O
+  // cells with registers that have the asynchronous usb reset, so they take
+  // it too.
   (* syn_useioff *) logic        rxf_q, txe_q;
   (* syn_useioff *) logic [31:0] data_in_q;
   (* syn_useioff *) logic [3:0]  be_in_q;
 
   always_ff @(posedge clk_usb) begin
-    rxf_q     <= usb_rxf_n;
-    txe_q     <= usb_txe_n;
-    data_in_q <= usb_data_in;
-    be_in_q   <= usb_be_in;
+    rxf_q <= usb_rxf_n;
+    txe_q <= usb_txe_n;
   end
 
-  // Words that moved at the last edge
-  logic read_strobe_q, write_strobe_q, word_in, word_out;
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n) begin
+      data_in_q <= '0;
+      be_in_q   <= '0;
+    end else begin
+      data_in_q <= usb_data_in;
+      be_in_q   <= usb_be_in;
+    end
+  end
 
-  assign word_in  = read_strobe_q && !rxf_q;
-  assign word_out = write_strobe_q && !txe_q;
+  // Reads
+  //
+  // The read strobe pins follow the state one cycle late through plan flops,
+  // and rd_seen lines up with the capture of the edge that they strobed.
+  logic oe_plan_n, rd_plan_n, rd_pin, rd_seen, word_in;
 
-  // Drop a word without all byte enables, so that its frame fails its CRC
+  assign word_in    = rd_seen && !rxf_q;
   assign down_valid = word_in && &be_in_q;
   assign down_data  = data_in_q;
 
-  // Prefetch the next word into the fabric, because the RAM output is too
-  // slow to reach the far data pins in one cycle
-  logic        next_valid, take, enabled;
-  logic [31:0] next_data;
+  // Upstream pairs into single words
+  logic [63:0] pack_data;
+  logic [1:0]  pack_left;
+  logic        word_valid, word_take;
+  logic [31:0] word;
 
-  assign enabled  = usb_core_reset_n;
-  assign up_ready = enabled && (!next_valid || take);
-
-  always_ff @(posedge clk_usb) begin
-    if (!usb_reset_n || !enabled) next_valid <= 1'b0;
-    else if (up_ready)            next_valid <= up_valid;
-    if (up_ready && up_valid) next_data <= up_data;
-  end
-
-  // Held word, refilled when empty or when it has just moved
-  logic hold_valid;
-
-  assign take = enabled && next_valid && (!hold_valid || word_out);
+  assign word_valid = pack_left != '0;
+  assign word       = pack_data[31:0];
+  assign up_ready   = enabled && (pack_left == '0 || (pack_left == 2'd1 && word_take));
 
   always_ff @(posedge clk_usb) begin
-    if (!usb_reset_n || !enabled) hold_valid <= 1'b0;
-    else if (take)                hold_valid <= 1'b1;
-    else if (word_out)            hold_valid <= 1'b0;
+    if (!enabled) begin
+      pack_left <= '0;
+    end else if (up_ready && up_valid) begin
+      pack_data <= up_data[63:0];
+      pack_left <= up_data[64] ? 2'd2 : 2'd1;
+    end else if (word_take) begin
+      pack_data <= {32'b0, pack_data[63:32]};
+      pack_left <= pack_left - 1'b1;
+    end
   end
 
-  // The pin register has no clock enable, so it reloads from a fabric copy
-  // of the held word in every cycle without a take. Both carry keep so that
-  // synthesis cannot fold them into one register with an enable.
-  (* keep *) logic [31:0] held_data;
+  // Write ring
+  //
+  // Words wait in a four-entry ring until the bridge is known to have taken
+  // them. usb_txe_n is seen one edge late, so a word is strobed while the
+  // last flag seen was low, and the next word follows on the next edge
+  // before the outcome is known. When a strobed word turns out refused, the
+  // word strobed after it is dropped, and both are sent again once the flag
+  // is seen low. This relies on the bridge holding usb_txe_n high for at
+  // least two edges once it rises, because the dropped word must not move.
+  logic [31:0] ring [4];
+  logic [2:0]  ring_fill, ring_done, ring_send;
+  logic [2:0]  send_base, send_next, fill_next;
+  logic        live_now, live_prev, rewind, moved, strobe;
+  logic        writing, fresh_valid;
+  logic [31:0] fresh_word;
+
+  assign rewind = live_prev && txe_q;
+  assign moved  = live_prev && !txe_q;
+
+  assign word_take = word_valid && 3'(ring_fill - ring_done) != 3'd4;
+  assign fill_next = ring_fill + 3'(word_take);
+
+  assign strobe    = writing && !txe_q && fresh_valid;
+  assign send_base = rewind ? ring_done : ring_send;
+  assign send_next = send_base + 3'(strobe);
 
   always_ff @(posedge clk_usb) begin
-    if (take) held_data <= next_data;
+    if (word_take) ring[ring_fill[1:0]] <= word;
   end
 
-  for (genvar i = 0; i < 32; i++) begin : g_data_out
-    (* keep *)
-    always_ff @(posedge clk_usb) usb_data_out[i] <= take ? next_data[i] : held_data[i];
+  always_ff @(posedge clk_usb) begin
+    if (!enabled) begin
+      ring_fill   <= '0;
+      ring_done   <= '0;
+      ring_send   <= '0;
+      live_now    <= 1'b0;
+      live_prev   <= 1'b0;
+      fresh_valid <= 1'b0;
+    end else begin
+      ring_fill  <= fill_next;
+      ring_done  <= ring_done + 3'(moved);
+      ring_send  <= send_next;
+      live_prev  <= live_now && !rewind;
+      live_now   <= strobe;
+
+      // Leave an edge between strobes when the bridge may refuse single
+      // edges, so that every outcome is known before the next word
+      fresh_valid <= send_next != fill_next && (WRITE_EVERY_CYCLE || !strobe);
+    end
+    fresh_word <= word_take && ring_fill == send_next ? word : ring[send_next[1:0]];
   end
 
   // Direction control
-  typedef enum logic [2:0] {
-    IDLE, READ_OPEN, READ, READ_CLOSE, DRIVE, WRITE_STROBE, WRITE_CHECK
-  } state_t;
+  typedef enum logic [2:0] {IDLE, READ_OPEN, READ, READ_CLOSE, WRITE} state_t;
 
   localparam int BURST_W = $clog2(BURST + 1);
 
@@ -158,7 +211,7 @@ module smem_bridge_phy #(
 
   assign room       = down_ready && level_ok;
   assign want_read  = enabled && !rxf_q && room;
-  assign have_word  = take || (hold_valid && !word_out);
+  assign have_word  = ring_send != ring_fill || rewind;
   assign stop_write = !enabled || !have_word
                    || (want_read && (txe_q || burst >= BURST_W'(BURST)));
 
@@ -169,7 +222,7 @@ module smem_bridge_phy #(
       // Pick a direction, alternating when both are wanted
       IDLE: begin
         if (want_read && !(enabled && have_word && !txe_q && prefer_write)) state_next = READ_OPEN;
-        else if (enabled && have_word && !txe_q)                             state_next = DRIVE;
+        else if (enabled && have_word && !txe_q)                             state_next = WRITE;
       end
 
       // The bridge drives the bus from the edge after usb_oe_n falls
@@ -179,79 +232,83 @@ module smem_bridge_phy #(
         if (!want_read || (have_word && burst >= BURST_W'(BURST))) state_next = READ_CLOSE;
       end
 
-      // Leave one idle cycle before the bus is driven
+      // IDLE leaves the bus free for one more edge after usb_oe_n rises
       READ_CLOSE: state_next = IDLE;
 
-      // Turn the bus round one cycle ahead of the first strobe
-      DRIVE: state_next = enabled && have_word ? WRITE_STROBE : IDLE;
-
-      WRITE_STROBE: state_next = WRITE_CHECK;
-
-      // The strobe stays off for this cycle because usb_txe_n is seen a
-      // cycle late through its input register. Whether the word moved is
-      // known only now, and the next word must not be presented before.
-      WRITE_CHECK: state_next = stop_write ? IDLE : WRITE_STROBE;
+      WRITE: if (stop_write) state_next = IDLE;
 
       default: state_next = IDLE;
     endcase
 
     // Stop reading at once when the core goes into reset
     if (!enabled && (state == READ_OPEN || state == READ)) state_next = READ_CLOSE;
-
-    if (!usb_reset_n) state_next = IDLE;
   end
 
-  always_ff @(posedge clk_usb) begin
-    state <= state_next;
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
     if (!usb_reset_n) begin
+      state        <= IDLE;
       prefer_write <= 1'b0;
       burst        <= '0;
+      oe_plan_n    <= 1'b1;
+      rd_plan_n    <= 1'b1;
+      writing      <= 1'b0;
+      rd_pin       <= 1'b0;
+      rd_seen      <= 1'b0;
     end else begin
-      if (state == IDLE) burst <= '0;
-      if (state == READ) burst <= burst + 1'b1;
-      if (state == WRITE_CHECK && word_out) burst <= burst + 1'b1;
-      if (state_next == READ_CLOSE && state == READ) prefer_write <= have_word;
-      if (state == WRITE_CHECK && stop_write)        prefer_write <= 1'b0;
+      state <= state_next;
+      if (state_next != state) burst <= '0;
+      else if (state == READ || (state == WRITE && strobe)) burst <= burst + 1'b1;
+      if (state == READ && state_next == READ_CLOSE) prefer_write <= have_word;
+      if (state == WRITE && state_next == IDLE)     prefer_write <= 1'b0;
+
+      // Take the core reset straight from its synchronizer here, so that
+      // the strobes stop as soon as they did before the plan flops
+      oe_plan_n <= !(usb_core_reset_n && (state_next == READ_OPEN || state_next == READ));
+      rd_plan_n <= !(usb_core_reset_n && state_next == READ);
+      writing   <= usb_core_reset_n && state_next == WRITE;
+      rd_pin    <= !rd_plan_n;
+      rd_seen   <= rd_pin;
     end
   end
 
-  // Strobes and enables
+  // Pin registers
   //
-  // The strobes are Moore outputs of the state, so their I/O cell registers
-  // load the value decoded from the next state and need no reset of their
-  // own. The FSM follows the pins through its own state, since a pin register
-  // must have no other load.
-  logic next_reading, next_read_strobe, next_write_strobe, release_bus;
-
-  assign next_reading      = state_next == READ_OPEN || state_next == READ;
-  assign next_read_strobe  = state_next == READ;
-  assign next_write_strobe = state_next == WRITE_STROBE;
-
-  // The enables follow the current state instead, one cycle late, so that
-  // their 36 pins are reached from registers alone. DRIVE turns the bus on
-  // with the first strobe, and the bus is released one cycle after the
-  // last write cycle.
-  assign release_bus = !usb_reset_n
-                    || !(state == DRIVE || state == WRITE_STROBE || state == WRITE_CHECK);
-
-  always_ff @(posedge clk_usb) begin
-    usb_oe_n       <= !next_reading;
-    usb_rd_n       <= !next_read_strobe;
-    usb_wr_n       <= !next_write_strobe;
-    read_strobe_q  <= state == READ;
-    write_strobe_q <= state == WRITE_STROBE;
+  // Each strobe and enable pin register loads a plan flop or one LUT of
+  // flops, and the asynchronous usb reset holds it inactive from power-up,
+  // so that no strobe can glitch before the first bridge clock edge.
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n) begin
+      usb_oe_n <= 1'b1;
+      usb_rd_n <= 1'b1;
+      usb_wr_n <= 1'b1;
+    end else begin
+      usb_oe_n <= oe_plan_n;
+      usb_rd_n <= rd_plan_n;
+      usb_wr_n <= !strobe;
+    end
   end
 
-  // Keep one enable register per pin, because a merged register cannot
-  // drive the tristate input of more than one pad
-  for (genvar i = 0; i < 32; i++) begin : g_data_oe
+  // Keep one register per pin, because a merged register cannot drive the
+  // tristate input of more than one pad
+  for (genvar i = 0; i < 32; i++) begin : g_data
     (* keep *)
-    always_ff @(posedge clk_usb) usb_data_oe_n[i] <= release_bus;
+    always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+      if (!usb_reset_n) begin
+        usb_data_oe_n[i] <= 1'b1;
+        usb_data_out[i]  <= 1'b0;
+      end else begin
+        usb_data_oe_n[i] <= !writing;
+        usb_data_out[i]  <= fresh_word[i];
+      end
+    end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_be_oe
     (* keep *)
-    always_ff @(posedge clk_usb) usb_be_oe_n[i] <= release_bus;
+    always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+      if (!usb_reset_n) usb_be_oe_n[i] <= 1'b1;
+      else              usb_be_oe_n[i] <= !writing;
+    end
   end
 
   // The byte enables are a constant 1, so their outputs have no register

@@ -19,7 +19,8 @@ module smem_link
   input  logic [31:0] rx_data,
   output logic        tx_valid,
   input  logic        tx_ready,
-  output logic [31:0] tx_data,
+  output logic [63:0] tx_data,
+  output logic        tx_pair,
   input  logic        usb_reset,
 
   output logic        queue_write_valid,
@@ -133,7 +134,8 @@ module smem_link
   logic [SIZE_W-1:0]   frame_size  [WINDOW_FRAMES];
   logic                window_read;
   logic [WINDOW_W-1:0] window_read_address;
-  logic [31:0]         window_read_data;
+  logic [WINDOW_W-2:0] window_even_address;
+  logic [31:0]         window_even_data, window_odd_data;
 
   // trace
   logic [71:0]         trace_buffer [TRACE_BUFFER];
@@ -144,15 +146,14 @@ module smem_link
   seq_t                trace_seq;
 
   // transmitter
-  typedef enum logic [2:0] {TX_IDLE, TX_HEADER, TX_PAYLOAD, TX_CRC, TX_DRAIN} tx_state_t;
+  typedef enum logic {TX_IDLE, TX_SEND} tx_state_t;
   typedef enum logic [1:0] {KIND_RESULT, KIND_REGRESP, KIND_STATUS, KIND_TRACE} tx_kind_t;
   typedef enum logic [2:0] {SOURCE_WORD, SOURCE_WINDOW, SOURCE_KEPT, SOURCE_TRACE, SOURCE_CRC} source_t;
 
   tx_state_t           tx_state;
   tx_kind_t            tx_kind;
-  logic [31:0]         tx_word1, tx_word2, tx_word3;
-  logic [2:0]          tx_header_index;
-  logic [15:0]         tx_length, tx_index;
+  logic [31:0]         tx_word1, tx_word2, tx_word3, header_crc;
+  logic [15:0]         tx_length, tx_index, tx_last, tx_payload;
   logic [WINDOW_W-1:0] tx_address;
   logic [1:0]          tx_part;
   logic [TRACE_W-1:0]  tx_trace;
@@ -166,20 +167,23 @@ module smem_link
   logic                status_request, status_due, header_changed, credit_changed;
   logic [HOLD_W-1:0]   status_timer;
 
-  logic                issue, issue_crc_in;
-  source_t             issue_source;
-  logic [31:0]         issue_word;
-  logic                stage_valid, stage_crc_in, stage_kept_zero;
-  source_t             stage_source;
-  logic [31:0]         stage_word, stage_data, running_crc;
-  logic                late_valid, late_crc_in;
-  logic [31:0]         late_data;
+  logic [1:0]          issue_count, issue_payload;
+  logic                issue_skip, tx_room;
+  source_t             issue_source [2];
+  logic [31:0]         issue_word [2];
+  logic [1:0]          issue_crc_in, issue_lanes;
+  logic [1:0]          stage_valid, stage_crc_in, stage_kept_zero;
+  source_t             stage_source [2];
+  logic [31:0]         stage_word [2], stage_data [2], running_crc;
+  logic                stage_skip, stage_window_odd;
   logic [3:0]          stage_kept_index;
-  logic [71:0]         stage_trace_word;
+  logic [71:0]         stage_trace_word [2];
   logic [1:0]          stage_part;
-  logic [31:0]         out_word [4];
-  logic [2:0]          out_count;
-  logic [1:0]          out_head, out_tail;
+  logic [1:0]          late_valid, late_crc_in;
+  logic [31:0]         late_data [2];
+  logic [31:0]         out_word [8];
+  logic [3:0]          out_count;
+  logic [2:0]          out_head, out_tail;
 
   // ------------------------------------------------------------- receiver
 
@@ -295,9 +299,10 @@ module smem_link
           replay[1]    <= header_word[1];
           replay[2]    <= header_word[2];
           replay[3]    <= in_data;
-          replay_count <= 3'd4;
-          replay_index <= '0;
-          rx_state     <= HUNT;
+          replay_count    <= 3'd4;
+          replay_index    <= '0;
+          rx_state        <= HUNT;
+          bad_frame_event <= 1'b1;
         end else if (header_good) begin
           frame_type      <= candidate_type;
           frame_seq       <= candidate_seq;
@@ -319,7 +324,12 @@ module smem_link
           ack_request     <= candidate_current;
           ack_value       <= header_word[1][15:0];
           frame_event     <= 1'b1;
-          rx_state        <= candidate_length == '0 ? CHECK : PAYLOAD;
+
+          // Answer a frame of an old count with STATUS, because the host
+          // may have lost the one that announced the reset
+          if (!candidate_current) status_request <= 1'b1;
+          if (candidate_length == '0) rx_state <= CHECK;
+          else                        rx_state <= PAYLOAD;
         end
 
         PAYLOAD: if (in_take) begin
@@ -477,14 +487,28 @@ module smem_link
 
   // -------------------------------------------------------- result window
 
-  smem_ram_sdp #(.WIDTH(32), .DEPTH(WINDOW_WORDS)) u_window (
+  // Even and odd words sit in separate RAMs, so that the transmitter can
+  // read any two neighbours in one cycle
+  assign window_even_address = (WINDOW_W-1)'((WINDOW_W+1)'(window_read_address) + 1'b1 >> 1);
+
+  smem_ram_sdp #(.WIDTH(32), .DEPTH(WINDOW_WORDS / 2)) u_window_even (
     .clk          (clk),
-    .write        (record_take),
-    .write_address(fill_address[WINDOW_W-1:0]),
+    .write        (record_take && !fill_address[0]),
+    .write_address(fill_address[WINDOW_W-1:1]),
     .write_data   (record_data),
     .read         (window_read),
-    .read_address (window_read_address),
-    .read_data    (window_read_data)
+    .read_address (window_even_address),
+    .read_data    (window_even_data)
+  );
+
+  smem_ram_sdp #(.WIDTH(32), .DEPTH(WINDOW_WORDS / 2)) u_window_odd (
+    .clk          (clk),
+    .write        (record_take && fill_address[0]),
+    .write_address(fill_address[WINDOW_W-1:1]),
+    .write_data   (record_data),
+    .read         (window_read),
+    .read_address (window_read_address[WINDOW_W-1:1]),
+    .read_data    (window_odd_data)
   );
 
   // A frame is closed when it is full or the record stream has paused. A
@@ -608,52 +632,118 @@ module smem_link
   assign result_sending  = tx_kind == KIND_RESULT  && tx_state != TX_IDLE;
   assign regresp_sending = tx_kind == KIND_REGRESP && tx_state != TX_IDLE;
   assign trace_sending   = tx_kind == KIND_TRACE   && tx_state != TX_IDLE;
-  assign trace_done      = tx_kind == KIND_TRACE   && tx_state == TX_DRAIN && !stage_valid && !late_valid;
+  assign trace_done      = tx_kind == KIND_TRACE   && tx_state == TX_SEND && tx_index == tx_last
+                          && issue_count != '0;
 
-  // Issue a word when the output FIFO has room for it and for the staged one
+  // Issue
+  //
+  // A frame is a run of words numbered from the sync word: 0 sync, 1 to 3
+  // header, 4 header CRC, then the payload and last the payload CRC. Two
+  // neighbouring words are issued a cycle. The payload CRC goes alone, and
+  // only once no payload word is left in the stage, because the running CRC
+  // takes its words from the late stage.
+  assign tx_last = tx_length + 16'd5;
+  assign tx_room = 4'(out_count) + 4'(stage_valid[0]) + 4'(stage_valid[1])
+                 + 4'(late_valid[0]) + 4'(late_valid[1]) <= 4'd6;
+
+  function automatic logic is_payload(input logic [15:0] index, input logic [15:0] last);
+    return index >= 16'd5 && index < last;
+  endfunction
+
   always_comb begin
-    issue               = 1'b0;
-    issue_crc_in        = 1'b0;
-    issue_source        = SOURCE_WORD;
-    issue_word          = '0;
-    window_read         = 1'b0;
-    window_read_address = tx_address;
-    if ({1'b0, out_count} + (stage_valid ? 4'd1 : 4'd0) + (late_valid ? 4'd1 : 4'd0) <= 4'd3
-        && !usb_reset) begin
-      case (tx_state)
-        TX_HEADER: begin
-          issue        = 1'b1;
-          issue_crc_in = tx_header_index != 3'd0 && tx_header_index != 3'd4;
-          case (tx_header_index)
-            3'd0:    issue_word = FRAME_SYNC;
-            3'd1:    issue_word = tx_word1;
-            3'd2:    issue_word = tx_word2;
-            3'd3:    issue_word = tx_word3;
-            default: issue_source = SOURCE_CRC;
-          endcase
-          if (tx_header_index == 3'd4 && stage_valid && stage_crc_in) issue = 1'b0;
+    issue_count = '0;
+    if (tx_state == TX_SEND && tx_room && !usb_reset) begin
+      if (tx_index == tx_last)               issue_count = (stage_valid & stage_crc_in) == '0 ? 2'd1 : 2'd0;
+      else if (tx_index + 16'd1 == tx_last) issue_count = 2'd1;
+      else                                   issue_count = 2'd2;
+    end
+    issue_lanes = issue_count == 2'd2 ? 2'b11 : issue_count == 2'd1 ? 2'b01 : 2'b00;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [15:0] index;
+      index = tx_index + 16'(lane);
+      issue_word[lane]   = '0;
+      issue_source[lane] = SOURCE_WORD;
+      issue_crc_in[lane] = 1'b0;
+      case (index)
+        16'd0:   issue_word[lane] = FRAME_SYNC;
+        16'd1:   issue_word[lane] = tx_word1;
+        16'd2:   issue_word[lane] = tx_word2;
+        16'd3:   issue_word[lane] = tx_word3;
+        16'd4:   issue_word[lane] = header_crc;
+        default: begin
+          if (index == tx_last) begin
+            issue_source[lane] = SOURCE_CRC;
+          end else begin
+            issue_crc_in[lane] = 1'b1;
+            case (tx_kind)
+              KIND_RESULT:  issue_source[lane] = SOURCE_WINDOW;
+              KIND_REGRESP: issue_source[lane] = SOURCE_KEPT;
+              default:      issue_source[lane] = SOURCE_TRACE;
+            endcase
+          end
         end
-        TX_PAYLOAD: begin
-          issue         = 1'b1;
-          issue_crc_in  = 1'b1;
-          case (tx_kind)
-            KIND_RESULT: begin
-              issue_source = SOURCE_WINDOW;
-              window_read  = 1'b1;
-            end
-            KIND_REGRESP: issue_source = SOURCE_KEPT;
-            default:      issue_source = SOURCE_TRACE;
-          endcase
-        end
-        // A CRC word waits a cycle after the last word it covers, which
-        // reaches the CRC register only from the late stage
-        TX_CRC: begin
-          issue        = !(stage_valid && stage_crc_in);
-          issue_source = SOURCE_CRC;
-        end
-        default: issue = 1'b0;
       endcase
     end
+    issue_crc_in  = issue_crc_in & issue_lanes;
+    issue_payload = 2'(issue_crc_in[0]) + 2'(issue_crc_in[1]);
+    issue_skip    = tx_index == 16'd4;
+
+    window_read         = issue_count != '0 && tx_kind == KIND_RESULT;
+    window_read_address = tx_address;
+  end
+
+  // CRC of one or two words, written as one parity per CRC bit. The CRC is
+  // linear, so each bit is the parity of the input bits whose unit vectors
+  // set it, and the columns are computed once at elaboration. Chaining the
+  // serial form in one cycle gave a path of 28 LUTs.
+  function automatic logic [64*32-1:0] one_word_columns();
+    logic [63:0] unit;
+    for (int k = 0; k < 64; k++) begin
+      unit = 64'(1) << k;
+      one_word_columns[32*k +: 32] = crc32c_word(unit[63:32], unit[31:0]);
+    end
+  endfunction
+
+  function automatic logic [96*32-1:0] two_word_columns();
+    logic [95:0] unit;
+    for (int k = 0; k < 96; k++) begin
+      unit = 96'(1) << k;
+      two_word_columns[32*k +: 32] = crc32c_word(crc32c_word(unit[95:64], unit[63:32]), unit[31:0]);
+    end
+  endfunction
+
+  localparam logic [64*32-1:0] ONE_WORD_COLUMNS = one_word_columns();
+  localparam logic [96*32-1:0] TWO_WORD_COLUMNS = two_word_columns();
+
+  function automatic logic [31:0] crc_one(input logic [31:0] crc, input logic [31:0] word);
+    logic [63:0] inputs;
+    logic [31:0] result;
+    inputs = {crc, word};
+    result = '0;
+    for (int k = 0; k < 64; k++)
+      if (inputs[k]) result = result ^ ONE_WORD_COLUMNS[32*k +: 32];
+    return result;
+  endfunction
+
+  function automatic logic [31:0] crc_two(input logic [31:0] crc, input logic [31:0] first,
+                                          input logic [31:0] second);
+    logic [95:0] inputs;
+    logic [31:0] result;
+    inputs = {crc, first, second};
+    result = '0;
+    for (int k = 0; k < 96; k++)
+      if (inputs[k]) result = result ^ TWO_WORD_COLUMNS[32*k +: 32];
+    return result;
+  endfunction
+
+  // Compute the header CRC from the registered header words over two
+  // cycles, ahead of word 4
+  logic [31:0] header_crc_first;
+
+  always_ff @(posedge clk) begin
+    header_crc_first <= crc_one(32'hFFFFFFFF, tx_word1);
+    header_crc       <= crc_two(header_crc_first, tx_word2, tx_word3);
   end
 
   always_ff @(posedge clk) begin
@@ -682,18 +772,18 @@ module smem_link
 
       case (tx_state)
         TX_IDLE: if (tx_start) begin
-          tx_header_index <= '0;
-          tx_state        <= TX_HEADER;
-          tx_index        <= '0;
-          tx_part         <= '0;
-          tx_trace        <= '0;
-          status_due      <= 1'b0;
-          status_timer    <= '0;
-          sent_ack        <= header_ack;
-          sent_ack2       <= header_ack2;
-          sent_credit     <= header_credit;
-          sent_flags      <= header_flags;
-          tx_word3        <= {header_credit, header_ack2};
+          tx_state     <= TX_SEND;
+          tx_index     <= '0;
+          tx_payload   <= '0;
+          tx_part      <= '0;
+          tx_trace     <= '0;
+          status_due   <= 1'b0;
+          status_timer <= '0;
+          sent_ack     <= header_ack;
+          sent_ack2    <= header_ack2;
+          sent_credit  <= header_credit;
+          sent_flags   <= header_flags;
+          tx_word3     <= {header_credit, header_ack2};
 
           if (start_regresp) begin
             tx_kind       <= KIND_REGRESP;
@@ -726,23 +816,19 @@ module smem_link
           end
         end
 
-        TX_HEADER: if (issue) begin
-          tx_header_index <= tx_header_index + 1'b1;
-          if (tx_header_index == 3'd4) tx_state <= tx_length == '0 ? TX_CRC : TX_PAYLOAD;
+        TX_SEND: if (issue_count != '0) begin
+          tx_index   <= tx_index + 16'(issue_count);
+          tx_payload <= tx_payload + 16'(issue_payload);
+          tx_address <= tx_address + WINDOW_W'(issue_payload);
+          if (issue_payload == 2'd2) begin
+            tx_part  <= tx_part == 2'd0 ? 2'd2 : tx_part - 2'd1;
+            if (tx_part != 2'd0) tx_trace <= tx_trace + 1'b1;
+          end else if (issue_payload == 2'd1) begin
+            tx_part  <= tx_part == 2'd2 ? 2'd0 : tx_part + 2'd1;
+            if (tx_part == 2'd2) tx_trace <= tx_trace + 1'b1;
+          end
+          if (tx_index == tx_last) tx_state <= TX_IDLE;
         end
-
-        TX_PAYLOAD: if (issue) begin
-          tx_index   <= tx_index + 1'b1;
-          tx_address <= tx_address + 1'b1;
-          tx_part    <= tx_part == 2'd2 ? 2'd0 : tx_part + 1'b1;
-          if (tx_part == 2'd2) tx_trace <= tx_trace + 1'b1;
-          if (tx_index + 1'b1 == tx_length) tx_state <= TX_CRC;
-        end
-
-        TX_CRC: if (issue) tx_state <= TX_DRAIN;
-
-        // Let the CRC word leave the stage before the next frame is chosen
-        TX_DRAIN: if (!stage_valid && !late_valid) tx_state <= TX_IDLE;
 
         default: tx_state <= TX_IDLE;
       endcase
@@ -752,55 +838,90 @@ module smem_link
     end
   end
 
-  // Stage: a registered word or a window RAM word, and the running CRC
+  // Stage: registered words, window RAM words and the running CRC. A lane's
+  // payload offset is its lane number, less one when lane 0 carries the
+  // header CRC.
   always_ff @(posedge clk) begin
-    if (!reset_n || usb_reset) stage_valid <= 1'b0;
-    else                       stage_valid <= issue;
-    if (issue) begin
-      stage_source     <= issue_source;
-      stage_crc_in     <= issue_crc_in;
-      stage_word       <= issue_word;
-      stage_kept_index <= tx_index[3:0];
-      stage_kept_zero  <= tx_index[4:0] >= kept_done;
-      stage_trace_word <= trace_buffer[tx_trace[TRACE_W-2:0]];
-      stage_part       <= tx_part;
+    if (!reset_n || usb_reset) stage_valid <= '0;
+    else                       stage_valid <= issue_lanes;
+    if (issue_count != '0) begin
+      stage_source[0]     <= issue_source[0];
+      stage_source[1]     <= issue_source[1];
+      stage_word[0]       <= issue_word[0];
+      stage_word[1]       <= issue_word[1];
+      stage_crc_in        <= issue_crc_in;
+      stage_skip          <= issue_skip;
+      stage_window_odd    <= tx_address[0];
+      stage_kept_index    <= tx_payload[3:0];
+      stage_kept_zero[0]  <= tx_payload[4:0] >= kept_done;
+      stage_kept_zero[1]  <= 5'(tx_payload[4:0] + 5'(!issue_skip)) >= kept_done;
+      stage_trace_word[0] <= trace_buffer[tx_trace[TRACE_W-2:0]];
+      stage_trace_word[1] <= trace_buffer[(TRACE_W-1)'(tx_trace + 1'b1)];
+      stage_part          <= tx_part;
     end
   end
 
-  always_comb begin
-    case (stage_source)
-      SOURCE_WINDOW: stage_data = window_read_data;
-      SOURCE_KEPT:   stage_data = stage_kept_zero ? '0 : kept[stage_kept_index];
-      SOURCE_TRACE:  stage_data = stage_part == 2'd0 ? stage_trace_word[31:0]
-                                : stage_part == 2'd1 ? stage_trace_word[63:32]
-                                : {24'b0, stage_trace_word[71:64]};
-      SOURCE_CRC:    stage_data = running_crc;
-      default:       stage_data = stage_word;
+  function automatic logic [31:0] trace_part(input logic [71:0] trace_word, input logic [1:0] part);
+    case (part)
+      2'd0:    return trace_word[31:0];
+      2'd1:    return trace_word[63:32];
+      default: return {24'b0, trace_word[71:64]};
     endcase
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic offset;
+      offset = lane == 1 && !stage_skip;
+      case (stage_source[lane])
+        SOURCE_WINDOW: stage_data[lane] = stage_window_odd ^ offset ? window_odd_data : window_even_data;
+        SOURCE_KEPT:   stage_data[lane] = stage_kept_zero[lane] ? '0
+                                        : kept[4'(stage_kept_index + 4'(offset))];
+        SOURCE_TRACE: begin
+          if (offset && stage_part == 2'd2) stage_data[lane] = trace_part(stage_trace_word[1], 2'd0);
+          else stage_data[lane] = trace_part(stage_trace_word[0], offset ? stage_part + 2'd1 : stage_part);
+        end
+        SOURCE_CRC:    stage_data[lane] = running_crc;
+        default:       stage_data[lane] = stage_word[lane];
+      endcase
+    end
   end
 
   // Late stage, so that the RAM output does not run into the CRC
   always_ff @(posedge clk) begin
-    if (!reset_n || usb_reset) late_valid <= 1'b0;
+    if (!reset_n || usb_reset) late_valid <= '0;
     else                       late_valid <= stage_valid;
-    late_data   <= stage_data;
-    late_crc_in <= stage_valid && stage_crc_in;
+    late_data[0] <= stage_data[0];
+    late_data[1] <= stage_data[1];
+    late_crc_in  <= stage_valid & stage_crc_in;
   end
 
-  // The header CRC and then the payload CRC run through one register
+  // Payload CRC over up to two words a cycle
   always_ff @(posedge clk) begin
-    if (tx_state == TX_IDLE || stage_valid && stage_source == SOURCE_CRC)
+    if (tx_state == TX_IDLE || stage_valid[0] && stage_source[0] == SOURCE_CRC)
       running_crc <= 32'hFFFFFFFF;
-    else if (late_valid && late_crc_in)
-      running_crc <= crc32c_word(running_crc, late_data);
+    else if (late_crc_in == 2'b11)
+      running_crc <= crc_two(running_crc, late_data[0], late_data[1]);
+    else if (late_crc_in == 2'b01)
+      running_crc <= crc_one(running_crc, late_data[0]);
+    else if (late_crc_in == 2'b10)
+      running_crc <= crc_one(running_crc, late_data[1]);
   end
 
-  // Output FIFO of four words
-  assign tx_valid = out_count != '0;
-  assign tx_data  = out_word[out_head];
+  // Output queue of eight words. A word pair leaves whenever two are held.
+  // A single word leaves only when nothing follows it, so that the PHY's
+  // FIFO entries mostly carry two words.
+  logic [1:0] out_take;
+
+  assign tx_pair  = out_count >= 4'd2;
+  assign tx_valid = tx_pair || (out_count == 4'd1 && tx_state == TX_IDLE
+                                && stage_valid == '0 && late_valid == '0);
+  assign tx_data  = {out_word[out_head + 3'd1], out_word[out_head]};
+  assign out_take = tx_valid && tx_ready ? (tx_pair ? 2'd2 : 2'd1) : 2'd0;
 
   always_ff @(posedge clk) begin
-    if (late_valid) out_word[out_tail] <= late_data;
+    if (late_valid[0]) out_word[out_tail]        <= late_data[0];
+    if (late_valid[1]) out_word[out_tail + 3'd1] <= late_data[1];
   end
 
   always_ff @(posedge clk) begin
@@ -809,9 +930,9 @@ module smem_link
       out_head  <= '0;
       out_tail  <= '0;
     end else begin
-      if (late_valid)           out_tail <= out_tail + 1'b1;
-      if (tx_valid && tx_ready) out_head <= out_head + 1'b1;
-      out_count <= out_count + (late_valid ? 3'd1 : 3'd0) - (tx_valid && tx_ready ? 3'd1 : 3'd0);
+      out_tail  <= out_tail + 3'(late_valid[0]) + 3'(late_valid[1]);
+      out_head  <= out_head + 3'(out_take);
+      out_count <= out_count + 4'(late_valid[0]) + 4'(late_valid[1]) - 4'(out_take);
     end
   end
 

@@ -69,23 +69,41 @@ module smem_channel #(
 
   typedef enum logic [1:0] {CORE_DOWN, CORE_RISE, CORE_UP} core_state_t;
 
-  core_state_t state;
+  core_state_t state, state_next;
   logic        core_fifo_reset;
   logic        request_room;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      CORE_UP:
+        if (reinit || !core_mem_ready) state_next = CORE_DOWN;
+
+      CORE_DOWN:
+        if (!reinit && core_fifo_reset && !core_mem_ready && core_reinit_ack == reinit_request)
+          state_next = CORE_RISE;
+
+      CORE_RISE:
+        if (reinit)                                                   state_next = CORE_DOWN;
+        else if (core_mem_ready && !core_reinit_ack && request_room) state_next = CORE_UP;
+
+      default: state_next = CORE_DOWN;
+    endcase
+    if (!core_reset_n) state_next = CORE_DOWN;
+  end
 
   // A reinit drops ready at once. The FIFO halves are reset a cycle later
   // and released only after the mem side has reset its own halves.
   always_ff @(posedge clk_core) begin
+    state <= state_next;
     if (!core_reset_n) begin
-      state           <= CORE_DOWN;
       core_live       <= 1'b0;
       reinit_request  <= 1'b0;
       core_fifo_reset <= 1'b1;
     end else begin
       case (state)
         CORE_UP: begin
-          if (reinit || !core_mem_ready) begin
-            state          <= CORE_DOWN;
+          if (state_next == CORE_DOWN) begin
             core_live      <= 1'b0;
             reinit_request <= reinit;
           end
@@ -95,8 +113,7 @@ module smem_channel #(
           core_fifo_reset <= 1'b1;
           if (reinit) begin
             reinit_request <= 1'b1;
-          end else if (core_fifo_reset && !core_mem_ready && core_reinit_ack == reinit_request) begin
-            state           <= CORE_RISE;
+          end else if (state_next == CORE_RISE) begin
             core_live       <= 1'b1;
             reinit_request  <= 1'b0;
             core_fifo_reset <= 1'b0;
@@ -105,38 +122,65 @@ module smem_channel #(
 
         CORE_RISE: begin
           if (reinit) begin
-            state          <= CORE_DOWN;
             core_live      <= 1'b0;
             reinit_request <= 1'b1;
-          end else if (core_mem_ready && !core_reinit_ack && request_room) begin
-            state <= CORE_UP;
           end
         end
 
-        default: state <= CORE_DOWN;
+        default: ;
       endcase
     end
   end
 
   assign ready = state == CORE_UP;
 
-  // Requests and write beats into the request FIFO
+  // Request port
+  //
+  // Requests and write beats enter a two-entry skid buffer, so that req_ready
+  // and write_ready leave flops. Each ready is decided a cycle ahead from the
+  // next state, the next fill and the next beat count, and it only promises
+  // room for one entry.
 
-  logic [3:0]  beats_left;
-  logic        request_push;
-  logic [63:0] request_entry;
+  logic [3:0]  beats_left, beats_next;
+  logic [63:0] skid [2];
+  logic [1:0]  skid_count, skid_next;
+  logic        skid_head, port_push, request_push;
+  logic [63:0] port_entry, request_entry;
 
-  assign req_ready   = ready && request_room && beats_left == 0;
-  assign write_ready = ready && request_room && beats_left != 0;
+  assign port_push  = (req_valid && req_ready) || (write_valid && write_ready);
+  assign port_entry = write_ready ? write_data : {35'd0, req_write, req_id, req_line};
 
-  assign request_push  = (req_valid && req_ready) || (write_valid && write_ready);
-  assign request_entry = beats_left != 0 ? write_data
-                                         : {35'd0, req_write, req_id, req_line};
+  assign request_push  = ready && skid_count != '0 && request_room;
+  assign request_entry = skid[skid_head];
+
+  always_comb begin
+    beats_next = beats_left;
+    if (req_valid && req_ready && req_write) beats_next = 4'd8;
+    else if (write_valid && write_ready)     beats_next = beats_left - 1'b1;
+    if (!ready) beats_next = '0;
+
+    skid_next = skid_count + 2'(port_push) - 2'(request_push);
+    if (!ready) skid_next = '0;
+  end
 
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n || !ready)               beats_left <= '0;
-    else if (req_valid && req_ready && req_write) beats_left <= 4'd8;
-    else if (write_valid && write_ready)       beats_left <= beats_left - 1'b1;
+    if (port_push) skid[skid_head ^ skid_count[0]] <= port_entry;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      beats_left  <= '0;
+      skid_count  <= '0;
+      skid_head   <= 1'b0;
+      req_ready   <= 1'b0;
+      write_ready <= 1'b0;
+    end else begin
+      beats_left  <= beats_next;
+      skid_count  <= skid_next;
+      skid_head   <= !ready ? 1'b0 : skid_head ^ request_push;
+      req_ready   <= state_next == CORE_UP && skid_next != 2'd2 && beats_next == '0;
+      write_ready <= state_next == CORE_UP && skid_next != 2'd2 && beats_next != '0;
+    end
   end
 
   // FIFOs

@@ -157,6 +157,13 @@ module channel_tb;
   int     first_access_id = -1;
   bit     first_access_type = 1'b0;
 
+  bit           core_reset_n_before = 1'b1;
+  int           port_run = 0;
+  int           longest_port_run = 0;
+  int           refused_while_up = 0;
+  int           refusal_ends = 0;
+  bit           refused_before = 1'b0;
+
   int           beats_left = 0;
   logic [511:0] beat_line;
   int           beat_line_number;
@@ -201,6 +208,27 @@ module channel_tb;
     // protocol while not ready
     if (!ready && (req_ready || write_ready || rsp_valid))
       error("port active while ready is low");
+    // The ready flops clear at the first edge of a core reset. A mem reset
+    // alone reaches the core side through synchronizers, and the reset
+    // phases check that ready falls then.
+    if (!core_reset_n && !core_reset_n_before && (req_ready || write_ready))
+      error("request port ready while the core side is in reset");
+    core_reset_n_before = core_reset_n;
+
+    // runs of taken transfers and refusals while ready
+    if ((req_valid && req_ready) || (write_valid && write_ready)) begin
+      port_run++;
+      if (port_run > longest_port_run) longest_port_run = port_run;
+    end else begin
+      port_run = 0;
+    end
+    if (ready && req_valid && !req_ready && beats_left == 0) begin
+      refused_while_up++;
+      refused_before = 1'b1;
+    end else if (refused_before && req_valid && req_ready) begin
+      refusal_ends++;
+      refused_before = 1'b0;
+    end
     if ((queue_level == 0) != idle)
       error($sformatf("queue_level %0d with idle %b", queue_level, idle));
     if (line_event) line_events++;
@@ -409,22 +437,22 @@ module channel_tb;
 
     case (kind)
       0: begin
-        @(posedge clk_core);
+        // drive the pulse between edges, so that no process at the edge
+        // sees it change
+        @(negedge clk_core);
         reinit <= 1'b1;
-        @(posedge clk_core);
+        @(negedge clk_core);
         reinit <= 1'b0;
-        ok_dropped = 1'b1;
-        #1;
-        if (ready) ok_dropped = 1'b0;
+        ok_dropped = !ready;
       end
       1: begin
         // aim at a write burst so that its missing words are masked
         for (int c = 0; c < 200000 && !dut.u_ctrl.write_phase; c++) @(posedge clk_mem);
         repeat (2) @(posedge clk_mem);
-        @(posedge clk_core);
+        @(negedge clk_core);
         masked_before = memory_model.masked_words;
         core_reset_n <= 1'b0;
-        repeat (4) @(posedge clk_core);
+        repeat (4) @(negedge clk_core);
         ok_dropped = !ready;
         core_reset_n <= 1'b1;
       end
@@ -561,6 +589,40 @@ module channel_tb;
     ok = ok && ok2;
     drain(40000, ok2);
     finish_phase("response back-pressure", errors_at_start, ok && ok2);
+
+    // request port: back-to-back transfers, then ready falling and rising
+    // as the request FIFO fills behind a held response port
+    errors_at_start = total_errors();
+    $display("phase request port");
+    longest_port_run = 0;
+    write_percent = 0;
+    gap_percent   = 0;
+    stall_percent = 0;
+    traffic = 1'b1;
+    wait_reads(200, 20000, ok);
+    $display("  longest run of reads taken on consecutive cycles: %0d", longest_port_run);
+    ok = ok && longest_port_run >= 16;
+    longest_port_run = 0;
+    write_percent = 100;
+    repeat (400) @(posedge clk_core);
+    $display("  longest run of write requests and beats taken on consecutive cycles: %0d",
+             longest_port_run);
+    ok = ok && longest_port_run >= 9;
+    drain(20000, ok2);
+    ok = ok && ok2;
+    refused_while_up = 0;
+    refusal_ends     = 0;
+    write_percent = 30;
+    stall_percent = 100;
+    traffic = 1'b1;
+    repeat (3000) @(posedge clk_core);
+    stall_percent = 0;
+    repeat (3000) @(posedge clk_core);
+    drain(40000, ok2);
+    $display("  %0d cycles refused while ready, %0d refusals ended by a take",
+             refused_while_up, refusal_ends);
+    finish_phase("request port", errors_at_start, ok && ok2 && refused_while_up > 100 &&
+                 refusal_ends > 0);
 
     // resets in mid-traffic
     $display("phase channel re-initialization");

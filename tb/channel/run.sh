@@ -41,4 +41,14 @@ echo "run testbench, seed $SEED"
 status=0
 timeout 120 "$BUILD/obj/channel_tb" +seed="$SEED" | tee "$BUILD/channel_tb.log" || status=1
 grep -q "^[0-9]* passed, 0 failed$" "$BUILD/channel_tb.log" || status=1
+
+echo "four-state run in Icarus"
+command -v iverilog >/dev/null || { echo "run.sh: iverilog not found" >&2; exit 1; }
+iverilog -g2012 -Wno-timescale -o "$BUILD/fourstate_channel.vvp" -s fourstate_channel \
+  $ROOT/rtl/wrap/fpga/smem_sync_bit.sv $ROOT/rtl/wrap/fpga/smem_ram_dual_clock.sv \
+  $ROOT/rtl/common/smem_fifo_async.sv $ROOT/rtl/mem/smem_sdram_ctrl.sv $ROOT/rtl/mem/smem_channel.sv \
+  $ROOT/tb/channel/fourstate_channel.sv > "$BUILD/fourstate_channel.build.log" 2>&1 \
+  || { grep -v sorry "$BUILD/fourstate_channel.build.log" >&2; exit 1; }
+timeout 300 vvp -n "$BUILD/fourstate_channel.vvp" | tee "$BUILD/fourstate_channel.log" || status=1
+grep -q "^1 passed, 0 failed$" "$BUILD/fourstate_channel.log" || status=1
 exit $status

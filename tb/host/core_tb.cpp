@@ -27,7 +27,7 @@ constexpr uint16_t kRegId = 0x0000, kRegControl = 0x0001, kRegStatus = 0x0002;
 constexpr uint16_t kRegIndexControl = 0x0004, kRegLoadNumber = 0x0005, kRegBwtLength = 0x0006;
 constexpr uint16_t kRegSentinel = 0x0007, kRegCount0 = 0x0008, kRegCounters = 0x0100;
 constexpr int kCounterSteps = 0, kCounterMisses = 4, kCounterLinesA = 8, kCounterLinesB = 9;
-constexpr int kCounterFrames = 12;
+constexpr int kCounterFrames = 12, kHeldPeak = 17;
 
 template <std::size_t N>
 void put_bits(VlWide<N>& wide, int lsb, int width, uint64_t value) {
@@ -192,7 +192,10 @@ void Bench::tick() {
   top_->eval();
 
   if (top_->rx_valid && top_->rx_ready) down_.pop_front();
-  if (top_->tx_valid && top_->tx_ready) up_.push_back(top_->tx_data);
+  if (top_->tx_valid && top_->tx_ready) {
+    up_.push_back(uint32_t(top_->tx_data));
+    if (top_->tx_pair) up_.push_back(uint32_t(top_->tx_data >> 32));
+  }
   channel_a_.sample(*top_, cycle_);
   channel_b_.sample(*top_, cycle_);
 
@@ -380,11 +383,11 @@ int Bench::run(const smem::Bases& reference, const std::vector<smem::Bases>& rea
     }
   }
 
-  // read the counters, at most 16 accesses to a frame
+  // read the counters and the high-water mark, at most 16 accesses to a frame
   std::vector<uint32_t> value;
-  for (int first = 0; first < 17; first += 16) {
+  for (int first = 0; first <= kHeldPeak; first += 16) {
     std::vector<smem::RegisterAccess> counters;
-    for (int c = first; c < std::min(first + 16, 17); ++c)
+    for (int c = first; c <= std::min(first + 15, kHeldPeak); ++c)
       counters.push_back({false, uint16_t(kRegCounters + c), 0});
     const std::vector<uint32_t> part = registers(counters);
     value.insert(value.end(), part.begin(), part.end());
@@ -397,6 +400,8 @@ int Bench::run(const smem::Bases& reference, const std::vector<smem::Bases>& rea
               (unsigned long long)channel_a_.writes, (unsigned long long)channel_b_.writes);
   if (value[kCounterSteps] != stats.steps) error("step counter differs from the model's steps");
   if (value[kCounterMisses] == 0 || value[kCounterFrames] == 0) error("miss or frame counter stayed at zero");
+  std::printf("  reorder RAM held at most %u match words\n", value[kHeldPeak]);
+  if (value[kHeldPeak] == 0 || value[kHeldPeak] > 1024) error("reorder high-water mark out of range");
   const uint32_t final_status = registers({{false, kRegStatus, 0}, {false, kRegControl, 0}})[0];
   if (!(final_status & 0x40)) error("STATUS does not show idle after the last record");
 

@@ -18,6 +18,10 @@ REGISTERS = 32 + 2 * DATA_PINS + len(FLAG_PINS) + len(STROBE_PINS)
 # released and no strobe is asserted before the first clk_usb edge
 SET_AT_START = {"enable", "strobe"}
 
+# Pins whose registers take the asynchronous usb reset. A data or byte
+# enable pin shares its I/O cell reset between all its registers.
+RESET_KINDS = {"data", "be", "strobe"}
+
 CLOCK_NET = "$glbnet$usb_clk_in"
 PERIOD = 10.0
 
@@ -101,8 +105,10 @@ def check_netlist(args):
     checks.check("marked flops", len(marked) == REGISTERS,
                  f"{len(marked)} TRELLIS_FF with syn_useioff, expected {REGISTERS}")
 
-    # Every flop of a pin is plain: one shared clock, no reset, no enable
+    # Every flop of a pin has one shared clock and no enable. The flags have
+    # no reset, and every other pin register has the asynchronous usb reset.
     problems = []
+    reset_nets = set()
     for pin, (_, pad) in sorted(pads.items()):
         flops = {}
         for role, port in (("output", "I"), ("enable", "T")):
@@ -133,8 +139,16 @@ def check_netlist(args):
         if len(clocks) > 1:
             problems.append(f"{pin} has flops on different clocks")
         for role, flop in flops.items():
-            if flop["connections"].get("LSR", ["0"])[0] != "0":
-                problems.append(f"{pin} {role} flop has a reset")
+            reset = flop["connections"].get("LSR", ["0"])[0]
+            if kind(pin) not in RESET_KINDS:
+                if reset != "0":
+                    problems.append(f"{pin} {role} flop has a reset")
+            elif not isinstance(reset, int):
+                problems.append(f"{pin} {role} flop has no reset")
+            elif flop["parameters"].get("SRMODE", "").strip() != "ASYNC":
+                problems.append(f"{pin} {role} flop reset is not asynchronous")
+            else:
+                reset_nets.add(reset)
             if flop["parameters"].get("CEMUX", "1").strip() != "1":
                 problems.append(f"{pin} {role} flop has a clock enable")
             start = "SET" if (role == "enable" or kind(pin) == "strobe") else "RESET"
@@ -143,6 +157,8 @@ def check_netlist(args):
 
     checks.check("flops at each pad", not problems,
                  f"{len(pads)} pins, " + ("; ".join(problems[:4]) if problems else "every pin packable"))
+    checks.check("pin register reset", len(reset_nets) == 1,
+                 f"{len(reset_nets)} reset nets on the strobe, enable, data and byte enable registers")
     return checks.finish()
 
 

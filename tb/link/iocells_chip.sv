@@ -56,8 +56,9 @@ module smem_chip (
 
   // Drive the core side from what it returns, so that no PHY input is
   // constant. Everything here runs on clk_core to add no crossing of its own.
-  logic        rx_valid, rx_ready, tx_valid, tx_ready;
-  logic [31:0] rx_data, tx_data, stimulus;
+  logic        rx_valid, rx_ready, tx_valid, tx_ready, tx_pair;
+  logic [31:0] rx_data, stimulus;
+  logic [63:0] tx_data;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
@@ -67,7 +68,10 @@ module smem_chip (
       stimulus <= {stimulus[30:0], stimulus[31] ^ stimulus[21] ^ stimulus[1] ^ stimulus[0]} ^ (rx_valid ? rx_data : '0);
       if (!tx_valid || tx_ready) tx_valid <= stimulus[3];
     end
-    if (!tx_valid || tx_ready) tx_data <= stimulus ^ rx_data;
+    if (!tx_valid || tx_ready) begin
+      tx_data <= {stimulus, stimulus ^ rx_data};
+      tx_pair <= stimulus[5];
+    end
   end
 
   assign rx_ready = stimulus[7];
@@ -85,6 +89,7 @@ module smem_chip (
     .tx_valid        (tx_valid),
     .tx_ready        (tx_ready),
     .tx_data         (tx_data),
+    .tx_pair         (tx_pair),
     .usb_data_out    (usb_data_out),
     .usb_data_oe_n   (usb_data_oe_n),
     .usb_data_in     (usb_data_in),

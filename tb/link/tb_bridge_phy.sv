@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module tb_bridge_phy;
+module tb_bridge_phy #(
+  parameter bit EVERY_CYCLE = 1'b1
+);
 
   // Clocks: the bridge clock can stop, as when the cable is pulled
   logic clk_usb = 1'b0;
@@ -15,18 +17,22 @@ module tb_bridge_phy;
     if (usb_clock_on) clk_usb = !clk_usb;
   end
 
-  logic usb_reset_n = 1'b0;
+  // The usb reset is asserted 1 ns after the start, as at power-up
+  logic usb_reset_n = 1'b1;
   logic usb_core_reset_n = 1'b0;
+
+  initial #1 usb_reset_n = 1'b0;
   logic core_reset_n = 1'b0;
 
   // DUT ports
-  logic        rx_valid, rx_ready, tx_valid, tx_ready;
-  logic [31:0] rx_data, tx_data;
+  logic        rx_valid, rx_ready, tx_valid, tx_ready, tx_pair;
+  logic [31:0] rx_data;
+  logic [63:0] tx_data;
   logic [31:0] usb_data_out, usb_data_in, usb_data_oe_n;
   logic [3:0]  usb_be_out, usb_be_in, usb_be_oe_n;
   logic        usb_rxf_n, usb_txe_n, usb_rd_n, usb_oe_n, usb_wr_n;
 
-  smem_bridge_phy dut (.*);
+  smem_bridge_phy #(.WRITE_EVERY_CYCLE(EVERY_CYCLE)) dut (.*);
 
   // The bus counts as driven when every pin enable is on
   logic usb_data_oe;
@@ -55,7 +61,9 @@ module tb_bridge_phy;
   int          rxf_gap_permille = 0;
   int          txe_gap_permille = 0;
   int          up_capacity = 64;
+  int          single_gaps = 0;
   int          rxf_gap, txe_gap;
+  bit          txe_full, txe_rose, txe_rose_last;
   bit          driving;
   bit          oe_low_1, oe_low_2;
   bit          forbid_transfers;
@@ -89,10 +97,16 @@ module tb_bridge_phy;
     // flags and data for the next edge
     if (rxf_gap > 0) rxf_gap--;
     else if (rxf_gap_permille > 0 && $urandom_range(999) < rxf_gap_permille) rxf_gap = 1 + $urandom_range(23);
+    // usb_txe_n stays high for at least two edges once it rises, unless
+    // single_gaps lets a gap end after one
     if (txe_gap > 0) txe_gap--;
-    else if (txe_gap_permille > 0 && $urandom_range(999) < txe_gap_permille) txe_gap = 1 + $urandom_range(23);
+    else if (txe_gap_permille > 0 && $urandom_range(999) < txe_gap_permille)
+      txe_gap = (single_gaps != 0 && $urandom_range(1) == 0) ? 1 : 2 + $urandom_range(22);
+    txe_full      = host_up.size() >= up_capacity;
+    txe_rose      = usb_txe_n && !txe_rose_last;
+    txe_rose_last = usb_txe_n;
     usb_rxf_n <= !(connected && host_down.size() != 0 && rxf_gap == 0);
-    usb_txe_n <= !(connected && host_up.size() < up_capacity && txe_gap == 0);
+    usb_txe_n <= !(connected && !txe_full && txe_gap == 0) || (txe_rose && single_gaps == 0);
     driving = oe_low;
     if (driving && host_down.size() != 0) begin
       usb_data_in <= host_down[0];
@@ -122,13 +136,23 @@ module tb_bridge_phy;
 
   assign rx_ready = $urandom_range(999) < rx_ready_permille;
 
+  int          single_permille = 100;
+
+  // Offer word pairs, and now and then a single word
   always @(posedge clk_core) begin
     if (rx_valid && rx_ready) core_received.push_back(rx_data);
-    if (tx_valid && tx_ready) core_sent++;
+    if (tx_valid && tx_ready) core_sent += tx_pair ? 2 : 1;
     if (!tx_valid || tx_ready) begin
       if (core_send.size() != 0 && $urandom_range(999) >= tx_gap_permille) begin
         tx_valid <= 1'b1;
-        tx_data  <= core_send.pop_front();
+        tx_data[31:0] <= core_send.pop_front();
+        if (core_send.size() != 0 && $urandom_range(999) >= single_permille) begin
+          tx_pair        <= 1'b1;
+          tx_data[63:32] <= core_send.pop_front();
+        end else begin
+          tx_pair        <= 1'b0;
+          tx_data[63:32] <= $urandom;
+        end
       end else begin
         tx_valid <= 1'b0;
       end
@@ -190,6 +214,13 @@ module tb_bridge_phy;
     check(expected == first + count, $sformatf("%s: %0d words arrived, %0d sent", what, expected - first, count));
   endfunction
 
+  // Words first to last of a stream, without a queue slice
+  task automatic take_words(input logic [31:0] words [$], input int first, input int last,
+                            output logic [31:0] part [$]);
+    part.delete();
+    for (int i = first; i <= last; i++) part.push_back(words[i]);
+  endtask
+
   // Wait until both streams have stopped moving
   task automatic wait_idle(int limit = 400000);
     int quiet = 0;
@@ -238,6 +269,8 @@ module tb_bridge_phy;
     rx_ready_permille  = 1000;
     tx_gap_permille    = 0;
     host_read_permille = 1000;
+    single_permille    = 100;
+    single_gaps        = EVERY_CYCLE ? 0 : 1;
     usb_cycles(8);
     release_resets();
     core_cycles(20);
@@ -269,15 +302,18 @@ module tb_bridge_phy;
     int start, words;
     start_test("rates");
 
-    // upstream alone: one word every other bridge cycle
-    core_write(2000);
+    // upstream alone, the bridge never refusing: a word every bridge cycle
+    single_permille = 0;
+    core_write(4000);
     core_cycles(50);
     start = writes_done;
     usb_cycles(1000);
     words = writes_done - start;
-    $display("  upstream %0d words in 1000 bridge cycles", words);
-    check(words >= 480, "upstream below one word per two bridge cycles");
+    $display("  upstream %0d words in 1000 bridge cycles (%0d MB/s)", words, words * 4 / 10);
+    if (EVERY_CYCLE) check(words >= 990, "upstream below one word per bridge cycle");
+    else             check(words >= 495, "upstream below one word per two bridge cycles");
     wait_idle();
+    single_permille = 100;
 
     // downstream alone, once the FIFO is full, is held to the core's drain
     // rate of one word a core cycle
@@ -290,7 +326,59 @@ module tb_bridge_phy;
     check(words >= 480 && words <= 520, "downstream not at the core's drain rate");
     wait_idle();
     check_stream(core_received, 32'hD000_0000, 0, 4000, 0, "down");
-    check_stream(host_received, 32'h0500_0000, 0, 2000, 0, "up");
+    check_stream(host_received, 32'h0500_0000, 0, 4000, 0, "up");
+    finish_test();
+  endtask
+
+  // Upstream against a bridge that refuses words: the host reads slower
+  // than the PHY writes, so the buffer keeps filling, and usb_txe_n gaps
+  // come on top
+  task automatic test_up_backpressure();
+    int start, words;
+    start_test("up_backpressure");
+    host_read_permille = 700;
+    txe_gap_permille   = 20;
+    core_write(6000);
+    core_cycles(50);
+    start = writes_done;
+    usb_cycles(2000);
+    words = writes_done - start;
+    $display("  upstream %0d words in 2000 bridge cycles against a host reading 70%%", words);
+    check(words >= (EVERY_CYCLE ? 1200 : 800), "upstream rate not held to the host's rate");
+    wait_idle();
+    check_stream(host_received, 32'h0500_0000, 0, 6000, 0, "up");
+    finish_test();
+  endtask
+
+  // Strobes and enables while the usb side is in reset, with its clock
+  // stopped and running
+  task automatic test_pins_in_reset();
+    start_test("pins_in_reset");
+    core_write(3000);
+    host_write(3000);
+    usb_cycles(700);
+    @(negedge clk_usb);
+    usb_clock_on = 1'b0;
+    #3;
+    usb_reset_n = 1'b0;
+    #1;
+    check(usb_rd_n && usb_oe_n && usb_wr_n, "strobes inactive at once without a clock");
+    check(&usb_data_oe_n && &usb_be_oe_n, "bus released at once without a clock");
+    core_cycles(20);
+    check(usb_rd_n && usb_oe_n && usb_wr_n && &usb_data_oe_n && &usb_be_oe_n,
+          "pins inactive while the clock is stopped");
+    usb_clock_on = 1'b1;
+    repeat (30) begin
+      @(negedge clk_usb);
+      check(usb_rd_n && usb_oe_n && usb_wr_n && &usb_data_oe_n && &usb_be_oe_n,
+            "pins inactive in reset with the clock running");
+    end
+    host_down.delete();
+    host_up.delete();
+    core_send.delete();
+    @(negedge clk_usb);
+    usb_reset_n = 1'b1;
+    wait_idle();
     finish_test();
   endtask
 
@@ -355,7 +443,8 @@ module tb_bridge_phy;
     wait_idle();
 
     // the streams before the pull are in order with a lost tail
-    check_stream(core_received[0:down_before-1], 32'hD000_0000, 0,
+    take_words(core_received, 0, down_before - 1, down_after);
+    check_stream(down_after, 32'hD000_0000, 0,
                  int'(core_received[down_before-1] & 32'hFFFFFF) + 1, 1, "down before the pull");
 
     // every word after the pull arrives
@@ -366,8 +455,8 @@ module tb_bridge_phy;
     host_write(2000);
     core_write(2000);
     wait_idle();
-    down_after = core_received[received_down:$];
-    up_after   = host_received[received_up:$];
+    take_words(core_received, received_down, core_received.size() - 1, down_after);
+    take_words(host_received, received_up, host_received.size() - 1, up_after);
     check_stream(down_after, 32'hD000_0000, 32'h10_0000, 2000, 0, "down after the pull");
     check_stream(up_after, 32'h0500_0000, 32'h10_0000, 2000, 0, "up after the pull");
     finish_test();
@@ -387,7 +476,7 @@ module tb_bridge_phy;
     core_send.delete();
     @(negedge clk_usb);
     usb_core_reset_n = 1'b0;
-    usb_cycles(2);
+    usb_cycles(3);
     forbid_transfers = 1'b1;
     usb_cycles(200);
     forbid_transfers = 1'b0;
@@ -403,8 +492,8 @@ module tb_bridge_phy;
     core_write(1000);
     release_resets();
     wait_idle();
-    down_after = core_received[received_down:$];
-    up_after   = host_received[received_up:$];
+    take_words(core_received, received_down, core_received.size() - 1, down_after);
+    take_words(host_received, received_up, host_received.size() - 1, up_after);
     check_stream(down_after, 32'hD000_0000, 32'h20_0000, 1000, 0, "down after the core reset");
     while (up_after.size() != 0 && (up_after[0] & 32'hFF_FFFF) < 32'h20_0000) void'(up_after.pop_front());
     check_stream(up_after, 32'h0500_0000, 32'h20_0000, 1000, 0, "up after the core reset");
@@ -418,18 +507,22 @@ module tb_bridge_phy;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     tx_valid          = 1'b0;
+    tx_pair           = 1'b0;
     usb_rxf_n         = 1'b1;
     usb_txe_n         = 1'b1;
     core_ports_closed = 1'b0;
     forbid_transfers  = 1'b0;
-    $display("phy tb: seed %0d", seed);
+    $display("phy tb: seed %0d, %s", seed,
+             EVERY_CYCLE ? "a word every bridge cycle" : "a word every other bridge cycle, single-edge usb_txe_n gaps");
 
     test_both_ways();
     test_rates();
+    test_up_backpressure();
     test_flag_gaps();
     test_core_backpressure();
     test_cable_pull();
     test_core_reset();
+    test_pins_in_reset();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -16,8 +16,9 @@ module tb_link;
   logic usb_reset = 1'b0;
 
   // DUT ports
-  logic        rx_valid, rx_ready, tx_valid, tx_ready;
-  logic [31:0] rx_data, tx_data;
+  logic        rx_valid, rx_ready, tx_valid, tx_ready, tx_pair;
+  logic [31:0] rx_data;
+  logic [63:0] tx_data;
   logic        queue_write_valid, queue_commit, queue_abort, queue_kind;
   logic [31:0] queue_write_data;
   logic [10:0] queue_free;
@@ -226,8 +227,18 @@ module tb_link;
 
   assign tx_ready = !usb_reset && !tx_block && ($urandom_range(999) >= tx_gap_permille);
 
+  int          up_words;
+
+  // The lower word of a pair goes first
   always @(posedge clk) begin
-    if (tx_valid && tx_ready) up.push_back(tx_data);
+    if (tx_valid && tx_ready) begin
+      up.push_back(tx_data[31:0]);
+      up_words++;
+      if (tx_pair) begin
+        up.push_back(tx_data[63:32]);
+        up_words++;
+      end
+    end
   end
 
   // Parse complete frames off the upstream words
@@ -351,6 +362,7 @@ module tb_link;
     host_count      = '0;
     drain           = 1'b1;
     tx_block        = 1'b0;
+    tx_gap_permille = 200;
     index_valid     = 1'b1;
     loading         = 1'b0;
     data_room       = 1'b0;
@@ -871,6 +883,66 @@ module tb_link;
     finish_test();
   endtask
 
+  // Acknowledge every result frame seen, as a host keeping up would
+  task automatic acknowledge_results(int count, int spacing);
+    repeat (count) begin
+      logic [15:0] top = 16'd0;
+      cycles(spacing);
+      foreach (frames[i]) if (frames[i].kind == FRAME_RESULT && frames[i].seq > top) top = frames[i].seq;
+      if (top != 16'd0) send_frame(FRAME_ACK, 16'd0, top, '{});
+    end
+  endtask
+
+  // Upstream rate with the PHY never refusing a pair: a burst of held
+  // result frames, then results and trace streaming together
+  task automatic test_upstream_rate();
+    logic [31:0] expected [$], stream [$];
+    logic [71:0] trace_words [$];
+    int repeats, start_words, trace_count, burst_words, stream_words;
+    real burst_rate, stream_rate;
+    start_test("upstream_rate");
+    tx_gap_permille     = 0;
+    record_gap_permille = 0;
+    tx_block = 1'b1;
+    for (int i = 0; i < 1792; i++) expected.push_back($urandom);
+    records = expected;
+    cycles(2500);
+    tx_block = 1'b0;
+    @(negedge clk);
+    start_words = up_words;
+    cycles(800);
+    burst_words = up_words - start_words;
+    burst_rate  = burst_words * 4.0 / (800 * 20.0e-9) / 1.0e6;
+    $display("  burst of held frames: %0d words in 800 cycles, %0.1f MB/s", burst_words, burst_rate);
+    check(burst_rate >= 360.0, "held frames leave below 360 MB/s");
+    cycles(400);
+
+    // records at one word a cycle and trace words whenever taken
+    for (int i = 0; i < 4000; i++) begin
+      logic [31:0] word = $urandom;
+      expected.push_back(word);
+      records.push_back(word);
+    end
+    for (int i = 0; i < 3000; i++) traces.push_back({8'($urandom), 32'($urandom), 32'($urandom)});
+    acknowledge_results(1, 200);
+    start_words = up_words;
+    acknowledge_results(10, 200);
+    stream_words = up_words - start_words;
+    stream_rate  = stream_words * 4.0 / (2000 * 20.0e-9) / 1.0e6;
+    $display("  results and trace together: %0d words in 2000 cycles, %0.1f MB/s", stream_words, stream_rate);
+    check(stream_rate > 300.0, "results and trace together below 300 MB/s");
+    traces.delete();
+    acknowledge_results(20, 200);
+    result_stream(stream, repeats);
+    check(same_words(stream, expected), "record stream rebuilt from result frames");
+    check(repeats == 0, "no frame repeated");
+    trace_count = 0;
+    foreach (frames[i]) if (frames[i].kind == FRAME_TRACE) trace_count += frames[i].payload.size();
+    check(trace_count > 0 && trace_count % 3 == 0, $sformatf("%0d trace link words", trace_count));
+    record_gap_permille = 300;
+    finish_test();
+  endtask
+
   task automatic test_index_frames();
     logic [31:0] lines [$], short [$];
     start_test("index_frames");
@@ -962,6 +1034,7 @@ module tb_link;
     test_cable_pull_downstream();
     test_cable_pull_upstream();
     test_trace_frames();
+    test_upstream_rate();
     test_index_frames();
     test_malformed_reads();
     test_first_cycle_after_reset();
