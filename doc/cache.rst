@@ -8,23 +8,52 @@ SDRAM channels, checked, written into the array and then read back for every
 request that waits on it. One response leaves per cycle on a bus that every
 engine listens to, and the engines always accept it.
 
+Requests of the oldest reads are urgent, and the cache never lets one wait
+behind an ordinary request. Urgent requests have their own queues and are
+granted lookups first. Their misses have entries kept for them in the miss
+table and are sent to the channels first. Each channel takes only a few
+lines at a time, so the backlog stays in the miss table, where urgent misses
+can still pass ordinary ones.
+
 Everything described here runs on the core clock. Cycle numbers are counted
 from the cycle in which the arbiter grants a slot, called cycle ``t``.
 
 Requests and back-pressure
 --------------------------
 
-An engine sends a request as a line number and a tag (engine, context and
-half). A tag has at most one request outstanding, so you can reuse a tag as
-soon as its response has arrived. Each engine has its own queue of 16
-requests in distributed RAM.
+An engine sends a request as a line number, a tag (engine, context and
+half) and an urgent bit. A tag has at most one request outstanding, so you
+can reuse a tag as soon as its response has arrived. Each engine has two
+queues (lanes) of 16 requests in distributed RAM, an ordinary lane and an
+urgent lane, and a request enters the lane that its urgent bit selects.
 
-The queue asserts ``req_hold`` from a register when it holds 7 requests or
-more. An engine may still push in the cycle in which ``req_hold`` rises, and
-then at most ``REQ_HOLD_SLACK`` (8) more until it falls. The queue therefore
-never holds more than 7 + 1 + 8 = 16, and the engine may see the flag
-through as many registers as its issue stage needs, as long as it counts its
-pushes against the slack.
+.. list-table:: Engine ports (one of each per engine)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``engine_req_valid``
+     - in
+     - push ``engine_req`` this cycle
+   * - ``engine_req``
+     - in
+     - ``urgent``, tag and line (``line_req_t``)
+   * - ``engine_req_hold``
+     - out
+     - the ordinary lane is almost full
+   * - ``engine_urgent_hold``
+     - out
+     - the urgent lane is almost full
+
+Each lane asserts its hold from a register when it holds 7 requests or more.
+An engine may still push a request of that class in the cycle in which the
+hold rises, and then at most ``REQ_HOLD_SLACK`` (8) more until it falls. A
+lane therefore never holds more than 7 + 1 + 8 = 16, and the engine may see
+the flag through as many registers as its issue stage needs, as long as it
+counts its pushes of each class against the slack. A hold stops only its
+own class, so you can push an urgent request while ``engine_req_hold`` is
+high, and an ordinary one while ``engine_urgent_hold`` is high.
 
 Slots
 -----
@@ -37,11 +66,29 @@ these that wants it:
 2. The invalidation walk, after a core reset or on an invalidate request.
 3. A fill that is waiting in a channel's serve register. When both channels
    have one, they take turns.
-4. A lookup from the engine queues, round-robin over the four engines.
+4. A lookup from an urgent lane, round-robin over the engines.
+5. A lookup from an ordinary lane, round-robin over the engines, only while
+   every urgent lane is empty.
 
-A lookup is granted only when the miss table has more free entries than
-there are lookups in cycles ``t+1`` to ``t+4``. Every lookup in flight may
-allocate an entry, so a lookup that misses always finds one free.
+An urgent lookup is granted only when the miss table has more free entries
+than there are lookups in cycles ``t+1`` to ``t+4``. Every lookup in flight
+may allocate an entry, so a lookup that misses always finds one free. An
+ordinary lookup needs ``RESERVE`` more free entries on top of that, so the
+last ``RESERVE`` entries are kept for urgent misses. An ordinary lookup that
+has no room is simply not granted and stays in its lane, and the pipeline
+never stalls.
+
+``RESERVE`` is a parameter, 2 x ``URGENT_READS`` (4) by default. A context
+has one step in flight and a step asks for at most two lines, so the urgent
+reads have at most that many urgent requests outstanding. An urgent miss
+beyond the reserve takes a free entry like an ordinary one.
+
+Ordinary lookups are served in every slot that is open to them while no
+urgent lane holds a request. The urgent lanes hold only the requests of the
+``URGENT_READS`` oldest reads, so they empty again within a few slots. An
+assertion in the RTL (left out of synthesis) stops simulation when a waiting
+ordinary lane is passed over in ``ENGINES`` slots that were open to ordinary
+lookups.
 
 Lookup pipeline
 ---------------
@@ -119,6 +166,9 @@ fetched and the requests that wait for it.
    * - attempt
      - 1
      - set after the line has failed its check once
+   * - urgent
+     - 1
+     - an urgent request waits on the line
    * - head, tail
      - 7 each
      - first and last waiting tag
@@ -130,18 +180,25 @@ word of the old tail and becomes the tail.
 
 A miss searches the entries in state send or out for its line. An entry in
 state serve is not searched. When no entry matches, the lowest free entry is
-allocated in state send with the miss as its only waiter.
+allocated in state send with the miss as its only waiter, and takes the
+class of the miss. An urgent miss that joins an ordinary entry makes the
+entry urgent. An entry keeps its class through a check-failure reissue and
+a channel reset, until it is freed. The send in the cycle of the join still
+sees the old class.
 
 Channels
 --------
 
-One entry in state send goes to a channel per cycle, the lowest-numbered
-one that can go. A forced entry goes to its own channel and waits while that
-channel is not ready. Any other entry goes to the ready channel with the
-lower ``queue_level``, or to channel A when they are equal. Each channel has
-one request register, which holds its request until the channel takes it.
-The entry is out from the cycle in which it is loaded into that register.
-The request carries the line number and an 8-bit identifier.
+One entry in state send goes to a channel per cycle. Urgent entries go
+first, and within a class the lowest-numbered entry that can go is taken. A
+channel can take a request when it is ready, its request register is free or
+being taken, and it has credit. A forced entry goes to its own channel and
+waits while that channel cannot take it. Any other entry goes to the channel
+with fewer lines out, or to channel A when both have the same number. A
+channel that is not ready is never chosen. Each channel has one request
+register, which holds its request until the channel takes it. The entry is
+out from the cycle in which it is loaded into that register. The request
+carries the line number and an 8-bit identifier.
 
 .. list-table:: Channel request identifier
    :header-rows: 1
@@ -158,6 +215,52 @@ The request carries the line number and an 8-bit identifier.
 A channel returns a line as eight 64-bit beats, beat ``j`` holding line bits
 ``64j+63 : 64j``, each with the identifier of its request. Lines can return
 in any order.
+
+Credit
+------
+
+Each channel may have ``CREDIT`` (5) lines out. A line is out from the cycle
+in which its request is loaded into the request register until the cycle in
+which its eighth beat is taken from the channel. A channel with ``CREDIT``
+lines out takes no request. Misses therefore wait in the miss table, where
+urgent ones pass ordinary ones, and not in the channel's request FIFO,
+look-ahead queue or response FIFO, where the bit is not seen.
+
+The credit is just large enough to keep a channel at rate.
+
+.. list-table:: Credit
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Round trip of an idle channel, send to eighth beat taken
+     - about 0.5 us (25 cycles), assumed
+   * - Line period at the response FIFO drain rate, 400 MB/s
+     - 160 ns (8 cycles)
+   * - Line period at 70% bus efficiency, 350 MB/s
+     - 183 ns (9.14 cycles)
+
+A channel stays busy when the next request reaches it before the line ahead
+has drained, which takes round trip / line period lines out: 25 / 8 = 3.1 at
+400 MB/s and 25 / 9.14 = 2.7 at 350 MB/s, so 4 lines. One more line covers
+the cycles between the eighth beat and the next request reaching the
+channel, because the credit returns a cycle after the beat and the request
+register and the channel's skid buffer each add a cycle. ``CREDIT`` is
+therefore 5, and it is a parameter. Each line of credit above that adds one
+line period to the wait of an urgent miss and nothing to the rate.
+
+The priority testbench has a channel model with this round trip. In
+``tb/cache/run.sh`` with seeds 1 to 6 on the working tree of 2026-12-20 it
+kept each channel at 400.0 MB/s with a line every 8 cycles and at
+350.1 MB/s with a line every 9.14 cycles, with at most 5 lines out. In the
+same runs an urgent request issued behind a miss table full of ordinary
+misses was answered in 61 cycles (1.22 us). A credit of 4 was not run.
+
+Only a line with its channel's current epoch returns credit. A channel
+reset sets the count to zero, because the channel flushes its lines. A
+request that is still in the request register when ``ready`` falls is taken
+after the reset and its line comes back with the old epoch, so it keeps one
+line of credit (``stale_held``) until that line's eighth beat is taken.
 
 Fill path
 ---------
@@ -272,6 +375,8 @@ Each counter strobe is a register, high for one cycle per event.
    * - 17:0
      - line number
 
+The lookup word has no spare bit and does not carry the urgent bit.
+
 .. list-table:: Fill trace (``trace_data[1]``, one word per fill outcome or drop)
    :header-rows: 1
 
@@ -283,6 +388,10 @@ Each counter strobe is a register, high for one cycle per event.
      - channel
    * - 28:23
      - epoch and entry, as in the request identifier
+   * - 22
+     - the entry is urgent, zero for a drop
+   * - 21:18
+     - zero
    * - 17:0
      - line number, zero for a drop
 
@@ -313,20 +422,31 @@ their outcome.
        slot, and its waiters read the row in the slots that follow at once,
        before any other write. The row keeps the line written last.
    * - A fill and a lookup want the same slot
-     - The fill takes it and the lookup stays in its queue.
+     - The fill takes it and the lookup stays in its lane.
+   * - An urgent and an ordinary lookup want the same slot
+     - The urgent one takes it and the ordinary one stays in its lane.
    * - Both channels have a fill ready
      - They take turns.
    * - A lookup of a line that failed on both channels
      - It misses, as the line was not cached, and is answered with the fail
        flag after the line fails on both channels again.
+   * - An urgent miss on a line that an ordinary miss waits for
+     - It joins the entry, which becomes urgent. One fetch answers both, in
+       miss order, and the entry is sent ahead of ordinary ones if it is
+       still in state send.
+   * - An urgent and an ordinary entry wait for a channel
+     - The urgent one is sent first, whatever their entry numbers.
 
 Resets
 ------
 
 A channel reset is seen as its ``ready`` input falling. The channel's epoch
-bit toggles, its two line registers are cleared, and every entry out on it
-returns to state send. A forced entry waits until the channel is ready again.
-Any other entry is sent at once to the other channel if it is ready.
+bit toggles, its two line registers are cleared, its lines-out count drops
+to zero, and every entry out on it returns to state send with its class.
+Any entry that is not forced is sent at once to the other channel if that
+channel can take it, urgent entries first. A forced entry waits until its
+channel is ready again, even an urgent one, because the other channel has
+already returned a bad copy of the line.
 
 A request that the channel had not taken when ``ready`` fell stays in the
 request register, because a valid is never withdrawn, and the channel takes
@@ -335,8 +455,9 @@ dropped. The channel itself delivers nothing from before a reset, and the
 epoch also covers a line that would. One epoch bit is enough as long as no
 such line survives a second reset of its channel.
 
-A core reset clears the queues, the pipeline, the miss table, the walk, the
-line registers and the epochs, and then runs the invalidation walk. Both
+A core reset clears the lanes, the pipeline, the miss table, the walk, the
+line registers, the epochs and the lines-out counts, and then runs the
+invalidation walk. Both
 channels are flushed by the same reset and take no request before they are
 ready again.
 
@@ -347,7 +468,7 @@ The invalidation walk writes a zero valid bit into all 512 rows, one per
 cycle, and holds new fills and lookups until it has finished. A fill that is
 walking its waiters finishes first. The walk runs after a core reset and on
 an ``invalidate`` pulse from the index loader at the end of a load. Requests
-that arrive meanwhile wait in their queues, so you need not wait for the
+that arrive meanwhile wait in their lanes, so you need not wait for the
 walk before you send reads.
 
 Rates
@@ -360,22 +481,28 @@ two waiters a line, as in a size-1 step, both channels together use
 second needs 10.8 million lookups a second, or 0.22 slots a cycle, so the
 slot stream is 88% busy in that worst case.
 
-Little's law asks for 22 lines in flight. The miss table keeps 4 entries for
-the lookups in flight and leaves 28.
+The miss table keeps 4 entries for the lookups in flight and ``RESERVE`` (4)
+for urgent misses, and leaves 24 for ordinary misses. At most
+2 x ``CREDIT`` = 10 lines are out on the channels, and the other misses wait
+in state send.
 
 Pipeline model
 --------------
 
 The Murphi model ``formal/cache.m`` follows the pipeline above cycle by
-cycle: the engine queues with registered ``req_hold``, the slot arbiter, the
-four cycles from slot to compare, the rows, the miss table with its link
-table, the send rule with the channels' queue levels, both line registers of
-each channel, the ownership test as a line enters the serve register, the
-three fill outcomes and the epoch. A row read in the cycle in which
-the same row is written returns undefined data, so a hit on a mixed row would
-be seen as a wrong line. You run it with ``formal/run_cache.sh``, which
-builds into ``$BUILD`` (default ``build/formal``) and fails on an error, a
-time-out after five minutes or a missing tool.
+cycle: the request lanes with registered holds, the slot arbiter with the
+urgent lane first and the reserve for ordinary lookups, the four cycles from
+slot to compare, the rows, the miss table with its link table and the class
+of each entry, the send rule with urgent entries first and the credit, both
+line registers of each channel, the ownership test as a line enters the
+serve register, the three fill outcomes and the epoch. A row read in the
+cycle in which the same row is written returns undefined data, so a hit on
+a mixed row would be seen as a wrong line. You run it with
+``formal/run_cache.sh``, which builds into ``$BUILD`` (default
+``build/formal``) and fails on an error, a time-out after five minutes or a
+missing tool. With ``PLANT=1`` the script then checks a copy of the model in
+which an urgent merge does not raise its entry, and fails unless the class
+invariant fails on it.
 
 .. list-table:: Model size
    :header-rows: 1
@@ -383,19 +510,21 @@ time-out after five minutes or a missing tool.
    * - Item
      - Size
    * - Engines
-     - 2, with 3 tags each
+     - 2, with 3 tags each. Engine 0 has only an ordinary lane and engine 1
+       only an urgent lane.
    * - Lines
      - 3. Lines 0 and 1 map to row 0, line 2 to row 1
    * - Rows
      - 2
    * - Miss table
-     - 2 entries
-   * - Queues
-     - 2 requests, ``req_hold`` at 1, one push allowed from the cycle in
-       which ``req_hold`` rises
+     - 2 entries, a reserve of 1
+   * - Lanes
+     - 2 requests, hold at 1, one push allowed from the cycle in which the
+       hold rises
    * - Channels
-     - 2, each holding up to 3 requests and returning them in any order and
-       after any delay
+     - 2, each with a credit of 1 and holding up to 2 requests, returned in
+       any order and after any delay. Both start in reset and come up at any
+       time.
    * - Damage
      - line 0 is bad on channel A, and on channel B in half of the runs
    * - Resets
@@ -403,18 +532,21 @@ time-out after five minutes or a missing tool.
    * - Traffic
      - at most 3 requests and resets together
    * - ``CACHE_DISABLE``
-     - set or clear for the whole run
+     - clear
 
 A channel that has been reset may still return its old requests after it is
 ready again, until its next reset. This stands for the stale lines that the
-epoch protects against.
+epoch protects against. Both channels start in reset, so that misses gather
+in state send and urgent and ordinary entries meet at the send. A credit of
+1 and a reserve of 1 are the smallest values at which they hold anything
+back.
 
 .. list-table:: Model checks
    :header-rows: 1
 
    * - Check
      - Kind
-   * - Every busy tag is held in exactly one queue slot, stage or waiter
+   * - Every busy tag is held in exactly one lane slot, stage or waiter
        list, and an idle tag in none
      - ownership
    * - At most one entry in state send or out per line
@@ -435,7 +567,17 @@ epoch protects against.
      - order
    * - No lookup is granted while a fill walks or waits
      - order
-   * - A miss finds a free entry, and a queue never overflows
+   * - An entry in state send or out with an urgent waiter is urgent
+     - priority
+   * - A lookup in the pipeline has the class of its request
+     - priority
+   * - A miss without an urgent waiter is never sent while an entry with an
+       urgent waiter could be sent
+     - priority order
+   * - A channel's lines-out count equals its requests with the current
+       epoch, and a credited send always finds room
+     - credit
+   * - A miss finds a free entry, and a lane never overflows
      - tables
    * - From every state, with the engines stopped and the channels prompt,
        every request is answered and the miss table empties
@@ -444,32 +586,48 @@ epoch protects against.
 The last check switches the model into a drain in which it is deterministic,
 and Rumur's stuttering check reports a cycle that changes nothing. A drain
 cannot cycle through several states without progress, because the only
-state that changes without a request moving is the two round-robin pointers,
-and they move only when a request or a fill moves.
+state that changes without a request moving is the fill round-robin pointer,
+and it moves only when a fill moves.
 
-The model explores about 1.9 million states in two to two and a half
-minutes on three threads. Cover points confirm that it reaches hits, joins, a second
-engine joining, a miss on a walking line, a row taken over by the other
-line, a reissue, a line bad on both channels, a push under ``req_hold``, a
+``BUILD=build/cache/formal PLANT=1 formal/run_cache.sh`` on the working tree
+of 2026-12-20 explored 1,110,877 states in 60 to 77 s on three threads and
+found no error, and the planted copy failed the class invariant within the
+first 32,000 states.
+Cover points confirm that the model reaches hits, joins, a second engine
+joining, an urgent miss joining an ordinary entry, a miss on a walking line,
+a row taken over by the other line, a reissue, a line bad on both channels,
+an ordinary lookup held by the reserve, a push under hold, a miss held by
+the credit, an urgent miss sent ahead of an ordinary one that could go, a
 stale line and an entry returned by a reset.
 
 What the model leaves out:
 
 - A line arrives in one cycle. Beats and the CRC are not modelled, and the
   check is modelled as "the returned content is the requested line".
-- The core reset, the invalidation walk, index loads and changes of
-  ``CACHE_DISABLE`` during a run.
+- One lane per engine and one engine per class, so the round-robin over
+  the lanes of one class is not modelled. The lanes are separate instances
+  of one queue, and the lane check of the unit testbench covers their holds.
+- The request register. A send goes straight into the channel, so the
+  request held across a reset and its line of credit (``stale_held``) are
+  checked only in the unit testbench.
+- The core reset, the invalidation walk, index loads and ``CACHE_DISABLE``.
+  The previous model size ran with the cache disabled too, and the priority
+  class did not fit in five minutes with it.
+- A reserve of 0. At a reserve of 1 and two entries, two ordinary lookups are
+  never in flight together, so the collisions of two misses are reached with
+  urgent lookups, which follow the rule the ordinary ones followed before the
+  reserve.
 - A second reset of one channel. A stale line that survives two resets of its
   channel is outside the assumption of one epoch bit and is not checked.
-- A queue overflow needs four requests from one engine, which the traffic
-  bound does not allow. The push under ``req_hold`` is reached, but the
-  overflow check cannot fire at this size.
-- The full sizes: 32 entries, 512 rows and 16-deep queues are checked only
-  in the unit testbench.
+- A lane overflow needs four requests from one engine, which the traffic
+  bound does not allow. The push under hold is reached, but the overflow
+  check cannot fire at this size.
+- The full sizes: 32 entries, 512 rows, 16-deep lanes, a credit of 5 and a
+  reserve of 4 are checked only in the unit testbenches.
 
 With the rules written above, the model finds no error. Each rule was then
 taken out on its own, and the model gave the counterexamples below. Each one
-is a case in the unit testbench.
+is a case in a unit testbench.
 
 .. list-table:: Counterexamples and testbench cases
    :header-rows: 1
@@ -519,6 +677,16 @@ is a case in the unit testbench.
      - serve line lost its entry
      - "channel resets in mid-traffic": a reset while a checked line waits
        for its slot
+   * - An urgent merge raises its entry
+     - class invariant
+     - "priority merge into a waiting ordinary miss" in the priority
+       testbench
+   * - Only a line with the current epoch returns credit
+     - credit invariant
+     - "stale line after a reset", with the credit assertions of the RTL
+   * - Urgent entries are sent first
+     - ordinary miss sent ahead
+     - "priority request past a full miss table" in the priority testbench
 
 Unit testbench
 --------------
@@ -539,8 +707,15 @@ Fill responses of one line must follow the order of their misses at the
 compare. Each test ends by waiting until every request is answered and the
 miss table is empty. Assertions in the RTL stop the run on a read and write
 of the rows in one cycle, a miss without a free entry, a push into a full
-queue, and a line in a serve register whose entry has moved on. The run ends
-with ``N passed, N failed``.
+lane, a line in a serve register whose entry has moved on, a line returned
+with no line out, a channel over its credit, and an ordinary lane passed
+over in ``ENGINES`` slots open to it. The run ends with
+``N passed, N failed``. The testbench drives only ordinary requests, except
+where a test says otherwise.
+
+``run.sh`` then builds and runs the priority testbench
+(``tb/cache/priority_tb.sv``) with the same seed, and fails when either
+testbench reports a failure or does not build.
 
 .. list-table:: Tests
    :header-rows: 1
@@ -558,7 +733,8 @@ with ``N passed, N failed``.
    * - miss as a failed line starts its walk
      - a line bad on both channels, a second miss at 60 offsets
    * - two misses with one free entry
-     - 31 lines held out by paused channels, then three more misses
+     - 31 lines held out by paused channels, then three more misses, all
+       urgent, because ordinary lookups stop at the reserve
    * - line bad on A only
      - one reissue, good data from B
    * - failure while B is in reset
@@ -585,8 +761,11 @@ with ``N passed, N failed``.
    * - random traffic
      - 20,000 cycles with latencies up to 400 cycles, damage and resets
 
-The testbench passes all 18 tests with seeds 1 to 6. Each fault below was
-planted alone in a copy of the RTL, and the testbench failed on each.
+``SEED=n BUILD=build/cache/tb tb/cache/run.sh`` for ``n`` from 1 to 6, on
+the working tree of 2026-12-20, passed all 18 tests of this testbench and
+all 6 of the priority testbench with each seed. Each fault below was planted
+alone in a copy of the RTL, and the testbench failed on each. The faults
+above the last row were planted before the read priority was added.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -611,12 +790,17 @@ planted alone in a copy of the RTL, and the testbench failed on each.
      - miss with no free entry
    * - a partial line is kept when the channel leaves ready
      - fail flag on a good line
+   * - the ordinary round-robin pointer never moves
+     - ordinary lane passed over 4 times, in "back-pressure slack"
 
 Timing and size
 ---------------
 
 ``tb/cache/ooc.sh`` synthesizes the unit alone and places and routes it out
-of context at 67 MHz with seed 1.
+of context at 67 MHz with seed 1. The figures below are from
+``BUILD=build/cache SEED=1 tb/cache/ooc.sh`` on the working tree of
+2026-12-20. Before the read priority the same run gave 87.4 MHz and 5,521
+logic cells.
 
 .. list-table:: Out-of-context result
    :header-rows: 1
@@ -625,16 +809,16 @@ of context at 67 MHz with seed 1.
      - Result
      - Budget
    * - Maximum frequency
-     - 87.4 MHz
+     - 75.2 MHz
      - 67 MHz
    * - Logic cells (``TRELLIS_COMB``)
-     - 5,521
+     - 6,178
      - 3,500
    * - Flip-flops
-     - 5,932
+     - 6,053
      -
    * - LUT RAM cells (``TRELLIS_RAMW``)
-     - 82
+     - 110
      -
    * - EBRs
      - 15
@@ -643,7 +827,16 @@ of context at 67 MHz with seed 1.
 The top 36 bits of a row are always zero and never read, so synthesis
 removes the sixteenth RAM. The unit is over its LUT budget. The largest
 parts are the two 64-bit CRC steps, the 512-bit selection of a serve register
-for the row write, the miss-table search and the per-entry update logic.
+for the row write, the miss-table search and the per-entry update logic. The
+read priority added the four urgent lanes and the second send choice.
+
+The critical path runs from the compare stage through the search of the
+miss table and the index of the joined entry to the enable of its urgent
+flag. A first version tested the credit from the lines-out count and
+reached 71.9 MHz, with the credit test, the urgent-first choice and the
+channel choice on its critical path. The credit flag is now registered from
+the next count, with and without this cycle's send, so the send decision
+only selects it.
 
 Decisions
 ---------
@@ -652,9 +845,24 @@ Decisions
   array, instead of sending it from the line register. This removes the
   read-during-write case and the 512-bit response multiplexer, at the cost
   of one slot per fill.
-- "Shorter queue" is taken to be the channel's own ``queue_level``.
+- The channel with the shorter queue is the one with fewer lines out, as
+  the cache counts them. ``channel_queue_level`` is no longer used, because
+  with the credit the channel's own queue holds only a few lines.
 - Misses that were out on a reset channel go to the other channel at once
-  when it is ready. Only a miss forced to the reset channel waits for it.
+  when it can take them, urgent ones first. Only a miss forced to the reset
+  channel waits for it, even an urgent one.
+- An urgent lookup is not limited by the reserve, so urgent misses beyond
+  ``RESERVE`` use ordinary entries. An ordinary lookup is held back instead
+  of the pipeline being stalled.
+- The class of a lookup comes from its lane, not from the request bit.
+- A line is counted from the send into the request register, not from the
+  channel taking it, so a request that waits in the register already holds
+  its credit.
+- The request held in the request register across a channel reset keeps a
+  line of credit until its stale line has drained, so the channel never has
+  more than ``CREDIT`` lines.
+- Only a line with its channel's current epoch returns credit. The model
+  shows that counting every returned line breaks the credit after a reset.
 - A miss that finds its line walking fetches the line again instead of
   being held. This happens only to lookups granted in the four slots before
   the write slot.

@@ -61,8 +61,9 @@ source below.
        (``step_event``)
    * - 0x0101
      - ``HOLD_STALLS``
-     - cycles in which an engine had a context ready to issue and waited on
-       ``req_hold``, summed over the engines (``hold_event``)
+     - cycles in which an engine had a context ready to issue and left it
+       waiting on the hold of its class (``req_hold`` or
+       ``req_urgent_hold``), summed over the engines (``hold_event``)
    * - 0x0102
      - ``IDLE_CONTEXTS``
      - the number of free read contexts, added once every 1,024 register
@@ -111,7 +112,28 @@ source below.
      - ``CLOCK_LOSSES``
      - bridge clock losses declared by the clock monitor
 
-Addresses 0x0111 to 0x01FF read as zero.
+Reorder high-water mark
+-----------------------
+
+.. list-table:: High-water mark
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Content
+   * - 0x0111
+     - ``HELD_PEAK``
+     - 0
+     - the largest number of match words held in the reorder RAM since the
+       last core reset, 0 to 1,024, in bits 10:0
+
+``HELD_PEAK`` is read-only and never wraps. The maximum is taken on the core
+clock from the reorder's ``held_words``, so a peak that lasts a single core
+cycle is kept, and the register block only reads it out. Read it after a
+full-size run to size the reorder RAM.
+
+Addresses 0x0112 to 0x01FF read as zero.
 
 To turn ``IDLE_CONTEXTS`` into the mean number of idle contexts, divide its
 growth by the number of samples in the interval, which is the interval in

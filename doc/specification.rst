@@ -324,6 +324,49 @@ The header is followed by ``m`` matches of four words each:
 
 All other bits are zero.
 
+Read priority
+-------------
+
+Records leave in read-number order, so one slow read holds back every record
+behind it. The subsystem therefore speeds up the oldest reads. The priority
+window holds the ``URGENT_READS`` oldest reads whose records have not left
+yet, counted in read-number order. A record has left once its last word is
+in the reorder unit's output register. ``URGENT_READS`` is 2 in this build,
+and the design supports 1 to 4.
+
+The reorder unit marks every context that holds a read of the window. A read
+that has finished and left its context, or that waits in the reorder RAM, is
+not marked, and it still counts towards the window until its record has
+left. The mark is registered and may trail the window by a few cycles. The
+reorder testbench accepts up to 8 core cycles.
+
+An engine selects an urgent context ahead of an ordinary one, and each line
+request carries the urgent bit of its context at the selection of its step.
+The cache keeps urgent requests apart from ordinary ones and serves them
+first. The cache document gives its rules. Each class of request has its
+own hold. After ``req_hold`` rises the engine sends at most
+``REQ_HOLD_SLACK`` (8) more ordinary requests, and after ``req_urgent_hold``
+rises at most 8 more urgent ones, while the other class keeps going.
+
+.. list-table:: Cache priority figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Rule
+   * - ``CREDIT``
+     - 5
+     - lines out per channel, from the send into the cache's request
+       register until the eighth beat of the line is taken
+   * - ``RESERVE``
+     - 2 x ``URGENT_READS``
+     - miss-table entries that an ordinary lookup leaves free, beyond one
+       for each lookup in flight
+
+Priority changes only the order in which lines are requested and served. A
+read's record depends only on the read and the index, so the records equal
+the model bit for bit whatever the window holds.
+
 Index loading
 -------------
 
@@ -409,7 +452,8 @@ zero.
    * - 0x0012, 0x0013
      - ``TRIGGER0_VALUE``, ``TRIGGER0_MASK``
      - RW
-     - first comparator
+     - first comparator, compared with trace word bits 35:4 (the source and
+       payload bits 31:4), so payload bits 3:0 cannot take part in a trigger
    * - 0x0014, 0x0015
      - ``TRIGGER1_VALUE``, ``TRIGGER1_MASK``
      - RW

@@ -191,15 +191,26 @@ Engine
      - in
      - 1, 4, 9
      - start the search of the loaded read
+   * - ``urgent``
+     - in
+     - 12
+     - contexts that hold a read of the priority window, from
+       ``smem_reorder``
    * - ``req_valid``, ``req``
      - out
      - 1, ``line_req_t``
-     - line request, at most one per cycle
+     - line request, at most one per cycle. ``req.urgent`` is the urgent
+       bit of the context in the cycle its step was selected
    * - ``req_hold``
      - in
      - 1
-     - registered back-pressure. The engine issues at most
-       ``REQ_HOLD_SLACK`` requests after the cycle in which it rises
+     - registered back-pressure on ordinary requests. The engine issues at
+       most ``REQ_HOLD_SLACK`` ordinary requests after the cycle in which it
+       rises
+   * - ``req_urgent_hold``
+     - in
+     - 1
+     - the same for urgent requests
    * - ``rsp_valid``, ``rsp``
      - in
      - 1, ``line_rsp_t``
@@ -224,7 +235,8 @@ Engine
    * - ``step_event``, ``hold_event``
      - out
      - 1, 1
-     - a step was written back, an issue waited on ``req_hold``
+     - a step was written back, a context ready to issue waited on the hold
+       of its class
    * - ``trace_valid``, ``trace_data``
      - out
      - 1, 32
@@ -232,7 +244,16 @@ Engine
        size (15:0, saturated)
 
 A request's ``half`` is 0 for the line of the step's first row and 1 for the
-second. When both rows are in one line, only ``half`` 0 is requested.
+second. When both rows are in one line, only ``half`` 0 is requested. Both
+halves of a step carry the same ``urgent`` bit.
+
+The issue stage selects a context every other cycle at most. It picks
+round-robin after the last context picked, among the urgent contexts while
+one of them is ready and ``req_urgent_hold`` is low, and otherwise among the
+ordinary contexts while ``req_hold`` is low. An urgent step can therefore be
+issued while ``req_hold`` is high, and an ordinary one while
+``req_urgent_hold`` is high. The first request of a step leaves five cycles
+after its selection, and its second request one cycle later.
 
 Cache
 -----
@@ -350,10 +371,11 @@ Link and host units
      - in, out, in
      - 1, 1, 32
      - downstream words from the usb-to-core FIFO
-   * - ``tx_valid``, ``tx_ready``, ``tx_data``
-     - out, in, out
-     - 1, 1, 32
-     - upstream words to the core-to-usb FIFO
+   * - ``tx_valid``, ``tx_ready``, ``tx_data``, ``tx_pair``
+     - out, in, out, out
+     - 1, 1, 64, 1
+     - upstream word pairs to the core-to-usb FIFO, lower word first.
+       ``tx_pair`` is low when only the lower word is valid
    * - ``usb_reset``
      - in
      - 1
@@ -409,8 +431,57 @@ Link and host units
    * - ``smem_loader``
      - index lines from the read queue to both channels, load begin and end
    * - ``smem_reorder``
-     - dispatch table, head streaming, reorder RAM and record packing
+     - dispatch table, head streaming, reorder RAM, record packing and the
+       priority window
    * - ``smem_regs``
-     - register block and counters on the divided register clock
+     - register block, counters and the reorder high-water mark on the
+       divided register clock
    * - ``smem_trace``
      - sources, holding registers, lost-event counters, trigger and buffer
+
+.. list-table:: ``smem_reorder``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``table_valid``, ``table_ready``, ``table_number``,
+       ``table_engine``, ``table_context``, ``table_length``
+     - in, out, in, in, in, in
+     - 1, 1, 32, 2, 4, 9
+     - a dispatched read and its context, in read-number order
+   * - ``done_valid``, ``done_ready``, ``done_context``, ``done_count``,
+       ``done_fail``
+     - in, out, in, in, in
+     - 4, 4, 4 x 4, 4 x 9, 4
+     - the engines' finished reads
+   * - ``unload_valid``, ``unload_ready``, ``unload_context``
+     - out, in, out
+     - 4, 4, 4
+     - start streaming a finished context
+   * - ``match_valid``, ``match_ready``, ``match``, ``match_last``
+     - in, out, in, in
+     - 4, 4, 4 x ``match_t``, 4
+     - the streamed matches
+   * - ``release_valid``, ``release_context``
+     - out
+     - 4, 4
+     - a context is free for the dispatcher and its engine
+   * - ``record_valid``, ``record_ready``, ``record_data``
+     - out, in, out
+     - 1, 1, 32
+     - the record word stream
+   * - ``urgent``
+     - out
+     - 4 x 12
+     - registered. Bit ``[e][c]`` is high while context ``c`` of engine ``e``
+       holds a read of the priority window
+   * - ``held_words``
+     - out
+     - 11
+     - registered. Match words held in the reorder RAM (0 to 1,024)
+   * - ``pending``
+     - out
+     - 1
+     - a read is dispatched and not yet reported, or a record is being sent

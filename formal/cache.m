@@ -13,8 +13,10 @@ const
   BUDGET: 3;
   RESETS: 1;
   EVENTS: 3;
-  BAG: 3;
+  CREDIT: 1;
+  BAG: 2;
   STAGES: 4;
+  RESERVE: 1;
   BAD: 3;
   MIXED: 4;
 
@@ -47,6 +49,7 @@ type
   stage_t: record
     valid: boolean;
     kind: kind_t;
+    urgent: boolean;
     tag: tag_t;
     line: line_t;
     fail: boolean;
@@ -76,6 +79,7 @@ type
     channel: channel_t;
     epoch: bit_t;
     attempt: bit_t;
+    urgent: boolean;
     head: tag_t;
     tail: tag_t;
   end;
@@ -101,12 +105,12 @@ type
   end;
 
   state_t: record
-    -- request queues and back-pressure
+    -- request lanes, the ordinary one of engine 0 and the urgent one of
+    -- engine 1, and their back-pressure
     queue: array [engine_t] of queue_t;
     hold: array [engine_t] of boolean;
     slack_used: array [engine_t] of 0..HOLD_SLACK;
     issued: array [engine_t] of 0..BUDGET;
-    rr: engine_t;
 
     -- lookup pipeline and rows
     stage: array [stage_index_t] of stage_t;
@@ -125,6 +129,7 @@ type
     serve: array [channel_t] of line_reg_t;
     ready: array [channel_t] of boolean;
     epoch: array [channel_t] of bit_t;
+    lines_out: array [channel_t] of 0..CREDIT;
     resets: 0..RESETS;
     drain: boolean;
     rest: boolean;
@@ -137,6 +142,7 @@ type
     busy: array [tag_t] of boolean;
     want: array [tag_t] of line_t;
     rank: array [tag_t] of 0..TAGS-1;
+    urgent: array [tag_t] of boolean;
   end;
 
 var
@@ -170,14 +176,45 @@ begin
   return l = 0 & x.damaged[0] & x.damaged[1];
 end;
 
-function queue_level(var x: state_t; c: channel_t): 0..BAG;
+-- Requests in a channel with its current epoch, which the credit counts
+function current_items(var x: state_t; c: channel_t): 0..BAG;
 var n: 0..BAG;
 begin
   n := 0;
   for i: bag_index_t do
-    if x.bag[c][i].valid then n := n + 1; endif;
+    if x.bag[c][i].valid then
+      if x.bag[c][i].epoch = x.epoch[c] then n := n + 1; endif;
+    endif;
   end;
   return n;
+end;
+
+function can_go(var x: state_t; c: channel_t): boolean;
+begin
+  return x.ready[c] & x.lines_out[c] < CREDIT;
+end;
+
+function can_send(var x: state_t; j: entry_t): boolean;
+begin
+  if x.entry[j].force then
+    return can_go(x, x.entry[j].channel);
+  else
+    return can_go(x, 0) | can_go(x, 1);
+  endif;
+end;
+
+-- Walk a waiter list for an urgent request
+function urgent_waiter(var x: state_t; j: entry_t): boolean;
+var h: tag_t; done: boolean; found: boolean;
+begin
+  found := false;
+  h := x.entry[j].head;
+  done := false;
+  while !done do
+    if x.urgent[h] then found := true; endif;
+    if h = x.entry[j].tail then done := true; else h := x.next[h]; endif;
+  end;
+  return found;
 end;
 
 function free_count(var x: state_t): 0..ENTRIES;
@@ -247,6 +284,7 @@ begin
   x.busy[t] := false;
   undefine x.want[t];
   undefine x.rank[t];
+  undefine x.urgent[t];
 end;
 
 procedure respond_fail(var x: state_t; t: tag_t);
@@ -256,6 +294,7 @@ begin
   x.busy[t] := false;
   undefine x.want[t];
   undefine x.rank[t];
+  undefine x.urgent[t];
 end;
 
 -- Put the channel bag in a canonical order
@@ -398,9 +437,11 @@ begin
 end;
 
 -- Start states. Line 0 is damaged on channel A, and on channel B too in
--- half of them. Lines 1 and 2 stand for undamaged lines.
+-- half of them. Lines 1 and 2 stand for undamaged lines. Both channels
+-- start in reset, as after a core reset, so misses can gather in state
+-- send.
 
-ruleset damage_b: boolean; off: boolean do
+ruleset damage_b: boolean do
 startstate "start"
 begin
   undefine s;
@@ -410,7 +451,6 @@ begin
     s.slack_used[e] := 0;
     s.issued[e] := 0;
   end;
-  s.rr := 0;
   for i: stage_index_t do clear_stage(s.stage[i]); end;
   for r: row_t do
     s.rows[r].valid := false;
@@ -423,15 +463,16 @@ begin
     for i: bag_index_t do clear_item(s.bag[c][i]); end;
     clear_line_reg(s.assembly[c]);
     clear_line_reg(s.serve[c]);
-    s.ready[c] := true;
+    s.ready[c] := false;
     s.epoch[c] := 0;
+    s.lines_out[c] := 0;
   end;
   s.resets := 0;
   s.drain := false;
   s.rest := false;
   s.damaged[0] := true;
   s.damaged[1] := damage_b;
-  s.disabled := off;
+  s.disabled := false;
   for t: tag_t do s.busy[t] := false; end;
 end;
 end;
@@ -446,8 +487,9 @@ var
   o: state_t;
   issue: array [engine_t] of issue_t;
   deliver: array [channel_t] of 0..BAG;
-  push: array [engine_t] of boolean;
   pop: array [engine_t] of boolean;
+  urgent_waiting: boolean;
+  lookup_room: boolean;
   req: request_t;
   st: stage_t;
   found: boolean;
@@ -501,6 +543,9 @@ begin
         s.next[o.entry[j].tail] := st.tag;
         s.entry[j].tail := st.tag;
         s.rank[st.tag] := n;
+        -- raise the entry on an urgent merge
+        s.entry[j].urgent := o.entry[j].urgent | st.urgent;
+        cover "urgent miss joins an ordinary entry" st.urgent & !o.entry[j].urgent;
         cover "miss joins a waiting entry" true;
         cover "two engines miss on one line"
           tag_engine(st.tag) != tag_engine(o.entry[j].head);
@@ -518,6 +563,7 @@ begin
         undefine s.entry[j].channel;
         undefine s.entry[j].epoch;
         s.entry[j].attempt := 0;
+        s.entry[j].urgent := st.urgent;
         s.entry[j].head := st.tag;
         s.entry[j].tail := st.tag;
         s.rank[st.tag] := 0;
@@ -583,6 +629,7 @@ begin
     end;
     s.stage[1].valid := true;
     s.stage[1].kind := K_FILL;
+    undefine s.stage[1].urgent;
     s.stage[1].tag := h;
     s.stage[1].line := o.entry[j].line;
     s.stage[1].fail := o.walk.fail;
@@ -646,31 +693,37 @@ begin
     clear_line_reg(s.serve[pick]);
   endif;
 
-  if !slot_taken & free_count(o) > lookups_in_flight(o) then
-    for k: engine_t do
-      e := (o.rr + k) % ENGINES;
-      if !lookup_issued & o.queue[e].count > 0 then
-        lookup_issued := true;
-        pop[e] := true;
-        req := o.queue[e].item[0];
-        s.stage[1].valid := true;
-        s.stage[1].kind := K_LOOKUP;
-        s.stage[1].tag := req.tag;
-        s.stage[1].line := req.line;
-        undefine s.stage[1].fail;
-        undefine s.stage[1].hit;
-        undefine s.stage[1].data;
-        s.rr := (e + 1) % ENGINES;
-      endif;
-    end;
+  -- The urgent lane first. An ordinary lookup leaves the reserve free.
+  urgent_waiting := o.queue[1].count > 0;
+  if urgent_waiting then
+    e := 1;
+    lookup_room := free_count(o) > lookups_in_flight(o);
+  else
+    e := 0;
+    lookup_room := free_count(o) > lookups_in_flight(o) + RESERVE;
+  endif;
+  if !slot_taken & lookup_room & o.queue[e].count > 0 then
+    lookup_issued := true;
+    pop[e] := true;
+    req := o.queue[e].item[0];
+    s.stage[1].valid := true;
+    s.stage[1].kind := K_LOOKUP;
+    s.stage[1].urgent := e = 1;
+    s.stage[1].tag := req.tag;
+    s.stage[1].line := req.line;
+    undefine s.stage[1].fail;
+    undefine s.stage[1].hit;
+    undefine s.stage[1].data;
   endif;
 
   assert !lookup_issued | (!o.walk.active & !candidates[0] & !candidates[1])
     "lookup issued ahead of a waiting fill";
+  cover "ordinary lookup held by the reserve"
+    !slot_taken & !urgent_waiting & o.queue[0].count > 0 & !lookup_room
+    & free_count(o) > lookups_in_flight(o);
 
-  -- Request queues and registered back-pressure
+  -- Request lanes and registered back-pressure
   for k: engine_t do
-    push[k] := issue[k] != 0;
     count := o.queue[k].count;
     if pop[k] then
       for i: 0..QUEUE_DEPTH-1 do
@@ -681,7 +734,7 @@ begin
       undefine s.queue[k].item[QUEUE_DEPTH-1];
       count := count - 1;
     endif;
-    if push[k] then
+    if issue[k] != 0 then
       assert count < QUEUE_DEPTH "request queue overflow";
       t := idle_tag(o, k);
       s.queue[k].item[count].tag := t;
@@ -690,6 +743,7 @@ begin
       s.issued[k] := o.issued[k] + 1;
       s.busy[t] := true;
       s.want[t] := issue[k] - 1;
+      s.urgent[t] := k = 1;
       if o.hold[k] then
         s.slack_used[k] := o.slack_used[k] + 1;
         cover "request issued under hold" true;
@@ -700,35 +754,51 @@ begin
     s.hold[k] := count >= QUEUE_DEPTH - HOLD_SLACK;
   end;
 
-  -- Send one waiting miss to a channel
+  -- Send one waiting miss to a channel with credit, urgent misses first
   found := false;
-  for k: entry_t do
-    if !found & o.entry[k].state = E_SEND then
-      if o.entry[k].force then
-        if o.ready[o.entry[k].channel] & bag_room(o, o.entry[k].channel) then
+  for m: 0..1 do
+    for k: entry_t do
+      if !found & o.entry[k].state = E_SEND & o.entry[k].urgent = (m = 0) then
+        if can_send(o, k) then
           found := true;
           j := k;
-          c := o.entry[k].channel;
-        endif;
-      else
-        candidates[0] := o.ready[0] & bag_room(o, 0);
-        candidates[1] := o.ready[1] & bag_room(o, 1);
-        if candidates[0] & candidates[1] then
-          found := true;
-          j := k;
-          if queue_level(o, 1) < queue_level(o, 0) then c := 1; else c := 0; endif;
-        elsif candidates[0] | candidates[1] then
-          found := true;
-          j := k;
-          if candidates[0] then c := 0; else c := 1; endif;
+          if o.entry[k].force then
+            c := o.entry[k].channel;
+          elsif can_go(o, 0) & can_go(o, 1) then
+            if o.lines_out[1] < o.lines_out[0] then c := 1; else c := 0; endif;
+          elsif can_go(o, 0) then
+            c := 0;
+          else
+            c := 1;
+          endif;
         endif;
       endif;
-    endif;
+    end;
   end;
+  cover "miss held by the credit"
+    exists k: entry_t do
+      o.entry[k].state = E_SEND & !o.entry[k].force & !can_send(o, k)
+    end
+    & exists m: channel_t do o.ready[m] end;
   if found then
+    -- an urgent request never waits behind an ordinary one at the send
+    if !urgent_waiter(o, j) then
+      for k: entry_t do
+        if o.entry[k].state = E_SEND then
+          assert !(urgent_waiter(o, k) & can_send(o, k)) "ordinary miss sent ahead of an urgent one";
+        endif;
+      end;
+    endif;
+    for k: entry_t do
+      if k != j & o.entry[k].state = E_SEND then
+        cover "urgent miss sent ahead of an ordinary one" o.entry[j].urgent & !o.entry[k].urgent & can_send(o, k);
+      endif;
+    end;
+    assert bag_room(o, c) "channel has no room for a credited request";
     s.entry[j].state := E_OUT;
     s.entry[j].channel := c;
     s.entry[j].epoch := o.epoch[c];
+    s.lines_out[c] := o.lines_out[c] + 1;
     found := false;
     for i: bag_index_t do
       if !found & !s.bag[c][i].valid then
@@ -754,6 +824,10 @@ begin
     endif;
     if deliver[k] != 0 & !s.assembly[k].valid then
       it := o.bag[k][deliver[k] - 1];
+      -- the last beat returns the credit of a current line
+      if it.epoch = o.epoch[k] then
+        s.lines_out[k] := s.lines_out[k] - 1;
+      endif;
       s.assembly[k].valid := true;
       s.assembly[k].entry := it.entry;
       s.assembly[k].epoch := it.epoch;
@@ -777,6 +851,7 @@ begin
       endif;
     end;
     s.epoch[c] := 1 - o.epoch[c];
+    s.lines_out[c] := 0;
     clear_line_reg(s.assembly[c]);
     clear_line_reg(s.serve[c]);
     for k: entry_t do
@@ -872,4 +947,21 @@ invariant "at most one fill walks"
 invariant "cached rows hold their own line"
   forall r: row_t do
     s.rows[r].valid -> (s.rows[r].data = s.rows[r].tag & row_of(s.rows[r].tag) = r)
+  end;
+
+-- Priority
+
+invariant "an entry with an urgent waiter is urgent"
+  forall j: entry_t do
+    (s.entry[j].state = E_SEND | s.entry[j].state = E_OUT) -> (urgent_waiter(s, j) -> s.entry[j].urgent)
+  end;
+
+invariant "a lookup keeps the class of its request"
+  forall i: stage_index_t do
+    (s.stage[i].valid & s.stage[i].kind = K_LOOKUP) -> s.stage[i].urgent = s.urgent[s.stage[i].tag]
+  end;
+
+invariant "the credit counts the current requests of a channel"
+  forall c: channel_t do
+    s.lines_out[c] = current_items(s, c)
   end;

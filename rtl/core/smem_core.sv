@@ -40,7 +40,8 @@ module smem_core
   input  logic [31:0]                  rx_data,
   output logic                         tx_valid,
   input  logic                         tx_ready,
-  output logic [31:0]                  tx_data
+  output logic [63:0]                  tx_data,
+  output logic                         tx_pair
 );
 
   // ------------------------------------------------------ register block
@@ -99,6 +100,7 @@ module smem_core
   logic [31:0] trigger_count;
   logic [11:0] trigger_pre, trigger_post;
   logic [5:0]  free_contexts;
+  logic [15:0] held_peak;
 
   smem_regs u_regs (
     .clk               (reg_clk),
@@ -133,7 +135,8 @@ module smem_core
     .trigger_pre       (trigger_pre),
     .trigger_post      (trigger_post),
     .tally             (tally),
-    .free_contexts     (free_contexts)
+    .free_contexts     (free_contexts),
+    .held_peak         (held_peak)
   );
 
   // ---------------------------------------------------------------- link
@@ -158,6 +161,7 @@ module smem_core
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready),
     .tx_data        (tx_data),
+    .tx_pair        (tx_pair),
     .usb_reset      (usb_reset),
     .queue_write_valid(queue_write_valid),
     .queue_write_data (queue_write_data),
@@ -253,7 +257,8 @@ module smem_core
 
   // ------------------------------------------------------------- engines
 
-  logic [ENGINES-1:0]                 engine_req_valid, engine_req_hold;
+  logic [ENGINES-1:0]                 engine_req_valid, engine_req_hold, engine_urgent_hold;
+  logic [ENGINES-1:0][CONTEXTS-1:0]   urgent;
   line_req_t [ENGINES-1:0]            engine_req;
   logic                               rsp_valid;
   line_rsp_t                          rsp;
@@ -280,9 +285,11 @@ module smem_core
       .start_valid    (start_valid[e]),
       .start_context  (start_context),
       .start_length   (start_length),
+      .urgent         (urgent[e]),
       .req_valid      (engine_req_valid[e]),
       .req            (engine_req[e]),
       .req_hold       (engine_req_hold[e]),
+      .req_urgent_hold(engine_urgent_hold[e]),
       .rsp_valid      (rsp_valid),
       .rsp            (rsp),
       .done_valid     (done_valid[e]),
@@ -308,7 +315,8 @@ module smem_core
 
   // ------------------------------------------------------------- reorder
 
-  logic reorder_pending;
+  logic        reorder_pending;
+  logic [15:0] held_words;
 
   smem_reorder u_reorder (
     .clk            (clk_core),
@@ -336,6 +344,8 @@ module smem_core
     .record_valid   (record_valid),
     .record_ready   (record_ready),
     .record_data    (record_data),
+    .urgent         (urgent),
+    .held_words     (held_words),
     .pending        (reorder_pending)
   );
 
@@ -389,6 +399,7 @@ module smem_core
     .engine_req_valid   (engine_req_valid),
     .engine_req         (engine_req),
     .engine_req_hold    (engine_req_hold),
+    .engine_urgent_hold (engine_urgent_hold),
     .rsp_valid          (rsp_valid),
     .rsp                (rsp),
     .channel_req_valid  (cache_req_valid),
@@ -433,8 +444,10 @@ module smem_core
   logic             trace_drop_event;
   logic [1:0][19:0] channel_rsp_word;
 
-  always_comb begin
-    for (int ch = 0; ch < 2; ch++) channel_rsp_word[ch] = channel_rsp_data[ch][19:0];
+  // Take the low word in a generate loop, because Icarus rejects a part
+  // select after a loop variable index into a 2-D packed array
+  for (genvar ch = 0; ch < 2; ch++) begin : g_rsp_word
+    assign channel_rsp_word[ch] = channel_rsp_data[ch][19:0];
   end
 
   smem_trace u_trace (
@@ -482,6 +495,13 @@ module smem_core
   smem_sync_bit u_clock_loss (.clk(clk_core), .d(clock_loss_toggle), .q(clock_loss_sync));
 
   always_ff @(posedge clk_core) clock_loss_seen <= clock_loss_sync;
+
+  // Keep the reorder high-water mark on the core clock, because a peak can
+  // last a single core cycle and the register block sees every other one
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n)                held_peak <= '0;
+    else if (held_words > held_peak) held_peak <= held_words;
+  end
 
   always_comb begin
     event_amount = '0;

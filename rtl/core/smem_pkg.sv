@@ -19,6 +19,12 @@ package smem_pkg;
   // Every arbiter queue keeps this much room above its almost-full level.
   localparam int REQ_HOLD_SLACK = 8;
 
+  // Oldest reads without a record whose requests are urgent
+  localparam int URGENT_READS = 2;
+
+  // Match words that the reorder RAM holds behind the oldest read
+  localparam int REORDER_WORDS = 4096;
+
   typedef logic [POS_W-1:0]      pos_t;
   typedef logic [LINE_NUM_W-1:0] line_num_t;
   typedef logic [LINE_W-1:0]     line_t;
@@ -42,7 +48,9 @@ package smem_pkg;
     logic                 half;
   } line_tag_t;
 
+  // Requests of the reads in the priority window carry urgent
   typedef struct packed {
+    logic      urgent;
     line_tag_t tag;
     line_num_t line;
   } line_req_t;

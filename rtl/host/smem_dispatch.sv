@@ -36,7 +36,7 @@ module smem_dispatch
   typedef enum logic [1:0] {TAKE, LOAD, START} state_t;
 
   state_t                             state;
-  logic [ENGINES-1:0][CONTEXTS-1:0]   occupied;
+  logic [CONTEXTS-1:0]                occupied [ENGINES];
   logic [ENGINE_W-1:0]                next_engine;
   logic [ENGINE_W-1:0]                engine;
   logic [CONTEXT_W-1:0]               context_id;
@@ -94,7 +94,8 @@ module smem_dispatch
             words       <= new_words;
             load_word   <= '0;
             next_engine <= pick_engine + 1'b1;
-            state       <= new_words == '0 ? START : LOAD;
+            if (new_words == '0) state <= START;
+            else                 state <= LOAD;
           end
         end
 
@@ -140,7 +141,7 @@ module smem_dispatch
   // Track the occupied contexts
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      occupied <= '0;
+      for (int e = 0; e < ENGINES; e++) occupied[e] <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         if (release_valid[e]) occupied[e][release_context] <= 1'b0;

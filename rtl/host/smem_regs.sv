@@ -41,8 +41,12 @@ module smem_regs
   output logic [11:0]                 trigger_post,
 
   input  logic [EVENTS-1:0][3:0]      tally,
-  input  logic [5:0]                  free_contexts
+  input  logic [5:0]                  free_contexts,
+  input  logic [15:0]                 held_peak
 );
+
+  // The reorder high-water mark follows the event counters
+  localparam logic [15:0] REG_HELD_PEAK = REG_COUNTER_BASE + 16'(EVENTS);
 
   // Take an access when the core side flips its toggle
   logic        access_seen;
@@ -80,6 +84,7 @@ module smem_regs
       REG_TRIGGER1_MASK:       value = trigger1_mask;
       REG_TRIGGER_COUNT:       value = trigger_count;
       REG_TRIGGER_DEPTH:       value = {4'd0, trigger_post, 4'd0, trigger_pre};
+      REG_HELD_PEAK:           value = 32'(held_peak);
       default: begin
         if (address >= REG_COUNTER_BASE && address < REG_COUNTER_BASE + 16'(EVENTS))
           value = counter[address[4:0]];
@@ -152,7 +157,7 @@ module smem_regs
     end else if (phase && write) begin
       unique case (address)
         REG_TRACE_CONTROL:  trace_control  <= access_write_data[2:0];
-        REG_TRACE_MASK:     trace_mask     <= access_write_data;
+        REG_TRACE_MASK:     trace_mask     <= {20'd0, access_write_data[11:0]};
         REG_TRIGGER0_VALUE: trigger0_value <= access_write_data;
         REG_TRIGGER0_MASK:  trigger0_mask  <= access_write_data;
         REG_TRIGGER1_VALUE: trigger1_value <= access_write_data;

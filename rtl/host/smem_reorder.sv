@@ -35,16 +35,20 @@ module smem_reorder
   input  logic                               record_ready,
   output logic [31:0]                        record_data,
 
+  output logic [ENGINES-1:0][CONTEXTS-1:0]   urgent,
+  output logic [15:0]                        held_words,
+
   output logic                               pending
 );
 
   localparam int TABLE_DEPTH = 1024;
-  localparam int RING_DEPTH  = 1024;
+  localparam int RING_DEPTH  = REORDER_WORDS;
+  localparam int RING_W      = $clog2(RING_DEPTH);
   localparam int FIFO_DEPTH  = 2;
 
   typedef logic [ENGINE_W+CONTEXT_W-1:0] slot_t;
   typedef logic [9:0]                    table_index_t;
-  typedef logic [10:0]                   ring_pointer_t;
+  typedef logic [RING_W:0]               ring_pointer_t;
 
   // A read in a context names its slot, a read in the reorder RAM the
   // address of its first match
@@ -53,7 +57,7 @@ module smem_reorder
     logic                fail;
     logic [LENGTH_W-1:0] count;
     logic [LENGTH_W-1:0] length;
-    logic [9:0]          place;
+    logic [RING_W-1:0]   place;
   } entry_t;
 
   // Each reorder RAM word carries the low bits of its read's number, which
@@ -114,7 +118,7 @@ module smem_reorder
     result_t result [2**CONTEXT_W];
 
     always_ff @(posedge clk) begin
-      if (done_valid[e] && done_ready[e]) result[done_context[e]] <= '{fail: done_fail[e], count: done_count[e]};
+      if (done_valid[e] && done_ready[e]) result[done_context[e]] <= {done_fail[e], done_count[e]};
     end
 
     assign head_results[e] = result[head_slot[CONTEXT_W-1:0]];
@@ -137,22 +141,30 @@ module smem_reorder
 
   // ------------------------------------------------------- dispatch table
 
-  // Port A only writes
+  // Port A writes each dispatch and, in the other cycles, reads back the
+  // entries of the priority window
+  logic         dispatch, fetch;
+  logic [1:0]   fetch_position;
   /* verilator lint_off UNUSEDSIGNAL */
-  entry_t       dispatch_read_data;
+  entry_t       fetch_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign table_ready    = reset_n && !outstanding[10];
-  assign dispatch_entry = '{in_ram: 1'b0, fail: 1'b0, count: '0, length: table_length,
-                            place: 10'({table_engine, table_context})};
+  assign table_ready = reset_n && !outstanding[10];
+  assign dispatch    = table_valid && table_ready;
+
+  always_comb begin
+    dispatch_entry        = '0;
+    dispatch_entry.length = table_length;
+    dispatch_entry.place  = RING_W'({table_engine, table_context});
+  end
 
   smem_ram_tdp #(.WIDTH($bits(entry_t)), .DEPTH(TABLE_DEPTH)) u_table (
     .clk         (clk),
-    .a_enable    (table_valid && table_ready),
-    .a_write     (1'b1),
-    .a_address   (table_number[9:0]),
+    .a_enable    (dispatch || fetch),
+    .a_write     (dispatch),
+    .a_address   (dispatch ? table_number[9:0] : head_number[9:0] + 10'(fetch_position)),
     .a_write_data(dispatch_entry),
-    .a_read_data (dispatch_read_data),
+    .a_read_data (fetch_data),
     .b_enable    (table_read || table_write),
     .b_write     (table_write),
     .b_address   (table_address),
@@ -162,14 +174,14 @@ module smem_reorder
 
   always_ff @(posedge clk) begin
     if (!reset_n) outstanding <= '0;
-    else          outstanding <= outstanding + 11'(table_valid && table_ready) - 11'(head_done);
+    else          outstanding <= outstanding + 11'(dispatch) - 11'(head_done);
   end
 
   // ---------------------------------------------------------- reorder RAM
 
   ring_pointer_t ring_head, ring_tail, ring_free;
   logic          ring_write, ring_read;
-  logic [9:0]    ring_read_address;
+  logic [RING_W-1:0] ring_read_address;
   ring_word_t    ring_write_data;
   /* verilator lint_off UNUSEDSIGNAL */
   ring_word_t    ring_read_data, reclaim_data;
@@ -182,7 +194,7 @@ module smem_reorder
     .clk         (clk),
     .a_enable    (ring_write || reclaim_read),
     .a_write     (ring_write),
-    .a_address   (ring_write ? ring_head[9:0] : ring_tail[9:0]),
+    .a_address   (ring_write ? ring_head[RING_W-1:0] : ring_tail[RING_W-1:0]),
     .a_write_data(ring_write_data),
     .a_read_data (reclaim_data),
     .b_enable    (ring_read),
@@ -210,12 +222,20 @@ module smem_reorder
     end
   end
 
+  // report the words held for the high-water counter
+  always_ff @(posedge clk) begin
+    if (!reset_n) held_words <= '0;
+    else          held_words <= 16'(ring_pointer_t'(ring_head - ring_tail));
+  end
+
   // -------------------------------------------------------- packing FIFO
 
   match_t     fifo [FIFO_DEPTH];
   logic [2:0] fifo_level;
   logic       fifo_push, fifo_pop;
-  match_t     fifo_in;
+  match_t     fifo_in, fifo_head;
+
+  assign fifo_head = fifo[0];
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
@@ -238,9 +258,9 @@ module smem_reorder
   logic [LENGTH_W-1:0] candidate_count;
   logic [LENGTH_W-1:0] copy_length;
   logic [LENGTH_W-1:0] remaining;
-  logic [9:0]          ring_read_pointer;
+  logic [RING_W-1:0]   ring_read_pointer;
   logic                ring_returned;
-  logic [9:0]          copy_start;
+  logic [RING_W-1:0]   copy_start;
   logic                packer_idle;
   logic                command;
 
@@ -284,8 +304,9 @@ module smem_reorder
               engine_slot       <= slot_t'(head.place);
               remaining         <= head.in_ram ? head.count : head_count;
               ring_read_pointer <= head.place;
-              if (head.in_ram) state <= head.count == '0 ? LOOK : RAM_STREAM;
-              else             state <= head_count == '0 ? LOOK : HEAD_UNLOAD;
+              if (head.in_ram ? head.count == '0 : head_count == '0) state <= LOOK;
+              else if (head.in_ram)                                  state <= RAM_STREAM;
+              else                                                   state <= HEAD_UNLOAD;
             end
           end else if (candidate_ready) begin
             engine_slot <= candidate;
@@ -316,8 +337,9 @@ module smem_reorder
 
         COPY_LATCH: begin
           copy_length <= table_read_data.length;
-          copy_start  <= ring_head[9:0];
-          state       <= remaining == '0 ? COPY_WRITE : COPY_UNLOAD;
+          copy_start  <= ring_head[RING_W-1:0];
+          if (remaining == '0) state <= COPY_WRITE;
+          else                 state <= COPY_UNLOAD;
         end
 
         COPY_UNLOAD: begin
@@ -366,8 +388,11 @@ module smem_reorder
     table_read    = state == LOOK && outstanding != '0 || state == COPY_READ;
     table_write   = state == COPY_WRITE;
     table_address = state == LOOK ? head_number[9:0] : slot_number[engine_slot][9:0];
-    table_write_data = '{in_ram: 1'b1, fail: candidate_fail, count: remaining,
-                         length: copy_length, place: copy_start};
+    table_write_data.in_ram = 1'b1;
+    table_write_data.fail   = candidate_fail;
+    table_write_data.count  = remaining;
+    table_write_data.length = copy_length;
+    table_write_data.place  = copy_start;
   end
 
   // Engine ports
@@ -375,7 +400,7 @@ module smem_reorder
     unload_valid  = '0;
     match_ready   = '0;
     release_valid = '0;
-    if (state inside {HEAD_UNLOAD, COPY_UNLOAD}) unload_valid[engine] = 1'b1;
+    if (state == HEAD_UNLOAD || state == COPY_UNLOAD) unload_valid[engine] = 1'b1;
     if (state == HEAD_STREAM) match_ready[engine] = fifo_level + 3'(ring_returned) < 3'(FIFO_DEPTH);
     if (state == COPY_STREAM) match_ready[engine] = 1'b1;
     if (slot_clear) release_valid[clear_slot[ENGINE_W+CONTEXT_W-1:CONTEXT_W]] = 1'b1;
@@ -384,7 +409,8 @@ module smem_reorder
   assign unload_context  = engine_slot[CONTEXT_W-1:0];
   assign release_context = clear_slot[CONTEXT_W-1:0];
   assign ring_write      = state == COPY_STREAM && match_valid[engine];
-  assign ring_write_data = '{number: slot_number[engine_slot], match: match[engine]};
+  assign ring_write_data.number = slot_number[engine_slot];
+  assign ring_write_data.match  = match[engine];
 
   // Stream the head out of the reorder RAM
   assign ring_read         = state == RAM_STREAM && fifo_level + 3'(ring_returned) < 3'(FIFO_DEPTH);
@@ -407,7 +433,7 @@ module smem_reorder
   logic [31:0]         pack_header;
   logic [LENGTH_W-1:0] pack_remaining;
   logic [1:0]          pack_word;
-  logic                out_valid, out_load;
+  logic                out_valid, out_load, record_end;
   logic [31:0]         out_data, next_word;
   logic                next_valid;
 
@@ -428,17 +454,19 @@ module smem_reorder
       PACK_MATCH: begin
         next_valid = fifo_level != '0;
         unique case (pack_word)
-          2'd0:    next_word = 32'(fifo[0].k);
-          2'd1:    next_word = 32'(fifo[0].l);
-          2'd2:    next_word = 32'(fifo[0].s);
-          default: next_word = {7'd0, fifo[0].stop, 7'd0, fifo[0].start};
+          2'd0:    next_word = 32'(fifo_head.k);
+          2'd1:    next_word = 32'(fifo_head.l);
+          2'd2:    next_word = 32'(fifo_head.s);
+          default: next_word = {7'd0, fifo_head.stop, 7'd0, fifo_head.start};
         endcase
       end
       default: ;
     endcase
   end
 
-  assign out_load = next_valid && (!out_valid || record_ready);
+  assign out_load   = next_valid && (!out_valid || record_ready);
+  assign record_end = out_load && (pack_state == PACK_HEADER ? pack_remaining == '0
+                                   : pack_word == 2'd3 && pack_remaining == 9'd1);
   assign fifo_pop = out_load && pack_state == PACK_MATCH && pack_word == 2'd3;
 
   always_ff @(posedge clk) begin
@@ -461,7 +489,10 @@ module smem_reorder
           end
         end
         PACK_NUMBER: if (out_load) pack_state <= PACK_HEADER;
-        PACK_HEADER: if (out_load) pack_state <= pack_remaining == '0 ? PACK_IDLE : PACK_MATCH;
+        PACK_HEADER: begin
+          if (out_load && pack_remaining == '0) pack_state <= PACK_IDLE;
+          else if (out_load)                    pack_state <= PACK_MATCH;
+        end
         default: begin
           if (out_load) begin
             pack_word <= pack_word + 1'b1;
@@ -480,13 +511,134 @@ module smem_reorder
   assign record_data  = out_data;
   assign pending      = outstanding != '0 || !packer_idle || out_valid;
 
+  // ------------------------------------------------------ priority window
+
+  // Position w of the window follows read head_number + w. Its slot is
+  // taken from the dispatch, or read back from the dispatch table when the
+  // window slides onto a read dispatched earlier, and stays held until the
+  // read leaves its context.
+  localparam int WINDOW = URGENT_READS;
+
+  // The head moves on when its last match enters packing, but its record
+  // leaves only when the last word reaches the output register. Until then
+  // that read keeps its place at the front of the window. It holds no
+  // context, so the window's last position is left out meanwhile.
+  logic sending;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)        sending <= 1'b0;
+    else if (head_done)  sending <= 1'b1;
+    else if (record_end) sending <= 1'b0;
+  end
+
+  logic [WINDOW-1:0] window_known, window_held, known_next, held_next;
+  slot_t             window_slot [WINDOW];
+  slot_t             slot_next   [WINDOW];
+  logic              fetch_found, fetch_returned;
+  logic [1:0]        fetch_returned_position;
+  logic [10:0]       dispatch_position;
+
+  // find the first position still to be read back
+  always_comb begin
+    fetch_found    = 1'b0;
+    fetch_position = '0;
+    for (int w = WINDOW - 1; w >= 0; w--) begin
+      if (!window_known[w] && 11'(w) < outstanding) begin
+        fetch_found    = 1'b1;
+        fetch_position = 2'(w);
+      end
+    end
+  end
+
+  assign fetch             = fetch_found && !dispatch && !fetch_returned;
+  assign dispatch_position = outstanding - 11'(head_done);
+
+  always_comb begin
+    known_next = window_known;
+    held_next  = window_held;
+    for (int w = 0; w < WINDOW; w++) slot_next[w] = window_slot[w];
+
+    // slide past the head once its last match is in packing
+    if (head_done) begin
+      known_next = window_known >> 1;
+      held_next  = window_held >> 1;
+      for (int w = 0; w < WINDOW - 1; w++) slot_next[w] = window_slot[w+1];
+    end
+
+    // A read-back follows the head as it moves, and is dropped once its
+    // read has left the window
+    for (int w = 0; w < WINDOW; w++) begin
+      if (fetch_returned && 3'(fetch_returned_position) == 3'(w) + 3'(head_done)) begin
+        known_next[w] = 1'b1;
+        held_next[w]  = !fetch_data.in_ram;
+        slot_next[w]  = slot_t'(fetch_data.place);
+      end
+    end
+
+    // take a new read that lands inside the window
+    for (int w = 0; w < WINDOW; w++) begin
+      if (dispatch && dispatch_position == 11'(w)) begin
+        known_next[w] = 1'b1;
+        held_next[w]  = 1'b1;
+        slot_next[w]  = {table_engine, table_context};
+      end
+    end
+
+    // drop a read that leaves its context
+    for (int w = 0; w < WINDOW; w++)
+      if (slot_clear && slot_next[w] == clear_slot) held_next[w] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_known   <= '0;
+      window_held    <= '0;
+      fetch_returned <= 1'b0;
+    end else begin
+      window_known   <= known_next;
+      window_held    <= held_next;
+      // Port A reads undefined data while port B writes, so that read-back
+      // is dropped and made again
+      fetch_returned <= fetch && !(head_done && fetch_position == '0) && !table_write;
+    end
+    for (int w = 0; w < WINDOW; w++) window_slot[w] <= slot_next[w];
+    fetch_returned_position <= fetch_position - 2'(head_done);
+  end
+
+  // mark the contexts that hold a read of the window
+  for (genvar e = 0; e < ENGINES; e++) begin : g_urgent
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+      logic hit;
+
+      always_comb begin
+        hit = 1'b0;
+        for (int w = 0; w < WINDOW; w++)
+          if (window_held[w] && !(sending && w == WINDOW - 1)
+              && window_slot[w] == slot_t'({ENGINE_W'(e), CONTEXT_W'(c)})) hit = 1'b1;
+      end
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) urgent[e][c] <= 1'b0;
+        else          urgent[e][c] <= hit;
+      end
+    end
+  end
+
 `ifndef SYNTHESIS
+  initial begin
+    if (URGENT_READS < 1 || URGENT_READS > 4) $fatal(1, "reorder: URGENT_READS is %0d, not 1 to 4", URGENT_READS);
+  end
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
       if (table_valid && table_ready && table_number != head_number + 32'(outstanding))
         $error("reorder: dispatch of read %0d, expected %0d", table_number, head_number + 32'(outstanding));
       if (fifo_push && fifo_level == 3'(FIFO_DEPTH) && !fifo_pop)
         $error("reorder: packing FIFO overflow");
+      if (head_done && (sending || record_end))
+        $error("reorder: head done while the last record is still in packing");
+      if (fetch_returned && dispatch && 11'(fetch_returned_position) == outstanding)
+        $error("reorder: window position %0d filled twice", fetch_returned_position);
       for (int e = 0; e < ENGINES; e++)
         if (done_valid[e] && slot_complete[{ENGINE_W'(e), done_context[e]}])
           $error("reorder: engine %0d context %0d done twice", e, done_context[e]);

@@ -13,7 +13,7 @@ module cache_tb;
   always #10 clk = !clk;
 
   // DUT ports
-  logic [ENGINES-1:0]           engine_req_valid, engine_req_hold;
+  logic [ENGINES-1:0]           engine_req_valid, engine_req_hold, engine_urgent_hold;
   line_req_t [ENGINES-1:0]      engine_req;
   logic                         rsp_valid;
   line_rsp_t                    rsp;
@@ -214,6 +214,7 @@ module cache_tb;
 
   int unsigned direct_line [ENGINES];
   bit          direct_valid [ENGINES];
+  bit          direct_urgent;
   int          direct_context [ENGINES];
 
   function automatic int free_tag(int e);
@@ -289,9 +290,10 @@ module cache_tb;
           hold_pushes[e]++;
           if (hold_pushes[e] > max_hold_pushes) max_hold_pushes = hold_pushes[e];
         end
-        engine_req_valid[e] <= 1'b1;
-        engine_req[e].tag   <= line_tag_t'(t);
-        engine_req[e].line  <= line_num_t'(want[t]);
+        engine_req_valid[e]  <= 1'b1;
+        engine_req[e].urgent <= direct_urgent;
+        engine_req[e].tag    <= line_tag_t'(t);
+        engine_req[e].line   <= line_num_t'(want[t]);
       end
     end
   endtask
@@ -349,6 +351,7 @@ module cache_tb;
     damage[1].delete();
     stale_id[0].delete();
     stale_id[1].delete();
+    direct_urgent   = 0;
     for (int e = 0; e < ENGINES; e++) direct_valid[e] = 0;
   endtask
 
@@ -499,9 +502,11 @@ module cache_tb;
     end
   endtask
 
-  // Fill the miss table, then miss twice more with one entry free
+  // Fill the miss table, then miss twice more with one entry free. The
+  // requests are urgent, because ordinary ones stop at the reserve.
   task automatic test_table_full();
     defaults();
+    direct_urgent = 1;
     paused = '{1, 1};
     latency_min = '{1, 1};
     latency_max = '{1, 1};
@@ -516,6 +521,7 @@ module cache_tb;
     if (dut.free_count != 0) error($sformatf("expected a full miss table, %0d free", dut.free_count));
     paused = '{0, 0};
     drain("full");
+    direct_urgent = 0;
   endtask
 
   task automatic test_bad_on_a_only();

@@ -23,8 +23,14 @@ constexpr int kContexts = 12;
 constexpr int kHoldSlack = 8;
 constexpr uint32_t kLoadNumber = 0x5EED0001;
 
+// Cycles from the selection of a step to its first request on the port
+constexpr int kIssueLatency = 5;
+
+// Cycles from the urgent input to the mark that the selection uses
+constexpr int kMarkDelay = 1;
+
 // Field positions of the packed structures
-constexpr int kReqLine = 0, kReqHalf = 18, kReqContext = 19, kReqEngine = 23;
+constexpr int kReqLine = 0, kReqHalf = 18, kReqContext = 19, kReqEngine = 23, kReqUrgent = 25;
 constexpr int kRspData = 0, kRspFail = 512, kRspHalf = 513, kRspContext = 514, kRspEngine = 518;
 constexpr int kMatchStop = 0, kMatchStart = 9, kMatchS = 18, kMatchL = 44, kMatchK = 70;
 
@@ -57,6 +63,9 @@ struct Settings {
   int response_percent = 80;
   int hold_on_percent = 0;
   int hold_off_percent = 20;
+  int urgent_hold_on_percent = 0;
+  int urgent_change_percent = 2;
+  int urgent_draws = 3;
   int foreign_percent = 10;
   int ready_percent = 70;
   int load_gap_percent = 20;
@@ -76,6 +85,7 @@ struct Case {
   std::vector<Expectation> spans;
   bool needs_sentinel_line = false;
   bool needs_failure = false;
+  bool needs_passing = false;
   uint64_t reset_cycle = 0;
   uint64_t cycle_limit = 4000000;
 };
@@ -161,6 +171,8 @@ void Bench::reset(const smem::IndexRegisters& registers) {
   top_->load_valid = 0;
   top_->start_valid = 0;
   top_->req_hold = 0;
+  top_->req_urgent_hold = 0;
+  top_->urgent = 0;
   top_->rsp_valid = 0;
   top_->done_ready = 0;
   top_->unload_valid = 0;
@@ -244,9 +256,15 @@ void Bench::run(const Case& test) {
   int presented_unload = -1;
   size_t checked = 0;
   bool hold = false;
+  bool urgent_hold = false;
   int hold_requests = 0;
+  int urgent_hold_requests = 0;
   int hold_most = 0;
+  uint32_t urgent_mask = 0;
+  std::deque<uint32_t> urgent_history(kIssueLatency + kMarkDelay + 2, 0);
   uint64_t requests = 0;
+  uint64_t urgent_requests = 0;
+  uint64_t passed_hold[2] = {0, 0};
   uint64_t sentinel_requests = 0;
   uint64_t steps = 0;
   uint64_t traces = 0;
@@ -360,6 +378,21 @@ void Bench::run(const Case& test) {
     if (hold) hold = !chance(settings.hold_off_percent);
     else hold = chance(settings.hold_on_percent);
     top_->req_hold = hold;
+    if (urgent_hold) urgent_hold = !chance(settings.hold_off_percent);
+    else urgent_hold = chance(settings.urgent_hold_on_percent);
+    top_->req_urgent_hold = urgent_hold;
+
+    // move the priority window to a few running contexts
+    if (chance(settings.urgent_change_percent)) {
+      urgent_mask = 0;
+      for (int i = below(settings.urgent_draws + 1); i > 0; --i) {
+        const int c = below(kContexts);
+        if (slots[c].state == State::running) urgent_mask |= 1u << c;
+      }
+    }
+    top_->urgent = urgent_mask;
+    urgent_history.push_front(urgent_mask);
+    urgent_history.pop_back();
 
     // serve one due line, in any order
     top_->rsp_valid = 0;
@@ -393,13 +426,22 @@ void Bench::run(const Case& test) {
       error("no load or start in the first cycle after reset");
     first_after_reset = false;
 
-    // take a request
+    // take a request, counting each class against its own hold
+    const bool request_urgent = top_->req_valid && field(top_->req, kReqUrgent, 1);
     if (hold) {
-      if (top_->req_valid) ++hold_requests;
+      if (top_->req_valid && !request_urgent) ++hold_requests;
       hold_most = std::max(hold_most, hold_requests);
-      if (hold_requests == kHoldSlack + 1) error("more than REQ_HOLD_SLACK requests after req_hold rose");
+      if (hold_requests == kHoldSlack + 1) error("more than REQ_HOLD_SLACK ordinary requests after req_hold rose");
     } else {
       hold_requests = 0;
+    }
+    if (urgent_hold) {
+      if (request_urgent) ++urgent_hold_requests;
+      hold_most = std::max(hold_most, urgent_hold_requests);
+      if (urgent_hold_requests == kHoldSlack + 1)
+        error("more than REQ_HOLD_SLACK urgent requests after req_urgent_hold rose");
+    } else {
+      urgent_hold_requests = 0;
     }
     if (top_->req_valid) {
       const uint64_t request = top_->req;
@@ -407,7 +449,14 @@ void Bench::run(const Case& test) {
                    int(field(request, kReqHalf, 1)),
                    cycle_ + 1 + uint64_t(below(settings.max_latency))};
       ++requests;
+      urgent_requests += request_urgent;
+      if (request_urgent ? hold : urgent_hold) ++passed_hold[request_urgent];
       if (line.line == sentinel_line) ++sentinel_requests;
+      const int selected = kIssueLatency + kMarkDelay + line.half;
+      if (line.context < kContexts &&
+          request_urgent != bool((urgent_history[size_t(selected)] >> line.context) & 1))
+        error("request of context " + std::to_string(line.context) + " half " + std::to_string(line.half) +
+              " does not carry the urgent bit of its selection");
       if (int(field(request, kReqEngine, 2)) != kEngine) error("request carries another engine's tag");
       bool good = true;
       if (line.line >= index.registers.lines) {
@@ -497,6 +546,7 @@ void Bench::run(const Case& test) {
   for (int i = 0; i < 32; ++i) {
     top_->rsp_valid = 0;
     top_->req_hold = 0;
+    top_->req_urgent_hold = 0;
     top_->clk = 0;
     top_->eval();
     if (top_->req_valid || top_->done_valid || top_->match_valid) error("engine not idle at the end");
@@ -505,11 +555,11 @@ void Bench::run(const Case& test) {
   }
   const uint64_t model_steps = stats.steps - stats.failed_reads;
   if (was_reset) std::printf("  totals not compared, because the reset repeated some reads\n");
-  std::printf("  %llu cycles, %llu requests (%llu on the sentinel line), %llu steps, %llu hold waits, "
-              "at most %d requests under hold\n",
+  std::printf("  %llu cycles, %llu requests (%llu urgent, %llu on the sentinel line), %llu steps, "
+              "%llu hold waits, at most %d requests of a class under its hold\n",
               (unsigned long long)(cycle_ - first_cycle), (unsigned long long)requests,
-              (unsigned long long)sentinel_requests, (unsigned long long)steps,
-              (unsigned long long)holds, hold_most);
+              (unsigned long long)urgent_requests, (unsigned long long)sentinel_requests,
+              (unsigned long long)steps, (unsigned long long)holds, hold_most);
   if (!was_reset) {
     check(requests == stats.line_requests, test.name + " line requests equal the model's (" +
                                                std::to_string(requests) + " against " +
@@ -521,6 +571,12 @@ void Bench::run(const Case& test) {
   if (test.reset_cycle != 0) check(was_reset, test.name + " was reset in mid-traffic");
   if (test.needs_sentinel_line) check(sentinel_requests > 0, test.name + " ranks the sentinel line");
   if (test.needs_failure) check(stats.failed_reads > 0, test.name + " has failing reads");
+  if (settings.urgent_change_percent > 0) check(urgent_requests > 0, test.name + " sends urgent requests");
+  if (test.needs_passing) {
+    std::printf("  %llu ordinary requests under req_urgent_hold, %llu urgent requests under req_hold\n",
+                (unsigned long long)passed_hold[0], (unsigned long long)passed_hold[1]);
+    check(passed_hold[0] > 0 && passed_hold[1] > 0, test.name + " sends each class under the other's hold");
+  }
   check(case_errors_ == 0, test.name + " has no protocol error (" + std::to_string(case_errors_) + ")");
   top_->final();
 }
@@ -604,6 +660,7 @@ std::vector<Case> make_cases(std::mt19937& random) {
   for (int i = 0; i < 200; ++i)
     repeats.reads.push_back(make_read(random, reference, 1 + random() % 256));
   repeats.settings.hold_on_percent = 5;
+  repeats.settings.urgent_hold_on_percent = 5;
   repeats.needs_sentinel_line = true;
   cases.push_back(repeats);
 
@@ -630,10 +687,25 @@ std::vector<Case> make_cases(std::mt19937& random) {
   heavy.settings.max_latency = 120;
   heavy.settings.hold_on_percent = 20;
   heavy.settings.hold_off_percent = 10;
+  heavy.settings.urgent_hold_on_percent = 10;
   heavy.settings.ready_percent = 40;
   heavy.settings.foreign_percent = 30;
   heavy.needs_sentinel_line = true;
   cases.push_back(heavy);
+
+  // mostly urgent contexts under long holds of either class
+  Case priority;
+  priority.name = "priority";
+  priority.reference = heavy.reference;
+  for (int i = 0; i < 40; ++i) priority.reads.push_back(make_read(random, heavy.reference, 64 + random() % 192));
+  priority.settings.max_latency = 80;
+  priority.settings.hold_on_percent = 4;
+  priority.settings.urgent_hold_on_percent = 4;
+  priority.settings.hold_off_percent = 2;
+  priority.settings.urgent_change_percent = 5;
+  priority.settings.urgent_draws = 12;
+  priority.needs_passing = true;
+  cases.push_back(priority);
 
   // reset with reads in flight
   Case interrupted;
@@ -644,6 +716,7 @@ std::vector<Case> make_cases(std::mt19937& random) {
     if (!read.empty()) read.front() = 4;
   interrupted.reset_cycle = 5000;
   interrupted.settings.hold_on_percent = 5;
+  interrupted.settings.urgent_hold_on_percent = 5;
   cases.push_back(interrupted);
 
   return cases;

@@ -21,8 +21,8 @@ constexpr int kEngines = 4;
 constexpr uint32_t kLoadNumber = 0x5EED0002;
 
 // Field positions of the packed structures
-constexpr int kReqBits = 25;
-constexpr int kReqLine = 0, kReqHalf = 18, kReqContext = 19, kReqEngine = 23;
+constexpr int kReqBits = 26;
+constexpr int kReqLine = 0, kReqHalf = 18, kReqContext = 19, kReqEngine = 23, kReqUrgent = 25;
 constexpr int kRspData = 0, kRspFail = 512, kRspHalf = 513, kRspContext = 514, kRspEngine = 518;
 
 template <std::size_t N>
@@ -134,6 +134,7 @@ void Bench::run(const Case& test) {
   top_->queue_commit = 0;
   top_->queue_abort = 0;
   top_->req_hold = 0;
+  top_->req_urgent_hold = 0;
   top_->rsp_valid = 0;
   top_->record_ready = 0;
   put_bits(top_->index, 0, 26, index.registers.bwt_length);
@@ -153,7 +154,7 @@ void Bench::run(const Case& test) {
 
   std::vector<Pending> pending;
   size_t received = 0;
-  uint64_t requests = 0, aborted = 0, lowest_free = 48;
+  uint64_t requests = 0, urgent_requests = 0, aborted = 0, lowest_free = 48, held_most = 0;
   size_t next_report = expected.size() / 4;
 
   while (received < expected.size() || !top_->reads_idle) {
@@ -212,8 +213,11 @@ void Bench::run(const Case& test) {
     }
 
     top_->req_hold = 0;
-    for (int e = 0; e < kEngines; ++e)
+    top_->req_urgent_hold = 0;
+    for (int e = 0; e < kEngines; ++e) {
       if (chance(settings.hold_percent)) top_->req_hold |= 1u << e;
+      if (chance(settings.hold_percent)) top_->req_urgent_hold |= 1u << e;
+    }
     top_->record_ready = chance(settings.record_percent);
 
     top_->clk = 0;
@@ -236,6 +240,7 @@ void Bench::run(const Case& test) {
       }
       pending.push_back(line);
       ++requests;
+      urgent_requests += get_bits(top_->req, lsb + kReqUrgent, 1);
     }
 
     // Compare each record word
@@ -253,12 +258,16 @@ void Bench::run(const Case& test) {
       }
     }
     lowest_free = std::min<uint64_t>(lowest_free, top_->free_contexts);
+    held_most = std::max<uint64_t>(held_most, top_->held_words);
     tick();
   }
 
   std::printf("  %llu cycles, %llu line requests, %llu batches aborted, fewest free contexts %llu\n",
               (unsigned long long)(cycle_ - first_cycle), (unsigned long long)requests,
               (unsigned long long)aborted, (unsigned long long)lowest_free);
+  std::printf("  %llu urgent line requests, at most %llu match words held\n",
+              (unsigned long long)urgent_requests, (unsigned long long)held_most);
+  if (requests != 0 && urgent_requests == 0) error("no request was urgent");
   if (errors_ == 0) {
     ++passed_;
     std::printf("PASS %s\n", test.name.c_str());

@@ -167,5 +167,36 @@ for unit in $units; do
   count_cases "$unit" "$status"
 done
 
+# The reorder's priority window runs with one, two and four urgent reads
+if [[ " $units " == *" reorder "* ]]; then
+  for window in 1 2 4; do
+    unit=urgent_$window
+    mkdir -p "$build/$unit"
+    sed "s/URGENT_READS *= *[0-9]*;/URGENT_READS = $window;/" "$package" > "$build/$unit/smem_pkg.sv"
+    if ! grep -q "URGENT_READS = $window;" "$build/$unit/smem_pkg.sv"; then
+      echo "host tb: URGENT_READS not found in $package"
+      failed=$((failed + 1))
+      continue
+    fi
+    echo "host tb: building $unit"
+    if ! verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+         --x-assign unique --x-initial unique --assert --top-module tb_urgent --Mdir "$build/$unit/obj" \
+         -o tb_urgent "$build/$unit/smem_pkg.sv" "${common[@]:1}" "${RTL_DIR:-$root/rtl/host}/smem_reorder.sv" \
+         "$root/tb/host/tb_urgent.sv" > "$build/$unit.build.log" 2>&1; then
+      echo "host tb: $unit does not build, see $build/$unit.build.log"
+      tail -20 "$build/$unit.build.log"
+      failed=$((failed + 1))
+      continue
+    fi
+    echo "host tb: running $unit"
+    set +e
+    timeout 300 "$build/$unit/obj/tb_urgent" +verilator+rand+reset+2 +verilator+seed+"${SEED:-1}" \
+      2>&1 | tee "$build/$unit.log"
+    status=${PIPESTATUS[0]}
+    set -e
+    count_cases "$unit" "$status"
+  done
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -16,6 +16,7 @@ module tb_read_path
   output logic [ENGINES-1:0]        req_valid,
   output line_req_t [ENGINES-1:0]   req,
   input  logic [ENGINES-1:0]        req_hold,
+  input  logic [ENGINES-1:0]        req_urgent_hold,
   input  logic                      rsp_valid,
   input  line_rsp_t                 rsp,
 
@@ -23,6 +24,7 @@ module tb_read_path
   input  logic                      record_ready,
   output logic [31:0]               record_data,
 
+  output logic [15:0]               held_words,
   output logic                      reads_idle,
   output logic [5:0]                free_contexts
 );
@@ -90,6 +92,7 @@ module tb_read_path
   logic [CONTEXT_W-1:0]               unload_context;
   logic [ENGINES-1:0]                 match_valid, match_ready, match_last;
   match_t [ENGINES-1:0]               match;
+  logic [ENGINES-1:0][CONTEXTS-1:0]   urgent;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     smem_engine #(.ENGINE(e)) u_engine (
@@ -103,9 +106,11 @@ module tb_read_path
       .start_valid    (start_valid[e]),
       .start_context  (start_context),
       .start_length   (start_length),
+      .urgent         (urgent[e]),
       .req_valid      (req_valid[e]),
       .req            (req[e]),
       .req_hold       (req_hold[e]),
+      .req_urgent_hold(req_urgent_hold[e]),
       .rsp_valid      (rsp_valid),
       .rsp            (rsp),
       .done_valid     (done_valid[e]),
@@ -157,6 +162,8 @@ module tb_read_path
     .record_valid   (record_valid),
     .record_ready   (record_ready),
     .record_data    (record_data),
+    .urgent         (urgent),
+    .held_words     (held_words),
     .pending        (reorder_pending)
   );
 

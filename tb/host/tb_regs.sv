@@ -77,6 +77,7 @@ module tb_regs;
   logic [31:0] trigger_count;
   logic [11:0] trigger_pre, trigger_post;
   logic [5:0]  free_contexts = 6'd37;
+  logic [15:0] held_peak = '0;
 
   smem_regs u_regs (
     .clk               (divided_clk),
@@ -111,7 +112,8 @@ module tb_regs;
     .trigger_pre       (trigger_pre),
     .trigger_post      (trigger_post),
     .tally             (tally),
-    .free_contexts     (free_contexts)
+    .free_contexts     (free_contexts),
+    .held_peak         (held_peak)
   );
 
   int passed = 0;
@@ -242,7 +244,19 @@ module tb_regs;
     write_register(16'h00F0, 32'hFFFF_FFFF);
     expect_register(16'h00F0, '0);
     expect_register(REG_COUNTER_BASE + 16'(EVENTS), '0);
+    expect_register(REG_COUNTER_BASE + 16'(EVENTS) + 16'd1, '0);
+    expect_register(16'h01FF, '0);
     finish_case("map");
+
+    $display("case held_peak: the reorder high-water mark after the counters");
+    held_peak = 16'd1024;
+    expect_register(REG_COUNTER_BASE + 16'(EVENTS), 32'd1024);
+    held_peak = 16'd693;
+    expect_register(REG_COUNTER_BASE + 16'(EVENTS), 32'd693);
+    write_register(REG_COUNTER_BASE + 16'(EVENTS), '0);
+    expect_register(REG_COUNTER_BASE + 16'(EVENTS), 32'd693);
+    held_peak = '0;
+    finish_case("held_peak");
 
     $display("case status: status bits follow their sources");
     index_valid   = 1'b1;
@@ -320,7 +334,7 @@ module tb_regs;
     write_register(REG_TRIGGER_COUNT, 32'h5555_5555);
     write_register(REG_TRIGGER_DEPTH, 32'hFFFF_FFFF);
     expect_register(REG_TRACE_CONTROL, 32'h7);
-    expect_register(REG_TRACE_MASK, 32'h1234_5678);
+    expect_register(REG_TRACE_MASK, 32'h0000_0678);
     expect_register(REG_TRIGGER0_VALUE, 32'h1111_1111);
     expect_register(REG_TRIGGER0_MASK, 32'h2222_2222);
     expect_register(REG_TRIGGER1_VALUE, 32'h3333_3333);

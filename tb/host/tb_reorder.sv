@@ -31,6 +31,8 @@ module tb_reorder;
   logic                               record_valid;
   logic                               record_ready = 1'b0;
   logic [31:0]                        record_data;
+  logic [ENGINES-1:0][CONTEXTS-1:0]   urgent;
+  logic [15:0]                        held_words;
   logic                               pending;
 
   smem_reorder dut (.*);
@@ -205,6 +207,48 @@ module tb_reorder;
     end
   end
 
+  // ------------------------------------------------------- priority window
+
+  // A context is urgent while it holds one of the URGENT_READS oldest reads
+  // without a record. The output may trail the bench by a few cycles, so a
+  // difference is an error only when it lasts longer than URGENT_LAG.
+  localparam int URGENT_LAG = 8;
+
+  int urgent_wrong [ENGINES][CONTEXTS];
+  int urgent_cycles = 0;
+  int urgent_lag_most = 0;
+  int held_most = 0;
+  int held_expected = 0;
+
+  always @(negedge clk) begin
+    if (!reset_n) begin
+      for (int e = 0; e < ENGINES; e++)
+        for (int c = 0; c < CONTEXTS; c++) urgent_wrong[e][c] = 0;
+      held_expected = 0;
+    end else begin
+      if (urgent != '0) urgent_cycles++;
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          bit want;
+          want = state[e][c] != FREE && held_read[e][c] >= int'(dut.head_number) - int'(dut.sending)
+                 && held_read[e][c] < int'(dut.head_number) - int'(dut.sending) + URGENT_READS;
+          if (want == urgent[e][c]) urgent_wrong[e][c] = 0;
+          else urgent_wrong[e][c]++;
+          if (urgent_wrong[e][c] > urgent_lag_most) urgent_lag_most = urgent_wrong[e][c];
+          if (urgent_wrong[e][c] == URGENT_LAG + 1)
+            error($sformatf("urgent of engine %0d context %0d is %0d for %0d cycles (read %0d, head %0d)",
+                            e, c, urgent[e][c], URGENT_LAG + 1, held_read[e][c], dut.head_number));
+        end
+      end
+
+      // held_words trails the reorder RAM pointers by one cycle
+      if (int'(held_words) != held_expected)
+        error($sformatf("held_words is %0d, expected %0d", held_words, held_expected));
+      held_expected = smem_pkg::REORDER_WORDS - int'(dut.ring_free);
+      if (int'(held_words) > held_most) held_most = int'(held_words);
+    end
+  end
+
   // ------------------------------------------------------------ dispatch
 
   int    dispatch_limit = 1 << 30;
@@ -285,7 +329,8 @@ module tb_reorder;
     $display("case random: 3000 reads completing out of order, 0 to 6 matches");
     dispatch_reads(3000, 6, 3);
     wait_drained(100000);
-    $display("  %0d record words", words_seen);
+    $display("  %0d record words, urgent contexts in %0d cycles", words_seen, urgent_cycles);
+    if (urgent_cycles == 0) error("no context was ever urgent");
     finish_case("random");
 
     $display("case head_slow: the head is held while 600 later reads finish");
@@ -298,7 +343,7 @@ module tb_reorder;
         repeat (40000) @(posedge clk);
         if (words_seen != 0) error("records sent before the head finished");
         $display("  %0d contexts released behind the head, %0d words in the reorder RAM",
-                 released, 1024 - dut.ring_free);
+                 released, smem_pkg::REORDER_WORDS - dut.ring_free);
         if (released < 100) error("few contexts were freed behind the slow head");
         slow_read = -1;
       end
@@ -313,12 +358,15 @@ module tb_reorder;
     fork
       dispatch_reads(300, 256, 0);
       begin
-        free_low = 1024;
+        free_low = smem_pkg::REORDER_WORDS;
+        held_most = 0;
         for (int i = 0; i < 60000; i++) begin
           @(posedge clk);
           if (int'(dut.ring_free) < free_low) free_low = int'(dut.ring_free);
         end
-        $display("  lowest free space %0d words, %0d contexts released", free_low, released);
+        $display("  lowest free space %0d words, %0d contexts released, held_words at most %0d",
+                 free_low, released, held_most);
+        if (held_most != smem_pkg::REORDER_WORDS - free_low) error("held_words missed the high-water mark");
         if (free_low > 255) error("the reorder RAM never filled");
         if (words_seen != 0) error("records sent before the head finished");
         slow_read = -1;
@@ -354,6 +402,7 @@ module tb_reorder;
     wait_drained(100000);
     finish_case("reset");
 
+    $display("urgent trailed the bench by at most %0d cycles with URGENT_READS %0d", urgent_lag_most, URGENT_READS);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "reorder testbench failed");
     $finish;

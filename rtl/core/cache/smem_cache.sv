@@ -2,13 +2,17 @@
 
 module smem_cache
   import smem_pkg::*;
-(
+#(
+  parameter int CREDIT  = 5,
+  parameter int RESERVE = 2 * URGENT_READS
+) (
   input  logic                         clk,
   input  logic                         reset_n,
 
   input  logic [ENGINES-1:0]           engine_req_valid,
   input  line_req_t [ENGINES-1:0]      engine_req,
   output logic [ENGINES-1:0]           engine_req_hold,
+  output logic [ENGINES-1:0]           engine_urgent_hold,
 
   output logic                         rsp_valid,
   output line_rsp_t                    rsp,
@@ -48,6 +52,7 @@ module smem_cache
   localparam int RAMS     = ROW_W / 36;
   localparam int TAG_LSB  = LINE_W;
   localparam int VALID    = LINE_W + LINE_NUM_W - INDEX_W;
+  localparam int CREDIT_W = $clog2(CREDIT + 1);
 
   typedef enum logic [1:0] {FREE, SEND, OUT, SERVE} entry_state_t;
 
@@ -55,6 +60,7 @@ module smem_cache
     logic      valid;
     logic      fill;
     logic      fail;
+    logic      urgent;
     line_tag_t tag;
     line_num_t line;
   } slot_t;
@@ -71,21 +77,40 @@ module smem_cache
     return index;
   endfunction
 
+  // Find the next lane with a request, from the round-robin pointer on
+  function automatic logic [2:0] next_lane(input logic [ENGINES-1:0] waiting, input logic [1:0] after);
+    for (int k = 0; k < ENGINES; k++) begin
+      if (waiting[2'(after + 2'(k))]) return {1'b1, 2'(after + 2'(k))};
+    end
+    return '0;
+  endfunction
+
   // ------------------------------------------------------------ queues
 
-  logic [ENGINES-1:0] queue_not_empty, pop;
-  line_req_t          queue_head [ENGINES];
+  logic [ENGINES-1:0] ordinary_not_empty, urgent_not_empty, ordinary_pop, urgent_pop;
+  line_req_t          ordinary_head [ENGINES], urgent_head [ENGINES];
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_queue
-    smem_cache_queue u_queue (
+    smem_cache_queue u_ordinary (
       .clk      (clk),
       .reset_n  (reset_n),
-      .push     (engine_req_valid[e]),
+      .push     (engine_req_valid[e] && !engine_req[e].urgent),
       .push_data(engine_req[e]),
-      .pop      (pop[e]),
-      .not_empty(queue_not_empty[e]),
-      .head     (queue_head[e]),
+      .pop      (ordinary_pop[e]),
+      .not_empty(ordinary_not_empty[e]),
+      .head     (ordinary_head[e]),
       .hold     (engine_req_hold[e])
+    );
+
+    smem_cache_queue u_urgent (
+      .clk      (clk),
+      .reset_n  (reset_n),
+      .push     (engine_req_valid[e] && engine_req[e].urgent),
+      .push_data(engine_req[e]),
+      .pop      (urgent_pop[e]),
+      .not_empty(urgent_not_empty[e]),
+      .head     (urgent_head[e]),
+      .hold     (engine_urgent_hold[e])
     );
   end
 
@@ -97,6 +122,7 @@ module smem_cache
   logic                 entry_force   [ENTRIES];
   logic                 entry_epoch   [ENTRIES];
   logic                 entry_attempt [ENTRIES];
+  logic                 entry_urgent  [ENTRIES];
   line_tag_t            entry_head    [ENTRIES];
   line_tag_t            entry_tail    [ENTRIES];
   line_tag_t            link          [TAGS];
@@ -106,9 +132,12 @@ module smem_cache
   // ----------------------------------------------------------- channels
 
   logic [1:0]                   epoch, ready_last, channel_fall;
+  logic [1:0]                   line_taken, stale_held, credit_ok;
+  logic [CREDIT_W-1:0]          lines_out [2];
   logic [1:0]                   serve_valid, serve_pass, serve_attempt, serve_clear, owned;
   logic [1:0]                   assembly_owned, expected_attempt, dropped;
   logic [1:0][CHANNEL_ID_W-1:0] serve_id, assembly_id;
+  logic [1:0]                   serve_epoch, assembly_epoch;
   line_t                        serve_data [2];
   line_num_t                    expected_line [2], serve_line [2];
   logic [1:0][ENTRY_W-1:0]      serve_entry, assembly_entry;
@@ -130,6 +159,7 @@ module smem_cache
       .expected_line    (expected_line[c]),
       .expected_attempt (expected_attempt[c]),
       .dropped          (dropped[c]),
+      .line_taken       (line_taken[c]),
       .serve_valid      (serve_valid[c]),
       .serve_id         (serve_id[c]),
       .serve_pass       (serve_pass[c]),
@@ -143,6 +173,11 @@ module smem_cache
     assign expected_line[c]    = line_copy[assembly_entry[c]];
     assign expected_attempt[c] = entry_attempt[assembly_entry[c]];
     assign serve_entry[c]      = serve_id[c][ENTRY_W-1:0];
+
+    // Give the epoch bits their own vectors. Icarus rejects a bit select
+    // after a variable index into a 2-D packed array.
+    assign serve_epoch[c]    = serve_id[c][ENTRY_W];
+    assign assembly_epoch[c] = assembly_id[c][ENTRY_W];
 
     // A line is owned when its entry is still out on this channel with
     // the epoch the request was sent with
@@ -168,10 +203,13 @@ module smem_cache
   logic                 invalidating;
   logic [INDEX_W-1:0]   invalidate_row;
   logic                 fill_turn;
-  logic [1:0]           rr;
+  logic [1:0]           ordinary_rr, urgent_rr;
 
-  logic                 fill_slot, lookup_slot, lookup_found, pick;
-  logic [1:0]           lookup_engine;
+  logic                 fill_slot, slot_open, pick;
+  logic                 ordinary_found, urgent_found, ordinary_room, urgent_room;
+  logic                 lookup_slot, ordinary_slot, urgent_slot;
+  logic [1:0]           ordinary_engine, urgent_engine;
+  line_req_t            lookup_head;
   logic [2:0]           in_flight;
   logic [ENTRY_W-1:0]   fill_entry;
   line_tag_t            walk_tag;
@@ -182,7 +220,7 @@ module smem_cache
               + 3'(stage3.valid && !stage3.fill) + 3'(stage4.valid && !stage4.fill);
   end
 
-  // Choose the slot: walk, invalidation, new fill, lookup
+  // Choose the slot: walk, invalidation, new fill, urgent lookup, ordinary lookup
   always_comb begin
     fill_slot   = !walk_active && !invalidating && |owned;
     pick        = owned[fill_turn] ? fill_turn : !fill_turn;
@@ -190,19 +228,24 @@ module smem_cache
     walk_tag    = entry_head[walk_entry];
     walk_last   = walk_tag == entry_tail[walk_entry];
 
-    lookup_found  = 1'b0;
-    lookup_engine = '0;
-    for (int k = 0; k < ENGINES; k++) begin
-      if (!lookup_found && queue_not_empty[2'(rr + 2'(k))]) begin
-        lookup_found  = 1'b1;
-        lookup_engine = 2'(rr + 2'(k));
-      end
-    end
-    lookup_slot = !walk_active && !invalidating && !(|owned) && lookup_found
-                  && free_count > (ENTRY_W+1)'(in_flight);
+    {urgent_found, urgent_engine}     = next_lane(urgent_not_empty, urgent_rr);
+    {ordinary_found, ordinary_engine} = next_lane(ordinary_not_empty, ordinary_rr);
 
-    pop = '0;
-    if (lookup_slot) pop[lookup_engine] = 1'b1;
+    // Keep an entry for every lookup in flight, and for an ordinary lookup
+    // RESERVE more for urgent misses
+    urgent_room   = 7'(free_count) > 7'(in_flight);
+    ordinary_room = 7'(free_count) > 7'(in_flight) + 7'(RESERVE);
+
+    slot_open     = !walk_active && !invalidating && !(|owned);
+    urgent_slot   = slot_open && urgent_found && urgent_room;
+    ordinary_slot = slot_open && !urgent_found && ordinary_found && ordinary_room;
+    lookup_slot   = urgent_slot || ordinary_slot;
+    lookup_head   = urgent_slot ? urgent_head[urgent_engine] : ordinary_head[ordinary_engine];
+
+    urgent_pop   = '0;
+    ordinary_pop = '0;
+    if (urgent_slot)   urgent_pop[urgent_engine]     = 1'b1;
+    if (ordinary_slot) ordinary_pop[ordinary_engine] = 1'b1;
 
     serve_clear = '0;
     if (fill_slot) serve_clear[pick] = 1'b1;
@@ -234,8 +277,9 @@ module smem_cache
   // --------------------------------------------------------------- send
 
   logic [1:0]           request_valid, can_go;
-  logic [ENTRIES-1:0]   eligible, send_onehot, force_bits, channel_bits;
-  logic                 send;
+  logic [ENTRIES-1:0]   eligible, urgent_eligible, send_onehot, force_bits, channel_bits, urgent_bits;
+  logic [ENTRIES-1:0]   send_class, send_later, urgent_after, ordinary_after;
+  logic                 send, send_urgent;
   logic [ENTRY_W-1:0]   send_entry;
   logic                 send_channel;
 
@@ -243,21 +287,40 @@ module smem_cache
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      can_go[c] = channel_ready[c] && (!request_valid[c] || channel_req_ready[c]);
+      can_go[c] = channel_ready[c] && (!request_valid[c] || channel_req_ready[c]) && credit_ok[c];
     end
     for (int j = 0; j < ENTRIES; j++) begin
       force_bits[j]   = entry_force[j];
       channel_bits[j] = entry_channel[j];
+      urgent_bits[j]  = entry_urgent[j];
       eligible[j]     = entry_state[j] == SEND && (entry_force[j] ? can_go[entry_channel[j]] : |can_go);
     end
 
-    send_onehot = lowest(eligible);
-    send_entry  = encode(send_onehot);
-    send        = |eligible;
+    // Send urgent misses first, each class in turn from past its last send.
+    // A lowest-first pick would starve the high entries of a backlog, which
+    // the credit keeps in state SEND.
+    urgent_eligible = eligible & urgent_bits;
+    send_urgent     = |urgent_eligible;
+    send_class      = send_urgent ? urgent_eligible : eligible;
+    send_later      = send_class & (send_urgent ? urgent_after : ordinary_after);
+    send_onehot     = |send_later ? lowest(send_later) : lowest(send_class);
+    send_entry      = encode(send_onehot);
+    send            = |eligible;
 
     if (|(send_onehot & force_bits)) send_channel = |(send_onehot & channel_bits);
-    else if (&can_go)                send_channel = channel_queue_level[1] < channel_queue_level[0];
+    else if (&can_go)                send_channel = lines_out[1] < lines_out[0];
     else                             send_channel = !can_go[0];
+  end
+
+  // Move the class's turn past the entry sent
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      urgent_after   <= '1;
+      ordinary_after <= '1;
+    end else if (send) begin
+      if (send_urgent) urgent_after   <= ~(send_onehot | (send_onehot - 1'b1));
+      else             ordinary_after <= ~(send_onehot | (send_onehot - 1'b1));
+    end
   end
 
   // Present one request per channel until it is taken
@@ -288,6 +351,43 @@ module smem_cache
     end
   end
 
+  // Count lines out from the send to the eighth beat taken. A reset flushes
+  // them, except a request still held in the request register, which the
+  // channel takes after the reset and returns with the old epoch.
+  for (genvar c = 0; c < 2; c++) begin : g_credit
+    logic                current_line, sent, held_next;
+    logic [CREDIT_W:0]   kept, used_idle, used_sent;
+
+    assign current_line = assembly_id[c][ENTRY_W] == epoch[c];
+    assign sent         = send && send_channel == 1'(c);
+
+    // Work out the count without and with this cycle's send, so that the
+    // credit flag leaves a flop and the send decision only selects it
+    always_comb begin
+      if (channel_fall[c]) begin
+        kept      = '0;
+        held_next = request_valid[c] && !channel_req_ready[c];
+      end else begin
+        kept      = (CREDIT_W+1)'(lines_out[c]) - (CREDIT_W+1)'(line_taken[c] && current_line);
+        held_next = stale_held[c] && !(line_taken[c] && !current_line);
+      end
+      used_idle = kept + (CREDIT_W+1)'(held_next);
+      used_sent = used_idle + 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lines_out[c]  <= '0;
+        stale_held[c] <= 1'b0;
+        credit_ok[c]  <= 1'b1;
+      end else begin
+        lines_out[c]  <= CREDIT_W'(kept) + CREDIT_W'(sent);
+        stale_held[c] <= held_next;
+        credit_ok[c]  <= sent ? used_sent < (CREDIT_W+1)'(CREDIT) : used_idle < (CREDIT_W+1)'(CREDIT);
+      end
+    end
+  end
+
   // ---------------------------------------------------- miss table update
 
   always_ff @(posedge clk) begin
@@ -305,6 +405,7 @@ module smem_cache
         entry_line[alloc_entry]    <= stage4.line;
         entry_force[alloc_entry]   <= 1'b0;
         entry_attempt[alloc_entry] <= 1'b0;
+        entry_urgent[alloc_entry]  <= stage4.urgent;
         entry_head[alloc_entry]    <= stage4.tag;
         entry_tail[alloc_entry]    <= stage4.tag;
       end
@@ -313,6 +414,7 @@ module smem_cache
       if (joined) begin
         link[entry_tail[join_entry]] <= stage4.tag;
         entry_tail[join_entry]       <= stage4.tag;
+        if (stage4.urgent) entry_urgent[join_entry] <= 1'b1;
       end
 
       // send to a channel
@@ -355,7 +457,8 @@ module smem_cache
       invalidating   <= 1'b1;
       invalidate_row <= '0;
       fill_turn      <= 1'b0;
-      rr             <= '0;
+      ordinary_rr    <= '0;
+      urgent_rr      <= '0;
       slot_q         <= '0;
       write_valid    <= 1'b0;
     end else begin
@@ -390,10 +493,12 @@ module smem_cache
           walk_line   <= serve_line[pick];
         end
       end else if (lookup_slot) begin
-        slot_q.valid <= 1'b1;
-        slot_q.tag   <= queue_head[lookup_engine].tag;
-        slot_q.line  <= queue_head[lookup_engine].line;
-        rr           <= lookup_engine + 1'b1;
+        slot_q.valid  <= 1'b1;
+        slot_q.urgent <= urgent_slot;
+        slot_q.tag    <= lookup_head.tag;
+        slot_q.line   <= lookup_head.line;
+        if (urgent_slot) urgent_rr   <= urgent_engine + 1'b1;
+        else             ordinary_rr <= ordinary_engine + 1'b1;
       end
 
       // an invalidate request starts the walk again from row 0
@@ -480,19 +585,21 @@ module smem_cache
 
       trace_valid[1] <= fill_slot || |dropped;
       if (fill_slot) begin
-        trace_data[1] <= {fill_outcome, pick, serve_id[pick][ENTRY_W], fill_entry, 5'd0,
-                          serve_line[pick]};
+        trace_data[1] <= {fill_outcome, pick, serve_epoch[pick], fill_entry,
+                          entry_urgent[fill_entry], 4'd0, serve_line[pick]};
       end else begin
-        trace_data[1] <= {2'd3, drop_channel, serve_id[drop_channel][ENTRY_W:0], 5'd0,
+        trace_data[1] <= {2'd3, drop_channel, serve_epoch[drop_channel], serve_entry[drop_channel], 5'd0,
                           LINE_NUM_W'(0)};
       end
     end
   end
 
-  // Unused by the cache: the idle flags and the beat marker, since the
-  // fill path counts eight beats itself
+  // Unused by the cache: the idle flags, the queue levels and the beat
+  // marker, since the fill path counts eight beats and the credit counts
+  // lines. The lane, not the request bit, gives a lookup its class.
   logic unused;
-  assign unused = ^{channel_idle, channel_rsp_last, serve_id[0][CHANNEL_ID_W-1:ENTRY_W+1],
+  assign unused = ^{channel_idle, channel_queue_level, channel_rsp_last, lookup_head.urgent,
+                    serve_id[0][CHANNEL_ID_W-1:ENTRY_W+1],
                     serve_id[1][CHANNEL_ID_W-1:ENTRY_W+1]};
 
 `ifndef SYNTHESIS
@@ -500,7 +607,7 @@ module smem_cache
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       if (reset_n && owned[c] && !(entry_state[serve_entry[c]] == OUT
-          && entry_channel[serve_entry[c]] == 1'(c) && entry_epoch[serve_entry[c]] == serve_id[c][ENTRY_W]))
+          && entry_channel[serve_entry[c]] == 1'(c) && entry_epoch[serve_entry[c]] == serve_epoch[c]))
         $error("smem_cache: line in serve register %0d lost its entry", c);
     end
   end
@@ -511,6 +618,33 @@ module smem_cache
       $error("smem_cache: row read and write in one cycle");
     if (reset_n && allocated && free_count == 0)
       $error("smem_cache: miss with no free entry");
+  end
+
+  // Check the credit count
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (reset_n && !channel_fall[c] && line_taken[c] && assembly_epoch[c] == epoch[c] && lines_out[c] == 0)
+        $error("smem_cache: channel %0d returned a line with no line out", c);
+      if (reset_n && (CREDIT_W+1)'(lines_out[c]) + (CREDIT_W+1)'(stale_held[c]) > (CREDIT_W+1)'(CREDIT))
+        $error("smem_cache: channel %0d over its credit", c);
+      if (reset_n && credit_ok[c] != ((CREDIT_W+1)'(lines_out[c]) + (CREDIT_W+1)'(stale_held[c])
+                                       < (CREDIT_W+1)'(CREDIT)))
+        $error("smem_cache: channel %0d credit flag out of step", c);
+    end
+  end
+
+  // Check that ordinary lanes are not starved. In a slot open to an ordinary
+  // lookup with every urgent lane empty, one is granted, and round-robin
+  // passes a waiting lane over at most ENGINES - 1 times.
+  int ordinary_wait [ENGINES];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!reset_n || !ordinary_not_empty[e] || ordinary_pop[e]) ordinary_wait[e] <= 0;
+      else if (slot_open && !(|urgent_not_empty) && ordinary_room) ordinary_wait[e] <= ordinary_wait[e] + 1;
+      if (reset_n && ordinary_wait[e] >= ENGINES)
+        $error("smem_cache: ordinary lane %0d passed over %0d times", e, ordinary_wait[e]);
+    end
   end
 `endif
 

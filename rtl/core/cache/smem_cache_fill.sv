@@ -19,6 +19,7 @@ module smem_cache_fill
   input  line_num_t               expected_line,
   input  logic                    expected_attempt,
   output logic                    dropped,
+  output logic                    line_taken,
 
   output logic                    serve_valid,
   output logic [CHANNEL_ID_W-1:0] serve_id,
@@ -38,15 +39,18 @@ module smem_cache_fill
   // Split the CRC update into a state term and a data term, each a fixed XOR
   // matrix, one beat a cycle behind the bus. The bit-serial form maps to a
   // chain of about forty LUTs, which missed clk_core by 5 ns.
-  typedef logic [31:0][31:0] state_masks_t;
-  typedef logic [31:0][63:0] data_masks_t;
+  // Hold the masks as flat vectors, one 32- or 64-bit field per output bit.
+  // Icarus rejects a variable index into a 2-D packed array in a constant
+  // function.
+  typedef logic [32*32-1:0] state_masks_t;
+  typedef logic [32*64-1:0] data_masks_t;
 
   function automatic state_masks_t crc_state_masks();
     state_masks_t masks;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       logic [31:0] image;
       image = crc32c_dword(32'(1) << bit_index, 64'd0);
-      for (int out = 0; out < 32; out++) masks[out][bit_index] = image[out];
+      for (int out = 0; out < 32; out++) masks[32*out + bit_index] = image[out];
     end
     return masks;
   endfunction
@@ -56,7 +60,7 @@ module smem_cache_fill
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
       logic [31:0] image;
       image = crc32c_dword(32'd0, 64'(1) << bit_index);
-      for (int out = 0; out < 32; out++) masks[out][bit_index] = image[out];
+      for (int out = 0; out < 32; out++) masks[64*out + bit_index] = image[out];
     end
     return masks;
   endfunction
@@ -78,7 +82,7 @@ module smem_cache_fill
   always_comb begin
     crc_state = crc_first ? ~load_number : running_crc;
     for (int out = 0; out < 32; out++)
-      crc_next[out] = ^(crc_beat & DATA_MASKS[out]) ^ ^(crc_state & STATE_MASKS[out]);
+      crc_next[out] = ^(crc_beat & DATA_MASKS[64*out +: 64]) ^ ^(crc_state & STATE_MASKS[32*out +: 32]);
   end
 
   always_ff @(posedge clk) begin
@@ -89,6 +93,7 @@ module smem_cache_fill
   assign move       = assembly_full && serve_free;
   assign rsp_ready  = channel_ready && (!assembly_full || serve_free);
   assign take       = rsp_valid && rsp_ready;
+  assign line_taken = take && beat == 3'd7;
 
   // Collect beats and run the check as they pass
   always_ff @(posedge clk) begin

@@ -19,9 +19,12 @@ module smem_engine
   input  logic [CONTEXT_W-1:0] start_context,
   input  logic [LENGTH_W-1:0]  start_length,
 
+  input  logic [CONTEXTS-1:0]  urgent,
+
   output logic                 req_valid,
   output line_req_t            req,
   input  logic                 req_hold,
+  input  logic                 req_urgent_hold,
 
   input  logic                 rsp_valid,
   input  line_rsp_t            rsp,
@@ -197,39 +200,67 @@ module smem_engine
   // Issue
 
   logic       issue1_valid, issue2_valid, issue3_valid, issue4_valid;
+  logic       issue1_urgent, issue2_urgent, issue3_urgent, issue4_urgent;
   logic [2:0] issue_in_pipe;
   logic [3:0] token_count;
   logic       token_room;
 
-  // pick the next idle context after the last one picked
+  // pick the next idle context after the last one picked, urgent first
   logic [CONTEXTS-1:0] eligible;
+  logic [CONTEXTS-1:0] urgent_eligible, ordinary_eligible;
+  logic                urgent_found, ordinary_found;
+  context_t            urgent_pick, ordinary_pick;
+  logic                take_urgent;
   logic                pick_found;
   context_t            pick;
   context_t            last_pick;
   logic                cooldown;
   logic                select;
 
-  assign eligible = active & ~in_flight;
+  // Register the window mark at the engine, because the reorder that drives
+  // it is placed away from the engines
+  logic [CONTEXTS-1:0] urgent_mark;
 
-  always_comb begin
-    pick_found = 1'b0;
-    pick       = '0;
+  always_ff @(posedge clk) begin
+    if (!reset_n) urgent_mark <= '0;
+    else          urgent_mark <= urgent;
+  end
+
+  assign eligible          = active & ~in_flight;
+  assign urgent_eligible   = eligible & urgent_mark;
+  assign ordinary_eligible = eligible & ~urgent_mark;
+
+  function automatic logic [CONTEXT_W:0] round_robin(input logic [CONTEXTS-1:0] ready, input context_t after);
+    logic     found;
+    context_t choice;
+    found  = 1'b0;
+    choice = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (eligible[c]) begin
-        pick_found = 1'b1;
-        pick       = context_t'(c);
+      if (ready[c]) begin
+        found  = 1'b1;
+        choice = context_t'(c);
       end
     end
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (eligible[c] && context_t'(c) > last_pick) pick = context_t'(c);
+      if (ready[c] && context_t'(c) > after) choice = context_t'(c);
     end
-  end
+    return {found, choice};
+  endfunction
+
+  assign {urgent_found, urgent_pick}     = round_robin(urgent_eligible, last_pick);
+  assign {ordinary_found, ordinary_pick} = round_robin(ordinary_eligible, last_pick);
+
+  // Each hold stops only its own class, so an urgent step can still go out
+  // while the ordinary lane of the arbiter is full.
+  assign take_urgent = urgent_found && !req_urgent_hold;
+  assign pick_found  = take_urgent || ordinary_found && !req_hold;
+  assign pick        = take_urgent ? urgent_pick : ordinary_pick;
 
   // Selections are two cycles apart, so a two-line step has the request
   // port to itself for both of its cycles.
   assign issue_in_pipe = 3'(issue1_valid) + 3'(issue2_valid) + 3'(issue3_valid) + 3'(issue4_valid);
   assign token_room    = 5'(token_count) + 5'(issue_in_pipe) < 5'(TOKEN_DEPTH);
-  assign select        = pick_found && !cooldown && !req_hold && token_room;
+  assign select        = pick_found && !cooldown && token_room;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -238,7 +269,8 @@ module smem_engine
       hold_event <= 1'b0;
     end else begin
       cooldown   <= select;
-      hold_event <= pick_found && !cooldown && req_hold;
+      hold_event <= !cooldown && (urgent_found && req_urgent_hold
+                                  || ordinary_found && req_hold && !take_urgent);
       if (select) last_pick <= pick;
     end
   end
@@ -341,6 +373,7 @@ module smem_engine
   operand_t   issue4_stored;
   line_num_t  second_line;
   logic       second_pending;
+  logic       second_urgent;
 
   always_ff @(posedge clk) begin
     issue4_context   <= issue3_context;
@@ -379,16 +412,19 @@ module smem_engine
       second_pending <= 1'b0;
     end else if (second_pending) begin
       req_valid      <= 1'b1;
+      req.urgent     <= second_urgent;
       req.line       <= second_line;
       req.tag.half   <= 1'b1;
       second_pending <= 1'b0;
     end else begin
       req_valid          <= issue4_valid && issue4_line_step;
+      req.urgent         <= issue4_urgent;
       req.tag.engine     <= ENGINE_W'(ENGINE);
       req.tag.context_id <= issue4_context;
       req.tag.half       <= 1'b0;
       req.line           <= issue4_row_low[LINE_NUM_W+6:7];
       second_line        <= issue4_row_high[LINE_NUM_W+6:7];
+      second_urgent      <= issue4_urgent;
       second_pending     <= issue4_valid && issue4_line_step && !issue4_rank.single;
     end
   end
@@ -425,7 +461,13 @@ module smem_engine
       issue3_valid <= issue2_valid;
       issue4_valid <= issue3_valid;
     end
-    if (select) issue1_context <= pick;
+    if (select) begin
+      issue1_context <= pick;
+      issue1_urgent  <= take_urgent;
+    end
+    issue2_urgent <= issue1_urgent;
+    issue3_urgent <= issue2_urgent;
+    issue4_urgent <= issue3_urgent;
   end
 
   // Rank
