@@ -159,8 +159,11 @@ Bits 3:0 of a downstream ``ack2`` carry the core-reset count that the host
 last saw in flags bits 7:4. The device drops every READS, INDEX, ACK and
 RESUME frame whose count differs from its own, acknowledgement included,
 so a frame sent before a core reset is never taken after it, whatever its
-sequence number. REG frames are taken whatever their count, because the
-register stream runs on across a core reset.
+sequence number. REG frames are taken whatever their count, acknowledgement
+included, because the register stream runs on across a core reset. The
+device answers every frame that it drops for its count with a STATUS frame,
+so that a host that lost the announcement of a core reset learns the new
+count from its next frame.
 
 Receiving
 ---------
@@ -301,25 +304,61 @@ in every upstream header until you clear it. The register stream carries on
 (see above). Whenever the core-reset count in flags bits 7:4 changes, you
 restart your data and result numbering at 1, put the new count in your
 ``ack2``, reload the index, clear the flag and resubmit the reads that have
-no record. A second reset before you cleared the flag still changes the
-count, so you restart once for each reset. Frames that you sent before you
-saw the new count carry the old one and are dropped.
+no record. A register response that arrives after the change does not show
+whether its access ran before the reset, so you repeat the reload, and any
+other write that a core reset clears, with frames sent after the change. A
+second reset before you cleared the flag still changes the count, so you
+restart once for each change of the count that you see. Frames that you sent
+before you saw the new count carry the old one and are dropped.
 
 Link layer and bridge PHY
 -------------------------
 
 The bridge PHY (``smem_bridge_phy``) runs on ``clk_usb`` and meets the core
-through two ``smem_fifo_async`` of 512 words by 32 bits, one EBR each. Every
-bridge pin passes through an input or output register. The PHY reads in
-bursts while ``usb_rxf_n`` is low and the downstream FIFO has at least 16
-free words, and it finds out which edges moved a word from the registered
-flags. It writes one word every other cycle: ``usb_txe_n`` is seen a cycle
-late through its input register, and a word must be known to have moved
-before the next one is presented. The upstream rate is therefore 200 MB/s,
-the same as the link layer's 32 bits a core cycle. When both directions
+through two ``smem_fifo_async``. The downstream FIFO holds 512 words of 32
+bits in one EBR. The upstream FIFO holds 256 entries of 65 bits in two EBRs,
+each entry a word pair (``tx_data``, lower word first) and a flag
+(``tx_pair``) that is low when only the lower word is valid. Every bridge pin
+passes through an input or output register. The PHY reads in bursts while
+``usb_rxf_n`` is low and the downstream FIFO has at least 16 free words, and
+it finds out which edges moved a word from the registered flags. It writes a
+word at every edge while ``usb_txe_n`` is low, under the bridge rule given in
+the bridge pin document (FIFO Bridge Pins, Writing), so the upstream path
+carries 400 MB/s, the same as 64 bits a core cycle. When both directions
 have work, the PHY turns the bus round after 128 words and leaves one idle
-cycle after reading before it drives the bus. The strobes stop one cycle
-after the core reset reaches the usb domain.
+cycle after reading before it drives the bus. The strobes stop at the second
+``usb_clk`` edge after the core reset reaches the usb domain.
+
+The link layer issues two neighbouring words of a frame in each cycle. The
+window is split into an even and an odd RAM, so that any two neighbours can
+be read together, and the running CRC takes up to two words a cycle. The
+header CRC is computed from the three registered header words. The payload
+CRC word goes alone, one cycle after the last payload word, because the
+running CRC takes its words from the late stage. An eight-word output queue
+sends a pair whenever it holds two words, and a single word only when
+nothing follows it, so a frame that ends on an odd word shares its last
+pair with the next frame when one is ready. The words, their order and the
+frames at the pins are the same as with one word a cycle.
+
+.. list-table:: Upstream rate at the link's core side, PHY never refusing
+   :header-rows: 1
+
+   * - Case (``tb/link/run.sh``, seed 1)
+     - Words
+     - Rate
+   * - seven held result frames of 256 words, released at once
+     - 1,568 in 800 cycles
+     - 392.0 MB/s
+   * - records at one word a cycle, with trace words always offered
+     - 3,330 in 2,000 cycles
+     - 333.0 MB/s
+
+Results alone cannot pass 200 MB/s, because the reorder unit gives one
+32-bit record word a cycle. The rate above it comes from trace frames and
+replays, which share the same transmitter. At the pins the PHY testbench
+measured 999 words in 1,000 bridge cycles (399 MB/s) with the bridge never
+refusing, and 1,389 words in 2,000 cycles against a host that empties the
+bridge at 70% of the pin rate.
 
 .. list-table:: Bridge timing, assumed until the part is chosen
    :header-rows: 1
@@ -344,8 +383,9 @@ flight time to meet the input register's setup, and an output has 8.0 ns
 less the flight time for the clock-to-output delay of its register.
 
 The link layer (``smem_link``) runs on ``clk_core``. It keeps the replay
-window in four EBRs (2,048 words) with up to 31 frames, and closes a result
-frame at 256 words or after 16 cycles without a record word. A new frame is
+window of 2,048 words in four EBRs, split into an even and an odd RAM, with
+up to 31 frames, and closes a result frame at 256 words or after 16 cycles
+without a record word. A new frame is
 opened only when a full one fits. The payload of a register frame (32 words),
 the kept response (16 words) and a trace frame (16 trace words) are held in
 LUT RAM. Besides the core reset ``reset_n``, the link layer takes
@@ -353,29 +393,131 @@ LUT RAM. Besides the core reset ``reset_n``, the link layer takes
 alone clears the register stream and the core-reset count. The count steps
 in the first cycle of every core reset.
 
+Timing
+------
+
+``make ooc UNIT=smem_link CLOCKS="clk=67"`` (seed 1, working tree of
+2026-12-20) times the link layer alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - clk Fmax
+     - LUT4
+     - Flip-flops
+     - EBRs
+   * - one word a cycle (earlier out-of-context run)
+     - 87.70 MHz
+     - 1,550
+     - 1,042
+     - 4
+   * - two words a cycle, serial CRC chained in one cycle
+     - 41.91 MHz, failed
+     - not recorded
+     - not recorded
+     - 4
+   * - two words a cycle, CRC as one parity per bit
+     - 84.53 MHz
+     - 3,992
+     - 1,489
+     - 4
+
+The failed run chained serial word CRCs in one cycle, three of them for the
+header, and its worst path ran through 28 LUTs. The CRCs are now written as
+one parity per output bit, with the columns computed at elaboration, and the
+header CRC takes two cycles. The worst path of the last run is in the
+receiver (from ``replay_count`` to ``rx_crc``, 11.8 ns, 13 LUTs), which the
+change did not touch. The link layer now uses 2.6 times the LUTs of the
+one-word design, which is above the plan's estimate for the host link unit.
+Folding the header words one a cycle and sharing one single-word CRC in the
+running CRC saved only 217 LUT4 in a trial synthesis, so it was not kept.
+How the rest of the increase divides between the two-lane CRC, the two-port
+reads of the trace buffer and kept response, and the eight-word output
+queue has not been measured.
+
+Verification
+------------
+
+``tb/link/run.sh`` lints both units, then builds and runs the link and PHY
+testbenches in Verilator and a four-state check of the PHY in Icarus
+Verilog 13. It ends with the sum of their "N passed, N failed" lines and
+exits non-zero on any failure.
+
+.. code-block:: sh
+
+   BUILD=/tmp/link tb/link/run.sh
+   SEED=7 BUILD=/tmp/link tb/link/run.sh
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - What it checks
+     - Result (seed 1)
+   * - ``tb_link``
+     - the frame rules above case by case, and the upstream rate with the
+       PHY side never refusing (see Link layer and bridge PHY)
+     - 25 passed
+   * - ``tb_bridge_phy``
+     - both directions against a bridge model that obeys the ``usb_txe_n``
+       rule, upstream rate with and without back-pressure, flag gaps, core
+       back-pressure, cable pull, core reset, and the pins while the usb
+       side is in reset with its clock stopped and running
+     - 8 passed, 999 words in 1,000 bridge cycles
+   * - ``tb_bridge_phy`` with ``WRITE_EVERY_CYCLE`` 0
+     - the same cases against a bridge that can refuse single edges
+     - 8 passed, 499 words in 1,000 bridge cycles
+   * - ``fourstate_phy``
+     - no X or Z on the strobes, enables and core-side valid and ready
+       outputs from the moment the usb reset is asserted, before any clock
+       edge, and traffic in both directions after it
+     - 1 passed
+
+Seeds 2 to 4 gave the same counts for the three Verilator testbenches.
+
+Two faults were planted in copies of the sources, and the testbenches
+failed. The PHY with ``WRITE_EVERY_CYCLE`` 1 against single-edge gaps
+reordered upstream words in three cases of ``tb_bridge_phy``. Strobe
+registers with a synchronous reset were unknown before the first edge, and
+``fourstate_phy`` failed.
+
 Protocol model
 --------------
 
-The sequence, acknowledgement, credit, resume and replay rules above are
-checked by a Murphi model in ``formal/link.m``. The model holds the host and
-the device link layer as state machines, with a channel in each direction
-that keeps frames in order. A frame in a channel can be lost, or can arrive
-cut, with a good header and a bad payload CRC. A cable pull empties both
-channels and makes the host reconnect. A core reset clears the device's data
-and result streams, its read queue and the index-valid bit, and sets flag
-bit 3. Frames carry the identity of their read batch, result or register
-access beside their sequence number, so that a frame that is taken under a
-wrapped number is seen.
+The sequence, acknowledgement, credit, resume, replay and core-reset rules
+above are checked by a Murphi model in ``formal/link.m``. The model holds
+the host and the device link layer as state machines, with a channel in each
+direction that keeps frames in order. A frame in a channel can be lost, or
+can arrive cut, with a good header and a bad payload CRC. A cable pull
+empties both channels and makes the host reconnect. A core reset can come at
+any step. It clears the device's data and result streams, its read queue and
+the index-valid bit, and steps the core-reset count. Frames carry the
+identity of their read batch, result or register access beside their
+sequence number, so that a frame that is taken under a wrapped number is
+seen. Every frame also carries the core-reset epoch of its sender: the
+device's own epoch upstream, and downstream the epoch of the count that the
+host echoes. The count on the wire is the epoch modulo 16, and the checks
+compare epochs.
 
-The host follows the rules given to you above. It sends read batches within
+The device drops every frame other than REG whose count differs from its
+own, acknowledgement included, and answers it with a STATUS frame. It
+executes a REG frame and acts on its acknowledgement whatever its count. The
+host follows the rules given to you above. It sends read batches within
 credit, or past it, and it resends after a time-out or a reconnect. A
-time-out fires only when nothing is in flight. Every read batch holds one
-read, and every read gives one result frame.
+time-out fires only when nothing is in flight. When an upstream header
+carries a new count, the host restarts its data and result numbering,
+resubmits every read batch without a record, and reloads the index with a
+register frame sent after the restart. Every read batch holds one read, and
+every read gives one result frame.
 
 You run the model with ``formal/run_link.sh`` (``make model`` runs it too).
-It builds into ``$BUILD``, by default ``build/formal``, and checks the two
-sizes below with three threads. A size fails on any error, on a time-out
-after 300 s, or when a tool is missing.
+It builds into ``$BUILD``, by default ``build/formal``, and checks the sizes
+that ``SIZES`` names with three threads, by default ``wide``, ``twice`` and
+``plant``. A size fails on any error, on a time-out after 300 s, or when a
+tool is missing. The ``plant`` size, and two of the sizes that you run on
+request, must fail with a given message, and the script fails when they do
+not.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -383,43 +525,62 @@ after 300 s, or when a tool is missing.
    * - Size
      - wide
      - reset
+     - twice
    * - Sequence numbers modulo
      - 4
+     - 3
      - 3
    * - Duplicate span before ``E``
      - 2
      - 1
+     - 1
    * - Read batches (and result frames)
      - 3
+     - 2
      - 2
    * - Data frames the host keeps unacknowledged
      - 3
      - 2
+     - 2
    * - Read queue, in reads
+     - 1
      - 1
      - 1
    * - Replay window, in frames
      - 2
      - 2
+     - 2
    * - Register frames
      - 2
-     - 2, and the reload after the reset
+     - 2, and the reload
+     - 1, and a reload for each reset
    * - Frames in flight each way
      - 2
+     - 1
      - 1
    * - Core resets
      - 0
      - 1
+     - 2
    * - States
      - 6,533,657
-     - 1,260,629
+     - 1,460,208
+     - 3,063,882
    * - Run time with three threads
-     - 108 s
-     - 15 s
+     - 178 s
+     - 18 s
+     - 57 s
 
-Both sizes wrap the data and result numbers, and the reset size wraps the
-register numbers too. The wide size has no core reset, because with one it
-had explored 44 million states after 240 s and was still running.
+The states and times come from ``formal/run_link.sh`` and, for ``reset``,
+from ``SIZES="reset silent early-reload reg-ack" formal/run_link.sh``, both
+on the working tree of 20 December 2026 on a machine shared with other jobs
+(load average 10 to 14). The default set took 4 min 33 s in all, compiling
+included. Every size wraps the data and result numbers, and
+the two sizes with core resets wrap the register numbers too. The wide size
+has no core reset, because with one it had explored 44 million states after
+240 s and was still running. A core reset may or may not happen, so the
+``twice`` size also runs every schedule of ``reset`` with one register frame
+less, and ``reset`` is run on request only.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -434,7 +595,14 @@ had explored 44 million states after 240 s and was still running.
      - Every read batch is taken in its place and once in each core-reset
        epoch. The host receives the result stream once and in order, every
        register access executes once, and a response names the access that
-       the host is waiting for.
+       the host is waiting for. Across a core reset this means that the
+       batches the host resubmits are exactly those without a record, and
+       that no record is lost or repeated.
+   * - Core reset
+     - No read batch or RESUME from an earlier epoch is taken, and no
+       acknowledgement from an earlier epoch releases a result frame. The
+       host never sees an upstream epoch older than one it has already
+       seen.
    * - Credit
      - A read batch sent within credit is never refused for room.
    * - Sequence
@@ -455,22 +623,41 @@ is never reached fails the run: a cut data frame, a read batch without
 credit, a duplicate data frame, a register frame taken while a read batch is
 owed, a register response lost to a cable pull, a duplicate register frame
 answered from the kept response, a RESUME that rewinds over frames already
-sent, a RESUME and an acknowledgement from before a core reset, a missing
-result frame, a repeated result frame, and a wrap of the data and result
-numbers. The two covers that need a core reset are counted as reached in the
-wide size.
+sent, a missing result frame, a repeated result frame, and a wrap of the
+data and result numbers. For the core reset they show a reset with frames in
+flight both ways, with a register frame outstanding, during a replay and
+with a read in the core, a register frame from before a reset executed after
+it, a result frame sent before a reset and taken by the host after it, a
+RESUME, an ACK and a read batch from before a reset dropped, the read batch
+at the number the device expects and with room, an acknowledgement from
+before a reset ignored, a second reset before the host finished its reload,
+and a count that steps by two between two headers that the host receives.
+A cover that needs more core resets than a size has is counted as reached
+in that size.
 
 The model leaves out the following. Index frames follow the data-stream
 rules with their own room rule, and only read batches are modelled. Trace
-frames, ``ack2``, the STATUS ``seq`` and flag bits other than bit 3 are left
-out, so the core-reset count and the dropping of frames that carry an old
-count were added to the rules after the model and are checked only by the
-testbench. Records are whole frames, so a record split across result frames is not
-modelled. A frame with a bad header is lost as a whole, and hunting is not
-modelled. Register frames carry one access, and the index reload after a
-core reset is one register access that also clears the flag. The dispatcher
-and result reorder are one in-order step. A usb-domain reset is the same
-event as a cable pull. Time-outs fire only while no frame is in flight.
+frames, the upstream ``ack2``, the STATUS ``seq`` and the flag bits are left
+out, and the host acts on the count alone. At most two core resets happen,
+so a count that wraps at 16 while a frame is held is not explored. A core
+reset in the middle of a frame is a reset followed by the loss of that
+frame, which the model reaches by interleaving. The write that causes a soft
+reset is not tied to its reset, which can come at any step. Records are
+whole frames, so a record split across result frames is not modelled. A
+frame with a bad header is lost as a whole, and hunting is not modelled.
+Register frames carry one access, and the index reload after a core reset
+is one register access that makes the index valid. The dispatcher and
+result reorder are one in-order step. A usb-domain reset is the same event
+as a cable pull. Time-outs fire only while no frame is in flight.
+
+Planted fault
+~~~~~~~~~~~~~
+
+The ``plant`` size sets ``COUNT_CHECKED`` false in a copy of the model, so
+the device takes every frame whatever its count. The size passes only when
+a check whose message ends in "from before a core reset taken after it"
+fails. In the default run above it failed after 145 states, because the host timed
+out and sent RESUME, the core was reset, and the device took the RESUME.
 
 Rules that the model needed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,14 +678,64 @@ The rules above were changed where the model failed without them:
 - With as many unacknowledged data frames as sequence numbers, a resent
   frame matched ``E`` after a wrap and was refused or taken in the wrong
   place, so the host keeps fewer than 32,768 unacknowledged.
+- A frame with an old count was dropped without an answer. When the STATUS
+  frame that announced a core reset was lost, the host went on sending
+  RESUME and data frames under the old count, the device dropped them all,
+  and the link hung. The device therefore answers every frame that it drops
+  for its count with a STATUS frame, which carries the new count.
+- The host counted a reload that was outstanding when the count changed.
+  The reload had run before a second core reset, its response was lost, and
+  the response sent again from the kept one carried the new count, so the
+  index stayed invalid for ever. A response never shows on which side of a
+  core reset its access ran. After a change of the count you therefore
+  repeat every register write that a core reset clears, the reload
+  included, with frames that you send after the change.
+
+.. list-table:: Sizes that reproduce the last two rules
+   :header-rows: 1
+
+   * - Size
+     - Setting
+     - Expected
+     - Result
+   * - ``silent``
+     - ``STALE_ANSWERED`` false, otherwise as ``reset``
+     - the liveness property fails
+     - failed after 1,453,815 states (18 s)
+   * - ``early-reload``
+     - ``RELOAD_AFTER_RESTART`` false, otherwise as ``twice``
+     - the liveness property fails
+     - failed after 2,457,303 states (42 s)
+   * - ``reg-ack``
+     - ``REG_ACK_ANY_COUNT`` false, otherwise as ``twice``
+     - pass
+     - passed, 3,063,882 states (46 s)
+
+The results above come from ``SIZES="reset silent early-reload reg-ack"
+formal/run_link.sh`` on the working tree of 20 December 2026. In the
+``silent`` trace the STATUS frame of the reset is lost in a cable pull, and
+the host's resent read batch and RESUME are then dropped for their count. In
+the ``early-reload`` trace the reload runs after the first reset, its
+response is lost, the host resends it, the device answers from the kept
+response after the second reset, and the host counts that answer.
 
 The model also fixed these points that the text left open: a duplicate
-register frame is answered only when a response is kept, the host restarts
-once for each core reset and keeps its register numbering, and a RESUME
-takes its acknowledgement first and then rewinds to the oldest frame left.
+register frame is answered only when a response is kept, the host keeps its
+register numbering across a core reset, and a RESUME takes its
+acknowledgement first and then rewinds to the oldest frame left. The host
+restarts once for each change of the count that it sees, so a count that
+steps by two between two headers gives one restart. The acknowledgement of
+a REG frame is taken whatever its count. A REG frame with an old count was
+sent before the host saw the new count, so it reaches the device before any
+frame that can fill the new window, and its acknowledgement is ignored like
+any other that names no frame in the window. The ``reg-ack`` size shows that
+dropping it instead is equally safe.
 
 Tests from the counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link tests run on ``smem_link`` alone. The last two rows are cases of
+the top-level testbench, which you run with ``tb/top/run.sh``.
 
 .. list-table:: Link tests
    :header-rows: 1
@@ -527,3 +764,36 @@ Tests from the counterexamples
        ``E - 32768`` and ``E - 32769``
      - The first two are acknowledged again, the third is dropped without an
        acknowledgement, and none is taken
+   * - ``lost_reset_status`` (top level)
+     - Run 8 reads and stop reading the bridge. Drop the PLL lock, and once
+       the STATUS frame of the reset is in the bridge, pull the cable. Plug
+       it in and queue 16 reads, sending only under the old count
+     - A STATUS frame answers the frames with the old count within 400 us,
+       the host restarts once, the count has stepped by one, and all 24
+       records match
+   * - ``write_across_reset`` (top level)
+     - Run 8 reads and stop reading the bridge. Write ``LOAD_NUMBER``, and
+       once its response is in the bridge, pull the cable. Drop the PLL
+       lock and plug the cable in
+     - The response echoes the write and arrives with the new count,
+       ``LOAD_NUMBER`` then reads 0, and after the reload all 24 records
+       match
+
+.. list-table:: Top-level results, seed 1, on the working tree of 20 December 2026
+   :header-rows: 1
+
+   * - Case
+     - Loopback stub
+     - ``smem_chip``
+   * - ``lost_reset_status``
+     - pass
+     - fail, no STATUS frame within 400 us
+   * - ``write_across_reset``
+     - pass
+     - pass
+
+The results come from ``tb/top/run.sh lost_reset_status write_across_reset``.
+``lost_reset_status`` fails on ``smem_chip`` because the link layer drops a
+frame with an old count without answering it, so the chip does not yet meet
+the rule above. The stub passes it only because it sends a STATUS frame of
+its own accord after 1,000 idle core cycles, which the rules do not ask for.

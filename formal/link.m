@@ -9,11 +9,30 @@ const
   REPLAY_FRAMES: 2;     -- result frames the replay window holds
   REG_FRAMES:    2;     -- register frames besides the reload after a core reset
   CORE_RESETS:   1;     -- core resets the environment may cause
+  COUNT_MOD:     16;    -- core-reset count wraps at this value
   CHANNEL_DEPTH: 2;     -- frames in flight in each direction
 
   -- Set false to restart the register stream on a core reset. A resent
   -- register frame then executes twice.
   REG_STREAM_KEPT: true;
+
+  -- Set false to take frames whatever core-reset count they carry. The
+  -- checks on the epoch of a taken frame must then fail.
+  COUNT_CHECKED: true;
+
+  -- The link acts on the acknowledgement of a REG frame whatever its
+  -- count. Set false to drop it with an old count instead.
+  REG_ACK_ANY_COUNT: true;
+
+  -- Set false to drop a frame with an old count without answering it. A
+  -- host that lost the STATUS frame announcing a core reset then never
+  -- learns the new count, and the link hangs.
+  STALE_ANSWERED: true;
+
+  -- Set false to let the host count a reload that was outstanding when
+  -- the count changed. Its response cannot show whether it ran before the
+  -- core reset, so the index can stay invalid for ever.
+  RELOAD_AFTER_RESTART: true;
 
   REG_ACCESSES: REG_FRAMES + CORE_RESETS;
 
@@ -30,18 +49,18 @@ type
 
   -- The fields after reload never steer a decision. They name the batch,
   -- result or access that a frame holds, so that the checks see a frame
-  -- taken under a wrapped number.
+  -- taken under a wrapped number. The epoch is the sender's view of the
+  -- number of core resets, and the count on the wire is epoch % COUNT_MOD.
   frame_t: record
     kind:     kind_t;
     seq:      seq_t;
     ack:      seq_t;
     credit:   credit_t;
-    reset:    boolean;
+    epoch:    epoch_t;
     reload:   boolean;
     batch:    batch_t;
     access:   access_t;
     incredit: boolean;
-    epoch:    epoch_t;
   end;
 
   channel_t: record
@@ -65,6 +84,7 @@ var
   dev_res_base: batch_t;
   dev_res_next: batch_t;
   dev_res_send: batch_t;
+  dev_res_top:  batch_t;          -- ghost: result frames sent at least once
   dev_window:   array [0 .. REPLAY_FRAMES - 1] of batch_t;
 
   -- device register stream
@@ -74,7 +94,6 @@ var
   dev_reg_due:   boolean;
 
   dev_status_due: boolean;
-  dev_reset_flag: boolean;
   dev_epoch:      epoch_t;
 
   -- host data stream
@@ -99,7 +118,7 @@ var
   host_reg_reload: boolean;
   host_regular:    0 .. REG_FRAMES;
   host_need_reload: boolean;
-  host_epoch:      epoch_t;
+  host_epoch:      epoch_t;       -- epoch of the last count seen
 
 -- Sequence arithmetic
 
@@ -159,7 +178,6 @@ begin
   frame.seq    := seq;
   frame.ack    := dev_taken % SEQ_MOD;
   frame.credit := Credit();
-  frame.reset  := dev_reset_flag;
   frame.epoch  := dev_epoch;
   if kind = RESULT then
     frame.batch := batch;
@@ -177,10 +195,11 @@ var
   step: 0 .. SEQ_MOD - 1;
 begin
   step := Behind(ack, dev_res_base % SEQ_MOD);
-  cover "stale acknowledgement after a core reset ignored"
-    CORE_RESETS = 0 | step > dev_res_next - dev_res_base;
+  cover "acknowledgement from before a core reset ignored"
+    CORE_RESETS = 0 | !REG_ACK_ANY_COUNT | step > dev_res_next - dev_res_base;
   if step <= dev_res_next - dev_res_base then
     while step > 0 do
+      assert epoch = dev_epoch "acknowledgement from before a core reset released a result frame";
       assert dev_window[dev_res_base % REPLAY_FRAMES] <= host_results
         "a result frame was released before the host held it";
       undefine dev_window[dev_res_base % REPLAY_FRAMES];
@@ -202,6 +221,7 @@ begin
   behind := Behind(SeqOf(dev_taken), frame.seq);
   if behind = 0 then
     if good & dev_index & dev_queue < QUEUE_READS then
+      assert frame.epoch = dev_epoch "read batch from before a core reset taken after it";
       if dev_last != 0 then
         assert frame.batch = dev_last + 1 "read batch taken out of its place";
       else
@@ -236,6 +256,8 @@ begin
   end;
   if frame.seq = SeqOf(dev_reg_count) then
     assert frame.access = dev_reg_done + 1 "register access executed twice or out of order";
+    cover "register frame from before a core reset executed after it"
+      CORE_RESETS = 0 | frame.epoch != dev_epoch;
     cover "register frame taken while a read batch is owed"
       host_epoch = dev_epoch & host_sent > dev_taken;
     dev_reg_count := dev_reg_count + 1;
@@ -244,7 +266,6 @@ begin
     dev_reg_due   := true;
     if frame.reload then
       dev_index := true;
-      dev_reset_flag := false;
     end;
   elsif frame.seq = dev_reg_count % SEQ_MOD & dev_reg_count != 0 then
     cover "duplicate register frame answered from the kept response" true;
@@ -256,16 +277,20 @@ end;
 
 -- Host handling of every upstream header
 
-procedure HostRestart();
+procedure HostRestart(epoch: epoch_t);
 begin
-  host_epoch      := host_epoch + 1;
+  host_epoch      := epoch;
   host_first      := host_results;
   host_acked      := 0;
   host_sent       := 0;
   host_resend     := 0;
   host_res_origin := host_results;
   host_ack_due    := false;
+  host_resume_due := false;
   host_need_reload := true;
+  if RELOAD_AFTER_RESTART then
+    host_reg_reload := false;
+  end;
   if !REG_STREAM_KEPT then
     host_reg_origin := host_reg_done;
   end;
@@ -278,8 +303,12 @@ procedure HostHeader(frame: frame_t);
 var
   step: 0 .. SEQ_MOD - 1;
 begin
-  if frame.reset & !host_need_reload then
-    HostRestart();
+  assert frame.epoch >= host_epoch "upstream frame from before a core reset after a newer one";
+  cover "second core reset before the host finished its reload"
+    CORE_RESETS < 2 | frame.epoch != host_epoch & host_need_reload & host_epoch > 0;
+  cover "core-reset count stepped by two" CORE_RESETS < 2 | frame.epoch > host_epoch + 1;
+  if frame.epoch % COUNT_MOD != host_epoch % COUNT_MOD then
+    HostRestart(frame.epoch);
   end;
 
   step := Behind(frame.ack, host_acked % SEQ_MOD);
@@ -302,6 +331,8 @@ begin
   behind := Behind(SeqOf(host_results - host_res_origin), frame.seq);
   if behind = 0 then
     assert frame.batch = host_results + 1 "result stream out of order or repeated";
+    cover "result frame sent before a core reset taken after it"
+      CORE_RESETS = 0 | frame.epoch != dev_epoch;
     host_results := host_results + 1;
     host_ack_due := true;
   elsif behind <= DUP_SPAN then
@@ -352,10 +383,22 @@ begin
   host_ack_due := false;
 end;
 
+-- Cases a core reset must meet. The start state counts them as reached
+-- in a size without core resets.
+
+procedure CoverReset();
+begin
+  cover "core reset with frames in flight both ways"
+    CORE_RESETS = 0 | down.fill > 0 & up.fill > 0;
+  cover "core reset with a register frame outstanding" CORE_RESETS = 0 | host_reg_out;
+  cover "core reset during a replay" CORE_RESETS = 0 | dev_res_send < dev_res_top;
+  cover "core reset with a read in the core" CORE_RESETS = 0 | dev_queue + dev_pending > 0;
+end;
+
 function Done(): boolean;
 begin
   return host_results = DATA_FRAMES
-       & host_reg_done = REG_FRAMES + host_epoch
+       & host_regular = REG_FRAMES
        & !host_reg_out & !host_need_reload
        & host_acked = host_sent
        & dev_res_base = dev_res_next;
@@ -377,13 +420,13 @@ begin
   dev_res_base := 0;
   dev_res_next := 0;
   dev_res_send := 0;
+  dev_res_top := 0;
   undefine dev_window;
   dev_reg_count := 0;
   dev_reg_done := 0;
   undefine dev_reg_kept;
   dev_reg_due := false;
   dev_status_due := false;
-  dev_reset_flag := false;
   dev_epoch := 0;
 
   host_first := 0;
@@ -406,6 +449,7 @@ begin
   host_regular := 0;
   host_need_reload := false;
   host_epoch := 0;
+  CoverReset();
 end;
 
 -- Host sends a new read batch, within credit or not
@@ -499,26 +543,47 @@ ruleset good: boolean do
     down.fill > 0
   ==>
   var
-    frame: frame_t;
+    frame:   frame_t;
+    current: boolean;
   begin
     frame := down.frame[0];
     Pop(down);
-    TakeResultAck(frame.ack, frame.epoch);
-    switch frame.kind
-    case READS:
-      ReceiveData(frame, good);
-    case REG:
+    current := !COUNT_CHECKED | frame.epoch % COUNT_MOD = dev_epoch % COUNT_MOD;
+    cover "read batch from before a core reset dropped at its number with room"
+      CORE_RESETS < 2 | !current & frame.kind = READS & good & dev_index & dev_queue < QUEUE_READS
+                        & Behind(SeqOf(dev_taken), frame.seq) = 0;
+    cover "RESUME from before a core reset dropped" CORE_RESETS = 0 | !current & frame.kind = RESUME;
+    cover "ACK from before a core reset dropped" CORE_RESETS = 0 | !current & frame.kind = ACK;
+
+    -- Register frames run whatever their count
+    if frame.kind = REG then
+      if current | REG_ACK_ANY_COUNT then
+        TakeResultAck(frame.ack, frame.epoch);
+      end;
       ReceiveRegister(frame, good);
-    case RESUME:
-      cover "resume from before a core reset" CORE_RESETS = 0 | frame.epoch != dev_epoch;
-      if good then
-        cover "resume rewinds over frames already sent" dev_res_send > dev_res_base;
-        dev_res_send := dev_res_base;
+
+    -- Drop every other frame with an old count, acknowledgement included
+    elsif !current then
+      if STALE_ANSWERED then
         dev_status_due := true;
       end;
-    case ACK:
+
     else
-      error "upstream frame type on the downstream channel";
+      TakeResultAck(frame.ack, frame.epoch);
+      switch frame.kind
+      case READS:
+        ReceiveData(frame, good);
+      case RESUME:
+        if good then
+          assert frame.epoch = dev_epoch "RESUME from before a core reset taken after it";
+          cover "resume rewinds over frames already sent" dev_res_send > dev_res_base;
+          dev_res_send := dev_res_base;
+          dev_status_due := true;
+        end;
+      case ACK:
+      else
+        error "upstream frame type on the downstream channel";
+      end;
     end;
   end;
 end;
@@ -556,6 +621,11 @@ begin
     "replay window slot does not hold the frame being sent";
   SendUp(RESULT, SeqOf(dev_res_send), batch, 0);
   dev_res_send := dev_res_send + 1;
+
+  -- Track the replay point only where a core reset can meet it, to keep the wide size small
+  if CORE_RESETS > 0 & dev_res_top < dev_res_send then
+    dev_res_top := dev_res_send;
+  end;
 end;
 
 rule "device sends register response"
@@ -634,6 +704,7 @@ rule "core reset"
   dev_epoch < CORE_RESETS
 ==>
 begin
+  CoverReset();
   dev_epoch := dev_epoch + 1;
   dev_taken := 0;
   dev_last := 0;
@@ -643,9 +714,9 @@ begin
   dev_res_base := 0;
   dev_res_next := 0;
   dev_res_send := 0;
+  dev_res_top := 0;
   undefine dev_window;
   dev_status_due := true;
-  dev_reset_flag := true;
   if !REG_STREAM_KEPT then
     dev_reg_count := 0;
     undefine dev_reg_kept;

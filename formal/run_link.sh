@@ -21,11 +21,14 @@ for tool in rumur gcc timeout sed grep; do
 done
 mkdir -p "$BUILD" || fail "cannot create $BUILD"
 
-# Run one size of the model. Each override must match exactly one constant,
-# so that a renamed constant cannot leave a size silently unchanged.
+# Run one size of the model. The second argument is "pass", or the message
+# of the failure that the size must show. Each override must match exactly
+# one constant, so that a renamed constant cannot leave a size silently
+# unchanged.
 check() {
     name=$1
-    shift
+    expect=$2
+    shift 2
     model=$BUILD/link_$name.m
     log=$BUILD/link_$name.log
     cp "$MODEL" "$model" || fail "cannot copy $MODEL"
@@ -54,24 +57,57 @@ check() {
     status=$?
     seconds=$(( $(date +%s) - start ))
 
-    grep -E 'cover|error|violated|deadlock|Status|No error' "$log" | sed 's/^/    /'
+    grep -E 'cover|error|failed|violated|deadlock|Status|No error' "$log" | sed 's/^/    /'
     [ "$status" = 124 ] && fail "$name: time-out after ${LIMIT}s"
-    [ "$status" = 0 ] || fail "$name: verifier exit status $status"
-    grep -q 'No error found' "$log" || fail "$name: no clean result in the log"
     states=$(grep -E '^[[:space:]]*[0-9]+ states, ' "$log" | tail -n 1 | sed 's/^[[:space:]]*//')
     [ -n "$states" ] || fail "$name: no state count in the log"
-    echo "run_link: $name: pass, $states (${seconds}s)"
+
+    if [ "$expect" = pass ]; then
+        [ "$status" = 0 ] || fail "$name: verifier exit status $status"
+        grep -q 'No error found' "$log" || fail "$name: no clean result in the log"
+        echo "run_link: $name: pass, $states (${seconds}s)"
+    else
+        [ "$status" = 1 ] || fail "$name: verifier exit status $status, expected a failure"
+        grep -qF "$expect" "$log" || fail "$name: the failure \"$expect\" is not in the log"
+        echo "run_link: $name: fails as it must, \"$expect\", $states (${seconds}s)"
+    fi
 }
 
-# Check the full protocol without a core reset, then a smaller size with one.
-for size in ${SIZES:-wide reset}; do
+# Small sizes with one and two core resets. A reset may or may not happen,
+# so twice also runs every schedule of reset with one register frame less.
+small="CHANNEL_DEPTH=1 DATA_FRAMES=2 HOST_WINDOW=2 SEQ_MOD=3 DUP_SPAN=1"
+one="CORE_RESETS=1 $small"
+two="CORE_RESETS=2 REG_FRAMES=1 $small"
+live="every record and register response can still reach the host"
+
+for size in ${SIZES:-wide twice plant}; do
     case $size in
     wide)
-        check wide CORE_RESETS=0
+        check wide pass CORE_RESETS=0
         ;;
     reset)
-        check reset CORE_RESETS=1 CHANNEL_DEPTH=1 DATA_FRAMES=2 HOST_WINDOW=2 \
-            SEQ_MOD=3 DUP_SPAN=1
+        check reset pass $one
+        ;;
+    twice)
+        check twice pass $two
+        ;;
+
+    # A frame with an old count is taken
+    plant)
+        check plant "from before a core reset taken after it" $one COUNT_CHECKED=false
+        ;;
+
+    # The rules as first written, each of which the model showed to hang
+    silent)
+        check silent "$live" $one STALE_ANSWERED=false
+        ;;
+    early-reload)
+        check early-reload "$live" $two RELOAD_AFTER_RESTART=false
+        ;;
+
+    # The acknowledgement of a REG frame with an old count dropped
+    reg-ack)
+        check reg-ack pass $two REG_ACK_ANY_COUNT=false
         ;;
     *)
         fail "unknown size $size"
@@ -79,4 +115,4 @@ for size in ${SIZES:-wide reset}; do
     esac
 done
 
-echo "run_link: all sizes pass"
+echo "run_link: all sizes as expected"
