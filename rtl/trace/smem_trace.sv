@@ -313,7 +313,9 @@ module smem_trace
   assign write_enable  = write_valid && (!triggered_mode || state == CAPTURE_PRE || state == CAPTURE_POST);
   assign full          = stored == POINTER_W'(BUFFER_DEPTH)
                          || (stored == POINTER_W'(BUFFER_DEPTH - 1) && write_valid);
-  assign drain_allowed = !(triggered_mode && state == CAPTURE_PRE);
+  // Hold the pre-trigger words also in the cycle that stops a capture, so
+  // that the abort drops them all
+  assign drain_allowed = state != CAPTURE_PRE;
 
   // Waiting for the trigger, the buffer is a ring that drops its oldest word
   always_comb begin

@@ -2,7 +2,9 @@
 
 #include "bench.h"
 
+#include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 
 namespace tb {
 
@@ -21,6 +23,7 @@ Bench::Bench(const BenchOptions& bench_options)
       bridge(pins, log, options.bridge),
       host(bridge, log, options.host) {
   log.quiet = options.quiet;
+  if (const char* limit = std::getenv("TB_PRINT_ERRORS")) log.print_limit = std::strtoul(limit, nullptr, 10);
 
   // The PLL outputs follow the oscillator's offset. The bridge clock has its own crystal.
   sim.set_clock(kOsc, Clock("clk_osc", 40000, options.osc_ppm, 0));
@@ -43,6 +46,7 @@ Bench::Bench(const BenchOptions& bench_options)
   sim.on_rising(kUsb, [this] { bridge.before_edge(sim.now()); },
                 [this] { bridge.after_edge(sim.now()); });
   sim.every(options.host.tick_fs, [this] { host.tick(sim.now()); });
+  sim.on_rising(kOsc, {}, [this] { led_sample(); });
 
   // Hold the board reset for 0.5 us as a power-on reset, and lock the PLL after 1 us.
   pins.pll_locked = 0;
@@ -91,6 +95,11 @@ void Bench::drop_lock() {
   note("bench: PLL lock lost");
   pins.pll_locked = 0;
   for (auto& model : sdram) model->expect_reinit();
+  if (watching_)
+    sim.at(sim.now() + kLineStopFs, [this] {
+      if (pins.pll_locked) return;
+      for (auto& model : sdram) model->forbid_commands("the PLL is unlocked");
+    });
   sim.settle();
   const uint64_t generation = ++usb_hold_;
   sim.at(sim.now() + kMicro, [this, generation] {
@@ -104,6 +113,84 @@ void Bench::restore_lock() {
   bridge.forbid_transfers(false);
   pins.pll_locked = 1;
   sim.settle();
+  if (watching_)
+    for (auto& model : sdram) {
+      model->allow_commands();
+      model->restart_powerup(sim.now());
+    }
+}
+
+// LEDs and reset windows
+
+void Bench::led_sample() {
+  // The LEDs hold random values until the power-on reset has settled.
+  if (sim.now() < kPowerOnResetFs) return;
+  const uint8_t led = pins.led;
+  if (!led_seen_) {
+    led_seen_ = true;
+    led_ = 0;
+  }
+  for (int bit = 0; bit < 8; ++bit) {
+    const bool lit = led >> bit & 1;
+    if (lit == bool(led_ >> bit & 1)) continue;
+    led_changes_.push_back({sim.now(), bit, lit});
+    if (!lit) led_fall_[bit] = sim.now();
+    else if (watching_) reset_window_closed(bit, led_fall_[bit], sim.now());
+  }
+  led_ = led;
+}
+
+uint64_t Bench::led_change_from(int bit, bool lit, uint64_t from_fs) const {
+  for (const LedChange& change : led_changes_)
+    if (change.bit == bit && change.lit == lit && change.time >= from_fs) return change.time;
+  return 0;
+}
+
+void Bench::watch_resets() { watching_ = true; }
+
+void Bench::reset_window_closed(int bit, uint64_t from_fs, uint64_t to_fs) {
+  // planted fault: the window is taken to open 20 us before the LED went out
+  if (options.plant == "reset-window" && from_fs > 20 * kMicro) from_fs -= 20 * kMicro;
+
+  // A transfer may start a cycle of clk_osc before the LED shows the end of the reset.
+  const uint64_t led_lag = 40 * kFemtoPerNano;
+  auto bridge_quiet = [&](const char* what) {
+    const uint64_t first = from_fs + kBridgeStopFs, last = to_fs > led_lag ? to_fs - led_lag : 0;
+    const size_t moved = bridge.transfers_between(first, last);
+    if (moved)
+      log.error(sim.now(), "reset", std::to_string(moved) + " bridge transfers while " + what + ", from " +
+                                        format_time(from_fs) + " to " + format_time(to_fs) + ", the first at " +
+                                        format_time(bridge.first_transfer_from(first)));
+  };
+  auto no_active = [&](int ch, uint64_t last, const char* what) {
+    const std::vector<uint64_t>& active = sdram[ch]->command_times().active;
+    auto found = std::lower_bound(active.begin(), active.end(), from_fs + kLineStopFs);
+    if (found != active.end() && *found < last)
+      log.error(sim.now(), "reset", std::string("ACTIVE on channel ") + (ch ? "B" : "A") + " at " +
+                                        format_time(*found) + " while " + what + " (from " + format_time(from_fs) +
+                                        ")");
+  };
+
+  switch (bit) {
+    case kLedCoreRunning:
+      bridge_quiet("the core was in reset");
+      for (int ch = 0; ch < 2; ++ch) no_active(ch, to_fs, "the core was in reset");
+      break;
+    case kLedUsbAlive:
+      bridge_quiet("the usb domain was in reset");
+      break;
+    case kLedChannelA:
+    case kLedChannelB: {
+      // A re-initialized channel may start a line once its mode register is loaded.
+      const int ch = bit - kLedChannelA;
+      const std::vector<uint64_t>& mode = sdram[ch]->command_times().mode;
+      auto loaded = std::lower_bound(mode.begin(), mode.end(), from_fs);
+      no_active(ch, loaded != mode.end() ? std::min(*loaded, to_fs) : to_fs, "the channel was not ready");
+      break;
+    }
+    default:
+      break;
+  }
 }
 
 // Session
@@ -305,6 +392,75 @@ bool Session::finish_reads(uint64_t timeout_fs) {
 bool Session::run_reads(size_t first, size_t count, uint64_t timeout_fs) {
   bench_.host.queue_reads(first, count);
   return finish_reads(timeout_fs);
+}
+
+// Head read and upstream link
+
+HeadFigures head_figures(const Host& host, size_t first, const std::vector<TestRead>& reads) {
+  HeadFigures figures;
+  std::vector<HeadFigures::Read> all;
+  uint64_t previous = 0;
+  for (size_t i = 0; i < reads.size(); ++i) {
+    const Host::ReadTimes times = host.read_times(first + i);
+    HeadFigures::Read read;
+    read.id = i;
+    read.steps = reads[i].steps;
+    const uint64_t head_from = std::max(times.taken_fs, previous);
+    read.head_fs = times.record_fs > head_from ? times.record_fs - head_from : 0;
+    previous = std::max(previous, times.record_fs);
+    all.push_back(read);
+
+    // count the reads that held the head for over a millisecond
+    if (read.head_fs > 1000 * kMicro) {
+      ++figures.long_heads;
+      figures.long_head_fs += read.head_fs;
+    }
+    if (read.head_fs > 100 * kMicro && read.ns_per_step() > figures.slowest_step.ns_per_step())
+      figures.slowest_step = read;
+  }
+  std::vector<HeadFigures::Read> sorted = all;
+  std::sort(sorted.begin(), sorted.end(), [](const auto& a, const auto& b) { return a.head_fs > b.head_fs; });
+  sorted.resize(std::min<size_t>(5, sorted.size()));
+  figures.slowest = sorted;
+
+  // Records that were held behind a head leave right after it, one result frame (256 words,
+  // 2.6 to 5.1 us on the link) after another, so a burst with gaps under 8 us counts as held.
+  const uint64_t burst_gap = 8000 * kFemtoPerNano;
+  for (size_t i = 0; i + 1 < reads.size(); ++i) {
+    uint32_t matches = 0;
+    uint64_t last = host.read_times(first + i).record_fs;
+    for (size_t j = i + 1; j < reads.size(); ++j) {
+      const Host::ReadTimes times = host.read_times(first + j);
+      if (times.record_fs > last + burst_gap) break;
+      matches += times.matches;
+      last = times.record_fs;
+    }
+    if (matches > figures.held_matches) {
+      figures.held_matches = matches;
+      figures.held_behind = i;
+    }
+  }
+  return figures;
+}
+
+void print_head_figures(Bench& bench, size_t first, const std::vector<TestRead>& reads, uint64_t start_fs,
+                        const std::string& label) {
+  const HeadFigures figures = head_figures(bench.host, first, reads);
+  const char* name = label.c_str();
+  const uint64_t end = bench.host.last_record_fs();
+  std::printf("  %s: %zu reads were the head for over 1 ms, %.1f ms of the %.1f ms run\n", name, figures.long_heads,
+              double(figures.long_head_fs) / 1e12, double(end - start_fs) / 1e12);
+  for (const HeadFigures::Read& read : figures.slowest)
+    std::printf("  %s: read %zu of %llu steps was the head for %.1f us, at least %.0f ns a step\n", name, read.id,
+                (unsigned long long)read.steps, double(read.head_fs) / 1e9, read.ns_per_step());
+  std::printf("  %s: slowest step of a head read, at least %.0f ns (read %zu, %llu steps, head for %.1f us)\n", name,
+              figures.slowest_step.ns_per_step(), figures.slowest_step.id,
+              (unsigned long long)figures.slowest_step.steps, double(figures.slowest_step.head_fs) / 1e9);
+  std::printf("  %s: %u matches left the chip in one burst after head read %zu\n", name, figures.held_matches,
+              figures.held_behind);
+  std::printf("  %s: upstream link %.1f MB/s over the run, %.1f MB/s in the busiest 100 us\n", name,
+              bench.bridge.up_megabytes_per_second(start_fs, end),
+              bench.bridge.peak_up_megabytes_per_second(start_fs, end, 100 * kMicro));
 }
 
 std::vector<TestRead> expected_reads(const TestIndex& test_index, const std::vector<smem::Bases>& reads,

@@ -52,6 +52,20 @@ class Bench {
   uint64_t now() const { return sim.now(); }
   void note(const std::string& text) { log.note(sim.now(), text); }
 
+  // LED changes, sampled at every clk_osc edge
+  struct LedChange {
+    uint64_t time;
+    int bit;
+    bool lit;
+  };
+  const std::vector<LedChange>& led_changes() const { return led_changes_; }
+  // first change of one LED to a level at or after a time, 0 if none
+  uint64_t led_change_from(int bit, bool lit, uint64_t from_fs) const;
+
+  // Check at the pins that nothing moves while a domain is in reset, as the LEDs show it: no
+  // bridge transfer while the core or the usb domain is in reset, no ACTIVE while the core is.
+  void watch_resets();
+
   BenchOptions options;
   Log log;
   Pins pins;
@@ -62,8 +76,25 @@ class Bench {
   Host host;
 
  private:
+  void led_sample();
+  void reset_window_closed(int bit, uint64_t from_fs, uint64_t to_fs);
+
   uint64_t usb_hold_ = 0;
+  uint8_t led_ = 0;
+  bool led_seen_ = false;
+  bool watching_ = false;
+  uint64_t led_fall_[8] = {};
+  std::vector<LedChange> led_changes_;
 };
+
+// LED bits
+constexpr int kLedOscRunning = 0, kLedPllStable = 1, kLedCoreRunning = 2, kLedUsbAlive = 3,
+              kLedChannelA = 4, kLedChannelB = 5;
+// Time allowed after an LED shows a reset for the logic behind a port to stop: a bridge
+// transfer, or the line already started on an SDRAM channel.
+constexpr uint64_t kBridgeStopFs = 100 * kFemtoPerNano, kLineStopFs = 250 * kFemtoPerNano;
+
+
 
 struct TestIndex {
   std::string name;
@@ -107,5 +138,26 @@ class Session {
 std::vector<TestRead> expected_reads(const TestIndex& index, const std::vector<smem::Bases>& reads,
                                      const std::unordered_set<uint32_t>& bad_lines = {},
                                      smem::SearchStats* stats = nullptr);
+
+// Figures of the head read (the oldest without a record) and the upstream link, from the times
+// at which frames left the bridge and records came back. A read does some of its steps before it
+// becomes the head, so its time as head over its steps is a lower bound of its step time there.
+struct HeadFigures {
+  struct Read {
+    size_t id = 0;
+    uint64_t steps = 0;
+    uint64_t head_fs = 0;
+    double ns_per_step() const { return steps ? double(head_fs) / 1e6 / double(steps) : 0; }
+  };
+  std::vector<Read> slowest;
+  Read slowest_step;
+  size_t long_heads = 0;
+  uint64_t long_head_fs = 0;
+  uint32_t held_matches = 0;
+  size_t held_behind = 0;
+};
+HeadFigures head_figures(const Host& host, size_t first, const std::vector<TestRead>& reads);
+void print_head_figures(Bench& bench, size_t first, const std::vector<TestRead>& reads, uint64_t start_fs,
+                        const std::string& label);
 
 }  // namespace tb

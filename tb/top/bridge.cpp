@@ -2,6 +2,8 @@
 
 #include "bridge.h"
 
+#include <algorithm>
+
 namespace tb {
 
 BridgeModel::BridgeModel(Pins& pins, Log& log, const BridgeConfig& config)
@@ -43,13 +45,16 @@ void BridgeModel::plug(uint64_t now_fs) {
 
 void BridgeModel::drive_flags() {
   pins_.usb_rxf_n = !(connected_ && !in_reset_ && !held_ && !down_.empty() && rxf_gap_ == 0);
-  pins_.usb_txe_n = !(connected_ && !in_reset_ && up_.size() < config_.up_capacity && txe_gap_ == 0);
+  // Once usb_txe_n is high at an edge it stays high at the next, as the bridge is assumed to do.
+  pins_.usb_txe_n = txe_high_edges_ == 1 ||
+                    !(connected_ && !in_reset_ && !up_held_ && up_.size() < config_.up_capacity && txe_gap_ == 0);
 }
 
 void BridgeModel::before_edge(uint64_t now_fs) {
   now_ = now_fs;
   const Pins& p = pins_;
   const bool oe_low = !p.usb_oe_n;
+  txe_high_edges_ = p.usb_txe_n ? txe_high_edges_ + 1 : 0;
 
   // The bridge powers up in reset, and its flags stay high while the chip holds usb_reset_n low.
   if (!p.usb_reset_n) {
@@ -76,6 +81,7 @@ void BridgeModel::before_edge(uint64_t now_fs) {
       log_.error(now_, "bridge", "usb_rd_n low in the first cycle of usb_oe_n low");
     if (forbidden_) log_.error(now_, "bridge", "read transfer while the chip is in reset");
     if (!first_after_mark_fs_) first_after_mark_fs_ = now_;
+    read_times_.push_back(now_);
     if (!down_.empty()) {
       down_.pop_front();
       ++words_down_;
@@ -91,10 +97,51 @@ void BridgeModel::before_edge(uint64_t now_fs) {
     if (!first_after_mark_fs_) first_after_mark_fs_ = now_;
     up_.push_back(p.usb_data_out);
     ++words_up_;
+    write_times_.push_back(now_);
   }
 
   oe_low_[1] = oe_low_[0];
   oe_low_[0] = oe_low;
+}
+
+namespace {
+
+size_t count_between(const std::vector<uint64_t>& times, uint64_t from_fs, uint64_t to_fs) {
+  if (to_fs <= from_fs) return 0;
+  return size_t(std::lower_bound(times.begin(), times.end(), to_fs) -
+                std::lower_bound(times.begin(), times.end(), from_fs));
+}
+
+}  // namespace
+
+size_t BridgeModel::transfers_between(uint64_t from_fs, uint64_t to_fs) const {
+  return count_between(read_times_, from_fs, to_fs) + count_between(write_times_, from_fs, to_fs);
+}
+
+uint64_t BridgeModel::first_transfer_from(uint64_t from_fs) const {
+  uint64_t first = 0;
+  for (const std::vector<uint64_t>* times : {&read_times_, &write_times_}) {
+    auto found = std::lower_bound(times->begin(), times->end(), from_fs);
+    if (found != times->end() && (!first || *found < first)) first = *found;
+  }
+  return first;
+}
+
+double BridgeModel::up_megabytes_per_second(uint64_t from_fs, uint64_t to_fs) const {
+  if (to_fs <= from_fs) return 0;
+  return double(count_between(write_times_, from_fs, to_fs)) * 4 / (double(to_fs - from_fs) * 1e-15) / 1e6;
+}
+
+double BridgeModel::peak_up_megabytes_per_second(uint64_t from_fs, uint64_t to_fs, uint64_t window_fs) const {
+  double peak = 0;
+  auto first = std::lower_bound(write_times_.begin(), write_times_.end(), from_fs);
+  auto last = std::lower_bound(write_times_.begin(), write_times_.end(), to_fs);
+  auto tail = first;
+  for (auto head = first; head != last; ++head) {
+    while (*tail + window_fs <= *head) ++tail;
+    peak = std::max(peak, double(head - tail + 1) * 4 / (double(window_fs) * 1e-15) / 1e6);
+  }
+  return peak;
 }
 
 void BridgeModel::after_edge(uint64_t now_fs) {

@@ -21,7 +21,7 @@ Host::Host(BridgeModel& bridge, Log& log, const HostConfig& config)
     : bridge_(bridge), log_(log), config_(config) {}
 
 size_t Host::add_read(const smem::Bases& bases, const smem::ReadRecord& expected) {
-  reads_.push_back({bases, expected, false});
+  reads_.push_back({bases, expected, false, {}});
   return reads_.size() - 1;
 }
 
@@ -206,6 +206,7 @@ void Host::make_frames() {
     unacked_.push_back(std::move(frame));
     transmit(unacked_.back());
     new_frames_end_ = placed_.back().end;
+    entering_.push_back({new_frames_end_, unacked_.back().read_ids});
     if (duplicate_next_) {
       duplicate_next_ = false;
       log_.note(now_, "host: sending data frame " + std::to_string(unacked_.back().seq) + " twice");
@@ -243,6 +244,13 @@ bool Host::receiving_frame(uint8_t type) const {
 void Host::tick(uint64_t now_fs) {
   now_ = now_fs;
   if (!connected_) return;
+
+  // note the reads whose frame has left the bridge
+  while (!entering_.empty() && entering_.front().end_word <= bridge_.down_position()) {
+    for (size_t id : entering_.front().read_ids)
+      if (!reads_[id].times.taken_fs) reads_[id].times.taken_fs = now_;
+    entering_.pop_front();
+  }
 
   // take upstream words
   if (!stall_upstream) {
@@ -350,6 +358,7 @@ void Host::receive() {
     take_header(frame.header);
     if (frame.status == smem::FrameStatus::bad_payload) {
       ++counts_.bad_payloads;
+      ++bad_payload_types_[frame.header.type];
       log_.note(now_, "host: payload CRC failed on upstream frame type " +
                           std::to_string(frame.header.type) + " seq " +
                           std::to_string(frame.header.seq) + ", dropped");
@@ -508,6 +517,8 @@ void Host::check_record(const std::vector<uint32_t>& received) {
     return;
   }
   read.done = true;
+  read.times.record_fs = now_;
+  read.times.matches = words[1] & 0x1FF;
   ++records_done_;
   last_record_fs_ = now_;
 

@@ -18,7 +18,7 @@ constexpr uint16_t kRegId = 0x0000, kRegControl = 0x0001, kRegStatus = 0x0002,
                    kRegChannelControl = 0x0003, kRegIndexControl = 0x0004,
                    kRegLoadNumber = 0x0005, kRegBwtLength = 0x0006, kRegSentinel = 0x0007,
                    kRegCount0 = 0x0008, kRegTraceControl = 0x0010, kRegTraceMask = 0x0011;
-constexpr uint16_t kRegCounters = 0x0100;
+constexpr uint16_t kRegCounters = 0x0100, kRegHeldPeak = 0x0111;
 enum Counter {
   kEngineSteps, kHoldStalls, kIdleContexts, kCacheHits, kCacheMisses, kCacheFills, kLineFailures,
   kReissues, kChannelALines, kChannelBLines, kChannelABusy, kChannelBBusy, kLinkFrames, kBadFrames,
@@ -124,8 +124,19 @@ class Host {
     uint64_t status_frames = 0, result_words = 0, stale_responses = 0, cut_frames = 0;
   };
   const Counts& counts() const { return counts_; }
+  uint64_t bad_payloads_of(uint8_t type) const {
+    auto found = bad_payload_types_.find(type);
+    return found == bad_payload_types_.end() ? 0 : found->second;
+  }
   const std::vector<uint32_t>& trace_words() const { return trace_words_; }
   uint64_t last_record_fs() const { return last_record_fs_; }
+
+  // When the last word of a read's first READS frame left the bridge, and when its record came
+  struct ReadTimes {
+    uint64_t taken_fs = 0, record_fs = 0;
+    uint32_t matches = 0;
+  };
+  ReadTimes read_times(size_t id) const { return reads_[id].times; }
 
   // downstream frames by bridge word count
   struct Placed {
@@ -156,6 +167,11 @@ class Host {
     smem::Bases bases;
     smem::ReadRecord expected;
     bool done = false;
+    ReadTimes times;
+  };
+  struct Entering {
+    uint64_t end_word;
+    std::vector<size_t> read_ids;
   };
 
   void send_frame(uint8_t type, uint16_t seq, const std::vector<uint32_t>& payload, int ack = -1);
@@ -180,6 +196,7 @@ class Host {
   std::vector<ReadEntry> reads_;
   std::deque<size_t> to_send_;
   std::vector<size_t> epoch_reads_;
+  std::deque<Entering> entering_;
   size_t records_done_ = 0;
   uint32_t next_read_number_ = 0;
   uint64_t last_record_fs_ = 0;
@@ -242,6 +259,7 @@ class Host {
   size_t records_seen_ = 0;
 
   Counts counts_;
+  std::map<uint8_t, uint64_t> bad_payload_types_;
 };
 
 }  // namespace tb

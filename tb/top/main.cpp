@@ -62,7 +62,7 @@ int main(int argc, char** argv) {
     else if (arg == "--quiet") run.quiet = true;
     else if (arg == "--list") {
       for (const TestCase& test : test_cases())
-        std::printf("%-26s %s%s\n", test.name.c_str(), test.summary.c_str(),
+        std::printf("%-26s %s%s%s\n", test.name.c_str(), test.summary.c_str(), test.chip_only ? " [chip only]" : "",
                     test.ci ? " [ci]" : test.full ? " [outside CI]" : "");
       return 0;
     } else if (arg == "-h" || arg == "--help") {

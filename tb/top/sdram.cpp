@@ -158,9 +158,10 @@ void SdramModel::before_edge(uint64_t now_fs) {
   }
 
   if (command != kInhibit && command != kNop) {
-    if (now_ < timing_.powerup_fs)
+    if (now_ < powerup_from_fs_ + timing_.powerup_fs)
       violation(std::string(command_name(command)) + " during the power-up wait of " +
                 std::to_string(timing_.powerup_fs / kFemtoPerNano / 1000) + " us");
+    if (!forbidden_.empty()) violation(std::string(command_name(command)) + " while " + forbidden_);
     if (trace_) {
       char text[120];
       std::snprintf(text, sizeof text, "sdram %s: cycle %lld %s bank %d a 0x%04x", name_.c_str(),
@@ -222,6 +223,8 @@ void SdramModel::decode_command(Command command, int bank, uint16_t a) {
       check_since(last_active_, timing_.trrd, "tRRD (ACTIVE to ACTIVE, other bank)");
       check_since(last_refresh_, timing_.trfc, "tRFC (AUTO REFRESH to ACTIVE)");
       check_since(last_mode_, timing_.tmrd, "tMRD (LOAD MODE REGISTER to ACTIVE)");
+      if (reinit_sequence_) violation("ACTIVE between the PRECHARGE ALL and the LOAD MODE REGISTER of a re-initialization");
+      times_.active.push_back(now_);
       b.active = true;
       b.row = a & (kRows - 1);
       b.activated = cycle_;
@@ -278,6 +281,11 @@ void SdramModel::decode_command(Command command, int bank, uint16_t a) {
       if (a & 0x400) {
         for (int other = 0; other < kBanks; ++other) precharge(other, true);
         if (!initialized_) precharged_all_ = true;
+        times_.precharge_all.push_back(now_);
+        if (initialized_ && !reinit_sequence_) {
+          reinit_sequence_ = true;
+          reinit_refreshes_ = 0;
+        }
       } else {
         if (!precharged_all_) violation("PRECHARGE of one bank before PRECHARGE ALL at power-up");
         precharge(bank, false);
@@ -296,6 +304,8 @@ void SdramModel::decode_command(Command command, int bank, uint16_t a) {
       check_since(last_mode_, timing_.tmrd, "tMRD (LOAD MODE REGISTER to AUTO REFRESH)");
       last_refresh_ = cycle_;
       ++stats_.refreshes;
+      ++reinit_refreshes_;
+      times_.refresh.push_back(now_);
       if (initialized_) {
         if (refresh_debt_ > -timing_.refresh_postpone) --refresh_debt_;
       } else {
@@ -326,6 +336,11 @@ void SdramModel::decode_command(Command command, int bank, uint16_t a) {
       if (a >> 10) violation(std::string(text) + " sets reserved bits 12:10");
       interleaved_ = a >> 3 & 1;
       burst_write_ = !(a >> 9 & 1);
+      if (reinit_sequence_ && reinit_refreshes_ < 8)
+        violation("re-initialization with " + std::to_string(reinit_refreshes_) +
+                  " AUTO REFRESH before the LOAD MODE REGISTER, eight are required");
+      reinit_sequence_ = false;
+      times_.mode.push_back(now_);
       last_mode_ = cycle_;
       active_after_mode_ = -1;
       ++mode_loads_;

@@ -59,6 +59,12 @@ class SdramModel {
   void expect_reinit();
   // a re-initialization was expected and the mode register has not been loaded since
   bool reinitializing() const { return reinit_allowed_; }
+  // Any command but NOP and INHIBIT is an error while a reason is set, because the channel is
+  // in reset.
+  void forbid_commands(const std::string& reason) { forbidden_ = reason; }
+  void allow_commands() { forbidden_.clear(); }
+  // the power-up wait starts again, as after a PLL lock loss
+  void restart_powerup(uint64_t now_fs) { powerup_from_fs_ = now_fs; }
   void inject(SdramFault fault) { fault_ = fault; }
   void trace_commands(bool on) { trace_ = on; }
 
@@ -66,6 +72,12 @@ class SdramModel {
   // cycles from the last LOAD MODE REGISTER to the ACTIVE after it, -1 if none yet
   int64_t first_active_after_mode() const { return active_after_mode_; }
   uint64_t mode_loads() const { return mode_loads_; }
+
+  // times of the commands that the reset checks look at, since construction
+  struct CommandTimes {
+    std::vector<uint64_t> active, precharge_all, refresh, mode;
+  };
+  const CommandTimes& command_times() const { return times_; }
   uint64_t cycle() const { return cycle_; }
 
   struct Stats {
@@ -157,6 +169,12 @@ class SdramModel {
   int64_t injected_bank_ = -1;
   int64_t active_after_mode_ = -1;
   uint64_t mode_loads_ = 0;
+  std::string forbidden_;
+  uint64_t powerup_from_fs_ = 0;
+  // between a PRECHARGE ALL after initialization and the LOAD MODE REGISTER that ends it
+  bool reinit_sequence_ = false;
+  int reinit_refreshes_ = 0;
+  CommandTimes times_;
 
   Stats stats_;
   std::vector<uint64_t> beat_marks_;

@@ -226,8 +226,7 @@ void StubChip::osc_edge(Pins& pins) {
     lock_count_ = 0;
   } else if (lock_reset_ && ++lock_count_ >= 8) {
     lock_reset_ = false;
-    for (Channel& channel : channel_) channel.state = powered_ ? kPrechargeAll : kPowerUp;
-    powered_ = true;
+    for (Channel& channel : channel_) channel.state = kPowerUp;
   }
 
   // watch bit 4 of the clk_usb counter
@@ -241,9 +240,14 @@ void StubChip::osc_edge(Pins& pins) {
     if (usb_lost_ && monitor_regular_ >= 32) usb_lost_ = false;
   } else if (monitor_since_ >= 64 && !usb_lost_) {
     usb_lost_ = true;
+    ++counters_[kClockLosses];
     monitor_regular_ = 0;
     reset_usb();
   }
+
+  // status LEDs
+  pins.led = uint8_t(1 | !lock_reset_ << 1 | !core_in_reset() << 2 | !usb_lost_ << 3 | channel_ready(0) << 4 |
+                     channel_ready(1) << 5);
 }
 
 void StubChip::reset_usb() {
@@ -500,6 +504,7 @@ void StubChip::receive_words() {
     }
     if (crc_words(0xFFFFFFFF, header, 3) != rx_words_[4] || !known || length > limit) {
       rx_words_.pop_front();
+      ++counters_[kBadFrames];
       continue;
     }
     if (rx_words_.size() < size_t(6 + length)) return;
@@ -943,6 +948,10 @@ void StubChip::mem_edge(int ch, Pins& all) {
   } else {
     switch (channel.state) {
       case kReset:
+        if (options_.reset_commands && channel.initializations) {
+          command(0, 0, 1, 0, 100);
+          pins.cs_n = 0;
+        }
         break;
       case kPowerUp:
         channel.wait = options_.powerup_cycles;
@@ -951,16 +960,21 @@ void StubChip::mem_edge(int ch, Pins& all) {
       case kPrechargeAll:
         command(0, 1, 0, 0x400, 3);
         channel.state = kRefresh1;
+        channel.init_refreshes = 0;
         break;
       case kRefresh1:
-        command(0, 0, 1, 0, 9);
-        channel.state = kRefresh2;
+        if (options_.reset_commands && channel.initializations && channel.init_refreshes == 0)
+          command(0, 1, 1, 0, 9);
+        else
+          command(0, 0, 1, 0, 9);
+        if (++channel.init_refreshes == 7) channel.state = kRefresh2;
         break;
       case kRefresh2:
         command(0, 0, 1, 0, 9);
         channel.state = kMode;
         break;
       case kMode:
+        ++channel.initializations;
         command(0, 0, 0, 0x033, 2);
         channel.state = kReady;
         channel.refresh_timer = 0;

@@ -102,6 +102,9 @@ class StubChip : public Device {
     int contexts = 48;
     // planted fault: take frames whatever reset count they carry
     bool ignore_reset_count = false;
+    // planted fault: an ACTIVE in place of the first refresh of a re-initialization, and a
+    // refresh every 100 cycles while the PLL is unlocked
+    bool reset_commands = false;
   };
   explicit StubChip(const Options& options);
   std::string name() const override { return "loopback stub"; }
@@ -125,6 +128,8 @@ class StubChip : public Device {
     // memory side
     ChannelState state = kReset;
     uint32_t wait = 0;
+    int init_refreshes = 0;
+    int initializations = 0;
     uint32_t refresh_timer = 0;
     int refresh_owed = 0;
     std::deque<Op> ops;
@@ -239,7 +244,6 @@ class StubChip : public Device {
   std::vector<uint32_t> kept_response_;
   uint16_t kept_seq_ = 0;
   bool soft_reset_requested_ = false;
-  bool powered_ = false;
   bool response_pending_ = false;
   std::deque<Frame> window_;
   size_t window_words_ = 0;

@@ -401,7 +401,8 @@ bool rate_run(Bench& bench, Session& session, const std::vector<TestRead>& reads
   for (auto& model : bench.sdram) model->clear_stats();
   const uint64_t start = bench.now();
   const uint64_t resends = bench.host.counts().data_resends;
-  if (!session.run_reads(session.add_reads(reads), reads.size(), 2000 * kMilli)) return false;
+  const size_t first = session.add_reads(reads);
+  if (!session.run_reads(first, reads.size(), 2000 * kMilli)) return false;
 
   // Nothing is lost or corrupted here, so a resend means a batch sent within credit was refused.
   if (bench.host.counts().data_resends != resends)
@@ -411,6 +412,7 @@ bool rate_run(Bench& bench, Session& session, const std::vector<TestRead>& reads
   const double steps_per_second = seconds > 0 ? double(stats.steps) / seconds : 0;
   std::printf("  %s: %zu reads, %llu steps in %.1f us, %.2f million steps/s\n", label.c_str(),
               reads.size(), (unsigned long long)stats.steps, seconds * 1e6, steps_per_second / 1e6);
+  if (check_rate && steps_per_second < 5.4e6) session.fail("below the 5.4 million uncached steps a second");
 
   // A long read at the head of the record order holds back the others, so name the longest.
   std::vector<size_t> order(reads.size());
@@ -432,6 +434,20 @@ bool rate_run(Bench& bench, Session& session, const std::vector<TestRead>& reads
     if (check_rate && model.steady_megabytes_per_second() < 350)
       session.fail(std::string("channel ") + (ch ? "B" : "A") + " is below the 350 MB/s target");
   }
+
+  // head read, matches held behind it and the upstream link
+  print_head_figures(bench, first, reads, start, label);
+
+  // The cache serves urgent requests first, so a head step waits for a few credited lines, not
+  // for the ordinary traffic. Twice the 2 us of such a step is allowed.
+  const HeadFigures::Read slowest = head_figures(bench.host, first, reads).slowest_step;
+  if (check_rate && slowest.ns_per_step() > 4000)
+    session.fail("read " + std::to_string(slowest.id) + " of " + std::to_string(slowest.steps) + " steps was the head for " +
+                 format_time(slowest.head_fs) + ", over 4 us a step");
+  uint32_t held_peak = 0;
+  if (!session.read(kRegHeldPeak, held_peak)) return false;
+  std::printf("  %s: reorder high-water register %u match words since the last core reset\n", label.c_str(),
+              held_peak);
   return true;
 }
 

@@ -25,6 +25,8 @@ struct TestCase {
   bool ci;
   bool full;
   std::function<bool(const RunOptions&)> run;
+  // The stand-in does not model what the case checks, so run.sh runs it on smem_chip only
+  bool chip_only = false;
 };
 
 const std::vector<TestCase>& test_cases();

@@ -30,6 +30,33 @@ uint32_t zero_bits(int source) {
   return 0;
 }
 
+// Whether word i of a return source can sit at position `at` of its channel's lines, with the
+// next `depth` words of the source following through their gap counts. A line comes back many
+// times, so after a saturated count the first place of the line alone can be the wrong one. The
+// look ends at the next saturated count.
+bool fits(const std::vector<TraceWord>& words, size_t i, int source, const std::vector<uint32_t>& lines, size_t at,
+          int depth) {
+  const int marker = kTraceMarker0 + source / 4;
+  const int shift = 8 * (source % 4);
+  if (at >= lines.size() || (lines[at] & 0xFFFFF) != (words[i].payload >> 4 & 0xFFFFF)) return false;
+  size_t position = at + 1;
+  for (size_t j = i + 1; j < words.size() && depth > 0; ++j) {
+    if (words[j].source == marker) {
+      const uint32_t count = words[j].payload >> shift & 0xFF;
+      if (count == 255) return true;
+      position += count;
+      continue;
+    }
+    if (words[j].source != source) continue;
+    if (position >= lines.size() || (lines[position] & 0xFFFFF) != (words[j].payload >> 4 & 0xFFFFF)) return false;
+    ++position;
+    --depth;
+  }
+  return true;
+}
+
+constexpr int kLookAhead = 16;
+
 }  // namespace
 
 const char* trace_source_name(int source) {
@@ -91,7 +118,7 @@ TraceTally check_trace(const std::vector<TraceWord>& words, const TraceExpectati
         const uint32_t line = word.payload >> 4 & 0xFFFFF;
         size_t position = next_return[channel] + reported[source];
         if (saturated_since[source])
-          while (position < lines.size() && (lines[position] & 0xFFFFF) != line) ++position;
+          while (position < lines.size() && !fits(words, i, source, lines, position, kLookAhead)) ++position;
         if (position >= lines.size() || (lines[position] & 0xFFFFF) != line) {
           errors.push_back(format("trace word %zu: %s line %u, but the channel returned %s there", i,
                                   trace_source_name(source), line,
@@ -183,6 +210,91 @@ TraceTally check_trace(const std::vector<TraceWord>& words, const TraceExpectati
                             (unsigned long long)(last_any - first_stamp),
                             (unsigned long long)expected.window_cycles));
   return tally;
+}
+
+long find_trigger(const std::vector<TraceWord>& written, const TriggerSettings& settings) {
+  bool second = settings.count == 0;
+  uint64_t matches = 0;
+  for (size_t i = 0; i < written.size(); ++i) {
+    const TraceWord& word = written[i];
+    if (second) {
+      if (trigger_match(word, settings.value[1], settings.mask[1])) return long(i);
+    } else if (trigger_match(word, settings.value[0], settings.mask[0]) && ++matches == settings.count) {
+      second = true;
+    }
+  }
+  return -1;
+}
+
+ReturnWalk walk_returns(const std::vector<TraceWord>& words, int source, const std::vector<uint32_t>& lines,
+                        bool align, std::vector<std::string>& errors) {
+  const int marker = kTraceMarker0 + source / 4;
+  const int shift = 8 * (source % 4);
+  size_t first_word = 0;
+  while (first_word < words.size() && words[first_word].source != source) ++first_word;
+
+  // follow the words and counts from position start, the first word landing there when aligning
+  auto attempt = [&](size_t start, std::vector<std::string>* report) {
+    ReturnWalk walk;
+    walk.aligned = true;
+    walk.first = start;
+    size_t position = start;
+    bool started = !align;
+    for (size_t i = align ? first_word : 0; i < words.size(); ++i) {
+      const TraceWord& word = words[i];
+      if (word.source == marker && started) {
+        const uint32_t count = word.payload >> shift & 0xFF;
+        walk.pending += count;
+        walk.counted += count;
+        walk.saturated = walk.saturated || count == 255;
+        continue;
+      }
+      if (word.source != source) continue;
+      const uint32_t line = word.payload >> 4 & 0xFFFFF;
+      size_t at = started ? position + walk.pending : start;
+      if (started && walk.saturated)
+        while (at < lines.size() && !fits(words, i, source, lines, at, kLookAhead)) ++at;
+      if (at >= lines.size() || (lines[at] & 0xFFFFF) != line) {
+        if (report)
+          report->push_back(format("trace word %zu: %s line %u, but the channel returned %s there", i,
+                                   trace_source_name(source), line,
+                                   at < lines.size() ? std::to_string(lines[at] & 0xFFFFF).c_str() : "nothing"));
+        walk.aligned = false;
+        return walk;
+      }
+      if (!started) walk.first = at;
+      started = true;
+      position = at + 1;
+      walk.pending = 0;
+      walk.saturated = false;
+      ++walk.words;
+    }
+    walk.end = position;
+    return walk;
+  };
+
+  if (!align) return attempt(0, &errors);
+  if (first_word == words.size()) {
+    ReturnWalk walk;
+    walk.aligned = true;
+    return walk;
+  }
+
+  // Lines repeat, so every place of the first line is tried and the first whole walk is taken.
+  const uint32_t line = words[first_word].payload >> 4 & 0xFFFFF;
+  long candidate = -1;
+  for (size_t at = 0; at < lines.size(); ++at) {
+    if ((lines[at] & 0xFFFFF) != line) continue;
+    if (candidate < 0) candidate = long(at);
+    const ReturnWalk walk = attempt(at, nullptr);
+    if (walk.aligned) return walk;
+  }
+  if (candidate < 0) {
+    errors.push_back(format("%s: first word names line %u, which the channel never returned",
+                            trace_source_name(source), line));
+    return ReturnWalk();
+  }
+  return attempt(size_t(candidate), &errors);
 }
 
 }  // namespace tb

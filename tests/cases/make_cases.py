@@ -11,6 +11,8 @@ CASES = {
     "ci": {"seed": 20011, "reference": 20_000, "reads": 48},
     "cross": {"seed": 30011, "reference": 100_000, "reads": 400},
     "full": {"seed": 16011, "reference": 16_000_000, "reads": 1024},
+    # the ci reference, with the homopolymer read that takes the most steps moved to the front
+    "head": {"seed": 20011, "reference": 20_000, "reads": 400, "slow_first": "A" * 256},
 }
 
 COMPLEMENT = str.maketrans("ACGTN", "TGCAN")
@@ -255,6 +257,9 @@ def generate(name, directory):
     source = Source(settings["seed"])
     reference = make_reference(source, settings["reference"])
     reads = make_reads(source, reference, settings["reads"])
+    slow = settings.get("slow_first")
+    if slow:
+        reads = [slow] + [read for read in reads if read != slow][:settings["reads"] - 1]
     write_case(directory, name, reference, reads)
 
 

@@ -1,0 +1,217 @@
+// Domain reset cases
+
+#include <algorithm>
+#include <cstdio>
+
+#include "tests_common.h"
+
+namespace tb {
+
+namespace {
+
+// The first bridge transfer after the core or the usb domain leaves reset, counted from the LED
+// edge: one clk_osc cycle of LED lag, two clk_usb edges of reset synchronizer, the hold handshake
+// of the async FIFOs (two synchronizers each way) and the PHY's flag and strobe registers.
+constexpr uint64_t kFirstTransferFs = 300 * kFemtoPerNano;
+
+// clk_mem cycles from the LOAD MODE REGISTER that ends a re-initialization to the first ACTIVE,
+// for a request held at the channel's port and taken in the first cycle of ready
+constexpr int64_t kFirstActiveCycles = 48;
+
+int64_t cycles_between(uint64_t from_fs, uint64_t to_fs) { return int64_t((to_fs - from_fs) / (8 * kFemtoPerNano)); }
+
+uint64_t first_at_or_after(const std::vector<uint64_t>& times, uint64_t from_fs) {
+  auto found = std::lower_bound(times.begin(), times.end(), from_fs);
+  return found == times.end() ? 0 : *found;
+}
+
+struct ResetStep {
+  const char* name;
+  int resets;
+  int channel;
+};
+
+class ResetRun {
+ public:
+  ResetRun(const RunOptions& run, Bench& bench, Session& session)
+      : bench_(bench), session_(session), late_(run.plant == "first-access") {}
+
+  // Check the first transfer after an LED shows that a domain left reset.
+  void first_transfer(const std::string& what, int led, uint64_t from_fs) {
+    if (!session_.wait([&] { return bench_.led_change_from(led, true, from_fs) != 0; }, 2 * kMilli,
+                       what + ": the LED to show the end of the reset"))
+      return;
+    const uint64_t rise = bench_.led_change_from(led, true, from_fs);
+    if (late_) hold_bridge();
+    if (!session_.wait([&] { return bench_.bridge.first_transfer_from(rise) != 0; }, 200 * kMicro,
+                       what + ": a bridge transfer after the reset"))
+      return;
+    const uint64_t first = bench_.bridge.first_transfer_from(rise);
+    std::printf("  %s: first bridge transfer %s after the LED\n", what.c_str(), format_time(first - rise).c_str());
+    check(session_, first - rise <= kFirstTransferFs,
+          what + ": first bridge transfer " + format_time(first - rise) + " after the end of the reset, limit " +
+              format_time(kFirstTransferFs));
+  }
+
+  // Check the re-initialization sequence of a channel and the first ACTIVE after it.
+  void first_active(const std::string& what, int channel, uint64_t from_fs, bool bounded) {
+    const SdramModel::CommandTimes& times = bench_.sdram[channel]->command_times();
+    const uint64_t fall = bench_.led_change_from(kLedChannelA + channel, false, from_fs);
+    const uint64_t mode = first_at_or_after(times.mode, from_fs);
+    check(session_, fall != 0, what + ": the channel's ready LED never fell");
+    if (!check(session_, mode != 0, what + ": no LOAD MODE REGISTER after the reset")) return;
+    const uint64_t active = first_at_or_after(times.active, mode);
+    if (!check(session_, active != 0, what + ": no ACTIVE after the LOAD MODE REGISTER")) return;
+    const uint64_t rise = bench_.led_change_from(kLedChannelA + channel, true, mode);
+    const int64_t cycles = cycles_between(mode, active);
+    std::printf("  %s: first ACTIVE %lld cycles after the LOAD MODE REGISTER, ready LED %s after it\n", what.c_str(),
+                (long long)cycles, rise ? format_time(rise - mode).c_str() : "never");
+    if (bounded)
+      check(session_, cycles <= kFirstActiveCycles,
+            what + ": first ACTIVE " + std::to_string(cycles) + " cycles after the LOAD MODE REGISTER, limit " +
+                std::to_string(kFirstActiveCycles) + ", so no request was taken in the first cycle of ready");
+  }
+
+  // Keep traffic flowing until the channel has started a line after its re-initialization.
+  bool traffic_after(int channel, uint64_t from_fs, const std::vector<TestRead>& reads) {
+    for (int batch = 0; batch < 4; ++batch) {
+      const SdramModel::CommandTimes& times = bench_.sdram[channel]->command_times();
+      const uint64_t mode = first_at_or_after(times.mode, from_fs);
+      if (mode && first_at_or_after(times.active, mode)) return true;
+      queue(session_, bench_, reads);
+      if (!session_.finish_reads(20 * kMilli)) return false;
+    }
+    return true;
+  }
+
+ private:
+  // planted fault: the bridge shows neither room nor data for 2 us after a reset ends
+  void hold_bridge() {
+    bench_.note("test: planted a 2 us bridge hold after the end of the reset");
+    bench_.bridge.hold_downstream(true);
+    bench_.bridge.hold_upstream(true);
+    bench_.sim.at(bench_.now() + 2 * kMicro, [this] {
+      bench_.bridge.hold_downstream(false);
+      bench_.bridge.hold_upstream(false);
+    });
+  }
+
+  Bench& bench_;
+  Session& session_;
+  bool late_;
+};
+
+bool run_reset_domains(const RunOptions& run) {
+  BenchOptions options = bench_options(run);
+  options.osc_ppm = 30;
+  options.usb_ppm = -70;
+  options.bridge.rxf_gap = 0.01;
+  options.stub.reset_commands = run.plant == "reset-commands";
+  Bench bench(options);
+  Session session(bench);
+  if (run.plant != "first-access" && run.plant != "reset-window" && run.plant != "reset-commands")
+    plant(bench, run.plant);
+  bench.watch_resets();
+  ResetRun checks(run, bench, session);
+  const CaseFiles files = load_case(run, "ci", 0x5C1401);
+  const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
+  Host& host = bench.host;
+
+  // check the power-on
+  if (!session.bring_up()) return false;
+  const uint64_t core_up = bench.led_change_from(kLedCoreRunning, true, 0);
+  const uint64_t usb_up = bench.led_change_from(kLedUsbAlive, true, 0);
+  if (!check(session, core_up && usb_up, "the core and usb LEDs did not light after power-on")) return false;
+  std::printf("  power-on: core out of reset at %s, usb at %s\n", format_time(core_up).c_str(),
+              format_time(usb_up).c_str());
+  checks.first_transfer("power-on", core_up > usb_up ? kLedCoreRunning : kLedUsbAlive, 0);
+  if (!session.load_index(files.index, true)) return false;
+  for (int ch = 0; ch < 2; ++ch)
+    std::printf("  power-on: channel %c first ACTIVE %s after its LOAD MODE REGISTER\n", ch ? 'B' : 'A',
+                format_time(bench.sdram[ch]->command_times().active.front() -
+                            bench.sdram[ch]->command_times().mode.front())
+                    .c_str());
+
+  const ResetStep steps[] = {
+      {"core soft reset", 1, -1},           {"channel A re-initialization", 0, 0},
+      {"channel B re-initialization", 0, 1}, {"usb reset by cable loss", 0, -1},
+      {"PLL lock loss", 1, -1},
+  };
+  for (const ResetStep& step : steps) {
+    const std::string name = step.name;
+    const int resets = host.resets_seen();
+
+    // keep both channels busy with the cache off, then wait for 200 lines on each
+    if (!session.write(kRegControl, kControlCacheDisable)) return false;
+    const uint64_t bursts[2] = {bench.sdram[0]->stats().reads, bench.sdram[1]->stats().reads};
+    const size_t first = queue(session, bench, reads);
+    if (!session.wait([&] { return bench.sdram[0]->stats().reads >= bursts[0] + 400 &&
+                                   bench.sdram[1]->stats().reads >= bursts[1] + 400; },
+                      10 * kMilli, "200 lines on each channel before the reset"))
+      return false;
+    if (step.channel >= 0 && run.plant == "first-access") {
+      bench.note("test: planted an empty channel, the batch ends before the re-initialization");
+      if (!session.finish_reads(20 * kMilli)) return false;
+    }
+    check(session, (step.channel >= 0 && run.plant == "first-access") || host.records_done() < host.reads(),
+          name + " came after the batch had ended");
+    bench.note("test: " + name + " with " + std::to_string(host.reads() - host.records_done()) +
+               " reads unreported");
+    const uint64_t start = bench.now();
+
+    // apply the reset
+    if (name == "core soft reset") {
+      host.queue_registers({{true, kRegControl, kControlSoftReset}});
+      if (!session.wait([&] { return bench.led_change_from(kLedCoreRunning, false, start) != 0; }, 100 * kMicro,
+                        "the core LED to go out"))
+        return false;
+      // leave a frame waiting in the bridge, to be dropped for its old count
+      host.send_resume(host.results_held());
+    } else if (step.channel >= 0) {
+      host.queue_registers({{true, kRegChannelControl, uint32_t(1 << step.channel)}});
+    } else if (name == "usb reset by cable loss") {
+      bench.pull_cable();
+      bench.sim.run_for(10 * kMicro);
+      bench.plug_cable();
+    } else {
+      bench.drop_lock();
+      bench.sim.run_for(5 * kMicro);
+      bench.restore_lock();
+      host.send_resume(host.results_held());
+    }
+
+    // time the first access after it
+    if (name == "core soft reset") checks.first_transfer(name, kLedCoreRunning, start);
+    if (name == "usb reset by cable loss") checks.first_transfer(name, kLedUsbAlive, start);
+    if (name == "PLL lock loss") checks.first_transfer(name, kLedCoreRunning, start);
+    if (!session.finish_reads(20 * kMilli)) return false;
+    if (step.channel >= 0) {
+      if (run.plant == "first-access") {
+        if (!session.wait([&] { return first_at_or_after(bench.sdram[step.channel]->command_times().mode, start); },
+                          2 * kMilli, "the LOAD MODE REGISTER"))
+          return false;
+        bench.sim.run_for(20 * kMicro);
+      }
+      if (!checks.traffic_after(step.channel, start, reads)) return false;
+      checks.first_active(name, step.channel, start, true);
+      print_head_figures(bench, first, reads, start, name);
+    }
+    if (name == "PLL lock loss")
+      for (int ch = 0; ch < 2; ++ch) checks.first_active(name + ", channel " + (ch ? "B" : "A"), ch, start, false);
+    check(session, host.resets_seen() == resets + step.resets,
+          name + " announced " + std::to_string(host.resets_seen() - resets) + " core resets, expected " +
+              std::to_string(step.resets));
+    std::printf("  %s: %s\n", step.name, session.passed() ? "pass" : "FAIL");
+  }
+  return session.passed();
+}
+
+[[maybe_unused]] const CaseRegistration registrations[] = {
+    CaseRegistration({"reset_domains",
+                      "each domain's reset alone in mid-traffic, ports quiet in reset and first access after it",
+                      false, false, run_reset_domains}),
+};
+
+}  // namespace
+
+}  // namespace tb
