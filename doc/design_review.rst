@@ -4,8 +4,9 @@ Design Review
 The plan was reviewed before design work by reviewers who saw only the
 requirements and the plan, and were asked to break it with concrete cases.
 A second reading of the plan against the requirements added cases C1 to C6.
-The protocol models found M1 to M6, and bringing up the whole chip found B1
-and B2.
+The protocol models found M1 to M8, and bringing up the whole chip found B1
+to B6. The read-priority change, made after the first full-size run on the
+chip, had its own review, P1 to P4.
 Every fault below was shown with its failing case and has been fixed in the
 specification. The last column names the test or run that covers it and its
 present result.
@@ -193,3 +194,90 @@ present result.
      - medium
      - The acknowledgement follows the commit by one cycle.
      - full-size run, no resend, passes
+   * - M7
+     - The STATUS frame that announces a core reset is lost in a cable
+       pull. The host's resume and resent batches carry the old count, the
+       device drops them all, and the link hangs.
+     - high
+     - The device answers every frame that it drops for its count with a
+       STATUS frame.
+     - link model size ``silent`` (fails without the rule), top-level case
+       ``lost_reset_status``, pass
+   * - M8
+     - A reload's response is lost, and after a second core reset the kept
+       response is sent again with the new count. The host takes it as the
+       new reload and the index stays invalid.
+     - medium
+     - A response does not show which side of a reset its access ran on, so
+       the host repeats the reload after every change of the count.
+     - link model size ``early-reload`` (fails without the rule), top-level
+       case ``write_across_reset``, pass
+   * - B3
+     - A triggered capture that is disabled before its trigger still sends
+       a held word and the word that the drain took in the stopping cycle.
+     - low
+     - A stopped capture clears the source registers and holds the drain in
+       the stopping cycle.
+     - top-level case ``trace_modes``, pass
+   * - B4
+     - A downstream frame with a bad header CRC is dropped but not counted
+       in ``BAD_FRAMES``.
+     - low
+     - The link counts a frame dropped at its header.
+     - top-level cases ``counters`` and ``errors``, pass
+   * - B5
+     - ``TRACE_MASK`` reads back bits 31:12, which the map does not name.
+     - low
+     - The register keeps bits 11:0 only.
+     - top-level case ``registers``, pass
+   * - B6
+     - With the channel credit in place the backlog waits in state SEND,
+       and a lowest-entry-first send left a high entry waiting for 2 ms.
+       The oldest read waited on that entry.
+     - high
+     - Each class of miss is sent in turn, starting past the entry last
+       sent, so a waiting entry goes within 32 sends.
+     - top-level case ``r9_rate`` and the full-size run's head-step check,
+       pass
+   * - P1
+     - In the first full-size run each channel drained at 400 MB/s and the
+       lines waited in its 64-line response FIFO, so a priority miss left
+       the cache at once and then waited behind about 30 ordinary lines.
+     - high
+     - Each channel has a credit of five lines out, so the backlog stays in
+       the miss table, where priority applies. Flushed misses return their
+       credit.
+     - full-size run (``make tb-full``), both channels at 396 MB/s with the
+       cache disabled. Top-level case ``head_read``. Cache unit test
+       ``channel credit and rate``, pass
+   * - P2
+     - The oldest read needs a line that an ordinary read missed shortly
+       before. Its lookup joins the ordinary entry and the step takes the
+       ordinary time.
+     - medium
+     - An urgent lookup that joins an entry raises it to urgent, and the
+       entry keeps its class through a reissue.
+     - cache unit test ``priority merge into a waiting ordinary miss``,
+       cache model invariant (fails on a planted copy without the raise),
+       pass
+   * - P3
+     - With the miss table full of ordinary misses, an ordinary lookup
+       stalls the pipeline and the engine's one queue holds 14 ordinary
+       requests ahead of the urgent one.
+     - medium
+     - Each engine has an urgent lane served first. An ordinary lookup
+       without a free ordinary entry is not granted, and the pipeline never
+       stalls.
+     - cache unit tests ``priority request past a full miss table`` and
+       ``ordinary lanes served beside a priority stream``, and the cache's
+       no-starvation assertion, pass
+   * - P4
+     - A channel is re-initialized while the oldest read's miss is in its
+       request FIFO. The miss waits for that channel although the other
+       channel holds the same line.
+     - low
+     - A channel in reset or not ready is left out of the choice, and its
+       outstanding misses go to the other channel at once.
+     - cache unit test ``channel reset with a priority miss out``.
+       Top-level case ``reset_domains`` (first ACTIVE 38 cycles after the
+       mode-register load, 62 before the change), pass

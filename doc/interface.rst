@@ -71,6 +71,11 @@ frames, in the order in which the reads were accepted. An index is loaded by
 register writes around INDEX frames, as the specification's index loading
 section describes.
 
+The time at which a record arrives is not specified. The subsystem speeds up
+the oldest reads without a record (the specification's read priority), which
+changes only when records arrive, never their content or their order. A slow
+read still holds back the records behind it until it finishes.
+
 .. list-table:: What you see for each request
    :header-rows: 1
 
@@ -106,6 +111,11 @@ Meeting requests
    * - Two engines request in one cycle
      - The round-robin takes one and the other waits. The order is free and
        does not change any record.
+   * - An urgent and an ordinary request in one cycle, or an urgent and an
+       ordinary miss on one line
+     - The urgent request is looked up first, and an urgent lookup that
+       joins an ordinary miss makes it urgent. One fetch answers both, and
+       the order of their responses is free. Neither changes any record.
    * - A fill and a lookup on one cache row
      - The lookup never hits on a row that is being written. It hits on the
        new line after the write or misses and waits for a fetch. The cache

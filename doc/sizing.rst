@@ -62,11 +62,25 @@ the engines can produce.
 Reorder RAM
 -----------
 
-The reorder RAM holds 1,024 matches of 96 bits in six EBRs (1K x 18, six
-wide) and the descriptors of the reads it holds in two more. A completed read
-that is not the head is copied there when its matches fit, which frees its
-context. The head read never needs space, because it streams straight from
-its context.
+The reorder RAM holds 4,096 match words of 108 bits (the match and the low
+12 bits of its read's number) in 24 EBRs, 1K x 18 six wide and four deep, and
+the descriptors of the reads it holds in two more. A completed read that is
+not the head is copied there when its matches fit, which frees its context.
+The head read never needs space, because it streams straight from its
+context.
+
+The depth comes from the full-size run with the read priority and the
+channel credit in place (``make tb-full``, the 1,024-read case). With the
+depth raised to 16,384 words in a simulation-only build, the high-water
+register read 5,213 words with the cache disabled and 4,358 with it
+enabled. With 4,096 words the RAM fills in the longest stretches, but the
+finished reads then wait in their contexts for only a short time, and the
+run gives the same rates as the unlimited RAM: 396 MB/s on each channel and
+8.16 million steps a second with the cache disabled, against 396 MB/s and
+8.15 million. With 1,024 words both channels fall to about 250 MB/s in two
+tenths of the run and average 363 and 359 MB/s. Twice the measured peak,
+8,192 words, would take 48 EBRs and the whole design past its estimate of
+148, while 4,096 words leave it at 139.
 
 Cache row
 ---------

@@ -337,8 +337,10 @@ and the design supports 1 to 4.
 The reorder unit marks every context that holds a read of the window. A read
 that has finished and left its context, or that waits in the reorder RAM, is
 not marked, and it still counts towards the window until its record has
-left. The mark is registered and may trail the window by a few cycles. The
-reorder testbench accepts up to 8 core cycles.
+left. The mark is registered in the reorder unit and again at each engine,
+and may trail the window by up to 9 core cycles. Finished reads behind the
+head wait in the reorder RAM, which holds ``REORDER_WORDS`` (4,096) match
+words, and in their contexts once it is full.
 
 An engine selects an urgent context ahead of an ordinary one, and each line
 request carries the urgent bit of its context at the selection of its step.
