@@ -190,7 +190,12 @@ Channels
 --------
 
 One entry in state send goes to a channel per cycle. Urgent entries go
-first, and within a class the lowest-numbered entry that can go is taken. A
+first. Within a class the entries take turns: the first entry that can go
+at or above the one after the class's last send is taken, wrapping to entry
+0, so an entry in state send goes within 32 sends of its class. A
+lowest-first pick starved the high entries of the backlog that the credit
+keeps in state send, and in the full-size run an oldest read waited 2 ms on
+one such entry. A
 channel can take a request when it is ready, its request register is free or
 being taken, and it has credit. A forced entry goes to its own channel and
 waits while that channel cannot take it. Any other entry goes to the channel
@@ -254,7 +259,10 @@ The priority testbench has a channel model with this round trip. In
 kept each channel at 400.0 MB/s with a line every 8 cycles and at
 350.1 MB/s with a line every 9.14 cycles, with at most 5 lines out. In the
 same runs an urgent request issued behind a miss table full of ordinary
-misses was answered in 61 cycles (1.22 us). A credit of 4 was not run.
+misses was answered in 61 cycles (1.22 us). In a sweep with the same
+channel model a credit of 4 also kept 400.0 and 350.1 MB/s, and a credit of 3
+fell to 343.0 MB/s. The extra line of 5 is kept for the channel's own
+latency, which the model does not vary.
 
 Only a line with its channel's current epoch returns credit. A channel
 reset sets the count to zero, because the channel flushes its lines. A

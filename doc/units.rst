@@ -479,8 +479,9 @@ Link and host units
        holds a read of the priority window
    * - ``held_words``
      - out
-     - 11
-     - registered. Match words held in the reorder RAM (0 to 1,024)
+     - 16
+     - registered. Match words held in the reorder RAM (0 to
+       ``REORDER_WORDS``, 4,096)
    * - ``pending``
      - out
      - 1

@@ -61,7 +61,6 @@ module tb_urgent;
     bit     in_context;
     bit     released;
     int     words;
-    bit     done;
     match_t list [$];
   } read_t;
 
@@ -73,11 +72,12 @@ module tb_urgent;
   int          words_seen = 0;
 
   // Records started and left, counted in reads. A record has left once its
-  // last word is in the output register, taken or not.
+  // last word is in the output register, taken or not, and words_before
+  // counts the words of the records that have left.
   int          records_started = 0;
   int          records_left = 0;
   int          record_words_left = 0;
-  int          words_left = 0;
+  int          words_before = 0;
 
   function automatic read_t make_read(input int count_max, input int fail_percent);
     read_t read;
@@ -116,8 +116,8 @@ module tb_urgent;
 
   always @(posedge clk) begin
     if (reset_n && record_valid && records_left < reads.size()
-        && words_seen == words_left + reads[records_left].words - 1) begin
-      words_left += reads[records_left].words;
+        && words_seen == words_before + reads[records_left].words - 1) begin
+      words_before += reads[records_left].words;
       records_left++;
     end
     if (reset_n && record_valid && record_ready) begin
@@ -195,10 +195,7 @@ module tb_urgent;
             done_queue[e].push_back(c);
           end
         end
-        if (done_valid[e] && done_ready[e]) begin
-          reads[held_read[e][done_queue[e][0]]].done = 1;
-          void'(done_queue[e].pop_front());
-        end
+        if (done_valid[e] && done_ready[e]) void'(done_queue[e].pop_front());
 
         // stream matches
         if (match_valid[e] && match_ready[e]) begin
@@ -330,7 +327,6 @@ module tb_urgent;
       reads[next_read].context_id = c;
       reads[next_read].in_context = 1;
       reads[next_read].released   = 0;
-      reads[next_read].done       = 0;
       expect_record(next_read, reads[next_read]);
       state[e][c]     = RUNNING;
       held_read[e][c] = next_read;
@@ -384,7 +380,7 @@ module tb_urgent;
     records_started = 0;
     records_left = 0;
     record_words_left = 0;
-    words_left = 0;
+    words_before = 0;
     slow.delete();
     for (int e = 0; e < ENGINES; e++) begin
       done_queue[e].delete();
