@@ -109,3 +109,9 @@ pins-check:
 # Plant a pin moved within its own bank and check that pins-check catches it
 pins-fault:
 	python3 tools/pins_fault.py --lpf $(FLOW_LPF) --build $(FLOW_BUILD)/pins_fault
+
+# Top-level smoke case on the gate-level netlist of smem_chip
+.PHONY: netlist-smoke
+
+netlist-smoke:
+	BUILD=$(abspath $(FLOW_BUILD))/netlist_smoke TB_FILES=$(FLOW_FILES) tb/top/run.sh --netlist --chip short

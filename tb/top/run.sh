@@ -99,7 +99,8 @@ if [ $RUN_CHIP = 1 ] && [ -f "$FILES" ]; then
     FILES=$BUILD/netlist/netlist.f
     LABEL=netlist
     VERILATOR_LOG=$BUILD/verilator_netlist.log
-    VFLAGS="$VFLAGS -Werror-USERFATAL -Wno-SPECIFYIGN"
+    # Yosys leaves unused TRELLIS_FF pins open, and the cell models compare string parameters of other widths
+    VFLAGS="$VFLAGS -Werror-USERFATAL -Wno-SPECIFYIGN -Wno-PINMISSING -Wno-WIDTHEXPAND"
     OBJ=$BUILD/netlist_obj
   fi
 
