@@ -225,8 +225,55 @@ The shorter period bounds every bit of a Gray bus, so it bounds the skew
 between them as well. It is stricter than one destination period for a
 single-bit synchronizer, and the same rule therefore covers both.
 
-The crossing check has not yet run on the complete design, because not every
-unit exists yet.
+The crossing check runs on every routed seed of ``make pnr-seeds``. On
+commit d454876 every clock pair was within its bound on all four seeds, the
+largest arrival being 3.61 ns between clk_core and usb_clk_in against
+10 ns (the third place and route run record).
+
+Four-state run
+--------------
+
+``make fourstate`` runs ``smem_chip`` from power-on in Icarus Verilog 13,
+where every flop starts unknown. The testbench holds the button reset for
+200 ns and raises ``pll_locked`` at 1 us, and the bridge reports nothing to
+send and room to receive. Once every domain reset has been released, the
+testbench samples each checked signal every nanosecond for ``WINDOW_US``
+microseconds (20 by default) and counts a signal as failed if it is ever X
+or Z. It checks the 29 chip outputs, each data bus bit only while its output
+enable drives it, and 36 valid, ready and done handshakes between the units
+inside ``smem_chip`` and ``smem_core``. The run ends with a line of the form
+``N passed, N failed``.
+
+.. list-table:: Runs on the working tree of 2026-12-21
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make fourstate``
+     - 65 passed, 0 failed. Every domain was out of reset at 5,475 ns
+   * - ``WINDOW_US=250 flow/fourstate.sh``
+     - 65 passed, 0 failed. Both channels were ready from 204,430 ns
+   * - a copy of ``smem_chip`` with ``usb_reset_n`` tied to X
+     - 64 passed, 1 failed (``usb_reset_n`` at 5,476 ns)
+   * - a copy of ``smem_cache`` without the reset of ``request_valid``
+     - 63 passed, 2 failed (``dut.channel_req_valid`` and
+       ``dut.u_core.cache_req_valid`` at 5,476 ns)
+
+You can run a copy by passing its file list and chip source, for example
+``FILES=copy/files.f CHIP=copy/smem_chip.sv BUILD=build/copy
+flow/fourstate.sh``.
+
+No frame arrives during the run, so it shows the idle chip after reset and
+not the logic that traffic reaches. The SDRAM power-up wait (25,000
+``clk_mem`` cycles, 200 us) is longer than the default window, and the
+channels are still waiting when a 20 us run ends. A value that is unknown
+only before the last domain reset is released is not counted.
+
+Icarus Verilog 13 rejects a bit or part select that follows a variable index
+into a packed array of two or more dimensions, in a constant function as well
+as in a procedural loop. Because the run compiles the whole chip, you must
+write such a select through a wire of its own, in a generate loop or on a
+flat vector indexed with ``+:``.
 
 Status LEDs
 -----------
