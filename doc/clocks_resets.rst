@@ -227,7 +227,7 @@ single-bit synchronizer, and the same rule therefore covers both.
 
 The crossing check runs on every routed seed of ``make pnr-seeds``. On
 commit d454876 every clock pair was within its bound on all four seeds, the
-largest arrival being 3.61 ns between clk_core and usb_clk_in against
+largest path on seed 1 being 3.61 ns from clk_core to usb_clk_in against
 10 ns (the third place and route run record).
 
 Four-state run
