@@ -183,27 +183,68 @@ state serve is not searched. When no entry matches, the lowest free entry is
 allocated in state send with the miss as its only waiter, and takes the
 class of the miss. An urgent miss that joins an ordinary entry makes the
 entry urgent. An entry keeps its class through a check-failure reissue and
-a channel reset, until it is freed. The send in the cycle of the join still
-sees the old class.
+a channel reset, until it is freed. A send in the cycle of the join or in
+the cycle after it still has the old class, because its candidate was
+picked before the join.
 
 Channels
 --------
 
-One entry in state send goes to a channel per cycle. Urgent entries go
-first. Within a class the entries take turns: the first entry that can go
-at or above the one after the class's last send is taken, wrapping to entry
-0, so an entry in state send goes within 32 sends of its class. A
-lowest-first pick starved the high entries of the backlog that the credit
-keeps in state send, and in the full-size run an oldest read waited 2 ms on
-one such entry. A
-channel can take a request when it is ready, its request register is free or
-being taken, and it has credit. A forced entry goes to its own channel and
-waits while that channel cannot take it. Any other entry goes to the channel
-with fewer lines out, or to channel A when both have the same number. A
-channel that is not ready is never chosen. Each channel has one request
-register, which holds its request until the channel takes it. The entry is
-out from the cycle in which it is loaded into that register. The request
-carries the line number and an 8-bit identifier.
+A miss is sent in two stages, each one cycle long. The selection stage
+picks a candidate from the entries in state send and registers it. The send
+stage sends the candidate if a channel can take it. Both stages run every
+cycle, so one entry can still go to a channel per cycle.
+
+The selection works from registers only. An entry can be picked when it is
+in state send and a channel that it may use is ready and has credit. A
+forced entry may use only its own channel, and any other entry either
+channel. Urgent entries are picked first. Within a class the entries take
+turns: the first entry that can be picked at or above the one after the
+class's last send is taken, wrapping to entry 0, so an entry in state send
+goes within 32 sends of its class. A lowest-first pick starved the high
+entries of the backlog that the credit keeps in state send, and in the
+full-size run an oldest read waited 2 ms on one such entry. The entry that
+is being sent is left out of the pick, because it stays in state send until
+the end of the cycle.
+
+.. list-table:: Send candidate register
+   :header-rows: 1
+
+   * - Register
+     - Content
+   * - ``candidate_valid``
+     - an entry was picked
+   * - ``candidate_onehot``, ``candidate_entry``
+     - the entry, one-hot and encoded
+   * - ``candidate_urgent``
+     - the entry was picked from the urgent class, whose turn the send moves
+   * - ``candidate_force``, ``candidate_channel``
+     - the entry is forced, and its channel
+
+A channel can take a request when it is ready, its request register is free
+or being taken, and it has credit. A forced candidate goes to its own
+channel. Any other candidate goes to the channel with fewer lines out, or to
+channel A when both have the same number. A channel that is not ready is
+never chosen, and this also holds for a channel whose ``ready`` fell after
+the candidate was picked. A candidate that no channel can take is not sent,
+and the next pick starts again from the state of that cycle. An entry leaves
+state send only through a send or a core reset, and the core reset also
+clears ``candidate_valid``, so a candidate is always still in state send
+when it is sent. An assertion in the RTL checks this.
+
+Each channel has one request register, which holds its request until the
+channel takes it. The entry is out from the cycle in which it is loaded into
+that register. The request carries the line number and an 8-bit identifier.
+
+The selection stage adds one cycle to every miss. An ordinary candidate
+that was picked before an urgent entry could go is still sent, while the
+urgent entry is picked in the same cycle and sent in the next. At most one
+ordinary miss is therefore sent ahead of an urgent one that can go, and an
+urgent miss waits at most one cycle longer than with a single-cycle send.
+The selection does not see the request registers. A forced candidate whose
+channel holds a request that has not been taken is picked again in every
+cycle in which it comes first, and the other channel then gets no request
+until the held one is taken.
 
 .. list-table:: Channel request identifier
    :header-rows: 1
@@ -249,20 +290,22 @@ A channel stays busy when the next request reaches it before the line ahead
 has drained, which takes round trip / line period lines out: 25 / 8 = 3.1 at
 400 MB/s and 25 / 9.14 = 2.7 at 350 MB/s, so 4 lines. One more line covers
 the cycles between the eighth beat and the next request reaching the
-channel, because the credit returns a cycle after the beat and the request
-register and the channel's skid buffer each add a cycle. ``CREDIT`` is
-therefore 5, and it is a parameter. Each line of credit above that adds one
+channel, because the credit returns a cycle after the beat, and the send
+candidate register, the request register and the channel's skid buffer each
+add a cycle. ``CREDIT`` is therefore 5, and it is a parameter. Each line of credit above that adds one
 line period to the wait of an urgent miss and nothing to the rate.
 
 The priority testbench has a channel model with this round trip. In
-``tb/cache/run.sh`` with seeds 1 to 6 on the working tree of 2026-12-20 it
-kept each channel at 400.0 MB/s with a line every 8 cycles and at
-350.1 MB/s with a line every 9.14 cycles, with at most 5 lines out. In the
-same runs an urgent request issued behind a miss table full of ordinary
-misses was answered in 61 cycles (1.22 us). In a sweep with the same
-channel model a credit of 4 also kept 400.0 and 350.1 MB/s, and a credit of 3
-fell to 343.0 MB/s. The extra line of 5 is kept for the channel's own
-latency, which the model does not vary.
+``tb/cache/run.sh`` with seeds 1 to 6 on the working tree of 2026-12-21,
+with the two-stage send, it kept each channel at 400.0 MB/s with a line
+every 8 cycles and at 350.1 MB/s with a line every 9.14 cycles, with at most
+5 lines out. In the same runs an urgent request issued behind a miss table
+full of ordinary misses was answered in 61 cycles (1.22 us), as with the
+one-stage send, because the channel model paces its lines. A sweep with the
+same channel model, run with the one-stage send, kept 400.0 and 350.1 MB/s
+at a credit of 4 and fell to 343.0 MB/s at a credit of 3. It has not been
+repeated with the two-stage send. The extra line of 5 is kept for the
+channel's own latency, which the model does not vary.
 
 Only a line with its channel's current epoch returns credit. A channel
 reset sets the count to zero, because the channel flushes its lines. A
@@ -443,7 +486,9 @@ their outcome.
        miss order, and the entry is sent ahead of ordinary ones if it is
        still in state send.
    * - An urgent and an ordinary entry wait for a channel
-     - The urgent one is sent first, whatever their entry numbers.
+     - The urgent one is sent first, whatever their entry numbers, unless
+       the ordinary one was already the send candidate when the urgent one
+       became ready to go.
 
 Resets
 ------
@@ -451,10 +496,11 @@ Resets
 A channel reset is seen as its ``ready`` input falling. The channel's epoch
 bit toggles, its two line registers are cleared, its lines-out count drops
 to zero, and every entry out on it returns to state send with its class.
-Any entry that is not forced is sent at once to the other channel if that
-channel can take it, urgent entries first. A forced entry waits until its
-channel is ready again, even an urgent one, because the other channel has
-already returned a bad copy of the line.
+Any entry that is not forced is picked in the next cycle and sent to the
+other channel in the cycle after, if that channel can take it, urgent
+entries first. A forced entry waits until its channel is ready again, even
+an urgent one, because the other channel has already returned a bad copy of
+the line.
 
 A request that the channel had not taken when ``ready`` fell stays in the
 request register, because a valid is never withdrawn, and the channel takes
@@ -463,11 +509,10 @@ dropped. The channel itself delivers nothing from before a reset, and the
 epoch also covers a line that would. One epoch bit is enough as long as no
 such line survives a second reset of its channel.
 
-A core reset clears the lanes, the pipeline, the miss table, the walk, the
-line registers, the epochs and the lines-out counts, and then runs the
-invalidation walk. Both
-channels are flushed by the same reset and take no request before they are
-ready again.
+A core reset clears the lanes, the pipeline, the miss table, the send
+candidate, the walk, the line registers, the epochs and the lines-out
+counts, and then runs the invalidation walk. Both channels are flushed by
+the same reset and take no request before they are ready again.
 
 Invalidation
 ------------
@@ -615,6 +660,10 @@ What the model leaves out:
 - One lane per engine and one engine per class, so the round-robin over
   the lanes of one class is not modelled. The lanes are separate instances
   of one queue, and the lane check of the unit testbench covers their holds.
+- The send stage. The model picks and sends a miss in one step, so the
+  extra cycle of the send candidate register, and the one ordinary miss
+  that it can let ahead of an urgent one, are checked only in the unit
+  testbenches.
 - The request register. A send goes straight into the channel, so the
   request held across a reset and its line of credit (``stale_held``) are
   checked only in the unit testbench.
@@ -716,9 +765,9 @@ compare. Each test ends by waiting until every request is answered and the
 miss table is empty. Assertions in the RTL stop the run on a read and write
 of the rows in one cycle, a miss without a free entry, a push into a full
 lane, a line in a serve register whose entry has moved on, a line returned
-with no line out, a channel over its credit, and an ordinary lane passed
-over in ``ENGINES`` slots open to it. The run ends with
-``N passed, N failed``. The testbench drives only ordinary requests, except
+with no line out, a channel over its credit, an ordinary lane passed over
+in ``ENGINES`` slots open to it, and a send candidate that has left state
+send. The run ends with ``N passed, N failed``. The testbench drives only ordinary requests, except
 where a test says otherwise.
 
 ``run.sh`` then builds and runs the priority testbench
@@ -769,11 +818,13 @@ testbench reports a failure or does not build.
    * - random traffic
      - 20,000 cycles with latencies up to 400 cycles, damage and resets
 
-``SEED=n BUILD=build/cache/tb tb/cache/run.sh`` for ``n`` from 1 to 6, on
-the working tree of 2026-12-20, passed all 18 tests of this testbench and
-all 6 of the priority testbench with each seed. Each fault below was planted
+``SEED=n BUILD=build/send/cache tb/cache/run.sh`` for ``n`` from 1 to 6, on
+the working tree of 2026-12-21 with the two-stage send, passed all 18 tests
+of this testbench and all 6 of the priority testbench with each seed and
+with 1, 2 and 4 urgent reads. Each fault below was planted
 alone in a copy of the RTL, and the testbench failed on each. The faults
-above the last row were planted before the read priority was added.
+above the last two rows were planted before the read priority was added,
+and the last one after the send was split into two stages.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -800,15 +851,17 @@ above the last row were planted before the read priority was added.
      - fail flag on a good line
    * - the ordinary round-robin pointer never moves
      - ordinary lane passed over 4 times, in "back-pressure slack"
+   * - the entry being sent is not left out of the pick
+     - candidate left state send, in "hit after fill" with seed 1
 
 Timing and size
 ---------------
 
 ``tb/cache/ooc.sh`` synthesizes the unit alone and places and routes it out
 of context at 67 MHz with seed 1. The figures below are from
-``BUILD=build/cache SEED=1 tb/cache/ooc.sh`` on the working tree of
-2026-12-20. Before the read priority the same run gave 87.4 MHz and 5,521
-logic cells.
+``BUILD=build/send/ooc tb/cache/ooc.sh`` on the working tree of 2026-12-21,
+after the send was split into two stages. Before the read priority the same
+run gave 87.4 MHz and 5,521 logic cells.
 
 .. list-table:: Out-of-context result
    :header-rows: 1
@@ -817,13 +870,13 @@ logic cells.
      - Result
      - Budget
    * - Maximum frequency
-     - 75.2 MHz
+     - 83.1 MHz
      - 67 MHz
    * - Logic cells (``TRELLIS_COMB``)
-     - 6,178
+     - 6,599
      - 3,500
    * - Flip-flops
-     - 6,053
+     - 6,158
      -
    * - LUT RAM cells (``TRELLIS_RAMW``)
      - 110
@@ -836,15 +889,37 @@ The top 36 bits of a row are always zero and never read, so synthesis
 removes the sixteenth RAM. The unit is over its LUT budget. The largest
 parts are the two 64-bit CRC steps, the 512-bit selection of a serve register
 for the row write, the miss-table search and the per-entry update logic. The
-read priority added the four urgent lanes and the second send choice.
+read priority added the four urgent lanes and the second send choice, and
+the two-stage send added 324 logic cells, most of them for the two class
+picks side by side.
 
-The critical path runs from the compare stage through the search of the
-miss table and the index of the joined entry to the enable of its urgent
-flag. A first version tested the credit from the lines-out count and
-reached 71.9 MHz, with the credit test, the urgent-first choice and the
-channel choice on its critical path. The credit flag is now registered from
-the next count, with and without this cycle's send, so the send decision
-only selects it.
+The critical path now runs from the credit flag through the eligibility of
+an entry, the carry chain of the in-turn pick, the choice of the class and
+the encoding of the pick into ``candidate_entry``, 11 LUT levels and a
+carry chain. The credit flag is registered from the next count, with and
+without this cycle's send, so the send decision only selects it.
+
+.. list-table:: Out-of-context runs of the send stage, seed 1, on the working tree of 2026-12-21
+   :header-rows: 1
+
+   * - Send
+     - Maximum frequency
+     - Logic cells
+   * - one stage, from the channel handshake to the miss table
+     - 54.27 MHz
+     - 6,275
+   * - two stages, class chosen before the in-turn pick
+     - 65.61 MHz
+     - 6,504
+   * - two stages, both class picks side by side
+     - 83.1 MHz
+     - 6,599
+
+The critical path of the one-stage send had 18 LUT levels. It ran from
+``request_valid`` through the channel test, the eligibility of every entry,
+the urgent-first and in-turn picks, the encoding and the channel choice to
+the epoch of the entry sent, and the same cone fed the state of all 32
+entries and the channel request registers.
 
 Decisions
 ---------
@@ -856,9 +931,13 @@ Decisions
 - The channel with the shorter queue is the one with fewer lines out, as
   the cache counts them. ``channel_queue_level`` is no longer used, because
   with the credit the channel's own queue holds only a few lines.
-- Misses that were out on a reset channel go to the other channel at once
-  when it can take them, urgent ones first. Only a miss forced to the reset
-  channel waits for it, even an urgent one.
+- Misses that were out on a reset channel go to the other channel two
+  cycles after ``ready`` falls when it can take them, urgent ones first.
+  Only a miss forced to the reset channel waits for it, even an urgent one.
+- The send is split into a registered pick and the send itself, which
+  takes the miss table out of the path from the channel handshake. A miss
+  takes one cycle longer, and an urgent miss can wait one cycle behind an
+  ordinary candidate that was picked before it could go.
 - An urgent lookup is not limited by the reserve, so urgent misses beyond
   ``RESERVE`` use ordinary entries. An ordinary lookup is held back instead
   of the pipeline being stalled.

@@ -174,8 +174,8 @@ module smem_cache
     assign expected_attempt[c] = entry_attempt[assembly_entry[c]];
     assign serve_entry[c]      = serve_id[c][ENTRY_W-1:0];
 
-    // Give the epoch bits their own vectors. Icarus rejects a bit select
-    // after a variable index into a 2-D packed array.
+    // Copy the epoch bits into vectors of their own, because Icarus rejects
+    // a bit select after a variable index into a 2-D packed array
     assign serve_epoch[c]    = serve_id[c][ENTRY_W];
     assign assembly_epoch[c] = assembly_id[c][ENTRY_W];
 
@@ -276,40 +276,76 @@ module smem_cache
 
   // --------------------------------------------------------------- send
 
-  logic [1:0]           request_valid, can_go;
-  logic [ENTRIES-1:0]   eligible, urgent_eligible, send_onehot, force_bits, channel_bits, urgent_bits;
-  logic [ENTRIES-1:0]   send_class, send_later, urgent_after, ordinary_after;
-  logic                 send, send_urgent;
+  logic [1:0]           request_valid, can_go, channel_open;
+  logic [ENTRIES-1:0]   force_bits, channel_bits, urgent_bits, eligible, urgent_eligible;
+  logic [ENTRIES-1:0]   urgent_later, ordinary_later, urgent_pick, ordinary_pick, pick_onehot;
+  logic [ENTRIES-1:0]   urgent_after, ordinary_after;
+  logic                 pick_urgent;
+
+  logic                 candidate_valid, candidate_urgent, candidate_force, candidate_channel;
+  logic [ENTRIES-1:0]   candidate_onehot;
+  logic [ENTRY_W-1:0]   candidate_entry;
+
+  logic                 send;
   logic [ENTRY_W-1:0]   send_entry;
   logic                 send_channel;
 
   assign channel_req_valid = request_valid;
 
+  // Pick the candidate from registers. Leave out the entry sent in this
+  // cycle, which is still in state SEND until the clock edge.
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      can_go[c] = channel_ready[c] && (!request_valid[c] || channel_req_ready[c]) && credit_ok[c];
-    end
+    for (int c = 0; c < 2; c++) channel_open[c] = channel_ready[c] && credit_ok[c];
     for (int j = 0; j < ENTRIES; j++) begin
       force_bits[j]   = entry_force[j];
       channel_bits[j] = entry_channel[j];
       urgent_bits[j]  = entry_urgent[j];
-      eligible[j]     = entry_state[j] == SEND && (entry_force[j] ? can_go[entry_channel[j]] : |can_go);
+      eligible[j]     = entry_state[j] == SEND && !(send && candidate_onehot[j])
+                        && (entry_force[j] ? channel_open[entry_channel[j]] : |channel_open);
     end
 
-    // Send urgent misses first, each class in turn from past its last send.
-    // A lowest-first pick would starve the high entries of a backlog, which
-    // the credit keeps in state SEND.
+    // Take urgent misses first and each class in turn from past its last
+    // send. A lowest-first pick would starve the high entries of a backlog,
+    // which the credit keeps in state SEND.
     urgent_eligible = eligible & urgent_bits;
-    send_urgent     = |urgent_eligible;
-    send_class      = send_urgent ? urgent_eligible : eligible;
-    send_later      = send_class & (send_urgent ? urgent_after : ordinary_after);
-    send_onehot     = |send_later ? lowest(send_later) : lowest(send_class);
-    send_entry      = encode(send_onehot);
-    send            = |eligible;
+    urgent_later    = urgent_eligible & urgent_after;
+    ordinary_later  = eligible & ordinary_after;
 
-    if (|(send_onehot & force_bits)) send_channel = |(send_onehot & channel_bits);
-    else if (&can_go)                send_channel = lines_out[1] < lines_out[0];
-    else                             send_channel = !can_go[0];
+    // Pick within both classes side by side and choose the class last.
+    // Choosing the class first puts the urgent OR ahead of the carry chain
+    // and fails 67 MHz out of context.
+    urgent_pick     = |urgent_later ? lowest(urgent_later) : lowest(urgent_eligible);
+    ordinary_pick   = |ordinary_later ? lowest(ordinary_later) : lowest(eligible);
+    pick_urgent     = |urgent_eligible;
+    pick_onehot     = pick_urgent ? urgent_pick : ordinary_pick;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= |eligible;
+    end
+    candidate_onehot  <= pick_onehot;
+    candidate_entry   <= encode(pick_onehot);
+    candidate_urgent  <= pick_urgent;
+    candidate_force   <= |(pick_onehot & force_bits);
+    candidate_channel <= |(pick_onehot & channel_bits);
+  end
+
+  // Send the candidate when its channel, or either channel for an unforced
+  // entry, can take it now. A channel that fell since the pick has ready low
+  // and is not chosen.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      can_go[c] = channel_ready[c] && (!request_valid[c] || channel_req_ready[c]) && credit_ok[c];
+    end
+    send       = candidate_valid && (candidate_force ? can_go[candidate_channel] : |can_go);
+    send_entry = candidate_entry;
+
+    if (candidate_force) send_channel = candidate_channel;
+    else if (&can_go)    send_channel = lines_out[1] < lines_out[0];
+    else                 send_channel = !can_go[0];
   end
 
   // Move the class's turn past the entry sent
@@ -318,8 +354,8 @@ module smem_cache
       urgent_after   <= '1;
       ordinary_after <= '1;
     end else if (send) begin
-      if (send_urgent) urgent_after   <= ~(send_onehot | (send_onehot - 1'b1));
-      else             ordinary_after <= ~(send_onehot | (send_onehot - 1'b1));
+      if (candidate_urgent) urgent_after   <= ~(candidate_onehot | (candidate_onehot - 1'b1));
+      else                  ordinary_after <= ~(candidate_onehot | (candidate_onehot - 1'b1));
     end
   end
 
@@ -418,10 +454,12 @@ module smem_cache
       end
 
       // send to a channel
-      if (send) begin
-        entry_state[send_entry]   <= OUT;
-        entry_channel[send_entry] <= send_channel;
-        entry_epoch[send_entry]   <= epoch[send_channel];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (send && candidate_onehot[j]) begin
+          entry_state[j]   <= OUT;
+          entry_channel[j] <= send_channel;
+          entry_epoch[j]   <= epoch[send_channel];
+        end
       end
 
       // start a fill
@@ -618,6 +656,14 @@ module smem_cache
       $error("smem_cache: row read and write in one cycle");
     if (reset_n && allocated && free_count == 0)
       $error("smem_cache: miss with no free entry");
+  end
+
+  // Check the send candidate
+  always_ff @(posedge clk) begin
+    if (reset_n && candidate_valid && entry_state[candidate_entry] != SEND)
+      $error("smem_cache: candidate entry %0d left state SEND before its send", candidate_entry);
+    if (reset_n && candidate_valid && candidate_onehot != ENTRIES'(1) << candidate_entry)
+      $error("smem_cache: candidate index and one-hot disagree");
   end
 
   // Check the credit count

@@ -39,7 +39,8 @@ module smem_cache_fill
   // Split the CRC update into a state term and a data term, each a fixed XOR
   // matrix, one beat a cycle behind the bus. The bit-serial form maps to a
   // chain of about forty LUTs, which missed clk_core by 5 ns.
-  // Hold the masks as flat vectors, one 32- or 64-bit field per output bit.
+  //
+  // Keep the masks as flat vectors with one field per output bit, because
   // Icarus rejects a variable index into a 2-D packed array in a constant
   // function.
   typedef logic [32*32-1:0] state_masks_t;
