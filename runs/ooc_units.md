@@ -33,3 +33,29 @@ paths between units, and the first place and route of the whole design
 (`runs/pnr_first.md`) missed clk_core on exactly such a path: the channel's
 response FIFO RAM feeding the cache's line check. LUT4 counts are Yosys's,
 without carry cells and distributed RAM.
+
+## After the read-priority and I/O changes
+
+The units that changed were timed again the same way on the working tree
+of 2026-12-20 and 2026-12-21, as it went into the commits named below.
+
+| Unit | Clock | Target | Before | After | LUT4 or logic cells after | Commit |
+|---|---|---|---|---|---|---|
+| `smem_engine` | clk | 67 | 111.00 | 106.44 | 4,171 LUT4 | f3f6999 |
+| `smem_reorder` | clk | 67 | 109.35 | 93.36 | 1,371 LUT4 | f3f6999 |
+| `smem_dispatch` | clk | 67 | 92.31 | 93.35 | 312 LUT4 | f3f6999 |
+| `smem_cache` | clk | 67 | 87.40 | 83.10 | 6,599 logic cells | 125e5d3 |
+| `smem_channel` | clk_mem, clk_core | 167, 67 | 197.01, 175.50 | 194.17, 196.23 | 724 LUT4 | 5df4d5c |
+| `smem_bridge_phy` | clk_usb, clk_core | 133, 67 | 192.57, 222.57 | 181.69, 229.10 | 274 LUT4 | 5df4d5c |
+| `smem_link` | clk | 67 | 87.70 | 84.53 | 3,992 LUT4 | 5df4d5c |
+
+The cache's "before" is the committed revision of 54b9b10. With the read
+priority and a send that picked in turn in the same cycle it fell to 54.27
+MHz (commit d454876, path from the request register through every entry's
+eligibility and the in-turn pick into the entry updates). The send now
+picks its candidate from flops a cycle ahead, and its worst path (12.03 ns)
+runs from the credit flag through the in-turn pick into the candidate
+register. The link layer grew from 1,550 to 3,992 LUT4 with its 64-bit
+upstream path. `smem_read_queue`, `smem_loader`, `smem_regs` and
+`smem_trace` were not timed again; the last two changed (a counter, and the
+trace's Icarus rewrite and capture fixes).
