@@ -11,13 +11,16 @@ SystemVerilog source serves the FPGA and the ASIC. Only the wrappers in
 
 The test command, which CI runs through `.ci/run`, is
 
-    make test
+    make -j4 test
+
+(`make test` runs the same stages one after another.)
 
 It builds and checks the bit-exact model, cross-checks it against a
 brute-force search and against `bwa fastmap`, runs every unit testbench,
-lints the RTL, runs every top-level case but the full-size one against the
-testbench's own stand-in and against `smem_chip`, synthesizes and packs the
-whole design, and runs the planted-fault check. Everything is written under
+lints the RTL, checks the pins against the pin plan and sees that check
+fail on a planted moved pin, runs every top-level case but the full-size
+one against the testbench's own stand-in and against `smem_chip`,
+synthesizes and packs the whole design, and runs the planted-fault check. Everything is written under
 `build/`, which you can make a link to a cache folder.
 
 Other targets:
@@ -27,7 +30,12 @@ Other targets:
 | `make model` | Murphi models of the link protocol and the cache pipeline (rumur) |
 | `make full-case` | the model on the full-size case, checked against bwa |
 | `make tb-full` | the full-size case on `smem_chip`, cache on and off, with rates |
-| `make pnr SEED=n` | place and route of the whole design |
+| `make pnr SEED=n` | place and route of the whole design on one seed |
+| `make pnr-seeds` | one synthesis, then seeds 1 to 4 side by side, with a table of every clock and hold |
+| `make pins-check`, `make pins-fault` | the LPF against the pin plan, and the same check on a planted moved pin |
+| `make fourstate` | a short four-state run of `smem_chip` in Icarus Verilog |
+| `make coverage` | Verilator line coverage of the top-level CI set |
+| `make netlist-smoke` | the top-level `short` case on the synthesized netlist of `smem_chip` (about 30 minutes) |
 | `make ooc UNIT=name` | one unit timed out of context |
 | `make release` | every release result from a clean export of `HEAD` |
 
@@ -59,72 +67,85 @@ records in `runs/` give the commands and report excerpts.
 | Bit-exact model | self-test 318 of 318; equal to a brute-force search field by field on 120 small references and the CI case | 7cf32f7, 3612dc6 |
 | Model against bwa | all 15,140 SMEMs (start, end, count) of the full-size case equal to `bwa fastmap -l 1` | 3612dc6 |
 | Full-size case | 16,000,000 bases, 1,024 reads, 414,902 steps, 1.53 lines a step (`runs/model_full_case.md`) | 3612dc6 |
-| Murphi models (`make model`) | link: 6,533,657 and 1,260,629 states, no error; cache: 1,914,352 states, no error | 6d6a833, d5238dc |
-| Unit testbenches | all pass: common 88, engine 528, channel 9, trace 13, link 30, cache 18, host 45 | 2ff3b4c |
-| Top-level testbench, CI set, on `smem_chip` | 22 of 22 pass | 2ff3b4c |
-| Full-size run on `smem_chip`, records | all 1,024 records equal to the model, with the cache on and with it off (`runs/full_case_chip.md`) | 2ff3b4c |
-| Uncached steps a second (target 5.4 million) | 6.98 million uncached, 12.25 million cached (met) | 2ff3b4c |
-| Each channel at 350 MB/s | 343 and 336 MB/s over the run, 400 MB/s while enough reads are in flight (not met) | 2ff3b4c |
-| Place and route, every clock with hold | not met: clk_core 47.41, clk_mem 160.98, clk_usb 93.47, clk_osc 220.80 MHz on seed 1; seeds 2 and 4 within 2 MHz on clk_core and clk_usb; no hold violation printed (`runs/pnr_second.md`) | 2ff3b4c |
-| Utilization | 41,367 logic cells (49%), 22,612 flip-flops, 120 EBRs (57%), 167 pins | a9202d5 |
-| Pins | every port on a pin in its required bank, LVCMOS33, bank 8 unused | 90e039d |
-| Units out of context | every unit meets its target (`runs/ooc_units.md`) | 159faa4, 2ff3b4c |
-| Planted faults (`make mutants`) | 7 caught, 3 shown equivalent | e43309f |
-| Line coverage 90%, netlist smoke test, four-state run, four seeds, bitstream of the full design | not run | |
+| Murphi models (`make model`) | link with the core-reset count: 6,533,657 and 3,063,882 states, no error, planted stale-count fault caught; cache with the priority class: 1,110,877 states, no error, planted merge fault caught | a7a1015, f3f6999 |
+| Unit testbenches | all pass: common 88 (each wrapper set twice), engine 578, channel 11, trace 13, link 42, cache 18 plus priority 6 for each of 1, 2 and 4 urgent reads, host 65 | 7dd1a91 |
+| Top-level testbench, every case but the full-size one | 62 of 62 pass on the stand-in and on `smem_chip`, chip-only cases on the chip | d454876 |
+| Full-size run on `smem_chip`, records | all 1,024 records equal to the model, with the cache on and with it off (`runs/full_case_priority.md`) | d454876 |
+| Each channel at 350 MB/s over the whole run, cache disabled | 396 and 396 MB/s, 400 MB/s in every tenth but the last (met; was 343 and 336) | d454876 |
+| Uncached steps a second (target 5.4 million) | 8.16 million uncached, 14.00 million cached (met) | d454876 |
+| Upstream link at the pins | 322.6 MB/s in the busiest 100 us with trace beside results (`link_rate`); 399 MB/s in the PHY's unit test | d454876 |
+| Place and route, every clock with hold | met on seeds 1 to 4: clk_core 52.64 to 53.93 MHz (50), clk_usb 120.99 to 127.31 (100), clk_mem 147.99 to 159.90 (125), osc 181.03 to 217.53 (25), worst hold slack 0.327 ns, every crossing bounded (`runs/pnr_third.md`) | d454876 |
+| Utilization | 44,250 logic cells (52%), 23,589 flip-flops, 139 EBRs (66%), 167 pins | d454876 |
+| Pins | every port on its planned ball in its required bank, LVCMOS33, bank 8 unused; the check catches a pin moved within its bank | a6a6fe4 |
+| Units out of context | every unit timed again meets its target: cache 83.1, engine 106.4, reorder 93.4, link 84.5 MHz (67), channel 194.2 (167) and 196.2, PHY 181.7 (133) and 229.1 (`runs/ooc_units.md`) | 5df4d5c, f3f6999, 125e5d3 |
+| Planted faults (`make mutants`, `make pins-fault`) | 7 caught, 3 shown equivalent; moved pin caught | e43309f, a6a6fe4 |
+| Four-state run (`make fourstate`) | 65 of 65: no chip output and no handshake between units unknown in the 20 us after the resets, idle chip | 125e5d3 |
+| Netlist smoke test (`make netlist-smoke`) | `short` passes on the synthesized ECP5 netlist of `smem_chip`, all 48 records equal to the model; a planted record fault and a broken netlist both fail | d454876 |
+| Line coverage 90%, bitstream of the full design, release run | not run | |
 | Minimum match length and occurrence cap | not started | |
 
 ## Known issues
 
 Each of these is open, with its reason.
 
-1. Timing is not closed. The second place and route of the whole design
-   misses clk_core at 47.2 to 49.0 MHz and clk_usb at 90.0 to 93.5 MHz
-   (`runs/pnr_second.md`). The clk_core path runs from a channel's write-beat
-   counter through its unregistered request ready into the cache's channel
-   choice, and the clk_usb path from the usb reset synchronizer through the
-   strobe logic to `usb_oe_n`. The cache also misses its out-of-context
-   target (56.7 MHz against 67) on its fill ownership path
-   (`runs/ooc_units.md`). The committed seed and seeds 2 and 4 were run, seed
-   3 was not.
-2. Both channels fall below 350 MB/s while a slow read is the oldest without
-   a record. The finished reads behind it fill the 1,024-match reorder RAM,
-   only one or two contexts still issue, and the channel rate drops from
-   400 MB/s to about 200 MB/s in those stretches (a waveform at 48 ms showed
-   read 146, 5,570 steps, at the head with the reorder RAM full). A larger
-   reorder RAM narrows the gap but cannot hold a whole long tail. The fix is
-   an architecture decision and needs a review.
-3. The host link's async FIFOs are 32 bits wide on the core side and the PHY
-   writes one upstream word every other bridge cycle, so the link carries
-   200 MB/s each way instead of the plan's 64-bit core side.
-4. Pin budgets rest on assumed part and board figures. The SDRAM read setup
-   margin is 0.38 ns (`doc/channel.rst`). The bridge capture hold margin is
-   0.69 ns less the clock-network delay to the I/O cells, which nextpnr does
-   not report (`doc/bridge.rst`).
-5. The core-reset count and the dropping of frames that carry an old count
-   were added to the link rules after the protocol model, so only the
-   top-level testbench checks them (`reset_twice`, `stale_data_frame`).
-6. The cache model leaves out beats and the CRC, the core reset, the
-   invalidation walk and a second reset of one channel (`doc/cache.rst`).
-7. Icarus Verilog rejects constructs in several units (`inside` and named
-   assignment patterns), so the four-state run of the chip cannot run yet.
-8. Line coverage, the smoke test on the synthesized netlist, the four-state
-   run, place and route on four seeds, the crossing report of a routed
-   design that meets timing and the bitstream of the full design have not
-   been run, so `make release` does not pass.
-9. The pin check compares the LPF with the bank rules but not with the pin
-   plan, so a pin moved to a free ball of the same bank would survive it.
-10. The top-level bench cannot see the first cycle after a channel's
-    re-initialization at the pins. The channel's unit testbench covers that
-    access. RTL assertions in the first 0.5 us after power-on are not
-    counted, while the reset tree settles from random initial values.
-11. On the ASIC target, the bridge strobes are reset only synchronously and
-    can glitch on the first bridge clock edge after power-up.
-12. At full size, k and l of each match are checked against the model only.
+1. Timing is met on all four seeds, but clk_core has only 5 to 8% margin
+   (52.64 to 53.93 MHz against 50, `runs/pnr_third.md`). That run's
+   limiting path, the cache's send stage, has since been pipelined (the
+   cache went from 54.27 to 83.1 MHz out of context), and the whole design
+   has not yet been placed and routed with that change. The bitstream of
+   the full design has not been packed from a routed run.
+2. The upstream link reaches the PHY at 64 bits a core cycle, but results
+   alone still leave the reorder unit at one 32-bit word a cycle (200 MB/s),
+   and the downstream path is 32 bits (200 MB/s). Trace fills the rest of
+   the upstream rate.
+3. Writing an upstream word on every bridge cycle assumes that the bridge
+   keeps `usb_txe_n` high for at least two edges once it is high, a part
+   figure marked as assumed in `doc/bridge.rst`. `WRITE_EVERY_CYCLE = 0`
+   falls back to every other cycle for a bridge without that rule.
+4. Pin budgets rest on assumed part and board figures and were not
+   recomputed from the third routing. The SDRAM read setup margin is
+   0.38 ns (`doc/channel.rst`). The bridge capture hold margin is 0.69 ns
+   less the clock-network delay to the I/O cells, which nextpnr does not
+   report (`doc/bridge.rst`).
+5. The link model leaves out index frames, trace, the flag bits, a count
+   wrapping at 16 and more than two resets (`doc/link.rst`). The cache
+   model has one lane per engine, a reserve of one entry, no cache disable
+   and no request register, and leaves out beats and the CRC, the core
+   reset and the invalidation walk (`doc/cache.rst`).
+6. The reorder RAM holds 4,096 match words. The full-size run needs up to
+   5,213 with an unlimited RAM, so it fills in the longest stretches. The
+   rates are then equal to those with an unlimited RAM, but a longer tail in
+   a real batch would fill it for longer (`doc/sizing.rst`).
+7. After a channel's re-initialization the top-level bench bounds the first
+   access at the pins (the first ACTIVE 38 clk_mem cycles after the mode
+   register load, limit 48). The exact first cycle at the channel port is
+   seen only in the channel's unit testbench. A channel reset alone reaches
+   the channel's core side through synchronizers, so requests taken in the
+   first three core cycles are dropped and reissued by the cache.
+8. The loopback stand-in sends STATUS unprompted after 1,000 idle cycles, so
+   `lost_reset_status` passes on it for a reason the specification does not
+   give. `c6_lost_register_read` waits only for the REG frame to leave the
+   bridge, so its retry may run afresh instead of being answered from the
+   kept response.
+9. Head-step figures of the full-size run are lower bounds (time as the
+   head over the step count). Only `head_read` measures a head read's steps
+   from the trace. The cache's no-starvation assertion is bounded in open
+   lookup slots, not in cycles.
+10. Line coverage and `make release` have not been run on the design as it
+    stands. RTL assertions in the first
+    0.5 us after power-on are not counted, while the reset tree settles from
+    random initial values.
+11. At full size, k and l of each match are checked against the model only.
     The independent checks (brute force, bwa) cover them on small cases and
     start, end and count at full size.
-13. Trace triggers cannot compare payload bits 3:0, and a gap marker goes
-    before the source's next word rather than being the very next word
-    written (`doc/trace.rst`).
-14. The design uses fewer LUTs and EBRs than the customer's estimates
-    (about 35,000 LUT4 against 45,500, and 120 EBRs against 148). Nothing was
-    padded or cut to match them.
+12. Trace triggers compare trace word bits 35:4, so payload bits 3:0 cannot
+    take part in a trigger (the specification's register map), and a gap
+    marker goes before the source's next word rather than being the very
+    next word written (`doc/trace.rst`).
+13. Against the customer's estimates, the cache uses 6,178 logic cells out
+    of context (estimate 3,500) and the link layer 3,992 LUT4 since its
+    upstream path was widened (3,000 for link, dispatch and loader), while
+    the whole design uses 44,250 logic cells (estimate 45,500 LUTs) and 139
+    EBRs (148). Nothing was padded or cut to match them.
+14. The placement picture in `runs/` is that of the first place and route.
+15. The minimum match length and occurrence cap are not started.
