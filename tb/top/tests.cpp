@@ -93,6 +93,35 @@ bool check(Session& session, bool condition, const std::string& what) {
   return condition;
 }
 
+// Count the reads that touch each line, from the stub's search with a recording lookup
+std::map<uint32_t, int> line_uses(const TestIndex& test_index, const std::vector<smem::Bases>& reads) {
+  const smem::Index& index = test_index.index;
+  StubSearch::Index view;
+  for (int base = 0; base < 4; ++base) view.count[base] = index.registers.count[base];
+  view.count[4] = index.registers.bwt_length;
+  view.sentinel = index.registers.sentinel;
+  std::map<uint32_t, int> uses;
+  for (const smem::Bases& read : reads) {
+    std::set<uint32_t> touched;
+    StubSearch search(view, [&](uint32_t line) -> const smem::Line* {
+      touched.insert(line);
+      return &index.lines.at(line);
+    });
+    uint64_t steps = 0;
+    search.search(read, steps);
+    for (uint32_t line : touched) ++uses[line];
+  }
+  return uses;
+}
+
+uint32_t busiest_line(const TestIndex& test_index, const std::vector<smem::Bases>& reads) {
+  std::map<uint32_t, int> uses = line_uses(test_index, reads);
+  uint32_t best = 0;
+  for (const auto& [line, count] : uses)
+    if (count > uses[best]) best = line;
+  return best;
+}
+
 bool wait_idle(Session& session, Bench& bench) {
   uint32_t status = 0;
   for (int poll = 0; poll < 200; ++poll) {
@@ -318,29 +347,6 @@ bool run_domain_reset(const RunOptions& run) {
   return session.passed();
 }
 
-// The line that the most reads touch, found by the stub's search with a recording lookup
-uint32_t busiest_line(const TestIndex& test_index, const std::vector<smem::Bases>& reads) {
-  const smem::Index& index = test_index.index;
-  StubSearch::Index view;
-  for (int base = 0; base < 4; ++base) view.count[base] = index.registers.count[base];
-  view.count[4] = index.registers.bwt_length;
-  view.sentinel = index.registers.sentinel;
-  std::map<uint32_t, int> uses;
-  for (const smem::Bases& read : reads) {
-    std::set<uint32_t> touched;
-    StubSearch search(view, [&](uint32_t line) -> const smem::Line* {
-      touched.insert(line);
-      return &index.lines.at(line);
-    });
-    uint64_t steps = 0;
-    search.search(read, steps);
-    for (uint32_t line : touched) ++uses[line];
-  }
-  uint32_t best = 0;
-  for (const auto& [line, count] : uses)
-    if (count > uses[best]) best = line;
-  return best;
-}
 
 bool run_damaged_line(const RunOptions& run) {
   Bench bench(bench_options(run));

@@ -2,6 +2,7 @@
 
 #pragma once
 
+#include <map>
 #include <string>
 #include <vector>
 
@@ -28,6 +29,8 @@ bool cut_upstream(Bench& bench, Session& session, uint8_t type);
 bool check(Session& session, bool condition, const std::string& what);
 bool wait_idle(Session& session, Bench& bench);
 bool read_counters(Session& session, std::vector<uint32_t>& values);
+std::map<uint32_t, int> line_uses(const TestIndex& test_index, const std::vector<smem::Bases>& reads);
+uint32_t busiest_line(const TestIndex& test_index, const std::vector<smem::Bases>& reads);
 
 // A case file adds its cases with a static CaseRegistration each
 std::vector<TestCase>& registered_cases();

@@ -11,30 +11,6 @@ namespace tb {
 
 namespace {
 
-// The line that the most reads touch, from the stub's search with a recording lookup
-uint32_t most_used_line(const TestIndex& test_index, const std::vector<smem::Bases>& reads) {
-  const smem::Index& index = test_index.index;
-  StubSearch::Index view;
-  for (int base = 0; base < 4; ++base) view.count[base] = index.registers.count[base];
-  view.count[4] = index.registers.bwt_length;
-  view.sentinel = index.registers.sentinel;
-  std::map<uint32_t, int> uses;
-  for (const smem::Bases& read : reads) {
-    std::set<uint32_t> touched;
-    StubSearch search(view, [&](uint32_t line) -> const smem::Line* {
-      touched.insert(line);
-      return &index.lines.at(line);
-    });
-    uint64_t steps = 0;
-    search.search(read, steps);
-    for (uint32_t line : touched) ++uses[line];
-  }
-  uint32_t best = 0;
-  for (const auto& [line, count] : uses)
-    if (count > uses[best]) best = line;
-  return best;
-}
-
 class ErrorRun {
  public:
   ErrorRun(Bench& bench, Session& session) : bench_(bench), session_(session) {}
@@ -215,7 +191,7 @@ bool run_errors(const RunOptions& run) {
   steps.verdict("TRACE with a bad payload CRC");
 
   // damage the busiest line, cache off so that every use goes to the SDRAM
-  const uint32_t line = most_used_line(files.index, bases);
+  const uint32_t line = busiest_line(files.index, bases);
   const std::vector<TestRead> flagged = expected_reads(files.index, bases, {line});
   if (!session.write(kRegControl, kControlCacheDisable) || !steps.take_growth()) return false;
   for (int ch = 0; ch < 2; ++ch) {

@@ -355,22 +355,7 @@ void expect_idle_samples(Session& session, const Snapshot& before, const Snapsho
 
 // A line whose failure only a few reads meet
 uint32_t quiet_line(const TestIndex& test_index, const std::vector<smem::Bases>& reads) {
-  const smem::Index& index = test_index.index;
-  StubSearch::Index view;
-  for (int base = 0; base < 4; ++base) view.count[base] = index.registers.count[base];
-  view.count[4] = index.registers.bwt_length;
-  view.sentinel = index.registers.sentinel;
-  std::map<uint32_t, int> uses;
-  for (const smem::Bases& read : reads) {
-    std::set<uint32_t> touched;
-    StubSearch search(view, [&](uint32_t line) -> const smem::Line* {
-      touched.insert(line);
-      return &index.lines.at(line);
-    });
-    uint64_t steps = 0;
-    search.search(read, steps);
-    for (uint32_t line : touched) ++uses[line];
-  }
+  const std::map<uint32_t, int> uses = line_uses(test_index, reads);
   for (const auto& [line, count] : uses)
     if (count >= 3 && count <= 6) return line;
   return uses.empty() ? 0 : uses.rbegin()->first;
