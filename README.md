@@ -69,31 +69,31 @@ records in `runs/` give the commands and report excerpts.
 | Full-size case | 16,000,000 bases, 1,024 reads, 414,902 steps, 1.53 lines a step (`runs/model_full_case.md`) | 3612dc6 |
 | Murphi models (`make model`) | link with the core-reset count: 6,533,657 and 3,063,882 states, no error, planted stale-count fault caught; cache with the priority class: 1,110,877 states, no error, planted merge fault caught | a7a1015, f3f6999 |
 | Unit testbenches | all pass: common 88 (each wrapper set twice), engine 578, channel 11, trace 13, link 42, cache 18 plus priority 6 for each of 1, 2 and 4 urgent reads, host 65 | 7dd1a91 |
-| Top-level testbench, every case but the full-size one | 62 of 62 pass on the stand-in and on `smem_chip`, chip-only cases on the chip | d454876 |
-| Full-size run on `smem_chip`, records | all 1,024 records equal to the model, with the cache on and with it off (`runs/full_case_priority.md`) | d454876 |
-| Each channel at 350 MB/s over the whole run, cache disabled | 396 and 396 MB/s, 400 MB/s in every tenth but the last (met; was 343 and 336) | d454876 |
-| Uncached steps a second (target 5.4 million) | 8.16 million uncached, 14.00 million cached (met) | d454876 |
+| Top-level testbench, every case but the full-size one | 62 of 62 pass on the stand-in and on `smem_chip`, chip-only cases on the chip | 125e5d3 |
+| Full-size run on `smem_chip`, records | all 1,024 records equal to the model, with the cache on and with it off (`runs/full_case_priority.md`) | d454876, 125e5d3 |
+| Each channel at 350 MB/s over the whole run, cache disabled | 396 and 395 MB/s, 392 MB/s or more in every tenth but the last (met; was 343 and 336) | 125e5d3 |
+| Uncached steps a second (target 5.4 million) | 8.14 million uncached, 14.00 million cached (met) | 125e5d3 |
 | Upstream link at the pins | 322.6 MB/s in the busiest 100 us with trace beside results (`link_rate`); 399 MB/s in the PHY's unit test | d454876 |
-| Place and route, every clock with hold | met on seeds 1 to 4: clk_core 52.64 to 53.93 MHz (50), clk_usb 120.99 to 127.31 (100), clk_mem 147.99 to 159.90 (125), osc 181.03 to 217.53 (25), worst hold slack 0.327 ns, every crossing bounded (`runs/pnr_third.md`) | d454876 |
-| Utilization | 44,250 logic cells (52%), 23,589 flip-flops, 139 EBRs (66%), 167 pins | d454876 |
+| Place and route, every clock with hold | met on seeds 1 to 4: clk_core 71.52 to 74.48 MHz (50), clk_usb 114.90 to 126.90 (100), clk_mem 148.37 to 168.24 (125), osc 180.51 to 199.04 (25), worst hold slack 0.407 ns, no hold violation, every crossing bounded (`runs/pnr_fourth.md`) | 125e5d3 |
+| Utilization | 44,496 logic cells (53%), 23,630 flip-flops, 139 EBRs (66%), 167 pins | 125e5d3 |
 | Pins | every port on its planned ball in its required bank, LVCMOS33, bank 8 unused; the check catches a pin moved within its bank | a6a6fe4 |
 | Units out of context | every unit timed again meets its target: cache 83.1, engine 106.4, reorder 93.4, link 84.5 MHz (67), channel 194.2 (167) and 196.2, PHY 181.7 (133) and 229.1 (`runs/ooc_units.md`) | 5df4d5c, f3f6999, 125e5d3 |
 | Planted faults (`make mutants`, `make pins-fault`) | 7 caught, 3 shown equivalent; moved pin caught | e43309f, a6a6fe4 |
 | Four-state run (`make fourstate`) | 65 of 65: no chip output and no handshake between units unknown in the 20 us after the resets, idle chip | 125e5d3 |
 | Netlist smoke test (`make netlist-smoke`) | `short` passes on the synthesized ECP5 netlist of `smem_chip`, all 48 records equal to the model; a planted record fault and a broken netlist both fail | d454876 |
-| Line coverage 90%, bitstream of the full design, release run | not run | |
+| Bitstream of the full design | packed from the routed seed 1 (`make bit`) | 125e5d3 |
+| Line coverage 90%, release run | not run | |
 | Minimum match length and occurrence cap | not started | |
 
 ## Known issues
 
 Each of these is open, with its reason.
 
-1. Timing is met on all four seeds, but clk_core has only 5 to 8% margin
-   (52.64 to 53.93 MHz against 50, `runs/pnr_third.md`). That run's
-   limiting path, the cache's send stage, has since been pipelined (the
-   cache went from 54.27 to 83.1 MHz out of context), and the whole design
-   has not yet been placed and routed with that change. The bitstream of
-   the full design has not been packed from a routed run.
+1. Timing is met on all four seeds with no floorplan. clk_core is limited
+   by the cache's selection stage on three seeds and by the read queue's RAM
+   output on one (`runs/pnr_fourth.md`). The crossing check bounds every
+   pair, but a crossing that breaks its bound has not been planted in a
+   routed report to see the check fail.
 2. The upstream link reaches the PHY at 64 bits a core cycle, but results
    alone still leave the reorder unit at one 32-bit word a cycle (200 MB/s),
    and the downstream path is 32 bits (200 MB/s). Trace fills the rest of
@@ -142,10 +142,13 @@ Each of these is open, with its reason.
     take part in a trigger (the specification's register map), and a gap
     marker goes before the source's next word rather than being the very
     next word written (`doc/trace.rst`).
-13. Against the customer's estimates, the cache uses 6,178 logic cells out
+13. Against the customer's estimates, the cache uses 6,599 logic cells out
     of context (estimate 3,500) and the link layer 3,992 LUT4 since its
     upstream path was widened (3,000 for link, dispatch and loader), while
-    the whole design uses 44,250 logic cells (estimate 45,500 LUTs) and 139
+    the whole design uses 44,496 logic cells (estimate 45,500 LUTs) and 139
     EBRs (148). Nothing was padded or cut to match them.
-14. The placement picture in `runs/` is that of the first place and route.
+14. The cache's send candidate is picked from the channels' ready and credit
+    flags, not from their request registers. A forced candidate whose
+    channel holds an untaken request is picked again every cycle, and the
+    other channel gets nothing meanwhile. No test targets this case.
 15. The minimum match length and occurrence cap are not started.

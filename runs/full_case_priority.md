@@ -56,6 +56,14 @@ state SEND for 2 ms, because the cache sent the lowest eligible entry first
 and the credit keeps a backlog there. Each class of miss is now sent in
 turn from past its last send.
 
+## After the send stage was pipelined
+
+Commit 125e5d3, in which the cache picks the miss to send a cycle ahead of
+its send, gave with the cache disabled 396 and 395 MB/s over the run, 392
+MB/s or more in every tenth but the last (365 and 360), 8.14 million steps a
+second, and with the cache enabled 14.00 million. Every record equals the
+model's with the cache on and off.
+
 ## Reorder RAM depth
 
 The same tree was run with the reorder depth changed in a copy of the
