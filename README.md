@@ -80,9 +80,10 @@ records in `runs/` give the commands and report excerpts.
 | Units out of context | every unit timed again meets its target: cache 83.1, engine 106.4, reorder 93.4, link 84.5 MHz (67), channel 194.2 (167) and 196.2, PHY 181.7 (133) and 229.1 (`runs/ooc_units.md`) | 5df4d5c, f3f6999, 125e5d3 |
 | Planted faults (`make mutants`, `make pins-fault`) | 7 caught, 3 shown equivalent; moved pin caught | e43309f, a6a6fe4 |
 | Four-state run (`make fourstate`) | 65 of 65: no chip output and no handshake between units unknown in the 20 us after the resets, idle chip | 125e5d3 |
-| Netlist smoke test (`make netlist-smoke`) | `short` passes on the synthesized ECP5 netlist of `smem_chip`, all 48 records equal to the model; a planted record fault and a broken netlist both fail | d454876 |
+| Netlist smoke test (`make netlist-smoke`) | `short` passes on the synthesized ECP5 netlist of `smem_chip`, all 48 records equal to the model; a planted record fault and a broken netlist both fail (on d454876) | 125e5d3 |
 | Bitstream of the full design | packed from the routed seed 1 (`make bit`) | 125e5d3 |
-| Line coverage 90%, release run | not run | |
+| Line coverage (`make coverage`, CI cases on `smem_chip`) | 98.5% of 2,608 RTL lines hit at least once; every unit at 90% or more but `smem_cache_fill` at 75.0%, whose 14 missed lines are two constant functions that Verilator evaluates before the run; nothing excluded | ab224a6 |
+| Release run (`make release`) | not run | |
 | Minimum match length and occurrence cap | not started | |
 
 ## Known issues
@@ -131,10 +132,11 @@ Each of these is open, with its reason.
    head over the step count). Only `head_read` measures a head read's steps
    from the trace. The cache's no-starvation assertion is bounded in open
    lookup slots, not in cycles.
-10. Line coverage and `make release` have not been run on the design as it
-    stands. RTL assertions in the first
-    0.5 us after power-on are not counted, while the reset tree settles from
-    random initial values.
+10. `make release` has not been run. Line coverage counts a line hit once,
+    and `smem_cache_fill` is below 90% only through its two constant
+    functions. RTL assertions in the first 0.5 us after power-on are not
+    counted, while the reset tree settles from random initial values. The
+    four-state run covers the idle chip only.
 11. At full size, k and l of each match are checked against the model only.
     The independent checks (brute force, bwa) cover them on small cases and
     start, end and count at full size.
