@@ -83,8 +83,7 @@ timing, and the bitstream of the full design.
 
 ## Placement picture
 
-`runs/placement_first_seed1.png` shows the placement of seed 1 of this run,
-drawn by `make placement-picture` (`tools/placement_png.py`) from nextpnr's
-placement SVG. Used logic sites are dark. The I/O ring shows the three
-interfaces: channel A on the left, channel B on the right and the bridge on
-the top.
+The picture of this run's placement was replaced by that of the fourth run
+(`runs/placement_seed1.png`, `runs/pnr_fourth.md`), drawn the same way by
+`make placement-picture` (`tools/placement_png.py`) from nextpnr's placement
+SVG.

@@ -55,5 +55,11 @@ usb_clk_in, against its bound of 10 ns.
 ## Not checked
 
 No floorplan was used. The external interface budgets were not recomputed
-from this routing. The placement picture was drawn from a placement-only
-run of seed 1 with the same settings, because the routing run writes none.
+from this routing.
+
+## Placement picture
+
+`runs/placement_seed1.png` is the placement of seed 1, drawn by
+`make placement-picture` from a placement-only run with the same settings
+and seed, because the routing run writes no picture. Used logic sites are
+dark. It is not coloured by unit.
