@@ -66,6 +66,6 @@ would take the loader and the credit off this path.
 
 ## Not checked
 
-The placement picture in `runs/` is still that of the first run. The
+No placement picture was drawn for this run. The
 external interface budgets were not recomputed from this routing. The
 bitstream was not packed from these runs.
