@@ -115,3 +115,10 @@ pins-fault:
 
 netlist-smoke:
 	BUILD=$(abspath $(FLOW_BUILD))/netlist_smoke TB_FILES=$(FLOW_FILES) tb/top/run.sh --netlist --chip short
+
+# Break one crossing's bound in a routed seed's report and expect the crossing check to fail
+.PHONY: crossings-fault
+
+crossings-fault:
+	python3 tools/crossings_fault.py $(call pnr_run,$(SEED))/report.json $(FLOW_BUILD)/$(FLOW_TOP).json \
+	  --build $(call pnr_run,$(SEED))/crossings_fault
