@@ -33,6 +33,7 @@ Other targets:
 | `make pnr SEED=n` | place and route of the whole design on one seed |
 | `make pnr-seeds` | one synthesis, then seeds 1 to 4 side by side, with a table of every clock and hold |
 | `make pins-check`, `make pins-fault` | the LPF against the pin plan, and the same check on a planted moved pin |
+| `make crossings-fault SEED=n` | the crossing check on a copy of a routed seed's report with one crossing lengthened past its bound |
 | `make fourstate` | a short four-state run of `smem_chip` in Icarus Verilog |
 | `make coverage` | Verilator line coverage of the top-level CI set |
 | `make netlist-smoke` | the top-level `short` case on the synthesized netlist of `smem_chip` (about 30 minutes) |
@@ -78,7 +79,7 @@ records in `runs/` give the commands and report excerpts.
 | Utilization | 44,496 logic cells (53%), 23,630 flip-flops, 139 EBRs (66%), 167 pins | 125e5d3 |
 | Pins | every port on its planned ball in its required bank, LVCMOS33, bank 8 unused; the check catches a pin moved within its bank | a6a6fe4 |
 | Units out of context | every unit timed again meets its target: cache 83.1, engine 106.4, reorder 93.4, link 84.5 MHz (67), channel 194.2 (167) and 196.2, PHY 181.7 (133) and 229.1 (`runs/ooc_units.md`) | 5df4d5c, f3f6999, 125e5d3 |
-| Planted faults (`make mutants`, `make pins-fault`) | 7 caught, 3 shown equivalent; moved pin caught | e43309f, a6a6fe4 |
+| Planted faults (`make mutants`, `make pins-fault`, `make crossings-fault`) | 7 caught and 4 shown equivalent; row m04 left the table when its line became ambiguous, and m11 and m12 were drawn; a moved pin caught; a crossing lengthened past its bound in the routed report of seed 1 caught | 6d7eac6 |
 | Four-state run (`make fourstate`) | 65 of 65: no chip output and no handshake between units unknown in the 20 us after the resets, idle chip | 125e5d3 |
 | Netlist smoke test (`make netlist-smoke`) | `short` passes on the synthesized ECP5 netlist of `smem_chip`, all 48 records equal to the model; a planted record fault and a broken netlist both fail (on d454876) | 125e5d3 |
 | Bitstream of the full design | packed from the routed seed 1 (`make bit`) | 125e5d3 |
@@ -92,9 +93,7 @@ Each of these is open, with its reason.
 
 1. Timing is met on all four seeds with no floorplan. clk_core is limited
    by the cache's selection stage on three seeds and by the read queue's RAM
-   output on one (`runs/pnr_fourth.md`). The crossing check bounds every
-   pair, but a crossing that breaks its bound has not been planted in a
-   routed report to see the check fail.
+   output on one (`runs/pnr_fourth.md`).
 2. The upstream link reaches the PHY at 64 bits a core cycle, but results
    alone still leave the reorder unit at one 32-bit word a cycle (200 MB/s),
    and the downstream path is 32 bits (200 MB/s). Trace fills the rest of
