@@ -445,9 +445,10 @@ bool rate_run(Bench& bench, Session& session, const std::vector<TestRead>& reads
   print_head_figures(bench, first, reads, start, label);
 
   // The cache serves urgent requests first, so a head step waits for a few credited lines, not
-  // for the ordinary traffic. Twice the 2 us of such a step is allowed.
+  // for the ordinary traffic. Twice the 2 us of such a step is allowed. The stand-in has no
+  // urgent class, so the bound applies to smem_chip only.
   const HeadFigures::Read slowest = head_figures(bench.host, first, reads).slowest_step;
-  if (check_rate && slowest.ns_per_step() > 4000)
+  if (check_rate && bench.options.chip && slowest.ns_per_step() > 4000)
     session.fail("read " + std::to_string(slowest.id) + " of " + std::to_string(slowest.steps) + " steps was the head for " +
                  format_time(slowest.head_fs) + ", over 4 us a step");
   uint32_t held_peak = 0;
