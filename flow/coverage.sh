@@ -45,6 +45,19 @@ for line in open(info):
         number, count = line[3:].split(",")[:2]
         lines[source][int(number)] = max(lines[source].get(int(number), 0), int(count))
 
+# Units of the specification's resource table, by file
+units = [
+    ("seeding engine", ("rtl/core/engine/",)),
+    ("cache and arbiter", ("rtl/core/cache/",)),
+    ("speed bridge and SDRAM controller", ("rtl/mem/",)),
+    ("host link, dispatch and loader", ("rtl/link/", "rtl/host/smem_read_queue", "rtl/host/smem_dispatch",
+                                        "rtl/host/smem_loader")),
+    ("result reorder", ("rtl/host/smem_reorder",)),
+    ("trace", ("rtl/trace/",)),
+    ("registers, wrappers and resets", ("rtl/host/smem_regs", "rtl/host/smem_host_pkg", "rtl/core/smem_",
+                                        "rtl/wrap/", "rtl/common/", "rtl/chip/")),
+]
+unit_counts = {name: [0, 0] for name, _ in units}
 total = hit = 0
 print(f"{'file':48} {'lines':>6} {'hit':>6} {'cover':>7}")
 for name in listed:
@@ -57,13 +70,34 @@ for name in listed:
     hit += covered
     share = 100.0 * covered / len(counts) if counts else 100.0
     print(f"{name:48} {len(counts):6d} {covered:6d} {share:6.1f}%")
+    unit = next((unit for unit, prefixes in units if name.startswith(prefixes)), None)
+    if unit is None:
+        sys.exit(f"coverage: {name} belongs to no unit")
+    unit_counts[unit][0] += len(counts)
+    unit_counts[unit][1] += covered
 if total == 0:
     sys.exit("coverage: no RTL line of the list has coverage data")
+
+# Judge every unit and the total
+failed = []
+print()
+print(f"{'unit':48} {'lines':>6} {'hit':>6} {'cover':>7}")
+for unit, (unit_total, unit_hit) in unit_counts.items():
+    if unit_total == 0:
+        failed.append(f"{unit} has no simulated line")
+        print(f"{unit:48} {'':>6} {'':>6}  not simulated")
+        continue
+    share = 100.0 * unit_hit / unit_total
+    print(f"{unit:48} {unit_total:6d} {unit_hit:6d} {share:6.1f}%")
+    if share < minimum:
+        failed.append(f"{unit} at {share:.1f}%")
 share = 100.0 * hit / total
-verdict = "passed" if share >= minimum else "FAILED"
 print(f"{'total':48} {total:6d} {hit:6d} {share:6.1f}%")
-print(f"coverage: {share:.1f}% of RTL lines, minimum {minimum:.0f}%, {verdict}")
-sys.exit(0 if share >= minimum else 1)
+if share < minimum:
+    failed.append(f"total at {share:.1f}%")
+verdict = "passed" if not failed else "FAILED, " + ", ".join(failed)
+print(f"coverage: {share:.1f}% of RTL lines, every unit and the total against a minimum of {minimum:.0f}%, {verdict}")
+sys.exit(0 if not failed else 1)
 PY
 report=${PIPESTATUS[0]}
 
