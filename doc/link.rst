@@ -779,7 +779,7 @@ the top-level testbench, which you run with ``tb/top/run.sh``.
        ``LOAD_NUMBER`` then reads 0, and after the reload all 24 records
        match
 
-.. list-table:: Top-level results, seed 1, on the working tree of 20 December 2026
+.. list-table:: Top-level results, seed 1, on the working tree over commit 0842b59
    :header-rows: 1
 
    * - Case
@@ -787,13 +787,17 @@ the top-level testbench, which you run with ``tb/top/run.sh``.
      - ``smem_chip``
    * - ``lost_reset_status``
      - pass
-     - fail, no STATUS frame within 400 us
+     - pass
    * - ``write_across_reset``
      - pass
      - pass
 
 The results come from ``tb/top/run.sh lost_reset_status write_across_reset``.
-``lost_reset_status`` fails on ``smem_chip`` because the link layer drops a
-frame with an old count without answering it, so the chip does not yet meet
-the rule above. The stub passes it only because it sends a STATUS frame of
-its own accord after 1,000 idle core cycles, which the rules do not ask for.
+In ``lost_reset_status`` on ``smem_chip`` the host saw the new count after
+three frames sent under the old one, 6.9 us after the cable was plugged in,
+because the link layer answers each frame that it drops for its count with a
+STATUS frame. On the working tree of 20 December 2026 ``smem_chip`` failed
+this case with no STATUS frame within 400 us, because the link layer then
+dropped such a frame without an answer. The stub still drops it silently and
+passes only because it sends a STATUS frame of its own accord after 1,000
+idle core cycles, which the rules do not ask for.

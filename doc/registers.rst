@@ -126,7 +126,8 @@ Reorder high-water mark
      - ``HELD_PEAK``
      - 0
      - the largest number of match words held in the reorder RAM since the
-       last core reset, 0 to 1,024, in bits 10:0
+       last core reset, 0 to 4,096 (``REORDER_WORDS``), in bits 12:0. Bits
+       31:13 read 0
 
 ``HELD_PEAK`` is read-only and never wraps. The maximum is taken on the core
 clock from the reorder's ``held_words``, so a peak that lasts a single core

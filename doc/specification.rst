@@ -471,7 +471,8 @@ zero.
    * - 0x0100 to 0x01FF
      - counters
      - RO
-     - event counters, listed in the interface document
+     - event counters and ``HELD_PEAK``, listed in the Register Block
+       document under Event counters and Reorder high-water mark
 
 The index registers can be written only while no read is queued or in
 flight. A write at any other time is ignored.

@@ -14,9 +14,10 @@ namespace {
 // A priority step waits for the line in service, the channel's credited lines and the priority
 // misses ahead of it.
 constexpr double kHeadStepNs = 2000;
-// The reorder RAM holds 1,024 match words. A read is copied in only when it fits whole, so the
+// The reorder RAM holds 4,096 match words. A read is copied in only when it fits whole, so the
 // high-water mark of a full RAM can stay a few reads short of it.
-constexpr uint32_t kReorderFilled = 768;
+constexpr uint32_t kReorderWords = 4096;
+constexpr uint32_t kReorderFilled = kReorderWords * 3 / 4;
 // A PHY that writes every other clk_usb cycle carries 200 MB/s. With trace streaming the busiest
 // 100 us must beat that by a tenth, which only the path that writes at every edge can.
 constexpr double kUpstreamMBps = 220;
@@ -30,7 +31,7 @@ bool run_head_read(const RunOptions& run) {
   if (!unreachable) plant(bench, run.plant);
   const double step_limit = unreachable ? 500 : kHeadStepNs;
   const size_t behind_limit = unreachable ? 400 : 48;
-  const uint32_t held_limit = unreachable ? 1025 : kReorderFilled;
+  const uint32_t held_limit = unreachable ? kReorderWords + 1 : kReorderFilled;
   const double rate_limit = unreachable ? 401 : 350;
   const CaseFiles files = load_case(run, "head", 0x5C1601);
   smem::SearchStats stats;

@@ -15,6 +15,7 @@ namespace {
 constexpr uint64_t kCoreCycleFs = 20 * kFemtoPerNano;
 constexpr uint32_t kIdleSampleCycles = 2048;
 constexpr uint32_t kContexts = 48;
+constexpr uint64_t kReorderWords = 4096;
 
 enum class Access { read_only, read_write, write_only };
 
@@ -434,14 +435,14 @@ bool run_counters(const RunOptions& run) {
   expect_growth(session, before, after, kClockLosses, 0, "cable pulls");
 
   // The long read holds back the records behind it, so the reorder RAM must have held match
-  // words. It holds 1,024, and the batch has no more than its records.
+  // words. It holds 4,096, and the batch has no more than its records.
   uint32_t peak = 0;
   if (!session.read(kRegHeldPeak, peak)) return false;
   uint64_t record_words = 0;
   for (const TestRead& read : reads) record_words += 2 + 4 * read.expected.matches.size();
   std::printf("  %-16s %10u   above 0, at most %llu\n", "HELD_PEAK", peak,
-              (unsigned long long)std::min<uint64_t>(1024, record_words));
-  check(session, peak > 0 && peak <= std::min<uint64_t>(1024, record_words),
+              (unsigned long long)std::min(kReorderWords, record_words));
+  check(session, peak > 0 && peak <= std::min(kReorderWords, record_words),
         "HELD_PEAK reads " + std::to_string(peak) + " after a batch of " + std::to_string(record_words) +
             " record words");
 
