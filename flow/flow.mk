@@ -41,7 +41,7 @@ pnr_inputs = -o $(call pnr_run,$(1))/$(FLOW_TOP).config -o $(call pnr_run,$(1))/
              TOP=$(FLOW_TOP) $(FLOW_BUILD)/$(FLOW_TOP).json $(FLOW_LPF) flow/pnr.sh flow/pinplan.py \
              flow/crossings.py flow/timing.py -t nextpnr-ecp5
 pnr_files  = pnr.sha256 pnr.log report.json timing.txt timing.json crossings.txt $(FLOW_TOP).config \
-             $(FLOW_TOP).bit
+             $(FLOW_TOP).bit $(FLOW_TOP).sdf routed.json
 pnr_seed   = flow/stamp.sh $(call pnr_stamp,$(1)) $(call pnr_inputs,$(1)) \
              && cat $(call pnr_run,$(1))/timing.txt $(call pnr_run,$(1))/crossings.txt \
              || { rm -f $(addprefix $(call pnr_run,$(1))/,$(pnr_files)) && $(FLOW_ENV) SEED=$(1) flow/pnr.sh \
@@ -109,6 +109,23 @@ pins-check:
 # Plant a pin moved within its own bank and check that pins-check catches it
 pins-fault:
 	python3 tools/pins_fault.py --lpf $(FLOW_LPF) --build $(FLOW_BUILD)/pins_fault
+
+# Placement picture of a routed seed, coloured by unit
+.PHONY: placement-picture
+
+placement-picture:
+	mkdir -p $(FLOW_BUILD)/placement
+	python3 tools/placement_png.py $(call pnr_run,$(SEED))/routed.json $(FLOW_BUILD)/placement/placement.png
+
+# External interface budgets from the routed delays of a seed
+.PHONY: io-budget
+
+IO_BUDGET_ARGS ?=
+
+io-budget:
+	@status=0; python3 flow/io_budget.py --sdf $(call pnr_run,$(SEED))/$(FLOW_TOP).sdf \
+	  --netlist $(call pnr_run,$(SEED))/routed.json $(IO_BUDGET_ARGS) > $(call pnr_run,$(SEED))/io_budget.txt 2>&1 \
+	  || status=$$?; cat $(call pnr_run,$(SEED))/io_budget.txt; exit $$status
 
 # Top-level smoke case on the gate-level netlist of smem_chip
 .PHONY: netlist-smoke

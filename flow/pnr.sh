@@ -10,7 +10,7 @@ RUN=$BUILD/seed$SEED
 mkdir -p "$RUN"
 
 # Remove the last run's results, so that a run stopped early is never judged on them
-rm -f "$RUN/pnr.log" "$RUN/report.json" "$RUN/timing.txt" "$RUN/timing.json" "$RUN/crossings.txt" "$RUN/$TOP.config"
+rm -f "$RUN/pnr.log" "$RUN/report.json" "$RUN/$TOP.sdf" "$RUN/routed.json" "$RUN/timing.txt" "$RUN/timing.json" "$RUN/crossings.txt" "$RUN/$TOP.config"
 
 # Check the pins again, as pnr can run without pack
 python3 flow/pinplan.py check --netlist "$BUILD/$TOP.json" --top "$TOP" --lpf "$LPF"
@@ -23,6 +23,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$BUILD/$TOP.json" --lpf "$LPF" \
   --placer static --seed "$SEED" --threads 1 \
   --report "$RUN/report.json" --detailed-timing-report \
+  --sdf "$RUN/$TOP.sdf" --write "$RUN/routed.json" \
   --textcfg "$RUN/$TOP.config" --log "$RUN/pnr.log" --quiet \
   || nextpnr_status=$?
 

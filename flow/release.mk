@@ -5,6 +5,7 @@ RELEASE_RUNS    ?= runs/release
 RELEASE_SEEDS   ?= 1 2 3 4
 RELEASE_JOBS    ?= 4
 RELEASE_TIMEOUT ?= 4h
+RELEASE_CHAINS  ?= 3
 RELEASE_ROOT    ?= $(abspath $(or $(BUILD),build))/release
 RELEASE_TREE    ?= $(RELEASE_ROOT)/checkout
 RELEASE_LOGS    ?= $(RELEASE_ROOT)/logs
@@ -38,8 +39,9 @@ STAGE = tools/release_stage.sh
 wait_stage = mkdir -p $(RELEASE_LOGS) && echo "waiting: $(2)" > $(RELEASE_LOGS)/$(1).status \
              && echo "release: $(1) waiting, $(2)"
 
-.PHONY: release release-stages release-lint release-units release-model-full release-implement \
-        release-pnr release-bit release-picture placement-picture release-ooc release-top-full \
+.PHONY: release release-stages release-chain-implement release-chain-tests release-crossings-fault \
+        release-io-budget release-netlist release-lint release-units release-model-full release-implement \
+        release-pnr release-bit release-ooc release-top-full \
         release-fourstate release-coverage
 
 # Lay out a fresh copy of the source, build every result there and copy the
@@ -63,14 +65,23 @@ else
 	@echo "commit $$(git rev-parse $(RELEASE_SOURCE))" > $(RELEASE_LOGS)/source.txt
 endif
 	@cat $(RELEASE_LOGS)/source.txt
-	-@$(MAKE) -C $(RELEASE_TREE) --no-print-directory -j1 BUILD=$(RELEASE_ROOT)/build \
+	-@$(MAKE) -C $(RELEASE_TREE) --no-print-directory -j$(RELEASE_CHAINS) BUILD=$(RELEASE_ROOT)/build \
 	  FLOW_BUILD=$(RELEASE_ROOT)/build/flow RELEASE_LOGS=$(RELEASE_LOGS) release-stages
 	@python3 $(RELEASE_TREE)/tools/release_report.py --logs $(RELEASE_LOGS) \
 	  --flow $(RELEASE_ROOT)/build/flow --runs $(RELEASE_RUNS) --seeds "$(RELEASE_SEEDS)" \
 	  --committed-seed $(SEED) --units "$(foreach entry,$(RELEASE_OOC),$(call ooc_unit,$(entry)))"
 
-release-stages: release-lint release-units release-model-full release-implement release-ooc \
-                release-top-full release-fourstate release-coverage
+# The implementation, the unit timing and the tests run as three chains side
+# by side, and each chain runs its stages one after another.
+release-stages: release-chain-implement release-ooc release-chain-tests
+
+release-chain-implement:
+	@$(MAKE) --no-print-directory -j1 release-implement
+	@$(MAKE) --no-print-directory -j1 release-crossings-fault release-io-budget
+
+release-chain-tests:
+	@$(MAKE) --no-print-directory -j1 release-lint release-units release-model-full \
+	  release-top-full release-fourstate release-coverage release-netlist
 
 # Lint and unit testbenches
 release-lint:
@@ -94,12 +105,12 @@ ifeq ($(FULL_DESIGN),)
 	  $(call wait_stage,$(stage),$(FLOW_TOP) is not in $(FLOW_FILES));)
 else
 	@$(STAGE) synth $(RELEASE_LOGS) $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory synth
-	@$(MAKE) --no-print-directory -j$(RELEASE_JOBS) $(addprefix release-seed-,$(RELEASE_SEEDS)) \
-	  release-picture
+	@$(MAKE) --no-print-directory -j$(RELEASE_JOBS) $(addprefix release-seed-,$(RELEASE_SEEDS))
 	@if grep -q '^passed' $(RELEASE_LOGS)/seed$(SEED).status; then \
 	  $(STAGE) bitstream $(RELEASE_LOGS) $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory release-bit; \
-	else echo "failed, seed $(SEED) did not pass" > $(RELEASE_LOGS)/bitstream.status; \
-	  echo "release: bitstream failed, seed $(SEED) did not pass"; fi
+	  $(STAGE) picture $(RELEASE_LOGS) $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory placement-picture; \
+	else for stage in bitstream picture; do echo "failed, seed $(SEED) did not pass" > $(RELEASE_LOGS)/$$stage.status; \
+	  echo "release: $$stage failed, seed $(SEED) did not pass"; done; fi
 endif
 
 release-seed-%:
@@ -111,21 +122,24 @@ release-pnr:
 release-bit:
 	$(FLOW_ENV) flow/bit.sh
 
-release-picture:
-	@STAMP_INPUTS="-o $(FLOW_BUILD)/placement/placement.png SEED=$(SEED) $(FLOW_BUILD)/$(FLOW_TOP).json \
-	  $(FLOW_LPF) tools/placement_png.py -t nextpnr-ecp5" \
-	  $(STAGE) picture $(RELEASE_LOGS) $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory placement-picture
+# Crossing check on a planted broken bound, and the external interface budgets
+release-crossings-fault:
+	@if [ -f $(call pnr_run,$(SEED))/report.json ]; then \
+	  $(STAGE) crossings-fault $(RELEASE_LOGS) $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory crossings-fault; \
+	else echo "failed, seed $(SEED) left no routed report" > $(RELEASE_LOGS)/crossings-fault.status; fi
 
-# The placement of the committed seed is repeated without routing, because
-# pnr.sh writes no picture. The placer is deterministic for one seed and thread.
-placement-picture:
-	mkdir -p $(FLOW_BUILD)/placement
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-	  --json $(FLOW_BUILD)/$(FLOW_TOP).json --lpf $(FLOW_LPF) \
-	  --placer static --seed $(SEED) --threads 1 --no-route \
-	  --placed-svg $(FLOW_BUILD)/placement/placed.svg --log $(FLOW_BUILD)/placement/place.log --quiet
-	python3 tools/placement_png.py $(FLOW_BUILD)/placement/placed.svg $(FLOW_BUILD)/placement/placement.png
-	rm -f $(FLOW_BUILD)/placement/placed.svg
+release-io-budget:
+	@if [ -f $(call pnr_run,$(SEED))/$(FLOW_TOP).sdf ]; then \
+	  $(STAGE) io-budget $(RELEASE_LOGS) $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory io-budget; \
+	else echo "failed, seed $(SEED) left no delay file" > $(RELEASE_LOGS)/io-budget.status; fi
+
+# Netlist smoke test
+release-netlist:
+ifeq ($(CHIP_DESIGN)$(TOP_TB),)
+	@$(call wait_stage,netlist,tb/top/run.sh and smem_chip in $(FLOW_FILES) do not exist yet)
+else
+	@$(STAGE) netlist $(RELEASE_LOGS) $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory netlist-smoke
+endif
 
 # Out-of-context timing of each unit
 release-ooc:

@@ -58,7 +58,8 @@ def main():
     # Stage verdicts
     statuses = {path.stem: read(path).strip() for path in sorted(logs.glob("*.status"))}
     source = read(logs / "source.txt").strip() or "unknown source"
-    expected = ["lint", "model-full", "synth", "bitstream", "picture", "top-full", "fourstate", "coverage"]
+    expected = ["lint", "model-full", "synth", "bitstream", "picture", "top-full", "fourstate", "coverage",
+                "netlist", "crossings-fault", "io-budget"]
     expected += [f"seed{seed}" for seed in seeds] + [f"ooc-{unit}" for unit in arguments.units.split()]
     for name in expected:
         statuses.setdefault(name, "failed, did not run")
@@ -146,7 +147,8 @@ def main():
         ooc.append(f"{unit}: {statuses[stage]}")
         ooc += [f"  {line.replace('ooc: ', '').strip()}" for line in figures]
     excerpts["ooc.txt"] = ooc
-    for name, count in (("model-full", 30), ("top-full", 30), ("fourstate", 20), ("coverage", 40)):
+    for name, count in (("model-full", 30), ("top-full", 30), ("fourstate", 20), ("coverage", 40),
+                        ("netlist", 20), ("crossings-fault", 12), ("io-budget", 60)):
         if read(logs / f"{name}.log"):
             lines = [line for line in read(logs / f"{name}.log").splitlines()
                      if not line.startswith(("make", "g++ ", "ar ", "rm ", "stamp:"))]
