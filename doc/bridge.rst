@@ -35,7 +35,8 @@ the testbench's bridge model both implement it.
      - write strobe
    * - ``usb_reset_n``
      - out
-     - bridge reset, held high after configuration
+     - bridge reset, low while the reset button is pressed and until the
+       second ``clk_osc`` edge after it is released or after configuration
    * - ``usb_wakeup_n``, ``usb_gpio[1:0]``
      - inout
      - unused, driven high by pull-ups
@@ -182,8 +183,9 @@ Timing budget
 The bridge clock reaches the I/O cell registers through the pin's input
 buffer and the primary clock network. The bridge figures are assumed until
 the part is chosen, the I/O cell and buffer figures are those of the Trellis
-timing database for speed grade 8, which nextpnr uses, and the board figures
-are assumed. None is measured.
+timing database for speed grade 8, which nextpnr uses, the routing figures
+come from nextpnr's routed design, and the board figures are assumed. None
+is measured on a board.
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +226,12 @@ are assumed. None is measured.
    * - board trace t_b, one way, clock and data matched
      - 0.25 to 0.75 ns
      - assumed
-   * - primary clock network, input buffer to I/O cell clock, g
-     - not known
-     - not reported by nextpnr
+   * - routing from a data input buffer to its capture register
+     - 0.05 ns
+     - nextpnr, routed
+   * - clock network, input buffer to I/O cell clock, g
+     - 0.25 ns or more, no upper bound
+     - nextpnr, routed (buffer to clock buffer 0.25 ns, primary network 0)
 
 The clock and data traces are matched, so the board delay cancels on the
 inputs and counts twice on the outputs. Every rule is taken at the pins of
@@ -240,33 +245,47 @@ the bridge and at the I/O cell registers:
      - Margin
      - Limit on g
    * - capture setup
-     - t_co + t_ib,max + t_su ≤ T + t_ib,min + g
-     - 2.63 ns + g
+     - t_co + t_ib,max + 0.05 ns + t_su ≤ T + t_ib,min + g
+     - 2.58 ns + g
      - none
    * - capture hold
-     - t_oh + t_ib,min ≥ t_ib,max + g + t_h
-     - 0.69 ns − g
-     - g ≤ 0.69 ns
+     - t_oh + t_ib,min + 0.05 ns ≥ t_ib,max + g + t_h
+     - 0.74 ns − g
+     - g ≤ 0.74 ns
    * - data and strobe setup at the bridge
      - 2 t_b,max + t_ib,max + g + 1.018 ns + 2.193 ns + t_su,b ≤ T
      - 2.32 ns − g
      - g ≤ 2.32 ns
    * - enable setup at the bridge, first word of a burst
      - 2 t_b,max + t_ib,max + g + 0.763 ns + 2.542 ns + t_su,b ≤ T
-     - 2.22 ns − g
-     - g ≤ 2.22 ns
+     - 2.23 ns − g
+     - g ≤ 2.23 ns
    * - data and strobe hold at the bridge
      - 2 t_b,min + t_ib,min + g + 1.018 ns + 1.819 ns ≥ t_h,b
      - 3.76 ns + g
      - none
 
-The interface therefore closes only while g stays below 0.69 ns. The
+``make io-budget`` (``flow/io_budget.py``) works these rules out from the
+routed design of a seed, after checking that every bridge pin has its
+registers in its I/O cell. The routed design bounds g from below only.
+nextpnr routes the bridge clock from its input buffer to a clock buffer in
+0.25 ns and gives the primary clock network no delay, and the Trellis
+database has no figure for it either. The capture hold margin is therefore
+at most 0.49 ns, and the three rules that lose margin with g stay undecided.
+``make io-budget`` fails for that reason until you give an upper bound of g
+with ``IO_BUDGET_ARGS="--clock-network G"``. With G = 0.5 ns every rule
+passes, and with G = 1.0 ns the capture hold fails (runs of the tool on seed
+1 of commit 0842b59).
+
+The interface therefore closes only while g stays below 0.74 ns. The
 capture hold sets that limit, because a late clock at the capture register
 meets data that the bridge holds for only 1.0 ns. You must take g from the
 device data sheet or measure it before you rely on the bridge at full rate.
-If it is larger, delay the captures in their I/O cells (a fixed input delay
-of about 2 ns leaves both capture rules positive for g up to 2.6 ns), or
-clock the PHY from a PLL that cancels the clock network delay.
+If it is larger, delay the captures in their I/O cells with a fixed input
+delay, or clock the PHY from a PLL that cancels the clock network delay.
+Neither is done, because the input delay has no figure in the Trellis
+database either, and a PLL on the bridge clock would lose lock on every
+cable pull.
 
 Inside the FPGA, nextpnr times every path into and out of the pin registers
 against the 10 ns period. The check below reports the worst of them.

@@ -448,410 +448,57 @@ figures are assumed.
      - 0.5 ns
      - assumed, as in the crossing check
 
-These give t_cmd = 2.84 to 3.21 ns, t_clk = 2.56 to 2.94 ns and
-t_round = 3.98 to 5.41 ns (4.69 ns nominal). With φ = 4 ns and
-``READ_LATENCY`` 5 the rules leave these margins:
+These give t_cmd = 2.84 to 3.21 ns, t_clk = 2.56 to 2.94 ns and t_round
+= 3.98 to 5.41 ns before routing. In the routed design each DQ input adds
+0.05 ns between its buffer and its capture register, so t_round is 4.03 to
+5.46 ns. Both PLL outputs reach their I/O cells 0.15 ns after the PLL as
+routed, which adds nothing to t_skew, but nextpnr gives the primary clock
+network no delay of its own, so the assumed 0.5 ns stays.
+
+``make io-budget`` (``flow/io_budget.py``) works these rules out for every
+pin of both channels from the routed design of a seed. It checks that every
+SDRAM pin has its registers in its I/O cell, reads φ from the PLL's
+parameters and ``READ_LATENCY`` from the RTL, takes the I/O cell and buffer
+figures from the Trellis database and the routed delays from nextpnr's delay
+file, and fails on a negative margin. With φ = 3.5 ns and ``READ_LATENCY`` 5
+the release run reports these margins, equal for both channels:
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - Margin
+     - Margin, φ = 4 ns
+     - Margin, φ = 3.5 ns
    * - command setup at the SDRAM
      - 1.35 ns
-   * - command hold at the SDRAM
+     - 0.85 ns
+   * - command and write data hold at the SDRAM
      - 2.60 ns
+     - 3.10 ns
    * - first write word setup, with its enable turned on at the same edge
      - 1.25 ns
+     - 0.75 ns
    * - read capture, setup
-     - 0.38 ns
+     - 0.33 ns
+     - 0.83 ns
    * - read capture, hold
-     - 1.72 ns
+     - 1.77 ns
+     - 1.27 ns
    * - capture to clk_mem, routed (iocells.sh, seeds 1 to 4)
      - setup 2.86 ns, hold 1.08 ns or more
+     - not run again
 
-The command rules allow φ between 2.65 and 6.60 ns. For ``READ_LATENCY`` 5
-the read rules need φ + t_round between 6.26 and 9.78 ns, which for the
-round trip above allows φ between 2.28 and 4.38 ns. φ = 4 ns, the clock
-plan's value, lies inside both ranges. 3.5 ns (``CLKOS2_CPHASE`` 5,
-``CLKOS2_FPHASE`` 6) would balance the smallest margins at about 0.85 ns,
-but the board figures are assumed, so φ stays at 4 ns until the round trip
-has been measured on the board. For another round trip, choose
-``READ_LATENCY`` and φ so that φ + t_round lies between
-8 ns × ``READ_LATENCY`` − 33.74 ns and 8 ns × ``READ_LATENCY`` − 30.22 ns,
-with φ inside the command range.
-
-The capture register stays on the rising edge. nextpnr times an I/O cell
-register with an inverted clock as if it were not inverted, so a
-falling-edge capture would leave its half-cycle transfer into clk_mem
-unchecked by nextpnr. A trial build with the capture on the falling edge
-missed that 4 ns transfer by 0.85 ns on seed 1, and ``iocells.sh`` now
-rejects an inverted capture clock.
-
-Bus efficiency
---------------
-
-For random lines the schedule gives the following rates.
-
-#. A line occupies the bus for 16 cycles. While a read for another bank is
-   queued, lines start 16 cycles apart and the bus is never idle.
-#. Each refresh idles the bus for 15 cycles (the last word of a line is in
-   cycle 21, AUTO REFRESH in 22, the next ACTIVE in 31 and its first word in
-   37 instead of 22). At one refresh every 937 cycles this costs 1.6%.
-#. A line followed only by a line in its own bank costs 6 more cycles. With up
-   to 16 queued reads this is rare at full load and is neglected.
-#. The SDRAM side can therefore sustain 98.4% of 500 MB/s, or 492 MB/s.
-#. The core reads one 64-bit beat per core cycle, 8 beats a line at 50 MHz,
-   which is a line every 20 memory cycles or 400 MB/s.
-
-The channel achieves the smaller figure, 400 MB/s, which is 80% bus
-efficiency and a line every 20 memory cycles, against the target of 70%
-(350 MB/s, a line every 22.9 cycles). The testbench measures it as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Result
-   * - 8000 random reads over 64 MB, response port always ready
-     - 400.0 MB/s, bus busy 80.0%
-   * - 4000 random reads with 24 in flight
-     - 400.0 MB/s, mean latency 3.82 us
-   * - single reads on an idle channel
-     - 0.46 us from request taken to last beat
-
-With 24 lines in flight the latency is set by the core's drain rate (24 lines
-at 6.25 million lines a second is 3.84 us), not by the SDRAM.
-
-Verification
-------------
-
-The unit testbench in ``tb/channel`` runs in Verilator. Its own behavioural
-SDRAM (``sdram_model.sv``) holds data and checks every figure in the timing
-budget, the bank state of each command, burst interruption, bus turnaround
-(the FPGA must not drive within one cycle of a read word), the power-up wait,
-the initialization sequence and mode register, and the gap between
-refreshes. It runs on the forwarded clock and models the nominal round trip
-of 4.7 ns. Each read word becomes valid tAC + 4.7 ns after the edge before
-its CAS edge and turns to junk tOH + 4.7 ns after its CAS edge, so a wrong
-capture edge or read latency corrupts the data. The top-level testbench has
-its own SDRAM model, written separately from the specification.
-
-.. code-block:: sh
-
-   tb/channel/run.sh            # builds into build/channel, seed 1
-   SEED=7 tb/channel/run.sh     # another seed
-   BUILD=/tmp/channel tb/channel/run.sh
-
-The script lints ``rtl/mem`` with ``-Wall``, builds, and runs in about 20
-seconds. It prints each phase and ends with "N passed, N failed", and it
-exits non-zero on any failure or error. Every phase also checks that no port
-is active while ``ready`` is low, that ``queue_level`` is 0 exactly when
-``idle`` is high, that no response entry is written into a full FIFO, that
-the 32 data enables always agree, and that every beat carries the right
-data and an outstanding id.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Phase
-     - What it checks
-     - Result (seed 1)
-   * - power-up
-     - no request taken during the 400-cycle wait and initialization, a
-       request held from the start is taken in the first cycle of ``ready``
-     - pass, latency 0.46 us
-   * - write and read back
-     - 513 writes, then 1151 reads with data and ids checked, out-of-order
-       returns, one ``line_event`` per line
-     - pass, 763 out of order
-   * - random traffic
-     - 15% writes, half of them followed at once by a read of the same
-       line, 30% response stalls, 20% request gaps
-     - pass, 2312 out of order
-   * - response back-pressure
-     - response port held for 4000 cycles while reads keep coming
-     - pass, 111 outstanding, ``queue_level`` 31
-   * - request port
-     - reads taken on consecutive cycles, write requests and beats taken on
-       consecutive cycles, then ``req_ready`` falling and rising while
-       ``ready`` stays high as the request FIFO fills behind a held response
-       port. In every phase, no port is ready while either reset is asserted
-     - pass, runs of 49 reads and 78 write transfers, 479 cycles refused,
-       22 refusals ended by a take
-   * - channel re-initialization
-     - ``reinit`` in mid-traffic, ``ready`` low in the next cycle, one SDRAM
-       re-initialization, first-cycle access returns correct data
-     - pass
-   * - core reset
-     - core reset in a write burst, masked words, no re-initialization,
-       first-cycle access
-     - pass, 4 words masked
-   * - mem reset
-     - ``mem_reset_n`` in mid-traffic, full power-up and initialization,
-       first-cycle access
-     - pass
-   * - bandwidth
-     - at least 350 MB/s on random lines, also with 24 in flight
-     - pass, 400.0 MB/s
-   * - refresh
-     - over the whole run, every gap at most 976 cycles
-     - pass, 565 refreshes, longest gap 958
-
-The script then runs ``tb/channel/fourstate_channel.sv`` in Icarus Verilog
-13. It holds both resets for 20 core cycles, releases them, and sends eight
-reads against a data bus that reads back zero. It fails when a control
-output of the channel (the ready, valid and event outputs, ``queue_level``
-and the SDRAM command, mask and enable pins) is X or Z after the resets
-were applied, or when a read does not return its eight beats. It passed,
-with 64 beats for 8 reads.
-
-Seeds 1 to 6 all gave 10 passed, 0 failed. Each of the faults below was
-planted in a copy of the sources, and the testbench failed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Planted fault
-     - Caught by
-   * - tRCD of 2 cycles
-     - model: tRCD, 8 phases fail
-   * - ``REFRESH_CYCLES`` of 975
-     - model: no refresh for 977 cycles
-   * - ``READ_LATENCY`` of 4
-     - data mismatch in every read phase
-   * - reservation undercounted in the room check
-     - response written into a full FIFO
-   * - ``reinit`` not dropping ``ready``
-     - ready still high after the reset
-   * - write barrier removed
-     - random traffic and later phases stall and fail
-   * - round trip of 7 ns in the SDRAM model
-     - data mismatch, 8 phases fail
-   * - read expected one stage early (``READ_LATENCY`` stages)
-     - data mismatch, 8 phases fail
-   * - one data enable held high
-     - enables disagree, 6 phases fail
-   * - ``req_ready`` set without the skid buffer's room check
-     - data mismatch, 8 phases fail
-
-The last three were planted in the sources with the pin registers in the
-I/O cells.
-
-Synthesis and timing
---------------------
-
-The channel is timed alone with ``tb/channel/ooc.sh``, which runs yosys
-``synth_ecp5 -nowidelut`` and nextpnr-ecp5 for the LFE5U-85F-8 in CABGA554
-out of context, with the static placer, clk_mem constrained at 167 MHz and
-clk_core at 67 MHz. Out of context the pin registers stay in the fabric. The
-script fails when a clock misses its target or is constrained below it, or
-when a core-to-mem crossing exceeds 8 ns.
-
-.. code-block:: sh
-
-   tb/channel/ooc.sh            # seed 1, into build/channel/ooc
-   SEED=2 BUILD=build/channel/seed2 tb/channel/ooc.sh
-
-A copy of the script with the clk_mem target raised to 260 MHz, and another
-with clk_mem constrained at 100 MHz, both failed as they should. A copy that
-kept the ``syn_useioff`` attribute stopped in nextpnr, because a unit without
-pads has no I/O cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Seed
-     - clk_mem Fmax
-     - clk_core Fmax
-     - worst core and mem crossing
-   * - 1
-     - 197.0 MHz
-     - 175.5 MHz
-     - 1.41 ns
-   * - 2
-     - 196.3 MHz
-     - 203.9 MHz
-     - 1.50 ns
-   * - 3
-     - 192.9 MHz
-     - 194.8 MHz
-     - 1.48 ns
-   * - 4
-     - 183.9 MHz
-     - 191.5 MHz
-     - 1.67 ns
-
-.. list-table::
-   :header-rows: 1
-
-   * - Resource
-     - Used
-   * - LUT4 sites (717 LUT4, 114 carry cells, LUT RAM)
-     - 1305
-   * - flip-flops (99 of them for the pin registers and their fabric stage)
-     - 972
-   * - LUT RAM blocks (request FIFO 32, bank queues 7)
-     - 39
-   * - EBRs (response FIFO)
-     - 2
-
-The table above was measured before the request port was registered. With
-the skid buffer in place, ``make ooc UNIT=smem_channel
-CLOCKS="clk_mem=167 clk_core=67"`` (seed 1, on the working tree of
-2026-12-20) gave the figures below. The run times the channel alone, so the
-path that the second place and route of the whole design missed, from
-``beats_left`` through ``req_ready`` into the cache, is not in it. With
-``req_ready`` leaving a flop, that path now starts at the flop.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - clk_mem Fmax
-     - 194.2 MHz
-   * - clk_core Fmax
-     - 196.2 MHz
-   * - LUT4, carry cells, flip-flops
-     - 724, 113, 977
-   * - LUT RAM (TRELLIS_DPR16X4), EBRs
-     - 55, 2
-
-The skid buffer adds 16 LUT RAM cells (two entries of 64 bits) and one
-cycle to every request, so a single read on an idle channel now takes
-0.46 us instead of 0.44 us.
-
-A place and route of the whole design (``make pnr SEED=1`` on the working
-tree of 2026-12-20, which also holds other units' changes since the second
-place and route) met every clock with no hold violation. clk_core reached
-72.07 MHz against 47.41 MHz in the second run, and its worst path (13.9 ns)
-now lies inside the cache, from the loader's ownership flag through the
-cache's credit check and send choice to its channel request registers. No
-path through a channel's ``req_ready`` is among the worst. Only seed 1 was
-run.
-
-The critical clk_mem path of seed 1 runs from the FIFO-live flag into the
-next-line register, five logic levels. The first placement reached only
-140 MHz. The launch decision, the bank choice, the room check and the
-write-word tracking were then each computed a cycle ahead, which is safe
-because lines start at least 16 cycles apart.
-
-I/O cells
----------
-
-``tb/channel/iocells.sh`` builds the real FPGA top, ``smem_top_fpga``, with
-the pins of ``constraints/smem.lpf``, around a test chip
-(``tb/channel/iocells_chip.sv``) that holds only the two channels. The
-chip drives the channels' core side from the bridge pins and folds their
-outputs back onto them, so that no channel input is constant. The script
-runs yosys ``synth_ecp5`` and nextpnr-ecp5 (pack, place and route), then
-``flow/crossings.py``, and checks:
-
-- in the synthesized netlist, that 240 flops carry ``syn_useioff`` and that
-  every SDRAM pad connects straight to its flops, which share clock, reset
-  and reset mode and have no clock enable,
-- in nextpnr's log, that 114 I/O logic cells were created (56 pins per
-  channel and the two forwarded clocks) without an error,
-- in the routed design, that every SDRAM pin has its output register, every
-  DQ pin also its enable and capture registers, in its own I/O cell, 240 in
-  all, clocked by clk_mem on the rising edge, with no marked flop left in
-  the fabric,
-- from nextpnr's report, that clk_mem meets 125 MHz, that the capture
-  transfer meets the capture-to-clk_mem rule, and that every path into a pin
-  register fits the clk_mem period.
-
-.. code-block:: sh
-
-   tb/channel/iocells.sh                    # seed 1, into build/channel/iocells
-   SEED=2 BUILD=build/channel/io2 tb/channel/iocells.sh
-
-The script prints each step and each check, and exits non-zero when any
-check fails or a tool stops. It runs in about 75 seconds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Seed
-     - Registers in I/O cells
-     - clk_mem Fmax
-     - Capture to clk_mem arrival
-     - Worst path into a pin register
-   * - 1
-     - 240
-     - 179.6 MHz
-     - 1.58 to 4.35 ns
-     - 4.16 ns
-   * - 2
-     - 240
-     - 180.8 MHz
-     - 1.99 to 3.52 ns
-     - 4.20 ns
-   * - 3
-     - 240
-     - 179.0 MHz
-     - 2.12 to 3.41 ns
-     - 3.91 ns
-   * - 4
-     - 240
-     - 180.0 MHz
-     - 2.07 to 3.39 ns
-     - 3.77 ns
-
-``flow/crossings.py`` passed on every seed. It lists only the core and mem
-crossings, because the capture register now runs on clk_mem. After the
-request port was registered, seed 1 was run again on the working tree of
-2026-12-20 and gave 240 registers in I/O cells, 184.4 MHz on clk_mem, a
-capture arrival of 1.91 to 3.44 ns and 4.46 ns as the worst path into a pin
-register. Seeds 2 to 4 were not run again.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Design (seed 1)
-     - Registers in I/O cells
-     - clk_mem Fmax
-     - Fabric flip-flops
-   * - pin registers in the fabric, capture on ``clk_mem_capture``
-     - 0 (2 I/O logic cells, the forwarded clocks)
-     - 190.8 MHz
-     - 1814
-   * - pin registers in the I/O cells, without the fabric stage
-     - 240
-     - 135.9 MHz
-     - not recorded
-   * - pin registers in the I/O cells, with the fabric stage
-     - 240
-     - 179.6 MHz
-     - 1771
-
-Without the fabric stage the mask logic and the route to the far mask pins
-shared one cycle. Seed 3 then missed 125 MHz (121.1 MHz), which is why the
-pin values are registered a cycle ahead. The first row's Fmax does not
-include the routes from the fabric to the pins, which nextpnr does not time.
-
-Each of the faults below was planted in a copy of the sources, and the
-script failed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Planted fault
-     - Caught by
-   * - capture register without ``syn_useioff``
-     - 176 marked flops, 0 capture registers in I/O cells
-   * - enable registers without ``keep``
-     - a pad net with other loads, and nextpnr fails to pack the merged flop
-   * - data register with a reset, enable register without
-     - flops of one pin that differ in reset, and nextpnr reports conflicting
-       resets
-   * - capture register on the falling edge
-     - capture clock mux ``INV``
-   * - one DQ pin missing from the LPF
-     - nextpnr stops on the unconstrained pin
-
-Limitations
------------
+The φ = 4 ns column is the report on seed 1 of the routed design of commit
+0842b59, the last with φ = 4 ns. The command rules allow φ between 2.65 and
+6.60 ns. For ``READ_LATENCY`` 5 the read rules need φ + t_round between
+6.26 and 9.78 ns, which for the routed round trip allows φ between 2.23 and
+4.32 ns. At 4 ns the read capture setup was the smallest margin at 0.33 ns.
+φ = 3.5 ns (``CLKOS2_CPHASE`` 5, ``CLKOS2_FPHASE`` 6) balances it against
+the first write word setup, and the smallest margin becomes 0.75 ns. The
+board figures are assumed, so set φ again once the round trip has been
+measured on the board. For another round trip, choose ``READ_LATENCY`` and φ
+so that φ + t_round lies between 8 ns × ``READ_LATENCY`` − 33.74 ns and
+8 ns × ``READ_LATENCY`` − 30.22 ns, with φ inside the command range.
 
 The unit testbench is two-state. The RTL elaborates under Icarus Verilog
 13 (``iverilog -g2012``), which only warns that it makes some processes
@@ -859,12 +506,13 @@ sensitive to whole vectors, but the testbench uses associative arrays and
 has not been run there, so no four-state run of the channel alone has been
 made. The testbench drives ``reinit`` and the core reset between clock
 edges. Driven at the edge, they raced with the flops in Verilator, and the
-``reinit`` pulse was seen by one process and missed by another. The I/O cell check uses
-a test chip, because the complete chip does not build yet, and must be
-repeated on the full design. The pin timing rules use the Trellis figures
-and assumed board figures, so φ and ``READ_LATENCY`` must be set again from
-the round trip measured on the board. nextpnr does not time the pads, so the
-margins at the SDRAM come from the table above and not from a report.
+``reinit`` pulse was seen by one process and missed by another. The I/O cell check of
+``iocells.sh`` uses a test chip, and ``make io-budget`` repeats the
+placement part of it on the whole design. The pin timing rules use the
+Trellis figures and assumed board figures, so φ and ``READ_LATENCY`` must be
+set again from the round trip measured on the board. nextpnr does not time
+the pads, so the margins at the SDRAM come from ``make io-budget`` and not
+from nextpnr's report.
 
 At configuration every I/O cell register starts at 0, so until clk_mem has
 run two edges in reset the DQ pins drive low and CKE is low. The SDRAM does

@@ -32,7 +32,7 @@ Clocks
      - both SDRAM controllers
    * - ``clk_mem_capture``
      - PLL ``CLKOS2``
-     - 125 MHz, 4 ns after ``clk_mem``
+     - 125 MHz, 3.5 ns after ``clk_mem``
      - forwarded SDRAM clocks
    * - ``clk_usb``
      - bridge clock pin
@@ -42,16 +42,20 @@ Clocks
 The PLL takes the oscillator undivided (``CLKI_DIV`` 1) and feeds back from
 ``CLKOP`` with ``CLKFB_DIV`` 2, so with ``CLKOP_DIV`` 10 its VCO runs at
 25 MHz x 2 x 10 = 500 MHz. ``CLKOS`` and ``CLKOS2`` divide by 4. ``CLKOS2`` is delayed
-by two more VCO cycles (``CLKOS2_CPHASE`` 6 against 4), which is 4 ns or
-180 degrees of ``clk_mem``. nextpnr derives the three output constraints from
+by one more VCO cycle and six eighths of one (``CLKOS2_CPHASE`` 5 and
+``CLKOS2_FPHASE`` 6 against 4 and 0), which is 3.5 ns or 157.5 degrees of
+``clk_mem``. nextpnr derives the three output constraints from
 the 25 MHz constraint on the oscillator pin.
 
 Both SDRAM clocks are forwarded from ``clk_mem_capture`` by ODDRX1F
 registers. Commands and write data leave on ``clk_mem``, so they reach the
-SDRAM about 4 ns before its clock edge and stay about 4 ns after it, less
-the difference between the command and clock output paths. With the assumed
-part figures of 1.5 ns input setup and 0.8 ns input hold, that difference may
-lie between -2.5 ns and +3.2 ns.
+SDRAM about 3.5 ns before its clock edge and stay about 4.5 ns after it. A
+command path slower than the clock path takes its difference off the setup
+time and adds it to the hold time. With the assumed part figures of 1.5 ns
+input setup and 0.8 ns input hold (channel document, Timing budget), the
+command path may therefore be up to 2.0 ns slower or 3.7 ns faster than the
+clock path, before the skew between the two PLL outputs. The channel
+document's timing budget works the margins out from the I/O cell delays.
 
 Resets
 ------
@@ -79,7 +83,8 @@ two edges of the domain clock.
      - aborts the batch. Reads in flight and unacknowledged results are
        discarded, and the link announces the reset so that you resubmit
    * - mem A, mem B
-     - PLL lock loss, with a reset synchronizer for each channel
+     - the reset button and PLL lock loss, with a reset synchronizer for
+       each channel
      - re-initializes the SDRAM. A channel re-initialization from the
        ``CHANNEL_CONTROL`` register is handled inside the channel through
        its ``reinit`` port
@@ -106,6 +111,228 @@ in the bridge pin document (FIFO Bridge Pins, Pins during and after reset).
 The link layer sees the usb reset as the
 ``usb_reset`` input of ``smem_link``, which is the sequencer's usb reset
 passed through a two-flop synchronizer into ``clk_core``.
+
+Each reset alone
+----------------
+
+The tables below give, for each reset that can come alone, how long it
+lasts, what the other domains see, what the pins do and what the first
+access after it does. The top-level case ``reset_domains`` applies each of
+them alone in mid-traffic, with both channels busy. It checks that no bridge
+transfer happens while the core or the usb domain is in reset, that no
+ACTIVE reaches a channel while the core is in reset or the channel is being
+re-initialized, that the first bridge transfer comes within 0.3 us of the
+LED that shows the end of the reset, and that the first ACTIVE after a
+re-initialization comes within 48 ``clk_mem`` cycles of its LOAD MODE
+REGISTER. The case runs outside CI, and the top-level testbench document
+records it as passing on seeds 1 and 2 (Top-Level Testbench, Limits).
+
+Power-on and the reset button
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Behaviour
+   * - Length
+     - The oscillator domain leaves reset at the second ``clk_osc`` edge
+       after the button is released, or after configuration. The mem
+       domains follow once the PLL has been locked for 64 ``clk_osc``
+       cycles, the core 16 cycles later, and the usb domain once the clock
+       monitor has seen 32 regular changes. In the four-state run below,
+       with the button released at 200 ns and the lock at 1 us, every
+       domain was out of reset at 5,475 ns.
+   * - Other domains
+     - Every domain is reset. This is the only reset that clears the link
+       layer's register stream and core-reset count.
+   * - Bridge pins
+     - ``usb_reset_n`` is low while the button is pressed, which holds the
+       bridge in reset. The strobes are high and the data and byte enables
+       released from the moment the usb reset is asserted.
+   * - SDRAM pins
+     - CKE low, COMMAND INHIBIT, DQM high and every DQ released from the
+       second ``clk_mem`` edge of the reset (channel document, Pin
+       registers). After the reset the controller keeps COMMAND INHIBIT for
+       25,000 ``clk_mem`` cycles (200 us) and then initializes the SDRAM.
+   * - LEDs
+     - All out, and LED 7 cleared. They light in the order of the domains
+       above.
+   * - First access after
+     - Once LEDs 2 and 3 are lit the link takes frames, and its first
+       upstream frame is a STATUS frame with flag bit 3 set and a count of
+       0. REG frames are executed. READS frames are refused until an index
+       is loaded, and INDEX frames until both channels are ready, which was
+       at 204,430 ns in the 250 us four-state run below. A channel takes a
+       request held at its port in the first cycle of ``ready`` (channel
+       unit testbench, power-up phase).
+
+Core reset
+~~~~~~~~~~
+
+This is the reset that a write of ``SOFT_RESET`` causes. A PLL lock loss
+causes it too, together with the mem resets (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Behaviour
+   * - Length
+     - The sequencer asserts the core reset two to three ``clk_osc`` cycles
+       after the write. The reset clears the request, which takes two
+       cycles to reach the sequencer again, and the reset is then held for
+       16 cycles and registered once more. It therefore lasts 19 ``clk_osc``
+       cycles (760 ns), and the reset synchronizer releases it two
+       ``clk_core`` edges later.
+   * - Other domains
+     - The mem domains are not reset. Each channel's core side is reset,
+       and its mem side stops taking requests, clears its queues, lets the
+       line on the pins finish and resets its FIFO halves. The channel then
+       comes back without re-initializing the SDRAM. Refresh keeps running
+       and the SDRAM keeps its contents. The usb domain is not reset either.
+       Its halves of the bridge FIFOs are held by the FIFO reset handshake
+       and their words are discarded, while words still in the bridge wait
+       there. The link layer keeps its register stream and steps its
+       core-reset count in the first cycle of the reset.
+   * - Bridge pins
+     - The strobes are high and the data and byte enables released from the
+       second ``usb_clk`` edge after the synchronized core reset falls,
+       until it ends.
+   * - SDRAM pins
+     - A line already on the pins goes on to its end. When a write burst
+       loses its data to the reset, every word from then on is masked by
+       DQM (channel document, Resets). No ACTIVE follows until the core is
+       out of reset, and the SDRAM is not re-initialized.
+   * - LEDs
+     - LED 2 goes out, and LEDs 4 and 5 while the channels' core sides are
+       down.
+   * - First access after
+     - The link sends a STATUS frame with flag bit 3 and the new count.
+       Frames that waited in the bridge are then read, and those with the
+       old count are dropped, REG frames excepted. A word offered to the
+       link in the first cycle after the reset is taken in that cycle
+       (``tb_link`` first_cycle_after_reset), and at the pins the first
+       bridge transfer follows within 0.3 us of LED 2 lighting. The cache
+       holds new lookups in their lanes during its 512-cycle invalidation
+       walk (``cache_tb`` "core reset in mid-traffic"). A channel takes a
+       request held at its port in the first cycle of ``ready`` (channel
+       unit testbench, core reset phase). READS frames are refused until
+       you load the index again.
+
+PLL lock loss
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Behaviour
+   * - Length
+     - The core and both mem domains are in reset while the PLL is
+       unlocked and until it has been locked for 64 ``clk_osc`` cycles
+       (2.56 us) again. The mem resets then end, and the core reset 16
+       cycles later. The channels are ready only after the SDRAM power-up
+       wait of 200 us and the initialization that follows it.
+   * - Other domains
+     - As for a core reset, and both mem domains are reset as well. The
+       usb domain and the clock monitor run on, because ``clk_usb`` and
+       ``clk_osc`` do not come from the PLL.
+   * - Bridge pins
+     - As for a core reset.
+   * - SDRAM pins
+     - CKE low, COMMAND INHIBIT, DQM high and every DQ released from the
+       second ``clk_mem`` edge of the reset. Refresh stops, so the SDRAM
+       contents can no longer be relied on. After the reset the full
+       power-up wait and initialization run.
+   * - LEDs
+     - LEDs 1, 2, 4 and 5 go out.
+   * - First access after
+     - As for a core reset. INDEX frames are also refused until both
+       channels have finished their power-up and initialization.
+
+Channel re-initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of 1 to a bit of ``CHANNEL_CONTROL`` re-initializes that channel. No
+domain reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Behaviour
+   * - Length
+     - From the write until the channel's FIFO halves are released after
+       PRECHARGE ALL, eight AUTO REFRESH and LOAD MODE REGISTER. There is
+       no power-up wait.
+   * - Other domains
+     - The channel's ``ready`` falls in the cycle after the command. The
+       cache sends the misses that were out on it to the other channel, and
+       a load that is running fails. The other channel, the usb domain and
+       the sequencer see nothing.
+   * - Bridge pins
+     - Unchanged.
+   * - SDRAM pins
+     - The line on the pins goes on to its end. PRECHARGE ALL, eight AUTO
+       REFRESH and LOAD MODE REGISTER then follow, with NOP between them,
+       and CKE stays high. The SDRAM keeps its contents.
+   * - LEDs
+     - LED 4 or 5 goes out until the channel is ready again.
+   * - First access after
+     - A request held at the channel's port is taken in the first cycle of
+       ``ready``. Its ACTIVE came 38 ``clk_mem`` cycles after the LOAD MODE
+       REGISTER on the working tree of 20 December 2026 (Top-Level
+       Testbench, Reset checks), and ``reset_domains`` fails it beyond 48.
+       The channel unit testbench checks that this first access returns
+       correct data (channel re-initialization phase).
+
+Usb reset on a cable pull
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Behaviour
+   * - Length
+     - The clock monitor asserts the usb reset 64 ``clk_osc`` cycles
+       (2.56 us) after the last change of bit 4 of the usb counter, and
+       releases it after 32 regular changes once the clock is back (about
+       5.1 us). The reset synchronizer releases the domain two ``usb_clk``
+       edges later.
+   * - Other domains
+     - The link layer sees the usb reset through a two-flop synchronizer.
+       It drops a partly received downstream frame and removes its words
+       from the read queue, stops its transmitter and later restarts it at a
+       frame boundary. It keeps its sequence state, replay window and kept
+       register response, and a REG frame that is executing finishes. The
+       core halves of the bridge FIFOs are held by the FIFO reset
+       handshake. The core runs on, and records gather in the replay window
+       until it is full, after which packing and then the engines wait.
+       Trace words that cannot leave are counted in gap markers. The clock
+       monitor counts the loss in ``CLOCK_LOSSES``. The mem domains see
+       nothing.
+   * - Bridge pins
+     - Between the stop of ``usb_clk`` and the usb reset no edge arrives,
+       so every pin register keeps its value. From the moment the reset is
+       asserted the strobes are high and the data and byte enables
+       released, without a clock edge. ``usb_reset_n`` does not change.
+   * - SDRAM pins
+     - Unchanged.
+   * - LEDs
+     - LED 3 goes out and LED 7 lights.
+   * - First access after
+     - The strobes stay high for at least one ``usb_clk`` edge after the
+       reset ends, and the first bridge transfer follows within 0.3 us of
+       LED 3 lighting. The transmitter starts with a new frame (``tb_link``
+       cable_pull_upstream). You send RESUME and resend your
+       unacknowledged frames.
 
 Bridge clock monitor
 --------------------
@@ -151,8 +378,8 @@ reset of both sides:
    the write side held. The read side stays held while the write side is.
 3. Neither side becomes ready again until the other side has left its hold.
 
-Both pointers are therefore zero together before either side moves, and no
-reset is asserted asynchronously into a running domain. A side whose clock
+Both pointers are therefore zero together before either side moves, and the
+FIFO asserts no reset asynchronously into a running domain. A side whose clock
 has stopped holds its own logic still. The other side learns of the reset
 from the raw reset input, which its synchronizer samples, and waits until
 the stopped clock returns. Words accepted by one side during the two or
@@ -182,17 +409,18 @@ Clock crossings
      - ``smem_sync_bit``
      - the shorter period of the pair
    * - osc to core, mem and usb
-     - domain resets, core reset for the strobes
+     - domain resets, power-on reset of the link layer, core reset for the
+       strobes
      - ``smem_reset_sync``
      - the destination period
    * - osc to core
-     - usb reset (link down)
+     - usb reset (link down), clock-loss toggle for ``CLOCK_LOSSES``
      - ``smem_sync_bit``
      - 20 ns
    * - usb to osc
      - counter bit 4
      - ``smem_sync_bit``
-     - 40 ns
+     - 10 ns
    * - core to osc
      - soft reset request, channel ready
      - ``smem_sync_bit``
@@ -226,9 +454,9 @@ between them as well. It is stricter than one destination period for a
 single-bit synchronizer, and the same rule therefore covers both.
 
 The crossing check runs on every routed seed of ``make pnr-seeds``. On
-commit d454876 every clock pair was within its bound on all four seeds, the
-largest path on seed 1 being 3.61 ns from clk_core to usb_clk_in against
-10 ns (the third place and route run record).
+commit 125e5d3 every clock pair was within its bound on all four seeds, and
+the largest path on seed 1 was 5.00 ns from clk_core to usb_clk_in against
+its bound of 10 ns (the fourth place and route run record).
 
 Four-state run
 --------------

@@ -160,7 +160,7 @@ pin into an output, an output enable and an input.
      - bridge strobes
 
 The FPGA top forwards both SDRAM clocks from ``clk_mem_capture``, a PLL
-output 4 ns after ``clk_mem``, so the SDRAM samples commands and launches
+output 3.5 ns after ``clk_mem``, so the SDRAM samples commands and launches
 read data on that phase. ``clk_mem_capture`` and the SDRAM clocks do not
 enter ``smem_chip``.
 

@@ -53,8 +53,10 @@ module smem_top_fpga (
   // PLL
   //
   // VCO 500 MHz from 25 MHz (CLKFB_DIV 2 on CLKOP). CLKOS2 is CLKOS delayed
-  // by two VCO cycles (4 ns, 180 degrees) and clocks only the forwarded SDRAM
-  // clocks. The read data is captured in the DQ I/O cells on clk_mem.
+  // by one VCO cycle and six eighths (3.5 ns, 157.5 degrees) and clocks only
+  // the forwarded SDRAM clocks. The read data is captured in the DQ I/O cells
+  // on clk_mem. 3.5 ns balances the write enable setup and the read capture
+  // setup at the SDRAM pins.
   logic clk_core, clk_mem, clk_mem_capture, pll_locked;
 
   (* FREQUENCY_PIN_CLKI = "25" *)
@@ -85,8 +87,8 @@ module smem_top_fpga (
     .CLKOS_FPHASE    (0),
     .CLKOS2_ENABLE   ("ENABLED"),
     .CLKOS2_DIV      (4),
-    .CLKOS2_CPHASE   (6),
-    .CLKOS2_FPHASE   (0)
+    .CLKOS2_CPHASE   (5),
+    .CLKOS2_FPHASE   (6)
   ) u_pll (
     .CLKI        (osc_in),
     .CLKFB       (clk_core),
