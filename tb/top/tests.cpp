@@ -43,6 +43,8 @@ BenchOptions bench_options(const RunOptions& run) {
   BenchOptions options;
   options.chip = run.chip;
   options.seed = run.seed;
+  // Seed 1 keeps the bridge's flag-gap pattern of the CI set
+  options.bridge.seed = 6 + run.seed;
   options.quiet = run.quiet;
   options.trace_sdram = run.trace_sdram;
   if (run.capture_phase_ps >= 0) options.capture_phase_ps = uint64_t(run.capture_phase_ps);
