@@ -147,12 +147,16 @@ def main():
         ooc.append(f"{unit}: {statuses[stage]}")
         ooc += [f"  {line.replace('ooc: ', '').strip()}" for line in figures]
     excerpts["ooc.txt"] = ooc
+    rates = [line.strip() for line in read(flow.parent / "tb" / "chip.log").splitlines()
+             if re.search(r"MB/s|million steps|records equal|head for|high-water", line)]
     for name, count in (("model-full", 30), ("top-full", 30), ("fourstate", 20), ("coverage", 40),
                         ("netlist", 20), ("crossings-fault", 12), ("io-budget", 60)):
         if read(logs / f"{name}.log"):
             lines = [line for line in read(logs / f"{name}.log").splitlines()
                      if not line.startswith(("make", "g++ ", "ar ", "rm ", "stamp:"))]
             excerpts[f"{name.replace('-', '_')}.txt"] = [f"{name}: {statuses[name]}"] + tail("\n".join(lines), count)
+    if "top_full.txt" in excerpts:
+        excerpts["top_full.txt"] += ["", "Rates from the chip run"] + (rates or ["(no rate lines in the chip log)"])
 
     # Overall verdict
     # Seeds are judged together by the timing item, as one of them may fail
