@@ -11,7 +11,7 @@ was added. The LPF holds no ``LOCATE`` or ``REGION`` constraint for a unit.
 Placement
 ---------
 
-The picture ``runs/placement_seed1.png`` shows the placement of the
+The picture ``runs/release/placement.png`` shows the placement of the
 committed seed, coloured by unit, with the die's top edge (the bridge pins)
 at the top. ``make placement-picture SEED=n`` draws it from the routed
 design of seed n (``tools/placement_png.py``), and the script also prints
@@ -21,7 +21,8 @@ the few magenta tiles.
 
 The table gives the tiles that hold the middle 80% of each unit's cells, in
 columns from the left edge (0 to 126) and rows from the top edge (0 to 95),
-for seed 1 of the place and route of commit 0842b59. Cells are nextpnr's
+for seed 1 of the release run of commit 9f63dce (the same placement as
+seed 1 of commit 0842b59). Cells are nextpnr's
 cells, so LUTs, flip-flops, carry cells and RAMs count separately.
 
 .. list-table::
@@ -109,8 +110,9 @@ The units fall into these regions:
 What limits each clock
 ----------------------
 
-The release run record gives each clock's achieved frequency and its
-limiting path on every seed. The paths that limit clk_core run inside the
+The release run record gives each clock's achieved frequency on every
+seed, and the fourth place and route run record, whose results it repeats,
+gives the limiting paths. The paths that limit clk_core run inside the
 cache's selection stage and from the read queue's RAM output, both within
 the middle of the die, so a region constraint would not shorten them.
 

@@ -83,7 +83,6 @@ timing, and the bitstream of the full design.
 
 ## Placement picture
 
-The picture of this run's placement was replaced by that of the fourth run
-(`runs/placement_seed1.png`, `runs/pnr_fourth.md`), drawn the same way by
-`make placement-picture` (`tools/placement_png.py`) from nextpnr's placement
-SVG.
+The picture of this run's placement was replaced by later ones. The
+committed picture is now that of the release run (`runs/release/placement.png`,
+`runs/release-1.0.md`), coloured by unit.

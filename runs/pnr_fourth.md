@@ -59,7 +59,7 @@ from this routing.
 
 ## Placement picture
 
-`runs/placement_seed1.png` is the placement of seed 1, drawn by
-`make placement-picture` from a placement-only run with the same settings
-and seed, because the routing run writes no picture. Used logic sites are
-dark. It is not coloured by unit.
+The picture of this run, drawn from a placement-only run and not coloured
+by unit, was replaced by the release run's picture
+(`runs/release/placement.png`), which is coloured by unit and drawn from the
+routed design of the same seed.
