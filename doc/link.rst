@@ -798,6 +798,8 @@ three frames sent under the old one, 6.9 us after the cable was plugged in,
 because the link layer answers each frame that it drops for its count with a
 STATUS frame. On the working tree of 20 December 2026 ``smem_chip`` failed
 this case with no STATUS frame within 400 us, because the link layer then
-dropped such a frame without an answer. The stub still drops it silently and
-passes only because it sends a STATUS frame of its own accord after 1,000
-idle core cycles, which the rules do not ask for.
+dropped such a frame without an answer. The testbench's stand-in now
+answers such a frame with a STATUS frame as well, and no longer sends
+STATUS frames of its own accord after 1,000 idle core cycles, which the
+rules do not ask for. Every stand-in case passes with that change (27 of
+27, working tree over commit f0c6e9a).

@@ -472,7 +472,7 @@ void StubChip::transmit() {
   const bool changed = last_header_[0] != uint32_t(flags()) << 16 ||
                        last_header_[1] != uint16_t(data_expected_ - 1) ||
                        last_header_[2] != (uint32_t(uint16_t(register_expected_ - 1)) | uint32_t(credit()) << 16);
-  if (status_wanted_ || (changed && status_timer_ > 50) || status_timer_ > 1000) {
+  if (status_wanted_ || (changed && status_timer_ > 50)) {
     status_wanted_ = false;
     start_frame(smem::kFrameStatus, result_next_, {});
   }
@@ -519,10 +519,14 @@ void StubChip::receive_words() {
 
 void StubChip::take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack2,
                           const std::vector<uint32_t>& payload, bool good) {
-  // Drop a frame from before a core reset, except a register frame, whose stream runs on. Its
-  // acknowledgement names a result frame of the old window and is ignored.
+  // Drop a frame from before a core reset and answer it with STATUS, which carries the new
+  // count. A register frame is taken, because its stream runs on, and its acknowledgement names
+  // a result frame of the old window and is ignored.
   const bool current = (ack2 & 0xF) == reset_count_ || options_.ignore_reset_count;
-  if (!current && type != smem::kFrameRegister) return;
+  if (!current && type != smem::kFrameRegister) {
+    status_wanted_ = true;
+    return;
+  }
 
   // take the acknowledgement first
   if (current) {

@@ -532,25 +532,48 @@ bool run_lost_register_read(const RunOptions& run) {
   if (!session.bring_up()) return false;
   Host& host = bench.host;
   const uint32_t value = 0x0C6C6C6C;
+  const uint16_t losses_register = uint16_t(kRegCounters + kClockLosses);
   if (!session.write(kRegLoadNumber, value)) return false;
+  uint32_t losses_before = 0;
+  if (!session.read(losses_register, losses_before)) return false;
 
+  // Keep the response in the bridge, so that the pull loses it after the chip has executed the
+  // frame. CLOCK_LOSSES grows with the pull, so a frame executed again would read a larger count.
+  host.stall_upstream = true;
   const uint64_t sent = host.counts().frames_sent;
-  const int ticket = host.queue_registers({{false, kRegLoadNumber, 0}});
+  const size_t up_before = bench.bridge.up_words();
+  const int ticket = host.queue_registers({{false, kRegLoadNumber, 0}, {false, losses_register, 0}});
   if (!session.wait([&] { return host.counts().frames_sent > sent &&
                                  host.placed().back().type == smem::kFrameRegister &&
                                  bench.bridge.down_position() >= host.placed().back().end; },
                     200 * kMicro, "the chip to take the register frame"))
     return false;
-  bench.note("test: register frame taken, pulling the cable before its response");
+  if (!session.wait([&] { return bench.bridge.up_words() > up_before; }, 50 * kMicro,
+                    "the register response to reach the bridge"))
+    return false;
+  bench.sim.run_for(5 * kMicro);
+  bench.note("test: register response in the bridge, pulling the cable before the host reads it");
   bench.pull_cable();
   check(session, !host.register_done(ticket), "the response beat the cable pull, case not exercised");
   bench.sim.run_for(10 * kMicro);
+  host.stall_upstream = false;
   bench.plug_cable();
   if (!session.wait([&] { return host.register_done(ticket); }, 400 * kMicro, "the retried register read"))
     return false;
+
+  // The retry must be answered from the kept response, before the pull was counted
   const std::vector<uint32_t>& values = host.register_values(ticket);
-  check(session, values.size() == 1 && values[0] == value, "the retried read returned a wrong value");
+  check(session, values.size() == 2 && values[0] == value, "the retried read returned a wrong value");
+  check(session, values.size() == 2 && values[1] == losses_before,
+        "the retried frame was executed again: CLOCK_LOSSES reads " +
+            std::to_string(values.size() == 2 ? values[1] : 0) + ", " + std::to_string(losses_before) +
+            " before the pull");
   check(session, host.counts().register_resends >= 1, "the register frame was never retried");
+  uint32_t losses_after = 0;
+  if (!session.read(losses_register, losses_after)) return false;
+  check(session, losses_after == losses_before + 1,
+        "CLOCK_LOSSES reads " + std::to_string(losses_after) + " after the pull, " +
+            std::to_string(losses_before) + " before it");
   return session.passed();
 }
 

@@ -131,39 +131,34 @@ Each of these is open, with its reason.
    seen only in the channel's unit testbench. A channel reset alone reaches
    the channel's core side through synchronizers, so requests taken in the
    first three core cycles are dropped and reissued by the cache.
-7. The loopback stand-in sends STATUS unprompted after 1,000 idle cycles, so
-   `lost_reset_status` passes on it for a reason the specification does not
-   give. `c6_lost_register_read` waits only for the REG frame to leave the
-   bridge, so its retry may run afresh instead of being answered from the
-   kept response.
-8. Head-step figures of the full-size run are lower bounds (time as the
+7. Head-step figures of the full-size run are lower bounds (time as the
    head over the step count). Only `head_read` measures a head read's steps
    from the trace. The cache's no-starvation assertion is bounded in open
    lookup slots, not in cycles.
-9. Line coverage counts a line hit once. RTL assertions in the first 0.5 us
+8. Line coverage counts a line hit once. RTL assertions in the first 0.5 us
    after power-on are not counted, while the reset tree settles from random
    initial values (the release run's full-size case noted two reorder
    assertions at 0 us). The four-state run covers the idle chip only.
-10. At full size, k and l of each match are checked against the model only.
-    The independent checks (brute force, bwa) cover them on small cases and
-    start, end and count at full size.
-11. Trace triggers compare trace word bits 35:4, so payload bits 3:0 cannot
+9. At full size, k and l of each match are checked against the model only.
+   The independent checks (brute force, bwa) cover them on small cases and
+   start, end and count at full size.
+10. Trace triggers compare trace word bits 35:4, so payload bits 3:0 cannot
     take part in a trigger (the specification's register map), and a gap
     marker goes before the source's next word rather than being the very
     next word written (`doc/trace.rst`).
-12. Against the customer's estimates, the cache uses 6,599 logic cells out
+11. Against the customer's estimates, the cache uses 6,599 logic cells out
     of context (estimate 3,500) and the link layer 3,992 LUT4 since its
     upstream path was widened (3,000 for link, dispatch and loader), while
     the whole design uses 44,496 logic cells (estimate 45,500 LUTs) and 139
     EBRs (148). Nothing was padded or cut to match them.
-13. The cache's send candidate is picked from the channels' ready and credit
+12. The cache's send candidate is picked from the channels' ready and credit
     flags, not from their request registers. A forced candidate whose
     channel holds an untaken request is picked again every cycle, and the
     other channel gets nothing meanwhile. No test targets this case.
-14. No floorplan constraint is used (`doc/floorplan.rst`). clk_core is
+13. No floorplan constraint is used (`doc/floorplan.rst`). clk_core is
     limited by the cache's selection stage on three seeds and by the read
     queue's RAM output on one (`runs/pnr_fourth.md`), with 43% margin or
     more on the committed seed.
-15. The SDRAM phase of 3.5 ns and `READ_LATENCY` 5 rest on assumed board
+14. The SDRAM phase of 3.5 ns and `READ_LATENCY` 5 rest on assumed board
     figures and must be set again from the round trip measured on a board.
-16. The minimum match length and occurrence cap are not started.
+15. The minimum match length and occurrence cap are not started.
