@@ -5,7 +5,7 @@
 module channel_tb;
 
   localparam int POWERUP_CYCLES   = 400;
-  localparam int CAPTURE_PHASE_PS = 4000;
+  localparam int CAPTURE_PHASE_PS = 3500;
   localparam int ROUND_TRIP_PS    = 4700;
   localparam int MEM_PERIOD_PS    = 8000;
   localparam int POOL_LINES       = 1024;

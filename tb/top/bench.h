@@ -22,7 +22,7 @@ struct BenchOptions {
   double osc_ppm = 0;
   double usb_ppm = 0;
   uint64_t usb_phase_ps = 0;
-  uint64_t capture_phase_ps = 4000;
+  uint64_t capture_phase_ps = 3500;
   SdramTiming timing;
   BridgeConfig bridge;
   HostConfig host;

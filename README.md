@@ -20,8 +20,9 @@ brute-force search and against `bwa fastmap`, runs every unit testbench,
 lints the RTL, checks the pins against the pin plan and sees that check
 fail on a planted moved pin, runs every top-level case but the full-size
 one against the testbench's own stand-in and against `smem_chip`,
-synthesizes and packs the whole design, and runs the planted-fault check. Everything is written under
-`build/`, which you can make a link to a cache folder.
+synthesizes and packs the whole design, and runs the planted-fault check.
+Everything is written under `build/`, which you can make a link to a cache
+folder.
 
 Other targets:
 
@@ -154,7 +155,9 @@ Each of these is open, with its reason.
 12. The cache's send candidate is picked from the channels' ready and credit
     flags, not from their request registers. A forced candidate whose
     channel holds an untaken request is picked again every cycle, and the
-    other channel gets nothing meanwhile. No test targets this case.
+    other channel gets nothing meanwhile. A miss is forced only when its
+    line failed its check and is retried on the other channel, so this
+    happens only after a damaged line. No test targets this case.
 13. No floorplan constraint is used (`doc/floorplan.rst`). clk_core is
     limited by the cache's selection stage on three seeds and by the read
     queue's RAM output on one (`runs/pnr_fourth.md`), with 43% margin or
