@@ -43,6 +43,14 @@ hand-derived cases, the BWT against a naive suffix sort, every rank against a
 plain count, the SMEMs of random reads against a brute-force search, line
 failures, and the link payloads.
 
+Outside the self-test, ``tests/run_model_tests.sh`` (in CI) and
+``tests/run_full_case.sh`` (``make full-case``) compare the model's matches
+with two independent references. ``bwa fastmap -l 1`` gives the start, end
+and count of every SMEM, and ``tests/check_intervals.cpp`` sorts the
+suffixes of the reference, its reverse complement and the sentinel with
+libdivsufsort and checks k, l and s of every match by binary search. Both
+fail on a planted fault in CI.
+
 Command line
 ------------
 

@@ -95,7 +95,7 @@ release-unit-%:
 # Full-size model run, reused while its inputs hash the same
 release-model-full:
 	@STAMP_INPUTS="$(sort $(wildcard model/*)) tests/cases/make_cases.py tests/run_full_case.sh \
-	  tests/check_bwa.py -t g++ -t bwa" \
+	  tests/check_bwa.py tests/check_intervals.cpp -t g++ -t bwa" \
 	  $(STAGE) model-full $(RELEASE_LOGS) $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory full-case
 
 # Synthesis, place and route on every seed at once, placement picture and bitstream

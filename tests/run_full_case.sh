@@ -56,3 +56,7 @@ echo "$touched reads read line $((sentinel / 128)), which holds the sentinel row
 # Compare with bwa fastmap
 python3 "$here/check_bwa.py" --ref "$full/full_ref.fa" --reads "$full/full_reads.fq" \
     --model-text "$full/full.txt" --work "$full/bwa"
+
+# Compare k, l and s with a suffix array of the whole text
+g++ -O2 -std=c++17 -Wall -Wextra -o "$BUILD/check_intervals" "$here/check_intervals.cpp" -ldivsufsort
+"$BUILD/check_intervals" "$full/full_ref.fa" "$full/full_reads.fq" "$full/full.txt"

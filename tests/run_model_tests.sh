@@ -98,6 +98,17 @@ for name in tiny_a tiny_polya tiny_lines ci cross; do
         --model "$model" --work "$work/bwa/$name"
 done
 
+# Compare k, l and s with a suffix array of the whole text
+intervals=$BUILD/check_intervals
+check build-intervals g++ -O2 -std=c++17 -Wall -Wextra -o "$intervals" "$here/check_intervals.cpp" -ldivsufsort
+mkdir -p "$work/intervals"
+for name in tiny_a tiny_polya tiny_lines ci cross; do
+    check "intervals-$name" bash -c "
+        '$model' search --ref '$cases/${name}_ref.fa' --reads '$cases/${name}_reads.fq' \
+            --records '$work/intervals/$name.rec' --text '$work/intervals/$name.txt' > /dev/null &&
+        '$intervals' '$cases/${name}_ref.fa' '$cases/${name}_reads.fq' '$work/intervals/$name.txt'"
+done
+
 # Show that each checker fails on a planted fault
 planted plant-brute python3 check_model.py --model "$model" --work "$work/plant" --plant \
     case --ref "$cases/ci_ref.fa" --reads "$cases/ci_reads.fq" --name ci
@@ -106,6 +117,7 @@ planted plant-index python3 check_index.py --model "$model" --ref "$cases/tiny_l
     --work "$work/plant" --name tiny_lines --plant
 planted plant-bwa python3 check_bwa.py --ref "$cases/ci_ref.fa" --reads "$cases/ci_reads.fq" \
     --model "$model" --work "$work/plant/bwa" --plant
+planted plant-intervals "$intervals" "$cases/ci_ref.fa" "$cases/ci_reads.fq" "$work/intervals/ci.txt" --plant
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -128,6 +128,13 @@ does not count assertions before 0.5 us after power-on.
 
 ## Not run or not met
 
+- The testbench of commit 9f63dce clocked its SDRAM models 4 ns after
+  clk_mem, while the FPGA top forwards the SDRAM clock 3.5 ns after it.
+  Commit 44bb302 moved both testbenches to 3.5 ns. All 62 top-level cases
+  and the channel testbench pass there, and `tb/top/run.sh full` on
+  `smem_chip` gives the same rates as the release run (8.14 million steps a
+  second uncached, 396 and 395 MB/s).
+
 - The pin budget stage failed as undecided, for the reason above.
 - Planted faults (`make mutants`) and the Murphi models (`make model`) are
   not release stages. The mutants run in CI on every landing, and the
