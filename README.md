@@ -16,7 +16,8 @@ The test command, which CI runs through `.ci/run`, is
 (`make test` runs the same stages one after another.)
 
 It builds and checks the bit-exact model, cross-checks it against a
-brute-force search and against `bwa fastmap`, runs every unit testbench,
+brute-force search, against `bwa fastmap` and against a suffix array of the
+whole text, runs every unit testbench,
 lints the RTL, checks the pins against the pin plan and sees that check
 fail on a planted moved pin, runs every top-level case but the full-size
 one against the testbench's own stand-in and against `smem_chip`,
@@ -29,7 +30,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make model` | Murphi models of the link protocol and the cache pipeline (rumur) |
-| `make full-case` | the model on the full-size case, checked against bwa |
+| `make full-case` | the model on the full-size case, checked against bwa and a suffix array |
 | `make tb-full` | the full-size case on `smem_chip`, cache on and off, with rates |
 | `make pnr SEED=n` | place and route of the whole design on one seed |
 | `make pnr-seeds` | one synthesis, then seeds 1 to 4 side by side, with a table of every clock and hold |
@@ -76,6 +77,7 @@ the tree it was measured on.
 |---|---|---|
 | Bit-exact model | self-test 318 of 318; equal to a brute-force search field by field on 120 small references and the CI case | 7cf32f7, 3612dc6 |
 | Model against bwa | all 15,140 SMEMs (start, end, count) of the full-size case equal to `bwa fastmap -l 1` (release run) | 9f63dce |
+| Model against a suffix array | k, l and s of all 15,140 full-size matches equal to binary searches in a suffix array of the reference, its reverse complement and the sentinel (`make full-case`, `tests/check_intervals.cpp`); the CI cases too, and a planted fault is caught | b0e44fa |
 | Full-size case | 16,000,000 bases, 1,024 reads, 414,902 steps, 1.53 lines a step (`runs/model_full_case.md`) | 3612dc6 |
 | Murphi models (`make model`) | link with the core-reset count: 6,533,657 and 3,063,882 states, no error, planted stale-count fault caught; cache with the priority class: 1,110,877 states, no error, planted merge fault caught | a7a1015, f3f6999 |
 | Unit testbenches | all pass in the release run: common 88 (each wrapper set twice), engine 578, channel 11, trace 13, link 42, cache 18 plus priority 6 for each of 1, 2 and 4 urgent reads, host 65 | 9f63dce |
@@ -140,28 +142,25 @@ Each of these is open, with its reason.
    after power-on are not counted, while the reset tree settles from random
    initial values (the release run's full-size case noted two reorder
    assertions at 0 us). The four-state run covers the idle chip only.
-9. At full size, k and l of each match are checked against the model only.
-   The independent checks (brute force, bwa) cover them on small cases and
-   start, end and count at full size.
-10. Trace triggers compare trace word bits 35:4, so payload bits 3:0 cannot
-    take part in a trigger (the specification's register map), and a gap
-    marker goes before the source's next word rather than being the very
-    next word written (`doc/trace.rst`).
-11. Against the customer's estimates, the cache uses 6,599 logic cells out
+9. Trace triggers compare trace word bits 35:4, so payload bits 3:0 cannot
+   take part in a trigger (the specification's register map), and a gap
+   marker goes before the source's next word rather than being the very
+   next word written (`doc/trace.rst`).
+10. Against the customer's estimates, the cache uses 6,599 logic cells out
     of context (estimate 3,500) and the link layer 3,992 LUT4 since its
     upstream path was widened (3,000 for link, dispatch and loader), while
     the whole design uses 44,496 logic cells (estimate 45,500 LUTs) and 139
     EBRs (148). Nothing was padded or cut to match them.
-12. The cache's send candidate is picked from the channels' ready and credit
+11. The cache's send candidate is picked from the channels' ready and credit
     flags, not from their request registers. A forced candidate whose
     channel holds an untaken request is picked again every cycle, and the
     other channel gets nothing meanwhile. A miss is forced only when its
     line failed its check and is retried on the other channel, so this
     happens only after a damaged line. No test targets this case.
-13. No floorplan constraint is used (`doc/floorplan.rst`). clk_core is
+12. No floorplan constraint is used (`doc/floorplan.rst`). clk_core is
     limited by the cache's selection stage on three seeds and by the read
     queue's RAM output on one (`runs/pnr_fourth.md`), with 43% margin or
     more on the committed seed.
-14. The SDRAM phase of 3.5 ns and `READ_LATENCY` 5 rest on assumed board
+13. The SDRAM phase of 3.5 ns and `READ_LATENCY` 5 rest on assumed board
     figures and must be set again from the round trip measured on a board.
-15. The minimum match length and occurrence cap are not started.
+14. The minimum match length and occurrence cap are not started.
