@@ -124,8 +124,9 @@ ACTIVE reaches a channel while the core is in reset or the channel is being
 re-initialized, that the first bridge transfer comes within 0.3 us of the
 LED that shows the end of the reset, and that the first ACTIVE after a
 re-initialization comes within 48 ``clk_mem`` cycles of its LOAD MODE
-REGISTER. The case runs outside CI, and the top-level testbench document
-records it as passing on seeds 1 and 2 (Top-Level Testbench, Limits).
+REGISTER. The case runs in CI (``make test`` runs every top-level case but
+the full-size one), and the top-level testbench document records it as
+passing on seeds 1 and 2 as well (Top-Level Testbench, Limits).
 
 Power-on and the reset button
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -439,4 +439,4 @@ within 0.3 us of LED 2 or LED 3 lighting. After a channel re-initialization
 the first ACTIVE for a request held at the channel comes within 48
 ``clk_mem`` cycles of the LOAD MODE REGISTER that ends it. The top-level
 case ``reset_domains`` checks both limits for each reset alone in
-mid-traffic, and it is run outside CI.
+mid-traffic, and it runs in CI.
