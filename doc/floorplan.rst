@@ -112,9 +112,11 @@ What limits each clock
 
 The release run record gives each clock's achieved frequency on every
 seed, and the fourth place and route run record, whose results it repeats,
-gives the limiting paths. The paths that limit clk_core run inside the
-cache's selection stage and from the read queue's RAM output, both within
-the middle of the die, so a region constraint would not shorten them.
+gives the limiting paths. On seeds 2 to 4 clk_core is limited by the
+cache's selection stage, from a channel's ready flop to the cache's
+candidate register, and on seed 1 by the read queue's RAM output, whose
+path crosses the die from column 84 to column 37. Every seed leaves more
+than 40% margin at 50 MHz, so no region was tried.
 
 Changing the floorplan
 ----------------------
