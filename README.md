@@ -47,8 +47,8 @@ Other targets:
 The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator,
 Icarus Verilog and, for `make model` only, rumur (Debian package). `.ci/run`
 installs the Debian packages that CI uses (bwa, libdivsufsort) and fails
-when a tool is missing. CI took 7 min 42 s on a clean clone of commit
-0842b59 with an empty home folder.
+when a tool is missing. CI took 7 min 9 s on a clean clone of commit
+a15a936 with an empty home folder.
 
 ## Documents
 
@@ -81,7 +81,7 @@ the tree it was measured on.
 | Full-size case | 16,000,000 bases, 1,024 reads, 414,902 steps, 1.53 lines a step (`runs/model_full_case.md`) | 3612dc6 |
 | Murphi models (`make model`) | link with the core-reset count: 6,533,657 and 3,063,882 states, no error, planted stale-count fault caught; cache with the priority class: 1,110,877 states, no error, planted merge fault caught | a7a1015, f3f6999 |
 | Unit testbenches | all pass in the release run: common 88 (each wrapper set twice), engine 578, channel 11, trace 13, link 42, cache 18 plus priority 6 for each of 1, 2 and 4 urgent reads, host 65 | 9f63dce |
-| Top-level testbench, every case but the full-size one | 62 of 62 pass on the stand-in and on `smem_chip` in CI, chip-only cases on the chip | 0842b59 |
+| Top-level testbench, every case but the full-size one | 62 of 62 pass on the stand-in and on `smem_chip` in CI, chip-only cases on the chip | a15a936 |
 | Full-size run on `smem_chip`, records | all 1,024 records equal to the model, with the cache on and with it off (release run) | 9f63dce |
 | Each channel at 350 MB/s over the whole run, cache disabled | 396 and 395 MB/s, 392 MB/s or more in every tenth but the last (met) | 9f63dce |
 | Uncached steps a second (target 5.4 million) | 8.14 million uncached, 14.00 million cached (met) | 9f63dce |
