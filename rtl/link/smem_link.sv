@@ -345,7 +345,7 @@ module smem_link
           // check reads: a length word, then its bases eight to a word
           if (frame_type == FRAME_READS) begin
             if (read_header) begin
-              if (in_data[31:9] != '0 || in_data[8:0] > 9'd256) malformed <= 1'b1;
+              if (in_data[8:0] > 9'd256) malformed <= 1'b1;
               bases_left  <= 6'((in_data[8:0] + 9'd7) >> 3);
               read_header <= in_data[8:0] == '0;
             end else begin
@@ -390,6 +390,10 @@ module smem_link
           end else if (frame_data && frame_duplicate && crc_good) begin
             status_request <= 1'b1;
           end
+
+          if (frame_type == FRAME_REG && crc_good
+              && (malformed || reg_expect_data || reg_accesses > 6'(REG_ACCESSES)))
+            bad_frame_event <= 1'b1;
 
           if (frame_type == FRAME_REG && crc_good && !malformed && !reg_expect_data
               && reg_accesses <= 6'(REG_ACCESSES)) begin
