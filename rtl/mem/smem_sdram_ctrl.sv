@@ -117,9 +117,9 @@ module smem_sdram_ctrl #(
   always_ff @(posedge clk_mem) flush <= flush_next;
 
   // Register the mem reset next to the controller, because its synchronizer
-  // in smem_chip can be placed far from the channel. The extra cycle on
-  // either edge costs nothing, since the notice has closed the FIFO ports
-  // long before.
+  // in smem_chip can be placed far from the channel. The reset button comes
+  // without a notice and resets the core side at the same instant, so the
+  // FIFO ports below also close on the unregistered reset.
   always_ff @(posedge clk_mem) reset_n <= mem_reset_n;
 
   // Timers
@@ -159,7 +159,7 @@ module smem_sdram_ctrl #(
   logic        beat_take;
 
   assign intake_take   = accepting && !intake_valid && !write_hold;
-  assign request_ready = intake_take || beat_take;
+  assign request_ready = mem_reset_n && (intake_take || beat_take);
 
   // Bank queues, four reads deep per bank
 
@@ -723,7 +723,7 @@ module smem_sdram_ctrl #(
     response_data <= {word_id, return_data, low_word};
   end
 
-  assign response_valid = response_write;
+  assign response_valid = mem_reset_n && response_write;
 
   // Read delay
   //
