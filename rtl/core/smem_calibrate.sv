@@ -90,7 +90,7 @@ module smem_calibrate
 
   // sweep
   state_t      state;
-  logic        channel, abort, sweeping, commit, applied, lost, manual_delay;
+  logic        channel, abort, sweeping, walk_start, walked, lost, manual_delay;
   logic        steer_phase, steer_delay;
   logic [4:0]  phase_first, phase_last, sweep_phase;
   logic [3:0]  delay_first, delay_last, sweep_delay;
@@ -145,18 +145,15 @@ module smem_calibrate
   end
 
   // Keep the last complete setting across core resets, because it
-  // describes the board. A manual setting becomes complete only once the
-  // channel has applied it.
+  // describes the board. A new setting becomes complete only once the
+  // channel has applied it at the end of its walk.
   always_ff @(posedge clk) begin
     if (!power_reset_n) begin
       last_phase <= {PHASE_RESET, PHASE_RESET};
       last_delay <= {DELAY_RESET, DELAY_RESET};
-    end else if (commit && found) begin
-      last_phase[channel] <= chosen_phase_next;
-      last_delay[channel] <= chosen_delay_next;
-    end else if (applied) begin
-      if (!manual_delay) last_phase[channel] <= chosen_phase_next;
-      if (manual_delay)  last_delay[channel] <= chosen_delay_next;
+    end else if (walked) begin
+      if (state == APPLY || !manual_delay) last_phase[channel] <= sweep_phase;
+      if (state == APPLY || manual_delay)  last_delay[channel] <= sweep_delay;
     end
   end
 
@@ -168,25 +165,30 @@ module smem_calibrate
   assign delay_end   = delay_offset == 3'h7 || sweep_delay >= delay_last;
 
   assign active   = state != IDLE;
-  assign sweeping = active && state != MANUAL && state != REPORT && state != APPLY;
+  assign sweeping = active && state != MANUAL && state != REPORT;
   assign steer_phase = sweeping || state == MANUAL && !manual_delay;
   assign steer_delay = sweeping || state == MANUAL && manual_delay;
-  assign commit   = state == FINISH && reset_n;
-  assign applied  = state == MANUAL && phase_settled[channel] && read_delay_done[channel] && reset_n;
   assign owner    = {active && channel, active && !channel};
 
-  // Abort on a re-initialization of the channel. A channel that goes down
-  // for another reason is followed by a core reset, which marks the sweep
-  // as cut short only while it still runs, so wait for the channel to come
-  // back instead. Once the sweep has finished its result stands.
+  // Skip the first cycle after a new delay is driven, because the channel's
+  // done falls only a cycle after its delay changes
+  always_ff @(posedge clk) walk_start <= state == IDLE || state == POINT || state == FINISH;
+
+  assign walked = (state == APPLY || state == MANUAL) && !walk_start && phase_settled[channel]
+               && read_delay_done[channel] && reset_n && !abort;
+
+  // Abort on a re-initialization of the channel, up to the end of the walk
+  // to the chosen setting. A channel that goes down for another reason is
+  // followed by a core reset, which marks the sweep as cut short, so wait
+  // for the channel to come back instead.
   always_ff @(posedge clk) begin
     if (state == IDLE)
       lost <= 1'b0;
-    else if (sweeping && state != CLEAR && state != READY_WAIT && state != FINISH && !channel_up[channel])
+    else if (sweeping && state != CLEAR && state != READY_WAIT && !channel_up[channel])
       lost <= 1'b1;
   end
 
-  assign abort = sweeping && state != FINISH && (channel_reinit[channel] || lost && channel_up[channel]);
+  assign abort = sweeping && (channel_reinit[channel] || lost && channel_up[channel]);
 
   // Drive the sweep point or manual setting on its channel and the last
   // complete setting everywhere else, so that an abort walks back by itself.
@@ -214,7 +216,7 @@ module smem_calibrate
 
         PHASE_WAIT: if (phase_settled[channel]) state <= DELAY_WAIT;
 
-        DELAY_WAIT: if (read_delay_done[channel]) state <= WRITE_REQUEST;
+        DELAY_WAIT: if (!walk_start && read_delay_done[channel]) state <= WRITE_REQUEST;
 
         WRITE_REQUEST: if (req_ready[channel]) state <= WRITE_BEATS;
 
@@ -234,11 +236,13 @@ module smem_calibrate
           else                              state <= FINISH;
         end
 
-        FINISH: state <= REPORT;
+        FINISH: state <= APPLY;
 
-        REPORT: state <= APPLY;
+        APPLY: if (walked) state <= REPORT;
 
-        APPLY, MANUAL: if (phase_settled[channel] && read_delay_done[channel]) state <= IDLE;
+        REPORT: state <= IDLE;
+
+        MANUAL: if (walked) state <= IDLE;
 
         default: state <= IDLE;
       endcase
@@ -246,10 +250,10 @@ module smem_calibrate
   end
 
   // Latch the channel and its range, so that a range write during the
-  // sweep does not move it. Treat a manual setting as a point that is only
-  // walked to, in the field that was written. The range is selected first,
-  // because Icarus rejects a part select after a variable index into a 2-D
-  // packed array.
+  // sweep does not move it. Treat a manual setting, and the choice after the
+  // last point, as a point that is only walked to. The range is selected
+  // first, because Icarus rejects a part select after a variable index into
+  // a 2-D packed array.
   logic [17:0] start_range;
 
   assign start_range = range[register_channel];
@@ -266,6 +270,9 @@ module smem_calibrate
         phase_first <= register_data[4:0];
         delay_first <= register_data[3:0];
       end
+    end else if (state == FINISH) begin
+      phase_first <= found ? chosen_phase_next : last_phase[channel];
+      delay_first <= found ? chosen_delay_next : last_delay[channel];
     end
   end
 
@@ -281,7 +288,7 @@ module smem_calibrate
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (state == IDLE || state == FINISH) begin
       phase_offset <= '0;
       delay_offset <= '0;
       row          <= '0;
@@ -382,9 +389,7 @@ module smem_calibrate
     end
   end
 
-  // Start from no run at delay offset 0 and phase offset 0, so that the
-  // choice equals the manual setting, which then takes the same path into
-  // the last complete setting
+  // Start from no run
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       best_key  <= {11'd0, 3'b111};
@@ -442,13 +447,13 @@ module smem_calibrate
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      result_write[lane] = clearing || commit || state == REPORT || state == POINT && phase_offset[1:0] == 2'(lane);
+      result_write[lane] = clearing || state == FINISH || state == REPORT || state == POINT && phase_offset[1:0] == 2'(lane);
       if (clearing)            result_data[8*lane +: 8] = 8'd0;
       else if (state == POINT) result_data[8*lane +: 8] = row_next;
       else                     result_data[8*lane +: 8] = sweep_mask[8*lane +: 8];
     end
     if (clearing)             result_address = clear_address;
-    else if (commit)          result_address = {channel, 3'd4};
+    else if (state == FINISH) result_address = {channel, 3'd4};
     else if (state == REPORT) result_address = {channel, 3'd5};
     else                      result_address = {channel, 1'b0, phase_offset[3:2]};
   end
@@ -501,7 +506,7 @@ module smem_calibrate
 
   assign read_channel = read_address[4];
   assign read_range   = range[read_channel];
-  assign busy         = sweeping || state == APPLY || state == REPORT ? owner : 2'b00;
+  assign busy         = sweeping || state == REPORT ? owner : 2'b00;
 
   always_comb begin
     read_value = result_word;
