@@ -195,6 +195,17 @@ void Host::send_register_frame(uint16_t seq, const std::vector<smem::RegisterAcc
   send_frame(smem::kFrameRegister, seq, smem::pack_register_accesses(accesses));
 }
 
+void Host::send_register_words(uint16_t seq, const std::vector<uint32_t>& payload) {
+  send_frame(smem::kFrameRegister, seq, payload);
+}
+
+void Host::reshape_next_data_frame(uint8_t type, const std::function<void(std::vector<uint32_t>&)>& change,
+                                   bool kept) {
+  reshape_type_ = type;
+  reshape_kept_ = kept;
+  reshape_ = change;
+}
+
 void Host::corrupt_next_outgoing(uint8_t type, size_t word, uint32_t mask) {
   corrupt_out_type_ = type;
   corrupt_out_word_ = word;
@@ -244,7 +255,21 @@ void Host::transmit(DataFrame& frame) {
     }
   }
 
-  send_frame(frame.type, frame.seq, frame.payload);
+  // reshape the payload where a case asked for it
+  if (reshape_ && reshape_type_ == frame.type) {
+    const std::function<void(std::vector<uint32_t>&)> change = std::move(reshape_);
+    reshape_ = nullptr;
+    reshape_type_ = -1;
+    std::vector<uint32_t> payload = frame.payload;
+    change(payload);
+    log_.note(now_, "host: data frame " + std::to_string(frame.seq) + " reshaped to " +
+                        std::to_string(payload.size()) + " payload words" +
+                        (reshape_kept_ ? ", kept for its resends" : ", for its first sending only"));
+    if (reshape_kept_) frame.payload = payload;
+    send_frame(frame.type, frame.seq, payload);
+  } else {
+    send_frame(frame.type, frame.seq, frame.payload);
+  }
   frame.sent = true;
   frame.sent_fs = now_;
   if (!seq_not_after(frame.seq, last_data_sent_)) last_data_sent_ = frame.seq;

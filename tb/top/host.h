@@ -6,6 +6,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <string>
 #include <vector>
@@ -190,6 +191,12 @@ class Host {
   void send_resume(uint16_t ack);
   // a register frame outside the host's own stream
   void send_register_frame(uint16_t seq, const std::vector<smem::RegisterAccess>& accesses);
+  // the same with a payload of raw words, which may be malformed
+  void send_register_words(uint16_t seq, const std::vector<uint32_t>& payload);
+  // Change the payload of the next READS or INDEX frame before it is packed, so that its CRCs
+  // hold. A kept change goes with every resend of the frame. Otherwise only the first sending
+  // carries it and a resend goes out as packed.
+  void reshape_next_data_frame(uint8_t type, const std::function<void(std::vector<uint32_t>&)>& change, bool kept);
   uint16_t last_register_seq() const { return uint16_t(next_register_seq_ - 1); }
   // the last register response to a frame that was not outstanding, such as a duplicate
   uint16_t stale_response_seq() const { return stale_seq_; }
@@ -358,6 +365,9 @@ class Host {
 
   // planted faults
   bool duplicate_next_ = false;
+  int reshape_type_ = -1;
+  bool reshape_kept_ = false;
+  std::function<void(std::vector<uint32_t>&)> reshape_;
   int corrupt_out_type_ = -1;
   size_t corrupt_out_word_ = 0;
   uint32_t corrupt_out_mask_ = 0;
