@@ -550,7 +550,9 @@ void StubChip::take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack
     case smem::kFrameReads:
     case smem::kFrameIndex:
       if (seq == data_expected_) {
-        if (good && (type == smem::kFrameReads ? take_reads(payload) : take_index(payload)))
+        if (good && !well_formed(type, payload))
+          drop_malformed();
+        else if (good && (type == smem::kFrameReads ? take_reads(payload) : take_index(payload)))
           ++data_expected_;
         status_wanted_ = true;
       } else if (uint16_t(data_expected_ - seq) <= 32768) {
@@ -559,10 +561,12 @@ void StubChip::take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack
       return;
     case smem::kFrameRegister:
       if (!good) return;
+      if (!well_formed(type, payload)) {
+        drop_malformed();
+        return;
+      }
       if (seq == register_expected_) {
-        bool well_formed = true;
-        std::vector<uint32_t> response = execute_registers(payload, well_formed);
-        if (!well_formed) return;
+        std::vector<uint32_t> response = execute_registers(payload);
         kept_response_ = response;
         kept_seq_ = seq;
         ++register_expected_;
@@ -582,17 +586,46 @@ void StubChip::take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack
   }
 }
 
+// A payload whose CRC is good can still be malformed: reads that do not fill it exactly or a
+// length over 256, index words that are not whole lines, or register accesses that do not fill
+// it exactly, number more than 16 or set bits 30:16. Bits 31:9 of a read's length word are
+// ignored.
+bool StubChip::well_formed(uint8_t type, const std::vector<uint32_t>& payload) const {
+  size_t offset = 0, accesses = 0;
+  switch (type) {
+    case smem::kFrameReads:
+      while (offset < payload.size()) {
+        const uint32_t length = payload[offset] & 0x1FF;
+        if (length > 256) return false;
+        offset += 1 + (length + 7) / 8;
+      }
+      return offset == payload.size();
+    case smem::kFrameIndex:
+      return payload.size() % 17 == 0;
+    case smem::kFrameRegister:
+      for (; offset < payload.size(); ++offset, ++accesses) {
+        if (payload[offset] >> 16 & 0x7FFF) return false;
+        if (payload[offset] >> 31 && ++offset >= payload.size()) return false;
+      }
+      return accesses <= kRegisterFrameAccesses;
+    default:
+      return true;
+  }
+}
+
+void StubChip::drop_malformed() {
+  ++counters_[kBadFrames];
+  trace_event(11, 0x20);
+}
+
 bool StubChip::take_reads(const std::vector<uint32_t>& payload) {
   if (!index_valid_ || !credit() || payload.size() > kReadQueueWords - read_queue_.size()) return false;
   size_t offset = 0;
   uint32_t reads = 0;
   while (offset < payload.size()) {
-    const uint32_t length = payload[offset] & 0x1FF;
-    if ((payload[offset] >> 9) || length > 256) return false;
-    offset += 1 + (length + 7) / 8;
+    offset += 1 + ((payload[offset] & 0x1FF) + 7) / 8;
     ++reads;
   }
-  if (offset != payload.size()) return false;
   read_queue_.insert(read_queue_.end(), payload.begin(), payload.end());
   reads_accepted_ += reads;
   return true;
@@ -600,7 +633,7 @@ bool StubChip::take_reads(const std::vector<uint32_t>& payload) {
 
 bool StubChip::take_index(const std::vector<uint32_t>& payload) {
   const size_t lines = payload.size() / 17;
-  if (!loading_ || reads_in_flight() || payload.size() % 17 || loader_.size() + lines > 128 ||
+  if (!loading_ || reads_in_flight() || loader_.size() + lines > 128 ||
       !channel_ready(0) || !channel_ready(1))
     return false;
   for (size_t i = 0; i < lines; ++i) {
@@ -628,15 +661,8 @@ void StubChip::count_steps(int context, uint64_t steps) {
   for (uint64_t step = 0; step < steps; ++step) trace_event(context / 12, uint32_t(context % 12) << 28);
 }
 
-std::vector<uint32_t> StubChip::execute_registers(const std::vector<uint32_t>& payload, bool& good) {
+std::vector<uint32_t> StubChip::execute_registers(const std::vector<uint32_t>& payload) {
   std::vector<uint32_t> response;
-  for (size_t i = 0; i < payload.size(); ++i)
-    if ((payload[i] >> 16 & 0x7FFF) || ((payload[i] >> 31) && i + 1 >= payload.size())) {
-      good = false;
-      return response;
-    } else if (payload[i] >> 31) {
-      ++i;
-    }
 
   kept_filter_words_.clear();
   for (size_t i = 0; i < payload.size(); ++i) {

@@ -201,9 +201,11 @@ class StubChip : public Device {
   void receive_words();
   void take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack2,
                   const std::vector<uint32_t>& payload, bool payload_good);
+  bool well_formed(uint8_t type, const std::vector<uint32_t>& payload) const;
+  void drop_malformed();
   bool take_reads(const std::vector<uint32_t>& payload);
   bool take_index(const std::vector<uint32_t>& payload);
-  std::vector<uint32_t> execute_registers(const std::vector<uint32_t>& payload, bool& good);
+  std::vector<uint32_t> execute_registers(const std::vector<uint32_t>& payload);
   void transmit();
   void start_frame(uint8_t type, uint16_t seq, const std::vector<uint32_t>& payload);
   void issue(Channel& channel, SdramPins& pins, const Op& op);
