@@ -23,6 +23,20 @@ module tb_link;
     end
   endfunction
 
+  // Set bits above the length in word 0 of each read, and fill the unused base slots
+  function automatic void mark_reads(ref logic [31:0] payload [$], input logic [31:0] high [$]);
+    int offset = 0;
+    int read = 0;
+    while (offset < payload.size()) begin
+      int length = int'(payload[offset][8:0]);
+      int words  = (length + 7) / 8;
+      if (read < high.size()) payload[offset] |= high[read];
+      if (length % 8 != 0) payload[offset + words] |= 32'h3F2F1F3F & ~((32'd1 << (4 * (length % 8))) - 1);
+      offset += 1 + words;
+      read++;
+    end
+  endfunction
+
   // ----------------------------------------------------- register port
 
   typedef struct {
@@ -76,6 +90,11 @@ module tb_link;
 
   always @(posedge clk) if (replay_event) replays++;
 
+  // Bad frames as the BAD_FRAMES counter sees them
+  int bad_frames = 0;
+
+  always @(posedge clk) if (bad_frame_event) bad_frames++;
+
   function automatic int count_frames(logic [7:0] kind);
     int count = 0;
     foreach (frames[i]) if (frames[i].kind == kind) count++;
@@ -105,6 +124,7 @@ module tb_link;
   task automatic start_test(string name);
     start_host("link", name);
     executed.delete();
+    bad_frames = 0;
     records.delete();
     traces.delete();
     record_taken = 0;
@@ -763,6 +783,94 @@ module tb_link;
     finish_test();
   endtask
 
+  // Bits 31:9 of a read's length word and its unused base slots are ignored
+  task automatic test_read_length_bits();
+    logic [31:0] marked [$], plain [$], expected [$];
+    start_test("read_length_bits");
+    make_reads('{21, 17, 256, 0, 59, 1}, marked);
+    mark_reads(marked, '{32'h0000_0200, 32'h8000_0000, 32'h0000_0200, 32'h0000_0200, 32'hFFFF_FE00,
+                         32'h4000_0000});
+    make_reads('{30, 8}, plain);
+    send_frame(FRAME_READS, 16'd1, 16'd0, marked);
+    settle(200);
+    check(same_words(drained, marked), $sformatf("batch with bits 31:9 set queued: %0d of %0d words",
+                                                 drained.size(), marked.size()));
+    check(frames.size() != 0 && last_frame().ack == 16'd1, "batch with bits 31:9 set acknowledged");
+    check(reads_accepted == 32'd6, $sformatf("%0d reads accepted, 6 sent", reads_accepted));
+    send_frame(FRAME_READS, 16'd2, 16'd0, plain);
+    settle(200);
+    expected = {marked, plain};
+    check(same_words(drained, expected), "next batch queued behind it");
+    check(frames.size() != 0 && last_frame().ack == 16'd2, "next batch acknowledged");
+    check(reads_accepted == 32'd8, $sformatf("%0d reads accepted, 8 sent", reads_accepted));
+    check(bad_frames == 0, $sformatf("%0d bad frames counted", bad_frames));
+    finish_test();
+  endtask
+
+  // Let the frames sent so far pass and check the bad frames they add
+  task automatic expect_bad(string what, int expected);
+    int earlier = bad_frames;
+    settle(60);
+    check(bad_frames - earlier == expected,
+          $sformatf("%s: %0d bad frames counted, %0d expected", what, bad_frames - earlier, expected));
+  endtask
+
+  task automatic test_bad_frame_count();
+    logic [31:0] many [$], short_fill [$], long_read [$], marked_long [$], good [$], lines [$], short_lines [$];
+    start_test("bad_frame_count");
+    cycles(HOLDOFF * 3);
+    repeat (17) many.push_back(32'h0000_0000);
+    make_reads('{20}, short_fill);
+    void'(short_fill.pop_back());
+    long_read = '{32'd300};
+    for (int i = 0; i < 38; i++) long_read.push_back(32'h0);
+    marked_long = '{32'h0000_0301};
+    for (int i = 0; i < 33; i++) marked_long.push_back(32'h0);
+    make_reads('{12}, good);
+    for (int i = 0; i < 34; i++) lines.push_back($urandom);
+    for (int i = 0; i < 33; i++) short_lines.push_back(lines[i]);
+
+    // register frames, each at the next register number
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h8000_0005});
+    expect_bad("REG write without its data word", 1);
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h0001_0000});
+    expect_bad("REG read with bit 16 set", 1);
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h4000_0000});
+    expect_bad("REG read with bit 30 set", 1);
+    send_frame(FRAME_REG, 16'd1, 16'd0, many);
+    expect_bad("REG frame of 17 reads", 1);
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h0000_0000}, 1);
+    expect_bad("REG frame with a bad payload CRC", 1);
+    check(executed.size() == 0, $sformatf("%0d accesses of dropped frames executed", executed.size()));
+    check(count_frames(FRAME_REGRESP) == 0, "dropped register frames not answered");
+    send_frame(FRAME_REG, 16'd1, 16'd0, '{32'h0000_0000});
+    expect_bad("good REG frame", 0);
+    check(executed.size() == 1 && count_frames(FRAME_REGRESP) == 1, "good register frame executed and answered");
+
+    // data frames at the expected number, with room
+    send_frame(FRAME_READS, 16'd1, 16'd0, short_fill);
+    expect_bad("READS frame its reads do not fill", 1);
+    send_frame(FRAME_READS, 16'd1, 16'd0, long_read);
+    expect_bad("READS frame with a read of 300", 1);
+    send_frame(FRAME_READS, 16'd1, 16'd0, marked_long);
+    expect_bad("READS frame with a length word of 0x301", 1);
+    send_frame(FRAME_READS, 16'd1, 16'd0, good, 1, 0);
+    expect_bad("READS frame with a bad payload CRC", 1);
+    send_frame(FRAME_READS, 16'd1, 16'd0, good, 0, 1);
+    expect_bad("READS frame with a bad header CRC", 1);
+    send_frame(FRAME_READS, 16'd1, 16'd0, good);
+    expect_bad("good READS frame", 0);
+    check(same_words(drained, good), "only the good batch queued");
+    loading   = 1'b1;
+    data_room = 1'b1;
+    send_frame(FRAME_INDEX, 16'd2, 16'd0, short_lines);
+    expect_bad("INDEX frame of 33 words", 1);
+    send_frame(FRAME_INDEX, 16'd2, 16'd0, lines);
+    expect_bad("good INDEX frame", 0);
+    check(last_frame().ack == 16'd2, "good data frames acknowledged");
+    finish_test();
+  endtask
+
   task automatic test_first_cycle_after_reset();
     logic [31:0] payload [$];
     start_test("first_cycle_after_reset");
@@ -815,6 +923,8 @@ module tb_link;
     test_upstream_rate();
     test_index_frames();
     test_malformed_reads();
+    test_read_length_bits();
+    test_bad_frame_count();
     test_first_cycle_after_reset();
 
     $display("%0d passed, %0d failed", passed, failed);
