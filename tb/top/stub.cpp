@@ -550,9 +550,7 @@ void StubChip::take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack
     case smem::kFrameReads:
     case smem::kFrameIndex:
       if (seq == data_expected_) {
-        if (good && !well_formed(type, payload))
-          drop_malformed();
-        else if (good && (type == smem::kFrameReads ? take_reads(payload) : take_index(payload)))
+        if (good && (type == smem::kFrameReads ? take_reads(payload) : take_index(payload)))
           ++data_expected_;
         status_wanted_ = true;
       } else if (uint16_t(data_expected_ - seq) <= 32768) {
@@ -620,6 +618,10 @@ void StubChip::drop_malformed() {
 
 bool StubChip::take_reads(const std::vector<uint32_t>& payload) {
   if (!index_valid_ || !credit() || payload.size() > kReadQueueWords - read_queue_.size()) return false;
+  if (!well_formed(smem::kFrameReads, payload)) {
+    drop_malformed();
+    return false;
+  }
   size_t offset = 0;
   uint32_t reads = 0;
   while (offset < payload.size()) {
@@ -636,6 +638,10 @@ bool StubChip::take_index(const std::vector<uint32_t>& payload) {
   if (!loading_ || reads_in_flight() || loader_.size() + lines > 128 ||
       !channel_ready(0) || !channel_ready(1))
     return false;
+  if (!well_formed(smem::kFrameIndex, payload)) {
+    drop_malformed();
+    return false;
+  }
   for (size_t i = 0; i < lines; ++i) {
     std::array<uint32_t, 16> columns;
     std::copy(payload.begin() + long(17 * i + 1), payload.begin() + long(17 * i + 17), columns.begin());
