@@ -390,7 +390,8 @@ monitor samples the bit through a two-flop synchronizer and counts the
      - Rule
    * - clock lost
      - 64 ``clk_osc`` cycles (2.56 us) without a change. The usb reset is
-       asserted and a loss is counted
+       asserted and a loss is counted. Only a clock that had qualified is
+       counted as lost
    * - regular change
      - a change 3 to 5 ``clk_osc`` cycles after the previous one
    * - clock qualified

@@ -88,7 +88,8 @@ arrive. While a REG frame executes, the frames behind it wait in the
 downstream FIFO, and none is dropped for it. Upstream, whenever the
 transmitter is free it starts a REGRESP frame first, then a RESULT frame,
 then a STATUS frame and last a TRACE frame, and a frame that has started is
-sent whole.
+sent whole, unless a core reset or a cable pull cuts it, after which you
+find the next frame by its sync word.
 
 The time at which a record arrives is not specified. The subsystem speeds up
 the oldest reads without a record (the specification's read priority), which
@@ -217,8 +218,8 @@ Registers
        disabled. Bits 0 and 2 act only when they are 1.
      - ``tb_regs`` control
    * - A write of ``SOFT_RESET``
-     - The core reset follows two to three ``clk_osc`` cycles later (80 to
-       120 ns), through the sequencer's synchronizer and register. Accesses
+     - The core reset follows six to seven ``clk_osc`` cycles later (240 to
+       280 ns), through the sequencer's synchronizer, notice and register. Accesses
        after it in the same frame may or may not run, and the response
        holds zero for each that did not. The REGRESP can be lost in the
        reset. You then resend the frame, which is not executed again and is

@@ -76,8 +76,9 @@ from bit 31 down to bit 0. The payload CRC of an empty payload is
      - INDEX
      - down
      - data
-     - index lines, 17 words each: line number, then 16 words of line,
-       at most 30 lines (510 words)
+     - index lines, 17 words each: line number (below 2^20, a larger one
+       is forbidden), then 16 words of line, at most 30 lines (510
+       words). A payload that is not a whole number of lines is malformed
    * - 0x03
      - REG
      - down

@@ -207,10 +207,12 @@ source below.
      - core cycles with a request queued or in flight on channel B
    * - 0x010C
      - ``LINK_FRAMES``
-     - frames handled by the link layer (``frame_event``)
+     - downstream frames with a good header (``frame_event``)
    * - 0x010D
      - ``BAD_FRAMES``
-     - frames dropped for a bad header or payload (``bad_frame_event``)
+     - frames dropped for a bad header (CRC, type or length) or a bad
+       payload (CRC, or a malformed read batch, index frame or register
+       frame) (``bad_frame_event``)
    * - 0x010E
      - ``REPLAYS``
      - result frames sent again (``replay_event``)

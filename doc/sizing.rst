@@ -53,11 +53,10 @@ once that run exists.
 Replay window
 -------------
 
-The replay window holds 2,048 words (four EBRs). Result frames are at most
-256 payload words plus 6 words of framing, so at least seven full frames
-are held. A read with three matches takes 14 words. The window covers a host
-round trip of 1 ms at up to 2 million result words a second, far above what
-the engines can produce.
+The replay window holds 2,048 payload words (four EBRs). Framing is not
+stored, so eight full result frames are held. A read with three matches
+takes 14 words. The window covers a host round trip of 1 ms at up to 2
+million result words a second, far above what the engines can produce.
 
 Reorder RAM
 -----------

@@ -454,7 +454,9 @@ Choice of the point
 
 After the last point the engine chooses the setting from the pass map:
 
-1. For each d it finds the longest run of consecutive passing P.
+1. For each d it finds the longest run of consecutive passing P. Two
+   equally long runs of one d are ranked as in step 2, and a tie that
+   remains goes to the lower P.
 2. It takes the d whose run is longest. A tie goes to the run whose middle,
    (first + last) / 2, lies nearest 18.5, the middle of the command range,
    and a tie that remains goes to the lower d.
@@ -514,7 +516,8 @@ read as zero and are ignored on a write.
      - bit 0 busy, bit 1 done (the last sweep finished), bit 2 failed (no
        point passed, previous setting kept), bit 3 cut, bit 4 aborted (by a
        core reset or a re-initialization of the channel), bits 12:8 chosen
-       P, bits 19:16 chosen d, bits 28:24 width of the chosen run in steps
+       P, bits 19:16 chosen d, bits 28:24 width of the chosen run in steps.
+       After a failed sweep bits 28:8 read 0
      - 0 by a core reset, except bit 4, which a core reset sets when it cuts
        a sweep short
    * - +0x5
@@ -547,7 +550,8 @@ when the subsystem is idle:
   channel (``STATUS`` bit 8 clear).
 
 A request that fails the test is refused. It changes nothing and is
-answered with 0xFFFFFFFF. A write that is taken is answered with the value
+answered with 0xFFFFFFFF. A start taken before its channel is ready sweeps
+once the channel is ready. A write that is taken is answered with the value
 written, limited to its fields, and a start that is taken with 1. A write of
 ``CAL_START`` with bit 0 clear starts nothing and is answered with 0. A
 write of ``CAL_RANGE`` is always taken, and a sweep that is running keeps
@@ -582,7 +586,9 @@ A core reset or a re-initialization of the channel aborts a sweep. A phase
 step that has begun finishes, the PLL is walked back to the last complete
 P, the last complete d is sent to the channel again, and only then does the
 channel report ready to the cache and the loader. ``CAL_STATUS`` bit 4 is
-set and the setting is the one from before the sweep.
+set and the setting is the one from before the sweep. A core reset ends a
+manual walk and walks the PLL back to the last complete P. A
+re-initialization of the channel does not stop a manual walk.
 
 A PLL lock loss pulses the PLL's reset, which returns ``CLKOS2`` and
 ``CLKOS3`` to their static phase (P = 14). After relock the sequencer walks
@@ -673,7 +679,7 @@ Registers
 
 Registers are 32 bits at word addresses. Reading an unused address returns
 zero, and writing one has no effect. Bits that a table does not name read as
-zero.
+zero. A write-only register reads as zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -743,7 +749,8 @@ zero.
    * - 0x0016
      - ``TRIGGER_COUNT``
      - RW
-     - events of the first comparator before the sequence advances
+     - events of the first comparator before the sequence advances, in
+       bits 31:0
    * - 0x0017
      - ``TRIGGER_DEPTH``
      - RW
