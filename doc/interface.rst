@@ -458,12 +458,12 @@ others run in CI.
        from before the sweep, and ``CAL_RANGE`` its reset value. After the
        reload every record equals the model, and a second sweep chooses the
        same point.
-     - top-level ``cal_abort``
+     - top-level ``cal_abort``, ``cal_walk_abort``
    * - A re-initialization of the channel during its sweep
      - The sweep is aborted, ``CAL_STATUS`` bit 4 is set, and the channel
        walks back to its last complete setting as for a core reset. The
        index stays valid.
-     - top-level ``cal_abort``
+     - top-level ``cal_abort``, ``cal_walk_abort``
    * - A PLL lock loss during or after a sweep
      - A sweep is aborted as for a core reset. The PLL's reset returns both
        forwarded clocks to P = 14, and after relock and the SDRAM power-up
@@ -471,7 +471,7 @@ others run in CI.
        its last complete d before it reports ready. Credit returns only
        after that and the reload, and every record equals the model, also
        on a board where the reset setting fails.
-     - top-level ``cal_lock_loss``
+     - top-level ``cal_lock_loss``, ``cal_walk_abort``
    * - A cable pull during a sweep
      - The sweep runs to its end. A response lost in the pull is sent again
        from the kept response when you resend the frame, which is not

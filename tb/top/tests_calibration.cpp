@@ -792,6 +792,258 @@ bool run_cal_first_access(const RunOptions& run) {
   return session.passed();
 }
 
+// Run an action once, at the first 100 ns tick at which its condition holds. The polls of a
+// sweep are too far apart to find one phase step.
+class Trigger {
+ public:
+  explicit Trigger(Bench& bench) : bench_(bench) {
+    bench_.sim.every(100 * kFemtoPerNano, [this] {
+      if (!due_ || at_ || !due_()) return;
+      at_ = bench_.now();
+      action_();
+    });
+  }
+  void arm(std::function<bool()> due, std::function<void()> action) {
+    due_ = std::move(due);
+    action_ = std::move(action);
+    at_ = 0;
+  }
+  void disarm() { due_ = nullptr; }
+  uint64_t at() const { return at_; }
+
+ private:
+  Bench& bench_;
+  std::function<bool()> due_;
+  std::function<void()> action_;
+  uint64_t at_ = 0;
+};
+
+// Holds once the channel's PLL stands at a phase after it has reached the last point of the
+// default sweep, so on the walk from P 26 to the chosen point
+std::function<bool()> on_final_walk(const Bench& bench, int channel, int phase) {
+  const int last = CalibrationRange().phase_end();
+  bool past_last = false;
+  return [&bench, channel, phase, last, past_last]() mutable {
+    past_last = past_last || bench.phase_steps(channel) == last;
+    return past_last && bench.phase_steps(channel) == phase;
+  };
+}
+
+constexpr int kFinalWalkPhase = 24;
+
+// Put a channel back at a setting by hand where it is not there already.
+bool restore_setting(Session& session, CalibrationRun& cal, int channel, int phase, int delay) {
+  uint32_t register_phase = 0, register_delay = 0;
+  if (!session.calibration_read(channel, kCalPhase, register_phase) ||
+      !session.calibration_read(channel, kCalReadDelay, register_delay))
+    return false;
+  if (int(register_phase) != phase && !cal.manual(channel, kCalPhase, uint32_t(phase), uint32_t(phase))) return false;
+  if (int(register_delay) != delay && !cal.manual(channel, kCalReadDelay, uint32_t(delay), uint32_t(delay)))
+    return false;
+  return cal.setting_is(channel, phase, delay, "before the sweep");
+}
+
+bool run_cal_final_walk(const RunOptions& run) {
+  CalCase c(run, bench_options(run), "ci", 0x5CAA01);
+  auto& [bench, session, cal, host, files, all] = c;
+  if (!c.start(true, false)) return false;
+  Trigger trigger(bench), answered(bench);
+  const uint16_t base = kRegCalibration[0];
+  const std::vector<smem::RegisterAccess> setting_reads = {
+      {false, uint16_t(base + kCalPhase), 0}, {false, uint16_t(base + kCalReadDelay), 0},
+      {false, uint16_t(base + kCalStatus), 0}};
+
+  // 4.69 ns moves P alone, from 14 to 15, and 7.0 ns then moves both, to P 19 and d 11
+  size_t skip = 0;
+  for (uint64_t round_trip : {uint64_t(4690), uint64_t(7000)}) {
+    bench.set_round_trip(0, round_trip);
+    uint32_t phase_before = 0, delay_before = 0;
+    if (!session.calibration_read(0, kCalPhase, phase_before) ||
+        !session.calibration_read(0, kCalReadDelay, delay_before))
+      return false;
+    const std::string board = "A at " + std::to_string(round_trip) + " ps";
+
+    // read the setting at P 24 of the final walk
+    int ticket = -1, answer_phase = -1;
+    trigger.arm(on_final_walk(bench, 0, kFinalWalkPhase), [&] {
+      bench.note("test: PHASE, READ_DELAY and CAL_STATUS of A read on the walk to the chosen point, PLL at P " +
+                 std::to_string(bench.phase_steps(0)));
+      ticket = host.queue_registers(setting_reads);
+      answered.arm([&] { return host.register_done(ticket); }, [&] { answer_phase = bench.phase_steps(0); });
+    });
+
+    // read it at every poll of the sweep as well
+    int polls_busy = 0, polls_wrong = 0;
+    uint32_t wrong_phase = 0, wrong_delay = 0;
+    auto during = [&] {
+      std::vector<uint32_t> values;
+      if (!session.registers(setting_reads, &values) || values.size() != 3 || !(values[2] & kCalBusy)) return;
+      ++polls_busy;
+      if (values[0] == phase_before && values[1] == delay_before) return;
+      if (!polls_wrong++) {
+        wrong_phase = values[0];
+        wrong_delay = values[1];
+      }
+    };
+    CalibrationResult result;
+    const bool swept = cal.sweep(0, CalibrationRange(), &result, 0, during);
+    trigger.disarm();
+    answered.disarm();
+    if (!swept) return false;
+
+    std::printf("  %s: %d polls during the sweep, %d read another setting than P %u d %u\n", board.c_str(),
+                polls_busy, polls_wrong, phase_before, delay_before);
+    check(session, polls_busy > 0, board + ": no poll found the sweep busy");
+    check(session, polls_wrong == 0,
+          board + ": a poll during the sweep read PHASE " + std::to_string(wrong_phase) + " and READ_DELAY " +
+              std::to_string(wrong_delay) + ", the setting from before is P " + std::to_string(phase_before) +
+              " and d " + std::to_string(delay_before));
+    if (!check(session, ticket >= 0 && host.register_done(ticket),
+               board + ": no answer to the read at P " + std::to_string(kFinalWalkPhase) + " of the final walk"))
+      return false;
+    const std::vector<uint32_t>& values = host.register_values(ticket);
+    if (!check(session, values.size() == 3, board + ": the read at P 24 got " + std::to_string(values.size()) +
+                                                " values"))
+      return false;
+    std::printf("  %s, on the walk from P 26 to P %d: PHASE %u, READ_DELAY %u, CAL_STATUS %s, PLL at P %d at the "
+                "answer%s\n",
+                board.c_str(), result.status.phase, values[0], values[1], hex(values[2]).c_str(), answer_phase,
+                values[0] == phase_before && values[1] == delay_before ? "" : " (WRONG)");
+    check(session, values[2] & kCalBusy,
+          board + ": CAL_STATUS " + hex(values[2]) + " read at P 24 of the final walk, busy already clear");
+    check(session, values[0] == phase_before && values[1] == delay_before,
+          board + ": PHASE " + std::to_string(values[0]) + " and READ_DELAY " + std::to_string(values[1]) +
+              " on the walk to the chosen point, expected the setting from before the sweep, P " +
+              std::to_string(phase_before) + " and d " + std::to_string(delay_before));
+
+    if (!cal.clean_batch(short_reads(all, 8, skip), board + ", calibrated")) return false;
+    skip += 8;
+  }
+  return session.passed();
+}
+
+// A sweep of A cut short on the final walk, on the walk in and at a step between points
+enum class Cut { kSoftReset, kLockLoss, kReinit };
+enum class Stage { kFinalWalk, kWalkIn, kStep };
+
+std::string cut_name(Cut cut, Stage stage) {
+  const char* causes[] = {"core soft reset", "PLL lock loss", "re-initialization of A"};
+  const char* stages[] = {"final walk", "walk in", "step between points"};
+  return std::string(causes[int(cut)]) + " on the " + stages[int(stage)];
+}
+
+struct CutStep {
+  Cut cut;
+  Stage stage;
+  int phase_before;
+};
+
+bool run_cal_walk_abort(const RunOptions& run) {
+  CalCase c(run, bench_options(run), "ci", 0x5CAB01);
+  auto& [bench, session, cal, host, files, all] = c;
+  if (!c.start(true, false)) return false;
+  Trigger trigger(bench), shown(bench);
+  const int first_point = CalibrationRange().phase_first;
+  const int chosen = expected_calibration(4690, CalibrationRange()).phase;
+
+  // P 14 and 19 with d 10 pass at 4.69 ns, and the sweep chooses P 15
+  const CutStep steps[] = {{Cut::kSoftReset, Stage::kFinalWalk, kResetPhase},
+                           {Cut::kLockLoss, Stage::kFinalWalk, kResetPhase},
+                           {Cut::kReinit, Stage::kFinalWalk, kResetPhase},
+                           {Cut::kReinit, Stage::kWalkIn, 19},
+                           {Cut::kLockLoss, Stage::kWalkIn, 19},
+                           {Cut::kSoftReset, Stage::kStep, 19},
+                           {Cut::kReinit, Stage::kStep, 19},
+                           {Cut::kLockLoss, Stage::kStep, 19}};
+
+  size_t skip = 0;
+  for (const CutStep& step : steps) {
+    const std::string name = cut_name(step.cut, step.stage);
+    if (!restore_setting(session, cal, 0, step.phase_before, kResetReadDelay)) return false;
+
+    // where the cut comes
+    std::function<bool()> due;
+    const uint64_t steps_before = bench.steps_taken(0);
+    if (step.stage == Stage::kFinalWalk) {
+      due = on_final_walk(bench, 0, kFinalWalkPhase);
+    } else if (step.stage == Stage::kWalkIn) {
+      due = [&bench, steps_before] { return bench.steps_taken(0) >= steps_before + 2; };
+    } else {
+      // just after the step from the points of P 12 to those of P 13, where the PLL settles
+      bool at_first = false;
+      due = [&bench, first_point, at_first]() mutable {
+        at_first = at_first || bench.phase_steps(0) == first_point;
+        return at_first && bench.phase_steps(0) == first_point + 2;
+      };
+    }
+
+    // the cut, and the PLL where the chip shows it
+    int cut_phase = -1, shown_phase = -1;
+    const int led = step.cut == Cut::kReinit ? kLedChannelA : kLedCoreRunning;
+    trigger.arm(due, [&] {
+      cut_phase = bench.phase_steps(0);
+      bench.note("test: " + name + ", PLL at P " + std::to_string(cut_phase));
+      if (step.cut == Cut::kSoftReset) host.queue_registers({{true, kRegControl, kControlSoftReset}});
+      if (step.cut == Cut::kReinit) host.queue_registers({{true, kRegChannelControl, 1}});
+      if (step.cut == Cut::kLockLoss) {
+        bench.drop_lock();
+        bench.sim.at(bench.now() + 5 * kMicro, [&bench] { bench.restore_lock(); });
+      }
+      shown.arm([&] { return step.cut == Cut::kLockLoss || !(bench.pins.led >> led & 1); },
+                [&] { shown_phase = bench.phase_steps(0); });
+    });
+    uint32_t response = 0;
+    if (!session.start_calibration(0, response)) return false;
+    check(session, response == 1, name + ": start answered " + hex(response));
+    CalibrationResult result;
+    const bool waited = session.wait_calibration(0, result, 20 * kMilli);
+    trigger.disarm();
+    shown.disarm();
+    if (!waited) return false;
+    if (!check(session, cut_phase >= 0, name + ": the sweep ended before the cut")) return false;
+    std::printf("  %s: cut at P %d, shown %s later at P %d, CAL_STATUS %s, PHASE %u, READ_DELAY %u\n", name.c_str(),
+                cut_phase, format_time(shown.at() - trigger.at()).c_str(), shown_phase, hex(result.status_word).c_str(),
+                result.phase, result.read_delay);
+
+    // Check that the chip saw the cut where it was meant to land. A line at the new P would
+    // start a point.
+    const std::vector<uint64_t>& active = bench.sdram[0]->command_times().active;
+    const auto next_line = std::lower_bound(active.begin(), active.end(), trigger.at());
+    if (step.stage == Stage::kFinalWalk)
+      check(session, shown_phase > chosen, name + ": the chip saw the cut at P " + std::to_string(shown_phase) +
+                                               ", after the walk to P " + std::to_string(chosen) + " had ended");
+    else if (step.stage == Stage::kWalkIn)
+      check(session, shown_phase > first_point, name + ": the chip saw the cut at P " + std::to_string(shown_phase) +
+                                                    ", after the walk in had ended");
+    else
+      check(session, next_line == active.end() || *next_line > shown.at(),
+            name + ": a line of the point at P " + std::to_string(cut_phase) + " started before the chip saw the cut");
+    if (step.cut == Cut::kReinit)
+      check(session, result.status.aborted && !result.status.busy,
+            name + ": CAL_STATUS reads " + hex(result.status_word) + ", expected bit 4 set and bit 0 clear");
+    else
+      check(session, result.status_word == kCalAborted,
+            name + ": CAL_STATUS reads " + hex(result.status_word) + ", expected " + hex(kCalAborted));
+    check(session, int(result.phase) == step.phase_before && int(result.read_delay) == kResetReadDelay,
+          name + ": PHASE " + std::to_string(result.phase) + " and READ_DELAY " + std::to_string(result.read_delay) +
+              ", expected the setting from before the sweep, P " + std::to_string(step.phase_before) + " and d " +
+              std::to_string(kResetReadDelay));
+
+    // back to work at the setting from before
+    if (step.cut == Cut::kReinit) {
+      if (!cal.settle(name)) return false;
+    } else if (!session.wait([&] { return host.reset_pending(); }, 2 * kMilli, name + ": the core reset") ||
+               !session.recover()) {
+      return false;
+    }
+    cal.setting_is(0, step.phase_before, kResetReadDelay, "after the " + name);
+    cal.setting_is(1, kResetPhase, kResetReadDelay, "after the " + name);
+    if (!cal.clean_batch(short_reads(all, 8, skip), "after the " + name)) return false;
+    skip = (skip + 8) % 24;
+  }
+  return session.passed();
+}
+
 bool run_cal_stuck_pin(const RunOptions& run) {
   CalCase c(run, bench_options(run));
   auto& [bench, session, cal, host, files, all] = c;
@@ -830,6 +1082,10 @@ bool run_cal_stuck_pin(const RunOptions& run) {
                       true, false, run_cal_first_access, true}),
     CaseRegistration({"cal_stuck_pin", "a stuck DQ pin on each channel named by CAL_ERROR_MASK", true, false,
                       run_cal_stuck_pin, true}),
+    CaseRegistration({"cal_final_walk", "PHASE and READ_DELAY read at P 24 of the walk to the chosen point", true,
+                      false, run_cal_final_walk, true}),
+    CaseRegistration({"cal_walk_abort", "each reset at P 24 of the walk to the chosen point, and on the walk in "
+                                        "and at a step", true, false, run_cal_walk_abort, true}),
     CaseRegistration({"cal_round_trips", "every round trip from 3.5 to 9.5 ns on each channel, each with a batch",
                       false, true, run_cal_round_trips, true}),
     CaseRegistration({"full_calibrated", "full-size case, cache disabled, after calibrating A at 7.5 ns, B at 3.5 ns",
