@@ -95,13 +95,18 @@ module tb_calibrate;
   logic [1:0][31:0][15:0] pass_table;
   logic [1:0][31:0]       stuck_pin = '0;
 
-  // Forwarded clock phases, one step every 20 cycles toward the target
-  int phase [2] = '{14, 14};
-  int step_timer [2] = '{0, 0};
+  // Forwarded clock phases, one step every 20 cycles toward the target.
+  // The PLL's reset returns both to P 14.
+  int   phase [2] = '{14, 14};
+  int   step_timer [2] = '{0, 0};
+  logic pll_reset = 1'b0;
 
   always @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (phase[c] != int'(phase_target[c])) begin
+      if (pll_reset) begin
+        phase[c]      <= 14;
+        step_timer[c] <= 0;
+      end else if (phase[c] != int'(phase_target[c])) begin
         step_timer[c] <= step_timer[c] + 1;
         if (step_timer[c] == 19) begin
           phase[c]      <= phase[c] + (int'(phase_target[c]) > phase[c] ? 1 : -1);
@@ -376,6 +381,136 @@ module tb_calibrate;
     if (owner != '0) error("channel still owned after the sweep");
   endtask
 
+  // Sweep channel A over the default range and cut it short where asked.
+  // PHASE and READ_DELAY are read in every cycle in which CAL_STATUS shows
+  // busy, and must return the setting from before the sweep.
+  typedef enum int {NO_CUT, WALK_IN, AT_POINT, STEP_BETWEEN, FINAL_WALK} cut_place_t;
+  typedef enum int {CORE_RESET, REINIT, LOCK_LOSS} cut_cause_t;
+
+  task automatic sweep_cut(input cut_place_t place, input cut_cause_t cause, input int old_phase,
+                           input int old_delay);
+    result_t     want;
+    logic [31:0] status, phase_seen, delay_seen, other_status;
+    int          reads_before, wrong, busy_cycles, final_walk_cycles, other_phase;
+    logic        past_last, on_walk, due;
+    string       name;
+
+    name = place == NO_CUT ? "whole sweep" : $sformatf("%s at %s", cause.name(), place.name());
+    name = name.tolower();
+    want = expected_result(0, 11, 26, 10, 12);
+    write_register(0, CAL_RANGE, 32'h0C0A1A0B);
+    read_register(1, CAL_STATUS, other_status);
+    read_register(1, CAL_PHASE, phase_seen);
+    other_phase       = int'(phase_seen);
+    reads_before      = reads_seen[0];
+    wrong             = 0;
+    busy_cycles       = 0;
+    final_walk_cycles = 0;
+    past_last         = 1'b0;
+    due               = 1'b0;
+    write_register(0, CAL_START, 32'd1);
+
+    // watch every cycle until busy clears or the cut is due
+    while (busy_cycles < 400000) begin
+      @(negedge clk);
+      read_register(0, CAL_STATUS, status);
+      if (!status[0]) break;
+      busy_cycles++;
+      past_last = past_last || phase[0] == 26;
+      on_walk   = past_last && phase_target[0] != 5'd26;
+      if (on_walk) final_walk_cycles++;
+      read_register(0, CAL_PHASE, phase_seen);
+      read_register(0, CAL_READ_DELAY, delay_seen);
+      if (phase_seen != 32'(old_phase) || delay_seen != 32'(old_delay)) begin
+        if (wrong == 0)
+          error($sformatf("%s: PHASE %0d and READ_DELAY %0d read while busy, PLL at P %0d%s, expected P %0d and d %0d",
+                          name, phase_seen, delay_seen, phase[0],
+                          on_walk ? $sformatf(" on the walk to P %0d", phase_target[0]) : "", old_phase, old_delay));
+        wrong++;
+      end
+      case (place)
+        WALK_IN:      due = reads_seen[0] == reads_before && phase[0] == old_phase - 2;
+        AT_POINT:     due = phase[0] == 13 && id_busy[0] != '0;
+        STEP_BETWEEN: due = phase[0] == 12 && phase_target[0] == 5'd13;
+        FINAL_WALK:   due = past_last && phase[0] == 24;
+        default:      due = 1'b0;
+      endcase
+      if (due) break;
+    end
+
+    // a whole sweep clears busy once the channel stands at the choice
+    if (place == NO_CUT) begin
+      if (status[0]) error($sformatf("%s: still busy after %0d cycles", name, busy_cycles));
+      if (final_walk_cycles == 0) error($sformatf("%s: no busy cycle on the walk from P 26", name));
+      if (phase[0] != want.phase || delay_applied[0] != 4'(want.delay))
+        error($sformatf("%s: busy cleared with channel A at P %0d, d %0d, the choice is P %0d, d %0d", name,
+                        phase[0], delay_applied[0], want.phase, want.delay));
+      expect_register(0, CAL_STATUS, {3'd0, 5'(want.width), 4'd0, 4'(want.delay), 3'd0, 5'(want.phase), 4'd0,
+                                      want.cut, 1'b0, 1'b1, 1'b0}, "CAL_STATUS");
+      expect_register(0, CAL_PHASE, 32'(want.phase), "PHASE");
+      expect_register(0, CAL_READ_DELAY, 32'(want.delay), "READ_DELAY");
+      return;
+    end
+    if (!due) error($sformatf("%s: the sweep ended before the cut", name));
+
+    // cut it short
+    case (cause)
+      CORE_RESET: begin
+        reset_n = 1'b0;
+        cycles(20);
+        @(negedge clk) reset_n = 1'b1;
+      end
+      REINIT: begin
+        channel_reinit[0] = 1'b1;
+        channel_up[0]     = 1'b0;
+        @(negedge clk) channel_reinit[0] = 1'b0;
+        cycles(200);
+        @(negedge clk) channel_up[0] = 1'b1;
+      end
+      LOCK_LOSS: begin
+        pll_reset  = 1'b1;
+        reset_n    = 1'b0;
+        channel_up = 2'b00;
+        cycles(20);
+        @(negedge clk) pll_reset = 1'b0;
+        cycles(20);
+        @(negedge clk) reset_n = 1'b1;
+        cycles(200);
+        @(negedge clk) channel_up = 2'b11;
+      end
+      default: ;
+    endcase
+    wait_idle(20000);
+
+    // the setting from before, on both channels
+    read_register(0, CAL_STATUS, status);
+    if (cause == REINIT) begin
+      if (!status[4] || status[0]) error($sformatf("%s: CAL_STATUS reads 0x%08x, expected bit 4 set", name, status));
+      expect_register(1, CAL_STATUS, other_status, "CAL_STATUS");
+    end else begin
+      if (status != 32'h10) error($sformatf("%s: CAL_STATUS reads 0x%08x, expected 0x00000010", name, status));
+      expect_register(1, CAL_STATUS, 32'h0, "CAL_STATUS");
+    end
+    expect_register(0, CAL_PHASE, 32'(old_phase), "PHASE");
+    expect_register(0, CAL_READ_DELAY, 32'(old_delay), "READ_DELAY");
+    if (phase_target[0] != 5'(old_phase) || read_delay[0] != 4'(old_delay))
+      error($sformatf("%s: channel A driven to P %0d, d %0d", name, phase_target[0], read_delay[0]));
+    cycles(1000);
+    if (phase[0] != old_phase || delay_applied[0] != 4'(old_delay) || phase[1] != other_phase)
+      error($sformatf("%s: channel A left at P %0d, d %0d and B at P %0d", name, phase[0], delay_applied[0],
+                      phase[1]));
+  endtask
+
+  // Put channel A at a setting by hand
+  task automatic set_by_hand(input int new_phase, input int new_delay);
+    write_register(0, CAL_PHASE, 32'(new_phase));
+    wait_idle(10000);
+    write_register(0, CAL_READ_DELAY, 32'(new_delay));
+    wait_idle(10000);
+    expect_register(0, CAL_PHASE, 32'(new_phase), "PHASE set by hand");
+    expect_register(0, CAL_READ_DELAY, 32'(new_delay), "READ_DELAY set by hand");
+  endtask
+
   // --------------------------------------------------------------- cases
 
   initial begin
@@ -551,6 +686,32 @@ module tb_calibrate;
     cycles(1000);
     if (phase[0] != 18) error("channel A not walked back to P 18");
     finish_case("manual_reset");
+
+    // The setting from before reads back on the walk to the choice, P 15
+    // and d 10, and busy clears only once the channel stands there
+    $display("calibrate: registers on the walk to the chosen point");
+    clear_table(0);
+    pass_run(0, 10, 11, 20);
+    set_by_hand(18, 11);
+    sweep_cut(NO_CUT, CORE_RESET, 18, 11);
+    finish_case("final_walk_registers");
+
+    // Every cause cuts a sweep short at every stage, the walk from P 26
+    // included, and leaves the setting from before it
+    for (int p = WALK_IN; p <= FINAL_WALK; p++)
+      for (int c = CORE_RESET; c <= LOCK_LOSS; c++) begin
+        cut_place_t place;
+        cut_cause_t cause;
+        string      name;
+        place = cut_place_t'(p);
+        cause = cut_cause_t'(c);
+        name  = $sformatf("cut_%s_%s", place.name(), cause.name());
+        name  = name.tolower();
+        $display("calibrate: %s", name);
+        set_by_hand(18, 11);
+        sweep_cut(place, cause, 18, 11);
+        finish_case(name);
+      end
 
     finish_bench("calibrate");
   end
