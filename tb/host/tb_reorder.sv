@@ -16,13 +16,14 @@ module tb_reorder;
 
   read_t reads [$];
   int    next_read = 0;
+  int    match_count = -1;
 
   function automatic read_t make_read(input int count_max, input int fail_percent);
     read_t read;
     int    count;
     read.length = $urandom_range(1, 256);
     read.fail   = $urandom_range(99) < fail_percent;
-    count       = read.fail ? 0 : $urandom_range(count_max);
+    count       = read.fail ? 0 : match_count >= 0 ? match_count : $urandom_range(count_max);
     for (int m = 0; m < count; m++) begin
       match_t item;
       item.k     = POS_W'($urandom);
@@ -53,6 +54,7 @@ module tb_reorder;
   int             now = 0;
   int             match_percent = 70;
   int             slow_read = -1;
+  int             delay_min = 2;
   int             delay_max = 400;
   int             released = 0;
 
@@ -201,7 +203,7 @@ module tb_reorder;
       expect_record(next_read, reads[next_read]);
       state[e][c]     = RUNNING;
       held_read[e][c] = next_read;
-      finish_at[e][c] = now + $urandom_range(2, delay_max);
+      finish_at[e][c] = now + $urandom_range(delay_min, delay_max);
       offer_read(next_read, e, c, reads[next_read].length);
       @(posedge clk);
       #1 table_valid = 1'b0;
@@ -286,6 +288,33 @@ module tb_reorder;
     join
     wait_drained(400000);
     finish_case("ram_full");
+
+    // Reads dispatched one after another with one search time finish in read-number order
+    $display("case in_order_held: 100 reads of 8 matches finish in order behind a record the link does not take");
+    apply_reset();
+    ready_percent = 0;
+    released = 0;
+    match_count = 8;
+    delay_min = 300;
+    delay_max = 300;
+    fork
+      dispatch_reads(100, 8, 0);
+      begin
+        repeat (20000) @(posedge clk);
+        $display("  %0d of 100 reads dispatched, %0d contexts released, %0d words in the reorder RAM",
+                 next_read, released, held_words);
+        if (next_read != 100) error($sformatf("only %0d of 100 reads found a context", next_read));
+        if (released < 99) error($sformatf("%0d contexts released behind the head, not 99", released));
+        if (held_words < 16'(99 * 8))
+          error($sformatf("%0d match words in the reorder RAM, not the 792 of reads 1 to 99", held_words));
+        ready_percent = 80;
+      end
+    join
+    wait_drained(100000);
+    match_count = -1;
+    delay_min = 2;
+    delay_max = 400;
+    finish_case("in_order_held");
 
     $display("case empty_records: reads with no match and failed reads");
     apply_reset();
