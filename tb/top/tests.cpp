@@ -34,11 +34,11 @@ void plant(Bench& bench, const std::string& fault) {
   else if (fault == "window")
     for (auto& model : bench.sdram) model->widen_window(500 * kFemtoPerPico);
   else if (fault == "trace" || fault == "reset-count" || fault == "command-timing" || fault == "step-checks" ||
-           fault == "cal-map") {
+           fault == "cal-map" || fault == "hold-off") {
     // planted by the trace case, by bench_options and by the calibration check
   } else {
     throw smem::Error("unknown fault " + fault + " (sdram-timing, sdram-read, record, crc, trace, reset-count, "
-                       "second-reset, mode-change, window, command-timing, step-checks, cal-map)");
+                       "second-reset, mode-change, window, command-timing, step-checks, cal-map, hold-off)");
   }
   bench.note("test: planted fault " + fault);
 }
