@@ -63,10 +63,11 @@ Reorder RAM
 
 The reorder RAM holds 4,096 match words of 108 bits (the match and the low
 12 bits of its read's number) in 24 EBRs, 1K x 18 six wide and four deep, and
-the descriptors of the reads it holds in two more. A completed read that is
-not the head is copied there when its matches fit, which frees its context.
-The head read never needs space, because it streams straight from its
-context.
+the descriptors of the reads it holds in two more. A completed read, the
+head included, is copied there when its matches fit, which frees its
+context, and its record is then packed from the RAM while the copying goes
+on. A head whose matches do not fit streams straight from its context, so
+the head never needs space.
 
 The depth comes from the full-size run with the read priority and the
 channel credit in place (``make tb-full``, the 1,024-read case). With the

@@ -84,7 +84,6 @@ module smem_reorder
     HEAD_COUNT,
     HEAD_STREAM,
     HEAD_FINISH,
-    RAM_STREAM,
     COPY_READ,
     COPY_LATCH,
     COPY_UNLOAD,
@@ -218,19 +217,23 @@ module smem_reorder
 
   // Reclaim words from the tail once their read has been sent. Port A reads
   // the tail word whenever the copy is not writing, and the word is freed
-  // a cycle later if its read number lies behind the head.
-  logic [11:0] behind;
+  // a cycle later if its read number lies behind the last record that has
+  // left packing.
+  logic [11:0] sent_number, behind;
+  logic        record_end;
 
   assign reclaim_read = !ring_write && !reclaim_check && ring_tail != ring_head;
-  assign behind       = head_number[11:0] - reclaim_data.number;
+  assign behind       = sent_number - reclaim_data.number;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ring_tail     <= '0;
       reclaim_check <= 1'b0;
+      sent_number   <= '0;
     end else begin
       reclaim_check <= reclaim_read;
       if (reclaim_check && behind != '0 && behind <= 12'd2048) ring_tail <= ring_tail + 1'b1;
+      if (record_end) sent_number <= sent_number + 1'b1;
     end
   end
 
@@ -262,6 +265,7 @@ module smem_reorder
 
   entry_t              head;
   logic                head_complete;
+  logic                head_fits;
   logic [LENGTH_W-1:0] head_count;
   logic                head_fail;
   slot_t               candidate;
@@ -270,7 +274,9 @@ module smem_reorder
   logic [LENGTH_W-1:0] candidate_count;
   logic [LENGTH_W-1:0] copy_length;
   logic [LENGTH_W-1:0] remaining;
+  logic                ring_streaming;
   logic [RING_W-1:0]   ring_read_pointer;
+  logic [LENGTH_W-1:0] ring_remaining;
   logic                ring_returned;
   logic [RING_W-1:0]   copy_start;
   logic                packer_idle;
@@ -369,6 +375,7 @@ module smem_reorder
         FETCH: begin
           head            <= table_read_data;
           head_complete   <= slot_complete[head_slot];
+          head_fits       <= fits(head_result.count);
           head_count      <= head_result.count;
           head_fail       <= head_result.fail;
           candidate       <= scan;
@@ -382,16 +389,23 @@ module smem_reorder
           state           <= DECIDE;
         end
 
+        // Copy the head into the reorder RAM like any finished read, so
+        // that the mover stays free while its record waits for the upstream.
+        // Only a head that does not fit streams straight from its context,
+        // once packing is idle.
         DECIDE: begin
-          if (head.in_ram || head_complete) begin
-            if (packer_idle) begin
-              engine_slot       <= slot_t'(head.place);
-              remaining         <= head.in_ram ? head.count : head_count;
-              ring_read_pointer <= head.place;
-              if (head.in_ram ? head.count == '0 : head_count == '0) state <= LOOK;
-              else if (head.in_ram)                                  state <= RAM_STREAM;
-              else                                                   state <= HEAD_UNLOAD;
-            end
+          if (head.in_ram && packer_idle) begin
+            state <= LOOK;
+          end else if (!head.in_ram && head_complete && head_fits) begin
+            engine_slot    <= slot_t'(head.place);
+            remaining      <= head_count;
+            candidate_fail <= head_fail;
+            state          <= COPY_READ;
+          end else if (!head.in_ram && head_complete && packer_idle) begin
+            engine_slot <= slot_t'(head.place);
+            remaining   <= head_count;
+            if (head_count == '0) state <= LOOK;
+            else                  state <= HEAD_UNLOAD;
           end else if (candidate_ready) begin
             engine_slot <= candidate;
             remaining   <= candidate_count;
@@ -435,14 +449,6 @@ module smem_reorder
         end
 
         HEAD_FINISH: state <= LOOK;
-
-        RAM_STREAM: begin
-          if (ring_read) begin
-            ring_read_pointer <= ring_read_pointer + 1'b1;
-            remaining         <= remaining - 1'b1;
-            if (remaining == 9'd1) state <= LOOK;
-          end
-        end
 
         COPY_READ: state <= COPY_LATCH;
 
@@ -489,8 +495,8 @@ module smem_reorder
     clear_slot  = engine_slot;
     unique case (state)
       DECIDE: begin
-        command    = (head.in_ram || head_complete) && packer_idle && !count_first;
-        head_done  = head.in_ram ? command && head.count == '0 : command && head_count == '0;
+        command    = packer_idle && (head.in_ram || head_complete && !head_fits && !count_first);
+        head_done  = command && (head.in_ram || head_count == '0);
         slot_clear = command && !head.in_ram && head_count == '0;
         clear_slot = slot_t'(head.place);
       end
@@ -499,7 +505,6 @@ module smem_reorder
         slot_clear = staged_take && staged_last;
       end
       HEAD_FINISH: head_done = 1'b1;
-      RAM_STREAM: head_done = ring_read && remaining == 9'd1;
       COPY_WRITE: slot_clear = 1'b1;
       default: ;
     endcase
@@ -534,13 +539,27 @@ module smem_reorder
   assign ring_write_data.number = slot_number[engine_slot];
   assign ring_write_data.match  = staged;
 
-  // Stream the head out of the reorder RAM
-  assign ring_read         = state == RAM_STREAM && fifo_level + 3'(ring_returned) < 3'(FIFO_DEPTH);
+  // Stream a record's matches out of the reorder RAM as packing takes
+  // them, apart from the mover
+  assign ring_read         = ring_streaming && fifo_level + 3'(ring_returned) < 3'(FIFO_DEPTH);
   assign ring_read_address = ring_read_pointer;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) ring_returned <= 1'b0;
-    else          ring_returned <= ring_read;
+    if (!reset_n) begin
+      ring_streaming <= 1'b0;
+      ring_returned  <= 1'b0;
+    end else begin
+      ring_returned <= ring_read;
+      if (command && head.in_ram) begin
+        ring_streaming    <= head.count != '0;
+        ring_read_pointer <= head.place;
+        ring_remaining    <= head.count;
+      end else if (ring_read) begin
+        ring_read_pointer <= ring_read_pointer + 1'b1;
+        ring_remaining    <= ring_remaining - 1'b1;
+        if (ring_remaining == 9'd1) ring_streaming <= 1'b0;
+      end
+    end
   end
 
   assign fifo_push = ring_returned || head_push;
@@ -555,7 +574,7 @@ module smem_reorder
   logic [31:0]         pack_header;
   logic [LENGTH_W-1:0] pack_remaining;
   logic [1:0]          pack_word;
-  logic                out_valid, out_load, record_end;
+  logic                out_valid, out_load;
   logic [31:0]         out_data, next_word;
   logic                next_valid;
 
@@ -642,8 +661,9 @@ module smem_reorder
   // read leaves its context.
   localparam int WINDOW = URGENT_READS;
 
-  // The head moves on when its last match enters packing, but its record
-  // leaves only when the last word reaches the output register. Until then
+  // The head moves on when packing takes it from the reorder RAM, or when
+  // its last match enters packing from its context, but its record leaves
+  // only when the last word reaches the output register. Until then
   // that read keeps its place at the front of the window. It holds no
   // context, so the window's last position is left out meanwhile.
   logic sending;

@@ -518,15 +518,15 @@ module tb_filter;
     $display("case min_length: minimum 40, head and copy paths");
     write_filter(1'b0, 26'd40);
     hold_read(reads.size() + 200, 20000);
-    accept_reads(1500, 8, 2);
+    accept_reads(1500, 64, 2);
     wait_drained(800000);
     if (one_pass == 0 || two_pass == 0) error("the head path or the copy path was never taken");
     report_case("min_length");
 
     $display("case cap: cap 900 with minimum 40, then cap 900 alone");
     write_filter(1'b1, 26'd900);
-    hold_read(reads.size() + 100, 20000);
-    accept_reads(700, 8, 2);
+    hold_read(reads.size() + 100, 60000);
+    accept_reads(1400, 64, 2);
     write_filter(1'b0, 26'd0);
     accept_reads(700, 8, 2);
     wait_drained(800000);

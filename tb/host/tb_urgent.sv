@@ -374,9 +374,12 @@ module tb_urgent;
     if (pending) error("pending still set after the last record");
   endtask
 
-  // Wait for the reclaim, then nothing may be held or marked
+  // Wait for the reclaim, which takes two cycles a word, then nothing may be
+  // held or marked
   task automatic check_empty();
-    repeat (3000) @(posedge clk);
+    for (int cycles = 0; held_words != 0 && cycles < 2 * smem_pkg::REORDER_WORDS + 1000; cycles++)
+      @(posedge clk);
+    repeat (LAG + 20) @(posedge clk);
     if (held_words != 0) error($sformatf("held_words %0d with every record sent", held_words));
     if (urgent != '0) error($sformatf("urgent %h with every record sent", urgent));
   endtask
