@@ -77,7 +77,7 @@ module smem_calibrate
 
   typedef enum logic [3:0] {
     IDLE, CLEAR, READY_WAIT, PHASE_WAIT, DELAY_WAIT, WRITE_REQUEST, WRITE_BEATS, READ, POINT, ROTATE, FINISH,
-    REPORT, APPLY, MANUAL
+    APPLY, MANUAL
   } state_t;
 
   // registers
@@ -165,7 +165,7 @@ module smem_calibrate
   assign delay_end   = delay_offset == 3'h7 || sweep_delay >= delay_last;
 
   assign active   = state != IDLE;
-  assign sweeping = active && state != MANUAL && state != REPORT;
+  assign sweeping = active && state != MANUAL;
   assign steer_phase = sweeping || state == MANUAL && !manual_delay;
   assign steer_delay = sweeping || state == MANUAL && manual_delay;
   assign owner    = {active && channel, active && !channel};
@@ -238,11 +238,7 @@ module smem_calibrate
 
         FINISH: state <= APPLY;
 
-        APPLY: if (walked) state <= REPORT;
-
-        REPORT: state <= IDLE;
-
-        MANUAL: if (walked) state <= IDLE;
+        APPLY, MANUAL: if (walked) state <= IDLE;
 
         default: state <= IDLE;
       endcase
@@ -432,9 +428,10 @@ module smem_calibrate
   //
   // Each channel has eight words of four byte lanes. Words 0 to 3 hold the
   // map, four rows a word, word 4 the mask and word 5 the rest of the
-  // status. Clear every word while the core reset is asserted, which lasts
-  // well over sixteen cycles, and a channel's words again as its sweep
-  // starts.
+  // status. The status word is written in the cycle that the walk to the
+  // choice ends, with the last complete setting. Clear every word while the
+  // core reset is asserted, which lasts well over sixteen cycles, and a
+  // channel's words again as its sweep starts.
   assign clearing = !reset_n || state == CLEAR;
   assign report   = {3'd0, best_length, 4'd0, found ? chosen_delay_next : 4'd0,
                      3'd0, found ? chosen_phase_next : 5'd0, 4'd0, chosen_cut, !found, 1'b1, 1'b0};
@@ -447,14 +444,15 @@ module smem_calibrate
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      result_write[lane] = clearing || state == FINISH || state == REPORT || state == POINT && phase_offset[1:0] == 2'(lane);
+      result_write[lane] = clearing || state == FINISH || state == APPLY && walked
+                        || state == POINT && phase_offset[1:0] == 2'(lane);
       if (clearing)            result_data[8*lane +: 8] = 8'd0;
       else if (state == POINT) result_data[8*lane +: 8] = row_next;
       else                     result_data[8*lane +: 8] = sweep_mask[8*lane +: 8];
     end
     if (clearing)             result_address = clear_address;
     else if (state == FINISH) result_address = {channel, 3'd4};
-    else if (state == REPORT) result_address = {channel, 3'd5};
+    else if (state == APPLY)  result_address = {channel, 3'd5};
     else                      result_address = {channel, 1'b0, phase_offset[3:2]};
   end
 
@@ -506,7 +504,7 @@ module smem_calibrate
 
   assign read_channel = read_address[4];
   assign read_range   = range[read_channel];
-  assign busy         = sweeping || state == REPORT ? owner : 2'b00;
+  assign busy         = sweeping ? owner : 2'b00;
 
   always_comb begin
     read_value = result_word;
