@@ -151,7 +151,7 @@ module smem_calibrate
     if (!power_reset_n) begin
       last_phase <= {PHASE_RESET, PHASE_RESET};
       last_delay <= {DELAY_RESET, DELAY_RESET};
-    end else if (walked) begin
+    end else if (walked && (state == MANUAL || found)) begin
       if (state == APPLY || !manual_delay) last_phase[channel] <= sweep_phase;
       if (state == APPLY || manual_delay)  last_delay[channel] <= sweep_delay;
     end
@@ -166,8 +166,8 @@ module smem_calibrate
 
   assign active   = state != IDLE;
   assign sweeping = active && state != MANUAL;
-  assign steer_phase = sweeping || state == MANUAL && !manual_delay;
-  assign steer_delay = sweeping || state == MANUAL && manual_delay;
+  assign steer_phase = sweeping && (state != APPLY || found) || state == MANUAL && !manual_delay;
+  assign steer_delay = sweeping && (state != APPLY || found) || state == MANUAL && manual_delay;
   assign owner    = {active && channel, active && !channel};
 
   // Skip the first cycle after a new delay is driven, because the channel's
@@ -191,8 +191,8 @@ module smem_calibrate
   assign abort = sweeping && (channel_reinit[channel] || lost && channel_up[channel]);
 
   // Drive the sweep point or manual setting on its channel and the last
-  // complete setting everywhere else, so that an abort walks back by itself.
-  // A manual write drives only its own field.
+  // complete setting everywhere else, so that an abort or a failed sweep
+  // walks back by itself. A manual write drives only its own field.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       phase_target[c] = steer_phase && channel == 1'(c) ? sweep_phase : last_phase[c];
@@ -267,8 +267,8 @@ module smem_calibrate
         delay_first <= register_data[3:0];
       end
     end else if (state == FINISH) begin
-      phase_first <= found ? chosen_phase_next : last_phase[channel];
-      delay_first <= found ? chosen_delay_next : last_delay[channel];
+      phase_first <= chosen_phase_next;
+      delay_first <= chosen_delay_next;
     end
   end
 
