@@ -506,11 +506,12 @@ module tb_filter;
 
     apply_reset();
 
-    $display("case reset_pair: after reset every match is kept and read once");
+    $display("case reset_pair: after reset every match is kept and read once, on both paths");
     @(negedge clk);
     if (filter_pending !== 1'b0 || filter_min_length !== '0 || filter_cap !== '0)
       error("filter outputs not at their reset values");
-    accept_reads(800, 8, 3);
+    hold_read(200, 20000);
+    accept_reads(800, 64, 3);
     wait_drained(400000);
     if (filtered_headers != 0) error("bit 26 expected in no header");
     report_case("reset_pair");
