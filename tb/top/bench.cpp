@@ -17,6 +17,10 @@ constexpr uint64_t kUsbReleaseFs = 4800 * kFemtoPerNano;
 // channel may go on issuing commands for that much longer after the lock drops.
 constexpr uint64_t kLockLineStopFs = kLineStopFs + 4 * 40 * kFemtoPerNano;
 
+// The button asserts the mem resets at once, and the SDRAM pins hold COMMAND INHIBIT from the
+// second clk_mem edge after it. The third edge leaves room for the forwarded clock's lag.
+constexpr uint64_t kButtonLineStopFs = 3 * 8 * kFemtoPerNano;
+
 }  // namespace
 
 Bench::Bench(const BenchOptions& bench_options)
@@ -118,6 +122,32 @@ void Bench::plug_cable(uint64_t host_delay_fs) {
   bridge.plug(sim.now());
   hold_usb_reset(kUsbReleaseFs);
   sim.at(sim.now() + host_delay_fs, [this] { host.reconnect(sim.now()); });
+}
+
+void Bench::press_button(uint64_t duration_fs) {
+  note("bench: reset button pressed for " + format_time(duration_fs));
+  pins.button_reset_n = 0;
+
+  // The usb reset comes with the press, and the SDRAM contents are lost with the refresh.
+  ++usb_hold_;
+  bridge.forbid_transfers(true);
+  for (auto& model : sdram) {
+    model->expect_reinit();
+    if (watching_) model->forbid_commands("the reset button is pressed", sim.now() + kButtonLineStopFs);
+  }
+  sim.settle();
+
+  // release it
+  sim.at(sim.now() + duration_fs, [this] {
+    note("bench: reset button released");
+    pins.button_reset_n = 1;
+    for (auto& model : sdram) {
+      model->restart_powerup(sim.now());
+      if (watching_) model->allow_commands(sim.now());
+    }
+    hold_usb_reset(kUsbReleaseFs);
+    sim.settle();
+  });
 }
 
 void Bench::set_round_trip(int channel, uint64_t round_trip_ps) {

@@ -77,6 +77,11 @@ class Bench {
   void drop_lock();
   void restore_lock();
 
+  // Hold the board reset button low from now for a time. The SDRAM models then expect a full
+  // power-up wait and initialization from the release, and with the reset checks on they forbid
+  // commands from the third clk_mem edge of the press until the release.
+  void press_button(uint64_t duration_fs);
+
   // PLL phase of each forwarded clock, P steps of 0.25 ns behind clk_mem
   int phase_steps(int channel) const { return phase_[channel]; }
   int static_phase_steps() const { return static_phase_; }

@@ -57,14 +57,35 @@ void BridgeModel::before_edge(uint64_t now_fs) {
   txe_high_edges_ = p.usb_txe_n ? txe_high_edges_ + 1 : 0;
 
   // The bridge powers up in reset, and its flags stay high while the chip holds usb_reset_n low.
+  // A later reset, from the board's reset button, empties both of its buffers.
   if (!p.usb_reset_n) {
-    if (!reset_seen_) log_.note(now_, "bridge: held in reset by usb_reset_n");
+    if (!reset_seen_) {
+      log_.note(now_, "bridge: held in reset by usb_reset_n");
+    } else if (!in_reset_) {
+      const size_t lost = down_.size() + up_.size();
+      words_lost_ += down_.size();
+      down_.clear();
+      up_.clear();
+      driving_ = false;
+      later_reset_ = true;
+      log_.note(now_, "bridge: reset by usb_reset_n, " + std::to_string(lost) + " buffered words lost");
+    }
     reset_seen_ = in_reset_ = true;
   } else if (in_reset_ && reset_seen_) {
     in_reset_ = false;
     log_.note(now_, "bridge: out of reset");
   }
   if (in_reset_) {
+    // A strobe that meets a flag still low from the last edge counts as a transfer, because the
+    // chip's strobes must be inactive from the moment that it asserts usb_reset_n.
+    if (later_reset_ && oe_low && !p.usb_rd_n && !p.usb_rxf_n) {
+      log_.error(now_, "bridge", "read strobe while usb_reset_n is low");
+      read_times_.push_back(now_);
+    }
+    if (later_reset_ && !p.usb_wr_n && !p.usb_txe_n) {
+      log_.error(now_, "bridge", "write strobe while usb_reset_n is low");
+      write_times_.push_back(now_);
+    }
     oe_low_[0] = oe_low_[1] = false;
     return;
   }

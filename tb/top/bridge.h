@@ -97,6 +97,8 @@ class BridgeModel {
   // in reset until usb_reset_n has been seen low and then high
   bool in_reset_ = true;
   bool reset_seen_ = false;
+  // a reset after power-up
+  bool later_reset_ = false;
   bool driving_ = false;
   bool oe_low_[2] = {false, false};
   uint32_t rxf_gap_ = 0, txe_gap_ = 0;
