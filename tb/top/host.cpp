@@ -473,15 +473,21 @@ void Host::receive() {
     smem::ParsedFrame frame = smem::parse_frame(words, left);
 
     // A frame cut by a reset would swallow the frames after it as payload, so a good header
-    // inside its span ends it.
+    // that starts inside its span ends it, even where the header runs past the span.
     if ((frame.status == smem::FrameStatus::incomplete || frame.status == smem::FrameStatus::bad_payload) &&
         left >= 5 && smem::crc32c_words(0xFFFFFFFF, words + 1, 3) == words[4]) {
       const smem::FrameHeader header = smem::header_fields(words + 1);
       const size_t span = std::min(left, 6 + size_t(header.length));
       size_t cut = 0;
-      for (size_t i = 5; i + 5 <= span && !cut; ++i)
-        if (words[i] == smem::kFrameSync && smem::crc32c_words(0xFFFFFFFF, words + i + 1, 3) == words[i + 4])
-          cut = i;
+      bool header_due = false;
+      for (size_t i = 5; i < span && !cut && !header_due; ++i) {
+        if (words[i] != smem::kFrameSync) continue;
+        if (i + 5 > left) header_due = true;
+        else if (smem::crc32c_words(0xFFFFFFFF, words + i + 1, 3) == words[i + 4]) cut = i;
+      }
+
+      // wait for the rest of a header that may end the frame
+      if (header_due) break;
       if (cut) {
         ++counts_.cut_frames;
         ++counts_.frames_received;
@@ -525,9 +531,11 @@ void Host::receive() {
 void Host::take_header(const smem::FrameHeader& header) {
   ++headers_;
 
-  // restart on every change of the reset count
+  // restart on every change of the reset count, and on a restart of the register stream
   const int count = header.flags >> kFlagResetCountShift;
-  if (reset_count_ < 0) {
+  if (header.ack2 == 0 && register_answered_ != 0) {
+    restart(header);
+  } else if (reset_count_ < 0) {
     reset_count_ = count;
   } else if (count != reset_count_) {
     if (!(ignore_second_reset && resets_seen_ > 0 && !reset_armed_ && !reset_clearing_)) core_reset(count);
@@ -584,6 +592,7 @@ void Host::take_frame(const smem::FrameHeader& header, std::vector<uint32_t>& pa
         return;
       }
       register_outstanding_ = false;
+      register_answered_ = header.seq;
       if (outstanding_.clears_reset) reset_clearing_ = true;
       size_t accesses = 0;
       for (size_t i = 0; i < outstanding_.payload.size(); ++i, ++accesses)
@@ -745,6 +754,21 @@ void Host::check_record(const std::vector<uint32_t>& received) {
   if (!parsed.empty() && !log_.quiet)
     std::printf("  received:\n%s  model:\n%s", smem::record_text(parsed[0]).c_str(),
                 smem::record_text(expected).c_str());
+}
+
+// The device was reset as at power-on: its register stream starts again at 1, and the frame
+// still unanswered is sent again under the first number.
+void Host::restart(const smem::FrameHeader& header) {
+  ++restarts_seen_;
+  last_restart_ = {now_, header.type, header.flags};
+  log_.note(now_, "host: register stream restarted, the device was reset as at power-on");
+  register_answered_ = 0;
+  next_register_seq_ = 1;
+  if (register_outstanding_) {
+    outstanding_.seq = next_register_seq_++;
+    resend_register_now_ = true;
+  }
+  core_reset(header.flags >> kFlagResetCountShift);
 }
 
 void Host::core_reset(int count) {

@@ -173,6 +173,16 @@ class Host {
   bool reset_pending() const { return reset_pending_; }
   void reset_handled() { reset_pending_ = false; }
 
+  // Restarts of the register stream, as after power-on or the reset button, seen as ack2 back at
+  // 0 after a register frame was answered. Each is also a core reset above.
+  struct Restart {
+    uint64_t time_fs = 0;
+    uint8_t type = 0, flags = 0;
+  };
+  int restarts_seen() const { return restarts_seen_; }
+  // the frame that showed the last restart
+  const Restart& last_restart() const { return last_restart_; }
+
   // a filter write or calibration request sent and not yet answered
   bool mode_change_unanswered() const { return register_outstanding_ && outstanding_.mode_change; }
 
@@ -290,6 +300,7 @@ class Host {
   void check_record(const std::vector<uint32_t>& words);
   void take_filter_response(const std::vector<uint32_t>& payload);
   void core_reset(int count);
+  void restart(const smem::FrameHeader& header);
   void make_frames();
   bool hold_data();
   void resend_data();
@@ -329,6 +340,7 @@ class Host {
   bool resend_register_now_ = false;
   RegisterFrame outstanding_;
   uint16_t next_register_seq_ = 1;
+  uint16_t register_answered_ = 0;
   int next_ticket_ = 1;
   std::map<int, std::vector<uint32_t>> register_results_;
   uint16_t stale_seq_ = 0;
@@ -362,6 +374,8 @@ class Host {
   bool reset_pending_ = false;
   int resets_seen_ = 0;
   int resets_before_clear_ = 0;
+  int restarts_seen_ = 0;
+  Restart last_restart_;
 
   // planted faults
   bool duplicate_next_ = false;
