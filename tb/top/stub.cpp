@@ -208,6 +208,13 @@ void StubChip::eval(Pins& pins, uint64_t now_fs) {
     rise[id] = level[id] && !last_[id];
     last_[id] = level[id];
   }
+
+  // The button resets the usb domain at once, and the strobes with it.
+  if (!pins.button_reset_n) {
+    pins.usb_reset_n = 0;
+    pins.usb_oe_n = pins.usb_rd_n = pins.usb_wr_n = 1;
+    pins.usb_data_oe = 0;
+  }
   if (rise[kOsc]) osc_edge(pins);
   for (int ch = 0; ch < 2; ++ch)
     if (rise[ch ? kForwardB : kForwardA]) capture_edge(ch, pins);
@@ -232,6 +239,18 @@ void StubChip::osc_edge(Pins& pins) {
     for (Channel& channel : channel_) channel.state = kPowerUp;
   }
 
+  // The button also clears what only power-on resets, and holds the usb domain in reset.
+  if (!pins.button_reset_n) {
+    reset_count_ = 0;
+    register_expected_ = 1;
+    kept_response_.clear();
+    kept_seq_ = 0;
+    response_pending_ = false;
+    if (!usb_lost_) reset_usb();
+    usb_lost_ = true;
+    monitor_regular_ = 0;
+  }
+
   // watch bit 4 of the clk_usb counter
   monitor_sync_[1] = monitor_sync_[0];
   monitor_sync_[0] = uint8_t(usb_counter_ >> 4 & 1);
@@ -249,8 +268,8 @@ void StubChip::osc_edge(Pins& pins) {
   }
 
   // status LEDs
-  pins.led = uint8_t(1 | !lock_reset_ << 1 | !core_in_reset() << 2 | !usb_lost_ << 3 | channel_ready(0) << 4 |
-                     channel_ready(1) << 5);
+  pins.led = uint8_t(pins.button_reset_n | !lock_reset_ << 1 | !core_in_reset() << 2 | !usb_lost_ << 3 |
+                     channel_ready(0) << 4 | channel_ready(1) << 5);
 }
 
 void StubChip::reset_usb() {
@@ -299,17 +318,19 @@ void StubChip::reset_core(bool lock_loss) {
     channel.requests.clear();
     channel.fills.clear();
     channel.writes_done = channel.writes_issued;
-    if (lock_loss) {
-      channel.state = kReset;
-      channel.ops.clear();
-      channel.beats.clear();
-      channel.sample_due = false;
-      channel.job_active = false;
-      channel.write_left = 0;
-      channel.wait = 0;
-      channel.reinit = false;
-    }
+    if (lock_loss) reset_mem(channel);
   }
+}
+
+void StubChip::reset_mem(Channel& channel) {
+  channel.state = kReset;
+  channel.ops.clear();
+  channel.beats.clear();
+  channel.sample_due = false;
+  channel.job_active = false;
+  channel.write_left = 0;
+  channel.wait = 0;
+  channel.reinit = false;
 }
 
 void StubChip::reinit_channel(int ch) {
@@ -336,7 +357,7 @@ bool StubChip::channel_ready(int ch) const {
 
 void StubChip::usb_edge(Pins& pins) {
   ++usb_counter_;
-  const bool gated = usb_lost_ || core_in_reset();
+  const bool gated = usb_lost_ || core_in_reset() || !pins.button_reset_n;
 
   // take transfers
   if (!pins.usb_oe_n && !pins.usb_rd_n && !pins.usb_rxf_n && !gated)
@@ -569,7 +590,7 @@ void StubChip::take_frame(uint8_t type, uint16_t ack, uint16_t seq, uint16_t ack
         kept_seq_ = seq;
         ++register_expected_;
         response_pending_ = true;
-      } else if (seq == uint16_t(register_expected_ - 1)) {
+      } else if (seq == uint16_t(register_expected_ - 1) && !kept_response_.empty()) {
         if (options_.filter_fault == Options::FilterFault::recount)
           for (size_t word : kept_filter_words_) kept_response_[word] = reads_accepted_;
         response_pending_ = true;
@@ -1001,6 +1022,9 @@ void StubChip::issue(Channel& channel, SdramPins& pins, const Op& op) {
 void StubChip::mem_edge(int ch, Pins& all) {
   Channel& channel = channel_[ch];
   SdramPins& pins = all.sdram[ch];
+
+  // The button resets the mem domain at once.
+  if (!all.button_reset_n && channel.state != kReset) reset_mem(channel);
 
   // capture read data
   if (channel.sample_due) {

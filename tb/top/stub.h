@@ -193,6 +193,7 @@ class StubChip : public Device {
   void mem_edge(int channel, Pins& pins);
 
   void reset_core(bool lock_loss);
+  void reset_mem(Channel& channel);
   void reset_usb();
   void reinit_channel(int channel);
   bool core_in_reset() const { return lock_reset_ || soft_reset_cycles_ > 0; }
