@@ -6,6 +6,7 @@
 #include <random>
 
 #include "tests_common.h"
+#include "trace.h"
 
 namespace tb {
 
@@ -20,11 +21,90 @@ constexpr uint64_t kFirstTransferFs = 300 * kFemtoPerNano;
 // for a request held at the channel's port and taken in the first cycle of ready
 constexpr int64_t kFirstActiveCycles = 48;
 
+// Time before a reset in which a word read at the pins shows that the reset met a reading PHY
+constexpr uint64_t kReadingFs = 500 * kFemtoPerNano;
+
+// Time before a press in which the bridge must have moved words both ways
+constexpr uint64_t kBusyFs = 1000 * kFemtoPerNano;
+
+size_t times_between(const std::vector<uint64_t>& times, uint64_t from_fs, uint64_t to_fs) {
+  return size_t(std::lower_bound(times.begin(), times.end(), to_fs) -
+                std::lower_bound(times.begin(), times.end(), from_fs));
+}
+
 int64_t cycles_between(uint64_t from_fs, uint64_t to_fs) { return int64_t((to_fs - from_fs) / (8 * kFemtoPerNano)); }
 
 uint64_t first_at_or_after(const std::vector<uint64_t>& times, uint64_t from_fs) {
   auto found = std::lower_bound(times.begin(), times.end(), from_fs);
   return found == times.end() ? 0 : *found;
+}
+
+// Traffic for a press of the reset button: both channels busy with the cache off, and every
+// trace source streaming so that the bridge is busy upstream as well.
+const std::vector<smem::RegisterAccess> kButtonTraffic = {
+    {true, kRegControl, kControlCacheDisable}, {true, kRegTraceMask, 0xFFF}, {true, kRegTraceControl, kTraceEnable}};
+
+// Register frames that the link drops for their sequence number, sent behind a reset so that the
+// PHY is reading when the reset begins
+constexpr int kFillerFrames = 24;
+
+void fill_bridge(Host& host) {
+  const std::vector<smem::RegisterAccess> reads(kRegisterFrameAccesses, {false, kRegId, 0});
+  const uint16_t seq = uint16_t(host.last_register_seq() + 0x4000);
+  for (int frame = 0; frame < kFillerFrames; ++frame) host.send_register_frame(seq, reads);
+}
+
+// An ACTIVE this close before a press has its line in flight at the press: tRCD, CAS latency,
+// the two bursts of the line and its capture, 24 clk_mem cycles in all
+constexpr uint64_t kLineInFlightFs = 24 * 8 * kFemtoPerNano;
+
+// A transfer may start a clk_osc cycle before an LED shows the end of a reset.
+constexpr uint64_t kLedLagFs = 40 * kFemtoPerNano;
+
+struct Press {
+  uint64_t at_fs = 0, length_fs = 0;
+};
+
+// Press the reset button for 0.3 to 0.7 us at a random moment in the traffic: after a random
+// wait of up to wait_fs, with register frames queued for the PHY to read, and 80 to 160 ns after
+// an ACTIVE on one channel, while its line's words return.
+bool press_in_traffic(Bench& bench, Session& session, std::mt19937_64& random, int channel, uint64_t wait_fs,
+                      Press& press) {
+  auto between = [&](uint64_t low, uint64_t high) { return std::uniform_int_distribution<uint64_t>(low, high)(random); };
+  bench.sim.run_for(between(0, wait_fs));
+  fill_bridge(bench.host);
+  bench.sim.run_for(between(500 * kFemtoPerNano, 2 * kMicro));
+
+  // land on a line
+  const std::vector<uint64_t>& active = bench.sdram[channel]->command_times().active;
+  const size_t seen = active.size();
+  if (!session.wait([&] { return active.size() > seen; }, 100 * kMicro,
+                    std::string("an ACTIVE on channel ") + (channel ? "B" : "A") + " to press the button on"))
+    return false;
+  bench.sim.run_for(between(80 * kFemtoPerNano, 160 * kFemtoPerNano));
+
+  press.at_fs = bench.now();
+  press.length_fs = between(300 * kFemtoPerNano, 700 * kFemtoPerNano);
+  bench.press_button(press.length_fs);
+  return true;
+}
+
+// planted fault: the bridge shows neither room nor data for 2 us after a reset ends
+void hold_bridge(Bench& bench) {
+  bench.note("test: planted a 2 us bridge hold after the end of the reset");
+  bench.bridge.hold_downstream(true);
+  bench.bridge.hold_upstream(true);
+  bench.sim.at(bench.now() + 2 * kMicro, [&bench] {
+    bench.bridge.hold_downstream(false);
+    bench.bridge.hold_upstream(false);
+  });
+}
+
+// the later of the core and usb LEDs lighting after a time, or 0 while either is still out
+uint64_t both_lit_from(const Bench& bench, uint64_t from_fs) {
+  const uint64_t core = bench.led_change_from(kLedCoreRunning, true, from_fs);
+  const uint64_t usb = bench.led_change_from(kLedUsbAlive, true, from_fs);
+  return core && usb ? std::max(core, usb) : 0;
 }
 
 struct ResetStep {
@@ -44,7 +124,7 @@ class ResetRun {
                        what + ": the LED to show the end of the reset"))
       return;
     const uint64_t rise = bench_.led_change_from(led, true, from_fs);
-    if (late_) hold_bridge();
+    if (late_) hold_bridge(bench_);
     if (!session_.wait([&] { return bench_.bridge.first_transfer_from(rise) != 0; }, 200 * kMicro,
                        what + ": a bridge transfer after the reset"))
       return;
@@ -87,17 +167,6 @@ class ResetRun {
   }
 
  private:
-  // planted fault: the bridge shows neither room nor data for 2 us after a reset ends
-  void hold_bridge() {
-    bench_.note("test: planted a 2 us bridge hold after the end of the reset");
-    bench_.bridge.hold_downstream(true);
-    bench_.bridge.hold_upstream(true);
-    bench_.sim.at(bench_.now() + 2 * kMicro, [this] {
-      bench_.bridge.hold_downstream(false);
-      bench_.bridge.hold_upstream(false);
-    });
-  }
-
   Bench& bench_;
   Session& session_;
   bool late_;
@@ -137,14 +206,18 @@ bool run_reset_domains(const RunOptions& run) {
   const ResetStep steps[] = {
       {"core soft reset", 1, -1},           {"channel A re-initialization", 0, 0},
       {"channel B re-initialization", 0, 1}, {"usb reset by cable loss", 0, -1},
-      {"PLL lock loss", 1, -1},
+      {"PLL lock loss", 1, -1},             {"reset button", 1, -1},
   };
+  std::mt19937_64 random(run.seed);
   for (const ResetStep& step : steps) {
     const std::string name = step.name;
+    const bool button = name == "reset button";
     const int resets = host.resets_seen();
+    const int restarts = host.restarts_seen();
 
     // keep both channels busy with the cache off, then wait for 200 lines on each
-    if (!session.write(kRegControl, kControlCacheDisable)) return false;
+    const std::vector<smem::RegisterAccess> cache_off = {{true, kRegControl, kControlCacheDisable}};
+    if (!session.registers(button ? kButtonTraffic : cache_off)) return false;
     const uint64_t bursts[2] = {bench.sdram[0]->stats().reads, bench.sdram[1]->stats().reads};
     const size_t first = queue(session, bench, reads);
     if (!session.wait([&] { return bench.sdram[0]->stats().reads >= bursts[0] + 400 &&
@@ -175,17 +248,34 @@ bool run_reset_domains(const RunOptions& run) {
       bench.pull_cable();
       bench.sim.run_for(10 * kMicro);
       bench.plug_cable();
-    } else {
+    } else if (name == "PLL lock loss") {
       bench.drop_lock();
       bench.sim.run_for(5 * kMicro);
       bench.restore_lock();
       host.send_resume(host.results_held());
+    } else {
+      Press press;
+      if (!press_in_traffic(bench, session, random, 1, 20 * kMicro, press)) return false;
+      const size_t reads_before = times_between(bench.bridge.read_times(), press.at_fs - kBusyFs, press.at_fs);
+      const size_t writes_before = times_between(bench.bridge.write_times(), press.at_fs - kBusyFs, press.at_fs);
+      std::printf("  %s: pressed at %s for %s, the bridge read %zu and wrote %zu words in the %s before\n",
+                  name.c_str(), format_time(press.at_fs).c_str(), format_time(press.length_fs).c_str(), reads_before,
+                  writes_before, format_time(kBusyFs).c_str());
+      check(session, reads_before && writes_before,
+            name + ": the bridge was not busy both ways in the " + format_time(kBusyFs) + " before the press");
+      if (!session.wait([&] { return both_lit_from(bench, press.at_fs) != 0; }, 2 * kMilli,
+                        name + ": LEDs 2 and 3 to light again"))
+        return false;
     }
 
     // time the first access after it
     if (name == "core soft reset") checks.first_transfer(name, kLedCoreRunning, start);
     if (name == "usb reset by cable loss") checks.first_transfer(name, kLedUsbAlive, start);
     if (name == "PLL lock loss") checks.first_transfer(name, kLedCoreRunning, start);
+    if (button) {
+      const bool core_last = both_lit_from(bench, start) == bench.led_change_from(kLedCoreRunning, true, start);
+      checks.first_transfer(name, core_last ? kLedCoreRunning : kLedUsbAlive, start);
+    }
     if (!session.finish_reads(20 * kMilli)) return false;
     if (step.channel >= 0) {
       if (run.plant == "first-access") {
@@ -198,8 +288,22 @@ bool run_reset_domains(const RunOptions& run) {
       checks.first_active(name, step.channel, start, true);
       print_head_figures(bench, first, reads, start, name);
     }
-    if (name == "PLL lock loss")
+    if (name == "PLL lock loss" || button)
       for (int ch = 0; ch < 2; ++ch) checks.first_active(name + ", channel " + (ch ? "B" : "A"), ch, start, false);
+
+    // The button restarts the register stream, and the first frame after it is STATUS with flag bit
+    // 3 set and a count of 0.
+    check(session, host.restarts_seen() == restarts + (button ? 1 : 0),
+          name + " restarted the register stream " + std::to_string(host.restarts_seen() - restarts) +
+              " times, expected " + (button ? "once" : "never"));
+    if (button && host.restarts_seen() > restarts) {
+      const Host::Restart& restart = host.last_restart();
+      std::printf("  %s: the host saw the restart at %s in a frame of type 0x%02x with flags 0x%02x\n",
+                  name.c_str(), format_time(restart.time_fs).c_str(), restart.type, restart.flags);
+      check(session, restart.type == smem::kFrameStatus && (restart.flags & kFlagResetSeen) &&
+                         restart.flags >> kFlagResetCountShift == 0,
+            name + ": the first frame after it was not STATUS with flag bit 3 set and a reset count of 0");
+    }
     check(session, host.resets_seen() == resets + step.resets,
           name + " announced " + std::to_string(host.resets_seen() - resets) + " core resets, expected " +
               std::to_string(step.resets));
@@ -238,30 +342,32 @@ int cancelled_words(int channel) {
   return total;
 }
 
-// Time before a core reset in which a word read at the pins shows that the reset met a reading PHY
-constexpr uint64_t kReadingFs = 500 * kFemtoPerNano;
-
-// Register frames that the link drops for their sequence number, sent behind a reset so that the
-// PHY is reading when the reset begins
-constexpr int kFillerFrames = 24;
-
-size_t reads_between(const std::vector<uint64_t>& times, uint64_t from_fs, uint64_t to_fs) {
-  return size_t(std::lower_bound(times.begin(), times.end(), to_fs) -
-                std::lower_bound(times.begin(), times.end(), from_fs));
-}
-
 // Words read at the bridge pins around the core resets of one kind
 struct BridgeTally {
   int resets = 0, reading = 0;
   size_t words_after = 0, most_after = 0;
 };
 
+// What the presses of the reset button met, and the bridge words taken after each began
+struct ButtonTally {
+  int presses = 0, reading = 0, writing = 0;
+  int lines[2] = {}, waiting[2] = {};
+  size_t words_after = 0;
+};
+
 class PortRun {
  public:
-  PortRun(Bench& bench, Session& session, const std::vector<TestRead>& reads, uint64_t seed)
-      : bench_(bench), session_(session), reads_(reads), random_(seed) {}
+  PortRun(const RunOptions& run, Bench& bench, Session& session, const std::vector<TestRead>& reads)
+      : bench_(bench), session_(session), reads_(reads), random_(run.seed), late_(run.plant == "first-access") {}
 
   BridgeTally soft_tally, lock_tally;
+  ButtonTally button_tally;
+
+  // each channel had a line in flight or a request waiting at a press, and the PHY was reading at one
+  bool button_covered() const {
+    const ButtonTally& tally = button_tally;
+    return tally.reading > 0 && tally.lines[0] + tally.waiting[0] > 0 && tally.lines[1] + tally.waiting[1] > 0;
+  }
 
   // Keep a batch running with the cache off, wait for 100 lines on each channel, and then wait a
   // random time of up to wait_fs, so that the next reset meets the requests at another point of
@@ -363,7 +469,7 @@ class PortRun {
         if (!waiting) continue;
 
         // let the PHY start on the filler
-        fill_bridge();
+        fill_bridge(bench_.host);
         bench_.sim.run_for(200 * kFemtoPerNano);
         bench_.drop_lock();
         bench_.sim.run_for(5 * kMicro);
@@ -373,7 +479,7 @@ class PortRun {
 
         // place the filler behind the register frame
         bench_.sim.run_for(40 * kFemtoPerNano);
-        fill_bridge();
+        fill_bridge(bench_.host);
         if (!session_.wait([&] { return bench_.led_change_from(kLedCoreRunning, false, start) != 0; },
                            100 * kMicro, name + ": the core LED to go out"))
           return false;
@@ -395,14 +501,72 @@ class PortRun {
     return session_.finish_reads(20 * kMilli);
   }
 
- private:
-  // Queue register frames with a sequence number far from the link's, which it reads and drops.
-  void fill_bridge() {
-    const std::vector<smem::RegisterAccess> reads(kRegisterFrameAccesses, {false, kRegId, 0});
-    const uint16_t seq = uint16_t(bench_.host.last_register_seq() + 0x4000);
-    for (int frame = 0; frame < kFillerFrames; ++frame) bench_.host.send_register_frame(seq, reads);
+  // Press the reset button in heavy traffic, landing on a line of one channel, and count what the
+  // ports take after the press began. Register frames sent during the press wait in the bridge,
+  // so the PHY can read in the first cycle after the reset.
+  bool button(int channel, int number) {
+    const std::string name = "reset button, press " + std::to_string(number);
+    if (!busy(50 * kMicro) || !session_.registers(kButtonTraffic)) return false;
+    int waited[2];
+    for (int ch = 0; ch < 2; ++ch) waited[ch] = port_reports.refused[ch][kCauseMem];
+    const size_t takes[2] = {port_reports.takes[0].size(), port_reports.takes[1].size()};
+    const int restarts = bench_.host.restarts_seen();
+    Press press;
+    if (!press_in_traffic(bench_, session_, random_, channel, 10 * kMicro, press)) return false;
+    bench_.sim.run_for(press.length_fs + 100 * kFemtoPerNano);
+    fill_bridge(bench_.host);
+    if (!session_.wait([&] { return both_lit_from(bench_, press.at_fs) != 0; }, 2 * kMilli,
+                       name + ": LEDs 2 and 3 to light again"))
+      return false;
+    if (late_) hold_bridge(bench_);
+    if (!session_.wait([&] { return bench_.host.restarts_seen() > restarts; }, 2 * kMilli,
+                       name + ": the host to see the register stream restart"))
+      return false;
+
+    // what the press met
+    ButtonTally& tally = button_tally;
+    ++tally.presses;
+    const uint64_t at = press.at_fs;
+    const size_t reads = times_between(bench_.bridge.read_times(), at - kReadingFs, at);
+    const size_t writes = times_between(bench_.bridge.write_times(), at - kReadingFs, at);
+    if (reads) ++tally.reading;
+    if (writes) ++tally.writing;
+    std::string met;
+    for (int ch = 0; ch < 2; ++ch) {
+      const bool line = times_between(bench_.sdram[ch]->command_times().active, at - kLineInFlightFs, at) > 0;
+      const bool waiting = port_reports.refused[ch][kCauseMem] > waited[ch];
+      tally.lines[ch] += line;
+      tally.waiting[ch] += waiting;
+      met += std::string(", channel ") + channel_name(ch) + (line ? " a line in flight" : " no line") +
+             (waiting ? " and a request waiting" : "");
+    }
+
+    // words taken once the press began, and the first access after the LEDs lit
+    const uint64_t lit = both_lit_from(bench_, at);
+    const size_t after = bench_.bridge.transfers_between(at, lit - kLedLagFs);
+    tally.words_after += after;
+    const uint64_t first = bench_.bridge.first_transfer_from(lit);
+    const uint64_t first_read = first_at_or_after(bench_.bridge.read_times(), lit);
+    auto since_lit = [&](uint64_t time) { return time ? format_time(time - lit) : std::string("never"); };
+    std::printf("  %s: %s long at %s%s, bridge read %zu and wrote %zu words in the %s before, %zu taken after it "
+                "began, first transfer %s and first read %s after LEDs 2 and 3 lit\n",
+                name.c_str(), format_time(press.length_fs).c_str(), format_time(at).c_str(), met.c_str(), reads,
+                writes, format_time(kReadingFs).c_str(), after, since_lit(first).c_str(),
+                since_lit(first_read).c_str());
+    check(session_, first && first - lit <= kFirstTransferFs,
+          name + ": first bridge transfer " + since_lit(first) + " after the end of the reset, limit " +
+              format_time(kFirstTransferFs));
+
+    // recover, and note the first request after ready
+    if (!session_.recover() || !session_.registers(kButtonTraffic)) return false;
+    for (int ch = 0; ch < 2; ++ch)
+      if (port_reports.takes[ch].size() > takes[ch])
+        std::printf("  %s: channel %s first request taken %d cycles after ready rose\n", name.c_str(),
+                    channel_name(ch), port_reports.takes[ch][takes[ch]].cycles);
+    return true;
   }
 
+ private:
   // Count the words read at the bridge pins from the moment the core reset began, as LED 2 shows
   // it, until the reset ended, and those read just before it.
   void count_bridge(BridgeTally& tally, uint64_t from_fs, const std::string& what) {
@@ -410,8 +574,8 @@ class PortRun {
     const uint64_t rise = fall ? bench_.led_change_from(kLedCoreRunning, true, fall) : 0;
     if (!check(session_, fall && rise, what + ": LED 2 did not show the core reset")) return;
     const std::vector<uint64_t>& reads = bench_.bridge.read_times();
-    const size_t before = reads_between(reads, fall - kReadingFs, fall);
-    const size_t after = reads_between(reads, fall, rise);
+    const size_t before = times_between(reads, fall - kReadingFs, fall);
+    const size_t after = times_between(reads, fall, rise);
     const uint64_t last = before ? *(std::lower_bound(reads.begin(), reads.end(), fall) - 1) : 0;
     ++tally.resets;
     if (before) ++tally.reading;
@@ -429,7 +593,11 @@ class PortRun {
   Session& session_;
   const std::vector<TestRead>& reads_;
   std::mt19937_64 random_;
+  bool late_;
 };
+
+// presses of the reset button in reset_ports, at least and at most
+constexpr int kButtonPresses = 4, kMostButtonPresses = 12;
 
 bool run_reset_ports(const RunOptions& run) {
   BenchOptions options = bench_options(run);
@@ -437,13 +605,13 @@ bool run_reset_ports(const RunOptions& run) {
   options.usb_ppm = -70;
   Bench bench(options);
   Session session(bench);
-  plant(bench, run.plant);
+  if (run.plant != "first-access") plant(bench, run.plant);
   bench.watch_resets();
   port_reports = PortReports();
   port_reports.bench = &bench;
   const CaseFiles files = load_case(run, "ci", 0x5C1402);
   const std::vector<TestRead> reads = expected_reads(files.index, files.reads);
-  PortRun checks(bench, session, reads, run.seed);
+  PortRun checks(run, bench, session, reads);
 
   if (!session.bring_up()) return false;
   if (!session.load_index(files.index, true)) return false;
@@ -460,6 +628,19 @@ bool run_reset_ports(const RunOptions& run) {
     std::printf("  PLL lock loss, channel %s: %s\n", channel_name(channel), session.passed() ? "pass" : "FAIL");
   }
 
+  // Press the button until each channel had a line in flight or a request waiting at a press, and
+  // the PHY was reading at one.
+  for (int press = 0; press < kButtonPresses || !checks.button_covered(); ++press) {
+    if (press == kMostButtonPresses) {
+      check(session, false, "the reset button presses did not meet a line on each channel and a reading PHY in " +
+                                std::to_string(press) + " presses");
+      break;
+    }
+    if (!checks.button(press % 2, press + 1)) return false;
+  }
+  if (!session.finish_reads(20 * kMilli)) return false;
+  std::printf("  reset button: %s\n", session.passed() ? "pass" : "FAIL");
+
   // words taken at the bridge pins once a core reset had begun
   const BridgeTally& soft = checks.soft_tally;
   const BridgeTally& lock = checks.lock_tally;
@@ -474,6 +655,16 @@ bool run_reset_ports(const RunOptions& run) {
         std::to_string(soft.words_after) + " words taken at the bridge pins after a soft reset began");
   check(session, lock.words_after == 0,
         std::to_string(lock.words_after) + " words taken at the bridge pins after a lock loss began");
+
+  const ButtonTally& presses = checks.button_tally;
+  std::printf("  bridge: %d of %d button presses met a reading PHY and %d a writing one, %zu words taken after the "
+              "press began\n",
+              presses.reading, presses.presses, presses.writing, presses.words_after);
+  for (int channel = 0; channel < 2; ++channel)
+    std::printf("  channel %s: %d of %d button presses met a line in flight, %d a request waiting at the port\n",
+                channel_name(channel), presses.lines[channel], presses.presses, presses.waiting[channel]);
+  check(session, presses.words_after == 0,
+        std::to_string(presses.words_after) + " words taken at the bridge pins after a button press began");
 
   // words that the channel FIFOs took for cancelled requests
   for (int channel = 0; channel < 2; ++channel) {
