@@ -145,9 +145,18 @@ ACTIVE reaches a channel while the core is in reset or the channel is being
 re-initialized, that the first bridge transfer comes within 0.3 us of the
 LED that shows the end of the reset, and that the first ACTIVE after a
 re-initialization comes within 48 ``clk_mem`` cycles of its LOAD MODE
-REGISTER. The case runs in CI (``make test`` runs every top-level case but
-the full-size one), and the top-level testbench document records it as
-passing on seeds 1 and 2 as well (Top-Level Testbench, Limits).
+REGISTER. The reset button is pressed for 0.3 to 0.7 us while a line of
+channel B returns and the bridge moves words both ways. The case then also
+checks that the first upstream frame is STATUS with flag bit 3 set and a
+count of 0, that the register stream restarts, that both channels are
+initialized again, and that every record equals the model's once you have
+reloaded the index and resubmitted the reads without a record. The case runs
+in CI (``make test`` runs every top-level case but the full-size one). Before
+the button step was added, the top-level testbench document recorded it as
+passing on seeds 1 and 2 as well (Top-Level Testbench, Limits). On the RTL
+of commit b487ad0 the button step fails on seeds 1 to 6, because a channel
+writes its response FIFO after its core side has gone down (Port checks,
+below).
 
 Power-on and the reset button
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
