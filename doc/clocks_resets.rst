@@ -151,12 +151,7 @@ checks that the first upstream frame is STATUS with flag bit 3 set and a
 count of 0, that the register stream restarts, that both channels are
 initialized again, and that every record equals the model's once you have
 reloaded the index and resubmitted the reads without a record. The case runs
-in CI (``make test`` runs every top-level case but the full-size one). Before
-the button step was added, the top-level testbench document recorded it as
-passing on seeds 1 and 2 as well (Top-Level Testbench, Limits). On the RTL
-of commit b487ad0 the button step fails on seeds 1 to 6, because a channel
-writes its response FIFO after its core side has gone down (Port checks,
-below).
+in CI (``make test`` runs every top-level case but the full-size one).
 
 Power-on and the reset button
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,7 +463,10 @@ to the unlocked clocks either way, so the delay costs nothing. The mem
 resets need no notice of their own, because the sequencer asserts them only
 together with the core reset or while it is asserted. The osc reset of
 power-on and the button resets every domain at once, the bridge PHY
-included, so it needs no notice either.
+included, so it needs no notice either. Each far side therefore also closes
+its ports on its own reset without a clock edge. The channel controller,
+which registers its mem reset once more, closes its FIFO ports on the mem
+reset itself.
 
 The lead of ``core_notice`` must cover the routed delay of the crossing, a
 two-flop synchronizer with one extra edge for a metastable first stage, and

@@ -24,8 +24,10 @@ constexpr int64_t kFirstActiveCycles = 48;
 // Time before a reset in which a word read at the pins shows that the reset met a reading PHY
 constexpr uint64_t kReadingFs = 500 * kFemtoPerNano;
 
-// Time before a press in which the bridge must have moved words both ways
+// Time before a press in which the bridge must have moved words both ways, and the lines tried
+// for such a press
 constexpr uint64_t kBusyFs = 1000 * kFemtoPerNano;
+constexpr int kPressLines = 200;
 
 size_t times_between(const std::vector<uint64_t>& times, uint64_t from_fs, uint64_t to_fs) {
   return size_t(std::lower_bound(times.begin(), times.end(), to_fs) -
@@ -69,19 +71,28 @@ struct Press {
 // wait of up to wait_fs, with register frames queued for the PHY to read, and 80 to 160 ns after
 // an ACTIVE on one channel, while its line's words return.
 bool press_in_traffic(Bench& bench, Session& session, std::mt19937_64& random, int channel, uint64_t wait_fs,
-                      Press& press) {
+                      Press& press, bool both_ways = false) {
   auto between = [&](uint64_t low, uint64_t high) { return std::uniform_int_distribution<uint64_t>(low, high)(random); };
+  auto busy = [&] {
+    const uint64_t now = bench.now();
+    return times_between(bench.bridge.read_times(), now - kBusyFs, now) != 0 &&
+           times_between(bench.bridge.write_times(), now - kBusyFs, now) != 0;
+  };
   bench.sim.run_for(between(0, wait_fs));
   fill_bridge(bench.host);
   bench.sim.run_for(between(500 * kFemtoPerNano, 2 * kMicro));
 
-  // land on a line
+  // Land on a line, and with both_ways on one whose press finds the bridge busy in both
+  // directions, because the upstream can rest for a microsecond at a time
   const std::vector<uint64_t>& active = bench.sdram[channel]->command_times().active;
-  const size_t seen = active.size();
-  if (!session.wait([&] { return active.size() > seen; }, 100 * kMicro,
-                    std::string("an ACTIVE on channel ") + (channel ? "B" : "A") + " to press the button on"))
-    return false;
-  bench.sim.run_for(between(80 * kFemtoPerNano, 160 * kFemtoPerNano));
+  for (int line = 0; line < kPressLines; ++line) {
+    const size_t seen = active.size();
+    if (!session.wait([&] { return active.size() > seen; }, 100 * kMicro,
+                      std::string("an ACTIVE on channel ") + (channel ? "B" : "A") + " to press the button on"))
+      return false;
+    bench.sim.run_for(between(80 * kFemtoPerNano, 160 * kFemtoPerNano));
+    if (!both_ways || busy()) break;
+  }
 
   press.at_fs = bench.now();
   press.length_fs = between(300 * kFemtoPerNano, 700 * kFemtoPerNano);
@@ -255,7 +266,7 @@ bool run_reset_domains(const RunOptions& run) {
       host.send_resume(host.results_held());
     } else {
       Press press;
-      if (!press_in_traffic(bench, session, random, 1, 20 * kMicro, press)) return false;
+      if (!press_in_traffic(bench, session, random, 1, 20 * kMicro, press, true)) return false;
       const size_t reads_before = times_between(bench.bridge.read_times(), press.at_fs - kBusyFs, press.at_fs);
       const size_t writes_before = times_between(bench.bridge.write_times(), press.at_fs - kBusyFs, press.at_fs);
       std::printf("  %s: pressed at %s for %s, the bridge read %zu and wrote %zu words in the %s before\n",
