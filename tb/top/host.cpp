@@ -10,12 +10,6 @@ namespace tb {
 
 namespace {
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08x", value);
-  return text;
-}
-
 bool calibration_address(uint16_t address) {
   for (uint16_t base : kRegCalibration)
     if (address >= base && address < base + 16) return true;

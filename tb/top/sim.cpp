@@ -15,6 +15,12 @@ std::string format_time(uint64_t fs) {
   return text;
 }
 
+std::string hex(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%08x", value);
+  return text;
+}
+
 void Log::error(uint64_t now_fs, const std::string& source, const std::string& text) {
   ++errors_;
   ++by_source_[source];

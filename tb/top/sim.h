@@ -74,6 +74,7 @@ class Log {
 };
 
 std::string format_time(uint64_t fs);
+std::string hex(uint32_t value);
 
 enum ClockId { kOsc, kCore, kMem, kForwardA, kForwardB, kUsb, kClockCount };
 

@@ -12,12 +12,6 @@ namespace {
 
 const char* letter(int channel) { return channel ? "B" : "A"; }
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08x", value);
-  return text;
-}
-
 // Reads of the ci set short enough for a quick batch. Read 6 alone needs 7,836 steps.
 std::vector<TestRead> short_reads(const std::vector<TestRead>& reads, size_t count, size_t skip = 0) {
   std::vector<TestRead> out;

@@ -11,12 +11,6 @@ namespace {
 constexpr uint16_t kMin = smem::kRegMinMatchLength, kCap = smem::kRegOccurrenceCap;
 constexpr uint32_t kStatusFilterPending = 128;
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08x", value);
-  return text;
-}
-
 // Faults of the stand-in's filter, and the host's boundary taken from the send order
 BenchOptions filter_bench_options(const RunOptions& run) {
   using Fault = StubChip::Options::FilterFault;

@@ -9,12 +9,6 @@ namespace tb {
 
 namespace {
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08x", value);
-  return text;
-}
-
 // A read and the bits set above its length in word 0
 struct ShapedRead {
   smem::Bases bases;

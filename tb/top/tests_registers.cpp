@@ -98,12 +98,6 @@ bool needs_chip(const RunOptions& run) {
   return false;
 }
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08x", value);
-  return text;
-}
-
 std::string register_name(uint16_t address) {
   for (const RegisterSpec& spec : kMap)
     if (spec.address == address) return spec.name;

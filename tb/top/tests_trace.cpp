@@ -30,12 +30,6 @@ bool needs_chip(const RunOptions& run) {
   return false;
 }
 
-std::string hex(uint32_t value) {
-  char text[16];
-  std::snprintf(text, sizeof text, "0x%08x", value);
-  return text;
-}
-
 // The batch less its longest read, which alone would set the length of every run, so that the
 // run time follows the throughput of all four engines
 std::vector<TestRead> quick_reads(const std::vector<TestRead>& reads) {
