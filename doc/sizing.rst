@@ -70,22 +70,24 @@ on. A head whose matches do not fit streams straight from its context, so
 the head never needs space.
 
 The depth comes from the full-size run with the read priority and the
-channel credit in place (``make tb-full``, the 1,024-read case). With the
-depth raised to 16,384 words in a simulation-only build, the high-water
-register read 5,213 words with the cache disabled and 4,358 with it
-enabled. With 4,096 words the RAM fills in the longest stretches, but the
-finished reads then wait in their contexts for only a short time, and the
-run gives the same rates as the unlimited RAM: 396 MB/s on each channel and
-8.16 million steps a second with the cache disabled, against 396 MB/s and
-8.15 million. With 1,024 words both channels fall to about 250 MB/s in two
-tenths of the run and average 363 and 359 MB/s. Twice the measured peak,
-8,192 words, would take 48 EBRs and the whole design past its estimate of
-148, while 4,096 words leave it at 139.
+channel credit in place (``make tb-full``, the 1,024-read case, on the design
+of release 1.3, the other depths in a simulation-only copy of the package).
+With the depth raised to 16,384 words, the high-water register read 5,486
+words with the cache disabled and 4,460 with it enabled. With 4,096 words
+the RAM fills in the longest stretches, but the finished reads then wait in
+their contexts for only a short time, and the run gives the rates of the
+unlimited RAM within half a percent: 396 and 395 MB/s and 8.14 million steps
+a second with the cache disabled, against 397 and 396 MB/s and 8.16 million.
+With 1,024 words the channels fall to between 277 and 306 MB/s in four
+tenths of the run, average 355 and 350 MB/s and give 7.26 million steps a
+second. Even 8,192 words, short of twice the measured peak, would take 48
+EBRs and the whole design past its estimate of 148, while 4,096 words leave
+it at 139.
 
 The result filter drops matches before they reach the RAM, so a filtering
 pair lowers the peak. With a minimum length of 19 and a cap of 500, which
 keep 1,943 of the 15,140 matches of the full-size case, the high-water
-register read 661 words with the cache disabled (``make tb-full-filter``),
+register read 721 words with the cache disabled (``make tb-full-filter``),
 against 4,096 for the same reads unfiltered. A copy still waits for room
 for the read's whole unfiltered count, because the kept count is known only
 once the copy ends.

@@ -146,11 +146,12 @@ Each of these is open, with its reason.
    and the invalidation walk (`doc/cache.rst`). Each size runs within five
    minutes, but `make model` as a whole takes about 16 minutes.
 5. The reorder RAM holds 4,096 match words. The full-size run needs up to
-   5,213 unfiltered with an unlimited RAM, so it fills in the longest
-   stretches. The rates are then equal to those with an unlimited RAM, but
-   a longer tail in a real batch would fill it for longer
-   (`doc/sizing.rst`). A copy into the RAM waits for room for the read's
-   whole unfiltered match count, even under a filtering pair.
+   5,486 unfiltered with an unlimited RAM, so it fills in the longest
+   stretches. The rates are then within half a percent of those with an
+   unlimited RAM, but a longer tail in a real batch would fill it for
+   longer (`doc/sizing.rst`, `runs/reorder_depth.md`). A copy into the RAM
+   waits for room for the read's whole unfiltered match count, even under a
+   filtering pair.
 6. The PLL's dynamic phase port is driven as the Project Trellis PLL
    calculator and public ECP5 designs drive it, because the ECP5 and
    ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide could not be consulted:
